@@ -1,0 +1,544 @@
+Rothesay-MCR design plan
+========================
+
+Design
+------
+
+Rothesay-MCR is the multicast replicator of the 51.2 Tb/s switch.
+It sits between the ingress traffic manager and the egress pipelines of 256 ports.
+A job names a 12-bit group and carries a 32-bit buffer descriptor.
+The block looks the group up in a table of 4,096 rows of 256 bits, sends the number of set bits with the descriptor to the buffer manager, and writes one copy of the descriptor into the queue of every port whose bit is set.
+The egress schedulers pull the copies port by port.
+Table writes, table reads and register accesses arrive as packets on the job stream, and reads are answered on a response stream.
+What is seen at the ports and registers is defined in the interface specification, and this plan does not repeat it.
+
+The block is built in ASAP7 for 1.1 GHz (909 ps) at the slow corner.
+It has two levels, a top level with the group table and four hardened copies of one slice partition.
+Slice ``s`` owns ports ``64s`` to ``64s+63`` and the matching quarter of every table row.
+
+=====================  ===================================================================
+item                   name
+=====================  ===================================================================
+top level              ``mcr_top``
+slice partition        ``mcr_slice``
+slice instances        ``u_slice0`` (NW, R0), ``u_slice1`` (NE, R0), ``u_slice2`` (SW, MX),
+                       ``u_slice3`` (SE, MX)
+clock                  ``clk``, one SDC clock of the same name in every mode
+reset                  ``rst_n``, active low, synchronous
+modes                  ``func`` (``scan_en`` held 0) and ``shift`` (``scan_en`` held 1,
+                       ``clk`` at 100 MHz)
+sizing parameter       ``LANES`` in ``rtl/mcr_pkg.sv``, peel lanes per slice, planned 5,
+                       range 2 to 6, never overridden at an instance
+limits                 ``signoff/mcr_top.limits.toml``, ``signoff/mcr_slice.limits.toml``
+=====================  ===================================================================
+
+Every flop is on ``clk``.
+There is no asynchronous input and no asynchronous reset, because no ASAP7 scan flop has one.
+The reset is a registered data input at each level.
+Both levels have full scan with eight chains and clock gating.
+Top chain ``k`` runs through the top's own scan flops and then through chain ``k`` of slices 0, 1, 2 and 3.
+
+Top pipeline
+------------
+
+The top takes packets in at the west edge, looks the group up in sixteen table banks spread along a central east-west band, hands each slice its quarter of the row, and sends the count east.
+
+Ingress
+~~~~~~~
+
+The west input register feeds a skid FIFO of four beats, and ``job_ready`` comes from a register.
+Because ``job_ready`` is registered and every beat spends a cycle in the input register, up to two beats can still arrive after the FIFO has decided to stop.
+Four entries hold those two and keep the stream at one beat per cycle while the decoder keeps up.
+
+The decoder takes the beats in arrival order.
+The first beat of a packet has ``job_sop`` high and carries the opcode, which fixes the length.
+A beat with ``job_sop`` always starts a new packet.
+A table write still in progress at that point is discarded without a table write and counted.
+An earlier wording dropped beats until the next ``job_sop`` after any beat that did not fit.
+It fails when the traffic manager is reset after the header and two data beats of a table write and then sends a job, because the job could be taken as the beat that does not fit and be lost.
+The full rules are in the interface specification (section Framing).
+
+Issue
+~~~~~
+
+Packets issue one per cycle at most, in stream order.
+
+* A job issues when every slice has a credit, and it goes to all four slices, zero quarters included.
+  The top keeps one credit counter per slice, spends one per job and gets one back for each ``job_credit`` pulse, registered once at the top beside the slice.
+* A table read or register read issues when the response FIFO has room for its whole response, counting reads in flight (four beats for a table read).
+* Writes issue freely.
+
+A packet that cannot issue holds up every packet behind it.
+In-band configuration keeps its order with the jobs and gets no bypass.
+
+The credit round trip sets ``JOB_CREDITS``.
+A credit is spent at issue and can be spent again about ten cycles later.
+
+=====  ====================================================
+cycle  step of a job and its credit
+=====  ====================================================
+0      issue register, credit spent
+1      address register at the bank group
+2      macro read
+3      merge register at the group
+4      quarter register beside the slice's job port
+5      slice pin register
+6      job FIFO entry written
+7      earliest pop
+8      ``job_credit`` register
+9      credit register at the top
+10     credit counter updated, credit available to issue
+=====  ====================================================
+
+With 12 credits the stream runs at one job per cycle, and two cycles are left for pipeline stages that the band may need after placement.
+The bench's ``quarter`` run checks that every counter returns to ``JOB_CREDITS`` at idle.
+
+Lookup and merge
+~~~~~~~~~~~~~~~~
+
+Group bits 11 to 8 select one of the sixteen banks and bits 7 to 0 the row.
+Bits 11 and 10 select a group of four banks (``u_table/u_groupG``), and the address is registered once per group before it reaches the macros.
+There is one access per cycle in stream order, and a table write is seen by every later job and read.
+
+Each group ANDs its banks' outputs with the bank select of that access, delayed to the cycle in which the macro output is valid, ORs them and registers 256 bits at the group.
+The next cycle ORs the four groups into each slice's quarter and registers it beside that slice's job port.
+The longest of these runs, from a group at one end of the band to a slice at the other, is about 420 um along the band and 100 um across it, and it has a cycle to itself.
+
+Count
+~~~~~
+
+A 256-bit count is about 20 XOR levels, roughly 760 ps at SS.
+With the clock to output, up to 590 um of wire to the east edge, setup and uncertainty, a one-cycle count would need about 1,130 ps.
+Because its latency is free, the count is pipelined.
+Each group registers one partial count per quarter (7 bits each), and the sum of the sixteen partials is registered at the east edge with the descriptor, ahead of the ``cnt_*`` pins.
+Counts leave in job order.
+
+Responses
+~~~~~~~~~
+
+Table reads return the row in four beats and register reads return one beat, in request order, from a response FIFO of ``RSP_DEPTH`` records at the west edge.
+Every kind of read reaches the FIFO at one fixed latency after issue, which keeps the responses in order without tags.
+The response register loads when ``rsp_valid`` is low or ``rsp_ready`` is high, and ``rsp_ready`` drives that load enable directly.
+Registering ``rsp_ready`` first would show a beat again or skip one.
+With its 45% input delay the gate has about 470 ps (909 ps less 409 ps and 27 ps of uncertainty).
+
+Registers
+~~~~~~~~~
+
+The top's counters and each slice's registers are reached through the register packets.
+Counters are 48 bits and are read as two words, with the high word captured when the low word is read.
+Accesses to a slice travel a register bus with one register stage near the slice in each direction.
+A read of a slice register may overtake jobs still in that slice, and the interface specification leaves the order between them free.
+
+Reset and initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered once at the west edge, and that register is the top's synchronous reset.
+Each slice's ``rst_n`` pin is driven by a top register beside the slice, which holds the slice in reset while the top is in reset or initialising.
+The slice registers it once more.
+After reset the top writes zeros to all 256 rows of the sixteen banks in parallel, to avoid any job reading an unwritten row.
+
+==============================  =============================================================
+cycle (``rst_n`` low from a)    state
+==============================  =============================================================
+a                               a beat accepted now is discarded
+a + 1                           top in reset, ``job_ready`` low
+a + 2                           slice ``rst_n`` pins low
+a + 3                           slices in reset
+end of reset, then 256 cycles   table initialisation with ``job_ready`` low
+next cycle                      slices leave reset and ``job_ready`` rises in the same cycle
+==============================  =============================================================
+
+Two choices here differ from the first plan.
+
+* ``rst_n`` gates the input of the ``job_ready`` register.
+  Because the reset is registered at the west edge, the top is in reset one cycle after ``rst_n`` falls, and a registered ``job_ready`` would still be high in that cycle.
+  A port must never accept a transfer while the logic behind it is in reset.
+  This is the second gate between a pin and a flop, besides ``rsp_ready``.
+* The slices stay in reset until the initialisation ends, and ``job_ready`` first rises in the cycle in which they leave it.
+  Egress requests during initialisation therefore get no response, and an access in the first cycle after reset (a beat, or an egress request) is served normally.
+
+The minimum reset length of ``RESET_CYCLES`` is derived in the interface specification (section Reset and initialisation).
+
+Slice pipeline
+--------------
+
+The slice turns each quarter into one copy per set bit and writes every copy into the queue of its port.
+It sustains eight copies per cycle at ``LANES`` = 5, bounded by one write per cycle in each of its eight queue banks, and two copies per lane per cycle below four lanes.
+
+Job FIFO and dispatch
+~~~~~~~~~~~~~~~~~~~~~
+
+The job pin registers feed a FIFO of ``JOB_CREDITS`` entries.
+A job takes the lowest free lane.
+A lane counts as free in the cycle in which its bitmap empties, and it loads the FIFO head at the same edge.
+With two lanes and jobs that address all 64 ports, a lane reloaded one cycle later would take 33 cycles for 64 copies (3.88 copies per cycle instead of 4).
+Zero quarters enter the FIFO like any job and are discarded at its head.
+There is at most one pop per cycle, a dispatch or a discard, and ``job_credit`` pulses once for each pop.
+An age matrix over the lanes makes a newly loaded lane younger than every other lane.
+
+Peel lane
+~~~~~~~~~
+
+The peel lane is the hardest unit, and it is written and timed first.
+A lane holds a 64-bit bitmap and its job's descriptor.
+Its eligible bits are its bitmap less the OR of every older lane's bitmap.
+Each cycle it finds the two highest eligible set bits with a 64-bit leading-one tree, emits them as two copies into its two-entry output slot and clears them from the bitmap.
+The find, the clear and the loop back into the bitmap register are one cycle, fixed.
+The lane peels only when its slot is empty or draining in this cycle.
+The slot keeps its own copy of the descriptor, because the lane may be refilled while its slot still waits.
+
+Eligibility has no slot term.
+The first plan also made a bit ineligible while its port was in any lane's slot.
+That rule halves the rate for one group with one port in each bank, repeated in every cycle.
+The older lane A drains ports 7 and 6 from its slot in the cycle in which lane B would peel them, and B must wait a cycle.
+Each port then gets a copy only every other cycle, and the slice writes four copies per cycle instead of eight.
+
+Instead, each slot entry carries a dependency mask over the ``2 x LANES`` slot entries.
+When an entry is loaded with port ``p`` it records every other entry that holds ``p`` and is not granted in that cycle.
+The bits of entries granted in a cycle are cleared, and an entry with any bit set does not request.
+A younger lane never peels a port that an older lane still holds in its bitmap, so two copies of one port are never loaded in one cycle.
+Every copy of a port therefore waits for all earlier copies of that port, whatever the crossbar grants, and this also holds when a lane is refilled while its slot waits.
+The bench's ``repeat_group`` run measures the rate for the repeated group, and ``refill`` checks the order across a refill.
+
+Crossbar and write staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``2 x LANES`` slot entries request the bank given by bits 2 to 0 of their port.
+Each bank grants at most two entries per cycle, round robin, only to unblocked entries whose port has room, and only as many as its staging FIFO can take.
+A port has room when its queued descriptors plus its staged copies are fewer than ``QUEUE_DEPTH``.
+So staging never holds a copy that cannot be written, and a copy for a full port waits in its lane's slot, stalling only that lane.
+Each bank's staging FIFO holds ``STAGE_DEPTH`` (4) copies and writes one per cycle into its queue macro.
+Copies are never dropped, because the buffer manager already has the count.
+How a port that is never pulled stalls the block is stated in the interface specification (section Stalls).
+
+Queues and egress read
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds eight ports with 32 descriptors each, which is 8,192 bits, or 128 rows of 64 bits.
+Entry ``e`` of a port lies in row ``{port[5:3], e[4:1]}`` of its bank, in half ``e[0]``, written with that half's mask.
+Per port, head (5 bits), tail (5 bits), count (6 bits) and reserved count (6 bits) are flops, 1,408 flops for the 64 ports.
+
+======  =====================================================================================
+cycle   egress read step
+======  =====================================================================================
+t       request at the pin, registered at the end of the cycle
+t + 1   port decode, count check, head into the macro read address, head and count updated
+t + 2   macro output, half selected into the descriptor register at the pin
+t + 3   descriptor shown (``EGRESS_LATENCY`` = 3)
+======  =====================================================================================
+
+Back-to-back requests to one port see the updated head.
+Each ``egr_nonempty`` flag is a register loaded from the next count, which gives the flag lag of two cycles.
+The queue macro returns the old word when one row is read and written in one cycle.
+We rely on this only for the half that is not being written, since a request never reads the entry being written.
+
+Memories
+--------
+
+============================  ===========================  ==========  ============  ===================================
+use                           macro                        count       size (um)     pins
+============================  ===========================  ==========  ============  ===================================
+group table                   ``fakeram7_256x256`` (1RW)   16, top     33.25 x 84.0  left edge, M4, 523 signal pins
+copy-queue bank               ``fakeregfile_128x64``       8 a slice   8.36 x 33.6   left edge, M4, 210 signal pins
+                              (1R1W, bit mask)
+============================  ===========================  ==========  ============  ===================================
+
+Both macros obstruct M1 to M4.
+The kit ships one typical timing view for each (clock to output 218 ps, setup and hold 50 ps), which is derated 10% in timing.
+Every figure that rests on the macros is therefore an estimate.
+The kit has no usable simulation model for either, and we use our own, with the LEF's pins (``sim/fakeram7_256x256.v``, ``sim/fakeregfile_128x64.v``).
+Each macro sits behind a wrapper (``mcr_tbank_mem``, ``mcr_qbank_mem``), and so do the clock gates (``mcr_icg``, an ICG cell with its test enable on ``scan_en``).
+
+Macro clock tap
+~~~~~~~~~~~~~~~
+
+Every macro input needs 50 ps of hold at every corner, while a flop at FF launches at about 36 ps.
+There are 8,864 such inputs (266 on each table macro and 144 on each queue macro), and buffering each of them for hold would cost thousands of cells.
+We tap the macros' clock pins earlier than the flops that drive them.
+The first plan tapped them 50 ps later, which makes hold worse.
+
+======================  ===========================  ============  ==============
+macro clock             data must hold until         flop launch   hold miss
+======================  ===========================  ============  ==============
+50 ps late              50 + 50 + 8 = 108 ps         36 ps         72 ps
+no offset               50 + 8 = 58 ps               36 ps         22 ps
+40 to 60 ps early       18 ps to none                36 ps         none
+======================  ===========================  ============  ==============
+
+The figures are before OCV.
+The early tap is sized at FF to cover the 22 ps with the derates (the flop's launch 5% early, the macro's hold 10% late) and OCV on the two clock branches, which gives at least 40 ps, and we plan 40 to 60 ps.
+The tap is built from cells and grows to about 70 to 110 ps at SS, which the macro inputs lose in setup time.
+The address paths have about 350 ps of logic, and with 55 ps of setup, 27 ps of uncertainty and the tap they keep about 300 ps for the clock to output and the wire.
+The macros' read outputs gain the same time.
+The tap is built in the clock-tree stage.
+
+Size
+----
+
+The cell figures are estimates, counted as placed.
+
+================  ===================  ================  ==========================
+level             estimate (placed)    limits' ceiling   synthesized, machine bound
+================  ===================  ================  ==========================
+``mcr_slice``     67,000               134,000           110,000
+``mcr_top`` own   22,000               44,000            110,000
+block             290,000
+================  ===================  ================  ==========================
+
+The ceilings are twice each estimate.
+Sign-off on this machine holds about 110,000 synthesized cells in one level, so the synthesized slice, scan flops included, must stay below that whatever the ceiling allows.
+Scan flops, clock gates, repair and hold buffers add about 8 to 24% from synthesis to placement.
+A lane costs about 8,000 cells (two lanes make the block about a third smaller, which is about 97,000 cells over twelve lanes).
+
+We count cells at the first synthesis of the whole RTL and again after the first placement with scan, clock gates and repair, and record both in runs/.
+``LANES`` is then set, within 2 to 6, so that the placed slice comes nearest 67,000 cells while the synthesized slice stays below 110,000.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle.
+A band runs east-west through its middle and holds the sixteen table banks in eight mirrored pairs (MY and R0), each pair's pins facing a shared channel, with the band's logic in rows above and below the macro row.
+Slices 0 and 1 sit above the band in R0, and slices 2 and 3 below it in MX.
+Each slice has its egress edge along the die's north or south edge and its band edge, with the job port, facing the band.
+Channels between slices, and between a slice and the band, are at most 10 um.
+Between each slice's egress edge and the die edge lies a strip of top rows, 10 um deep, for the top's port buffers on the egress pass-throughs.
+
+Sizes
+~~~~~
+
+=======================  ====================================================================  ==========
+item                     derivation                                                            result
+=======================  ====================================================================  ==========
+pair channel             2 x 523 = 1,046 pin wires turn north or south on M3, M5 and M7        16 um
+                         (27.8, 20.8 and 15.6 tracks per um, 64 per um)
+macro row                16 x 33.25 um of macros and 8 channels of 16 um                       660 um
+die                      macro row with 10 um at each end, 2:1                                 680 x 340
+slice width              (680 - 10) / 2, half the die less one channel                         335 um
+slice cells              67,000 cells at about 0.12 um2                                        8,040 um2
+slice core               cells at 62% utilization                                              12,970 um2
+bank halos               8 x (8.36 + 8) x (33.6 + 8) um2, a 4 um halo on every side            5,450 um2
+slice height             (12,970 + 5,450) / 335                                                55 um
+band height              340 - 2 x (10 + 55 + 10)                                              190 um
+=======================  ====================================================================  ==========
+
+The 4 um halo is about the width in which a bank's 210 pin wires can turn onto M3 and M5.
+The die width is the larger of the macro row with its channels and the width at which four slices and the band fill a 2:1 outline.
+Four slices of 335 x 55 um and a band of the macro row and the top's logic need about 133,000 um2, which fits 2:1 at about 520 um wide.
+The macro row therefore sets the width.
+
+The slices are therefore flat and the band is large.
+Of the band's 129,200 um2 the macros take 44,700 um2 (35%) and the top's own cells about 2,600 um2.
+The band's rows are about 3% utilized, and more than half of the band is spare.
+We keep the spare area for the band's pipeline registers, hold and repair buffers and decoupling.
+
+Slice interior
+~~~~~~~~~~~~~~
+
+The eight queue banks stand in a row along the egress edge, about 42 um apart, one under each egress lane's pins.
+Each bank's queue state, staging and read pipeline sit beside its pin edge.
+The lanes, the job FIFO and the dispatch sit at the middle of the band edge, and the crossbar between them and the banks.
+The slice's pin order is the same for the R0 and MX instances, and the placement mirrors it.
+
+Pin sides
+~~~~~~~~~
+
+=========================  ==================================================================================
+edge                       pins
+=========================  ==================================================================================
+top, west                  ``clk`` (on the band's centre line), ``rst_n``, ``job_*``, ``rsp_*``, ``scan_*``
+top, east                  ``cnt_*``
+top, north                 ``egr0_*`` above slice 0, ``egr1_*`` above slice 1
+top, south                 ``egr2_*`` below slice 2, ``egr3_*`` below slice 3
+slice, egress edge         ``egr_*``, the 45 pins of lane ``b`` above bank ``b``
+slice, band edge (middle)  ``clk``, ``rst_n``, ``job_*``, ``reg_*``, ``scan_*``
+=========================  ==================================================================================
+
+Power
+-----
+
+Signals route on M1 to M6 in the slice and M1 to M7 at the top.
+M8 and M9 carry only power.
+
+==============  ==========================================================================================
+level           grid
+==============  ==========================================================================================
+``mcr_slice``   M1 and M2 rails, M5 and M6 straps, denser M5 over each queue bank, supply pins on its M6 straps
+``mcr_top``     M7 straps, an M8 and M9 mesh, extra straps over the table macros, via stacks onto the slices' M6
+==============  ==========================================================================================
+
+For IR analysis we take 3 mW per queue macro and 8 mW per table macro, both estimates.
+A queue bank puts 3 mW on 281 um2 (about 11 W/mm2 over the macro), which is why its grid is denser.
+The sixteen table macros put 128 mW on the 660 x 84 um macro row (about 2.3 W/mm2).
+A first estimate with one feed point per bump put the top's drop at about 4%, and each queue bank's at about 1.3% inside the slice, both above their shares.
+
+The top is fed from package bumps at 50 um pitch for each rail, with VSS offset 25 um from VDD, about 13 by 6 bumps per rail.
+Each bump is a 16 um pad, modelled as feed points on the M9 straps under it.
+The drops of the two levels add, so the 3% limit per rail is shared, first as 1.0% inside a slice and 2.0% at the top (7 mV and 14 mV of 0.7 V at the typical corner).
+After the first IR runs at both levels the split is set once from the measured drops, and the sum stays 3%.
+The split stands in both levels' limits, which are the specification's, and a new split changes both together.
+
+Clock
+-----
+
+``clk`` enters at the west edge on the band's centre line.
+A trunk of about 340 um runs to the band's centre, and from there a balanced tree along the band feeds the table banks, the band's registers and the four slice clock pins.
+Each slice pin is at the middle of the slice's band edge, at x = 167.5 or 512.5 um and 105 um from the band's centre line.
+All four are therefore the same distance (about 278 um) from the centre of the band.
+
+The slice's own tree is short, an M5 and M6 spine across the flat slice, about 150 ps at SS.
+The top's tree reaches each slice pin early by the slice's insertion delay, so that the slice's registers and the top's registers see the clock together.
+The offset is built from cells, not wire, so that it tracks between SS and FF.
+The wire part of the slice's tree does not speed up at FF (ASAP7 has one RC set), and what is left there is carried in the slice's band-side budgets as a hold allowance.
+
+============================  ========  ========
+estimate                      SS (ps)   FF (ps)
+============================  ========  ========
+slice tree, cells             110       62
+slice tree, wire              40        40
+slice insertion               150       102
+top's offset, cells           150       84
+slice registers late by       0         18
+============================  ========  ========
+
+FF cells are taken at 0.56 of their SS delay.
+The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
+The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
+We replace the estimate with the figure measured after the first clock tree.
+
+The macros' clock pins hang on the register tree and are tapped early, as derived under Memories.
+
+Timing
+------
+
+The period is 909 ps at SS (0.63 V, 100 C), with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets.
+The two macros, which have only a typical view, are derated 10%.
+Hold is also checked at FF.
+Scan shift runs at 10 ns.
+Every slice port, and every top port other than the egress pass-throughs, is registered at the edge with no logic between pin and flop.
+The two exceptions are at the top, ``rsp_ready`` into the response load enable and ``rst_n`` into the ``job_ready`` register.
+The egress pass-throughs have one buffer each at the top and no register.
+Port budgets count from the mean clock arrival at the registers.
+
+Top budgets
+~~~~~~~~~~~
+
+These are the specification's limits.
+
+===========================  ===========  ============  ==============
+ports                        edge         input delay   output delay
+===========================  ===========  ============  ==============
+``job_*``, ``rsp_*``         west         45%           45%
+``cnt_*``                    east                       40%
+``egr*``                     north/south  65%           65%
+===========================  ===========  ============  ==============
+
+Slice budgets
+~~~~~~~~~~~~~
+
+The slice budgets belong to the project.
+The first set is 75% input and output delay at the egress pins and 40% input and output delay at the band-side pins (``job_*``, ``reg_*``), with the hold allowance of about 20 ps on the band-side inputs.
+
+An egress signal crosses the top's strip between the top pin and the slice pin.
+With 65% at the top pin, the strip gets the difference between the slice's budget and 65%, and the slice gets the rest of the cycle less the uncertainty.
+
+===========================================  ===============  ===============
+share of the 909 ps period                   slice at 70%     slice at 75%
+===========================================  ===============  ===============
+outside the top (65%)                        591 ps           591 ps
+strip: port buffer, 10 um, clock offset      45 ps            91 ps
+slice, less 27 ps of uncertainty             246 ps           200 ps
+slice needs about                            140 ps           140 ps
+===========================================  ===============  ===============
+
+At 70% a port buffer at SS with OCV nearly fills the strip's 45 ps, leaving nothing for the wire and the clock offset between the slice's registers and the top's mean arrival.
+The slice needs only about 140 ps (the register's clock to output or setup, its wire to the pin, and the uncertainty), so 75% gives both sides room.
+
+A band-side path runs from a register at the top beside the slice, across a channel of at most 10 um, to a register at the slice pin, or back.
+Both sides are a register and a short wire, and the split matters little at first.
+At 40% the top's side has 364 ps for its clock to output, the run across the channel and the clock offset between the two trees.
+The slice's side has 518 ps after uncertainty.
+The rebudget moves the split to where the flat run shows that time is short.
+
+We harden the slice against these budgets, time both levels flat with extracted parasitics, rebudget once and reharden.
+Flat timing must then show every slice port within its budget in all four instances at SS and FF, with one constraint set.
+The first set is kept when the second is added.
+
+Paths that set the period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* the peel loop, about 19 gate levels, mostly SLVT, with the peel enable joined last
+* the crossbar grant into the lane's peel enable
+* the head pointer into the macro read address
+* the queue macro output into the descriptor register
+* at the top: the address broadcast, the group merge, the quarter run across the band, the partial counts and the run to the east edge
+
+The pipelines above put a register at each end of these.
+Long paths are fixed in the RTL until placed timing at SS, with scan flops, clock gates, OCV and uncertainty, is within 5% of the period (45 ps).
+The find logic is a small part of the slice, and we expect the SLVT share to stay below 32% of cells.
+
+Verification
+------------
+
+The interface specification and a Python reference model (``model/``) come before the RTL.
+The model replays the transaction log that the testbench prints with ``+log`` and checks counts, per-port order and content, and responses.
+Two small Murphi models check the slice pipeline's per-port order, copy loss and deadlock, and the credits on the slice job port.
+They run outside CI.
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench is written from the specification alone.
+It checks per-port order and content, counts, responses, flags with their lag, and the egress latency.
+Its runs are selected by ``+test=NAME``.
+
+================  ========================================================================================
+run               case
+================  ========================================================================================
+``basic``         table writes and reads, jobs, counts, egress delivery, register reads at idle
+``workload``      a job every cycle to all 256 ports and every lane pulled every cycle, prints
+                  ``FIGURE copy_rate`` and ``FIGURE copy_rate_random``, and gives the activity for power
+``quarter``       groups confined to one quarter, with every credit counter back to ``JOB_CREDITS`` at idle
+``refill``        a lane refilled while its slot waits on a busy or full bank
+``rsp_stall``     ``rsp_ready`` random and held low for long stretches
+``flags``         ``egr_nonempty`` against the flag rules, empty pulls and ``EMPTY``
+``framing``       reset within a table write, a missing first beat, short and long table writes,
+                  ``job_sop`` at every beat position of a table write, unknown opcodes
+``port_hold``     one port held unpulled until the job stream stalls, then released
+``reset``         reset of minimum length in mid-traffic from a random start state, the ports during
+                  reset and initialisation, and an access in the first cycle after it
+``repeat_group``  one group with one port in each bank, repeated every cycle, at least 8 copies per cycle
+``counters``      48-bit reads, clears, unmapped addresses and targets, writes with no effect
+``random``        a random mix of all packets, pull patterns and ``rsp_ready``
+================  ========================================================================================
+
+Because the bench may not override parameters, the lanes check in ``tests/lanes`` has a make target of its own.
+It builds the slice with ``LANES`` at 2 and 3 and checks two copies per lane per cycle.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level is signed off by the sign-off command with its configuration in ``signoff/``.
+It runs the testbench on the RTL and the netlists, coverage and mutants, equivalence, setup and hold in both modes at both corners, port budgets, electrical rules, the layout checks, the power grid and static IR drop, DRC and LVS.
+The throughput goal is the ``workload`` run's copy rate of at least 8.0.
+
+Our own scripts cover what the command does not measure:
+
+=================================  ==================================================================
+check                              rule
+=================================  ==================================================================
+slice utilization                  62% standard-cell utilization
+flat timing                        every slice port within its budget in the four instances, SS and FF
+flat hold                          hold at FF in the four instances, band-side and macro inputs
+SLVT share                         at most 32% of cells at each level
+clock-tree slew                    every pin of the tree, each corner and mode, against the SDC's limit
+IR sum                             the two levels' drops add to at most 3% per rail
+scan shift simulation              a pattern through every chain of the flat netlist
+four-state reset check             no control output unknown after reset
+floorplan rules                    2:1 die, channels and strips at most 10 um, pin sides, macro pairs
+scan rules                         eight chains a level, top chain ``k`` through slices 0 to 3 in order
+=================================  ==================================================================
+
+A check that cannot run fails.
+Until the design is signed off, each miss stands in ``signoff/pending`` with its figure.
+The tools that run each step are listed in ``tools/README.rst``.
