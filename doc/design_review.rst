@@ -1,0 +1,182 @@
+Rothesay-MCR design review
+==========================
+
+The plan was reviewed before design work began, by reviewers who had no part in it and were given only the requirements and the plan.
+Concrete cases were worked through it step by step, its budgets were recomputed, and only faults that could be shown with a failing case were reported.
+The plan was then fixed.
+Findings R1 to R12 come from that review.
+D1 to D3 come from a second review of the fixed plan, and D4 and D5 were found while the interface specification was written.
+
+The status column gives the state at the commit of this table.
+At that point the RTL, the testbench and the flow were still being written, and no covering test or run had passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 13 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Credits are lost and the block hangs.
+       In one cycle slice 2 dispatches a job from its FIFO and drops an arriving zero quarter, which owes two credits, but ``job_credit`` is one pulse.
+       Eight such cycles leave the top without a credit for slice 2, and nothing issues again.
+       Zero quarters are common for groups confined to one quarter.
+     - high
+     - Zero quarters enter the FIFO and are discarded at its head.
+       There is at most one pop per cycle, and the slice pulses ``job_credit`` once per pop.
+     - bench run ``quarter``, with every credit counter back to ``JOB_CREDITS`` at idle
+     - not yet run
+   * - R2
+     - Per-port order breaks when a lane is refilled.
+       With two lanes, lane 0 (job J1) peels ports 5 and 4 and empties while bank 5's staging is full.
+       It is refilled with J3 and becomes the youngest, J2 in lane 1 may now peel port 5, and a bank that ranks by lane age grants J2's copy of port 5 ahead of J1's.
+     - high
+     - A younger lane never peels a port that an older lane holds in its bitmap, and banks grant round robin.
+       Each slot entry waits for the earlier entries of its port through its dependency mask (D2).
+     - bench run ``refill``, checked by the per-port order scoreboard
+     - not yet run
+   * - R3
+     - A bubble at every refill.
+       With two lanes and jobs that address all 64 ports, a lane that empties at one edge and reloads at the next takes 33 cycles for 64 copies, 3.88 copies per cycle instead of 4.
+     - medium
+     - A lane whose bitmap empties loads the FIFO head at the same edge.
+     - lanes check, slice built with ``LANES`` at 2 and 3, two copies per lane per cycle
+     - not yet run
+   * - R4
+     - The response stream loses or repeats beats.
+       Beat A is shown in cycle t with ``rsp_ready`` high, but a registered ``rsp_ready`` reaches the response flop only at edge t+1, when the register must already have loaded.
+       A is shown again, or with ``rsp_ready`` low a beat is skipped.
+     - high
+     - ``rsp_ready`` drives the response register's load enable directly, the one gate between a pin and its flop in the first plan, with about 470 ps after its 45% input delay.
+     - bench run ``rsp_stall``, every beat once and in order
+     - not yet run
+   * - R5
+     - The non-empty flags are stale.
+       Port 10 holds one descriptor and is requested in cycle t.
+       The flag cannot fall before the request is registered and the count updated, and further requests in the next cycles return empty.
+       With registers also at the top the lag would be five cycles.
+     - medium
+     - The egress ports pass through the top with one buffer and no register.
+       The interface specification states the flag lag exactly (two cycles), and the scheduler counts its own request of the last cycle against the flag.
+     - bench run ``flags``, each flag against the stated lag, and the ``EMPTY`` counter
+     - not yet run
+   * - R6
+     - A packet cut by reset turns bitmap beats into commands.
+       A table write's header and two data beats arrive and the block alone is reset.
+       After initialisation the sender goes on with data beats 2 and 3, whose bits 63 to 60 decode as an opcode, and a job made of bitmap bits sends a false pointer to the buffer manager.
+       A lost header does the same.
+     - high
+     - A ``job_sop`` pin marks the first beat of every packet.
+       After reset the decoder drops and counts every beat until a beat with ``job_sop``, and a data beat outside a table write is dropped and counted (refined by D3).
+     - bench runs ``framing`` and ``reset``
+     - not yet run
+   * - R7
+     - One slow port or a held-off response stream stalls every port.
+       Port 5 of slice 0 fills, and its next copy waits at the head of bank 5's staging.
+       It blocks the seven other ports of that bank, then the lanes, the credits and all four slices, and register reads queue behind the stalled job.
+     - medium
+     - A bank grants a copy only if its port has room counting staged copies, so staging never blocks and only lanes holding a copy for the full port wait.
+       The interface specification obliges the egress side to pull every port, including ports whose link is down, and states how a stall spreads.
+       No bypass is added for configuration, because in-band configuration must keep its order with the jobs.
+     - bench runs ``port_hold`` and ``rsp_stall``
+     - not yet run
+   * - R8
+     - The count and its run east do not fit one cycle.
+       A 256-bit count is about 20 XOR levels, roughly 760 ps at SS, and with the clock to output, up to 590 um of wire to the east edge, setup and uncertainty the path needs about 1,130 ps against 909.
+     - high
+     - The count is pipelined, because its latency is free.
+       Each bank group registers partial counts, and the final sum is registered at the east edge.
+     - placed timing at SS on the count path
+     - run not yet made
+   * - R9
+     - The egress strip gets 45 ps.
+       At 65% at the top pin and 70% at the slice pin, the top's port buffer, up to 10 um of wire and the clock offset between the slice's registers and the top's mean arrival share about 45 ps.
+       A BUFx4 at SS with OCV nearly fills that, while the slice uses only about 140 ps of its 245.
+     - high
+     - The slice's first egress budget is 75% in and out, which gives the strip 91 ps and leaves the slice 200 ps.
+     - flat timing of every egress port in the four instances at SS and FF
+     - run not yet made
+   * - R10
+     - The IR split cannot close as planned.
+       Sixteen table macros at 8 mW put about 2.3 W/mm2 on the macro row, and with one feed point per bump the top alone was estimated at about 4% of drop against its 2.0%.
+       Each queue bank (3 mW on 281 um2) was estimated at about 1.3% inside the slice against 1.0%.
+     - high
+     - Each bump is a 16 um pad, modelled as feed points on the M9 straps under it.
+       Extra straps run over the table macros and a denser M5 grid over each queue bank.
+       The split between the levels is set once from the first IR runs, with the sum kept at 3%.
+     - sign-off's IR check at both levels at the first full pass, with the project's sum of the two
+     - run not yet made
+   * - R11
+     - Clock compensation holds at one corner only.
+       With about 300 ps of slice insertion and about 230 ps of trunk to slice 1, the top pads its registers to about 530 ps.
+       At FF buffers speed up to about 0.56 of their delay but wire does not, so the slices' registers land 20 to 48 ps late.
+       Hold on the quarter register into ``job_map`` then fails by about 19 ps on some 190 inputs a slice, differently for each instance.
+     - high
+     - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
+     - flat hold at FF in the four instances
+     - run not yet made
+   * - R12
+     - The size ceiling does not protect the machine.
+       The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).
+       The requirements also count cells as placed, and scan, repair and hold buffers add 8 to 24%.
+     - medium
+     - The ceilings stay.
+       The plan adds the rule that the synthesized slice stays below 110,000 cells, and sets ``LANES`` from the first placed count.
+     - cell counts at first synthesis and first placement, recorded in runs/
+     - run not yet made
+   * - D1
+     - Macro clocks tapped late make hold worse.
+       At FF a flop launches at 36 ps.
+       A macro clocked 50 ps late needs its input held until 50 + 50 + 8 = 108 ps, and hold misses by about 72 ps before OCV, against 22 ps with no offset, on each of 8,864 macro inputs.
+       The first review's remedy had tapped the macro clocks late.
+     - high
+     - Macro clock pins are tapped 40 to 60 ps earlier than the flops that drive them, sized at FF to cover the 22 ps with derates and OCV, and built in the clock-tree stage.
+       The cost is macro-input setup at SS, where the address paths have room (about 350 ps of logic in 909), and the read outputs gain the same time.
+     - flat hold at FF in the four instances
+     - run not yet made
+   * - D2
+     - The slot term in eligibility halves the rate.
+       One group with one port in each bank is repeated in every cycle.
+       Under the rule that a bit is eligible only if its port is in no lane's slot, lane B cannot peel ports 7 and 6 in the cycle in which lane A's slot drains them.
+       Each port gets a copy only every other cycle, and the slice writes 4 copies per cycle instead of 8.
+     - high
+     - Eligibility has no slot term.
+       Each slot entry records, when it is loaded, the other slot entries that hold the same port and are not granted in that cycle, and it is blocked until they have drained.
+       A younger lane still cannot peel a port that an older lane holds in its bitmap, so two copies of one port are never loaded in one cycle and per-port order holds.
+     - bench run ``repeat_group`` (at least 8 copies per slice per cycle), with ``refill`` for the order
+     - not yet run
+   * - D3
+     - A job after a cut table write can be lost.
+       The traffic manager is reset after a table write's header and two data beats and then sends a job with ``job_sop``.
+       Under the wording that the decoder drops beats until the next ``job_sop``, the job could be discarded as the beat that does not fit.
+     - medium
+     - A beat with ``job_sop`` always starts a new packet.
+       A table write in progress is discarded without a table write and counted in ``DROP_PKTS`` and ``DROP_BEATS``.
+     - bench run ``framing``, with ``job_sop`` at every beat position of a table write
+     - not yet run
+   * - D4
+     - ``job_ready`` is high in the top's first reset cycle.
+       The reset is registered once at the west edge, so the top is in reset one cycle after ``rst_n`` falls, and a registered ``job_ready`` is still high in that cycle.
+       A beat could then be accepted while the logic behind the port is in reset.
+     - medium
+     - ``rst_n`` gates the input of the ``job_ready`` register, the second gate between a pin and a flop besides ``rsp_ready``.
+     - bench run ``reset``, ``job_ready`` low from the cycle after ``rst_n`` falls
+     - not yet run
+   * - D5
+     - Egress requests are answered during initialisation.
+       If the slices left reset with the top, a request during the 256 cycles of table initialisation would get an empty response and be counted in ``EMPTY``, against the rule that such requests get no response, and the first access after reset would have no defined cycle.
+     - medium
+     - The slices are held in reset until the initialisation ends, and ``job_ready`` first rises in the cycle in which they leave reset.
+     - bench run ``reset``, with a beat and an egress request in the first cycle in which ``job_ready`` is high
+     - not yet run
+
+Smaller points were taken into the plan without a row of their own.
+``JOB_CREDITS`` is planned at 12 against a credit round trip of about 10 cycles, to be measured.
+Counters are 48 bits, with the high word captured when the low word is read (bench run ``counters``).
+Egress requests during reset get no response (bench run ``reset``).
+The queue macro obstructs M1 to M4, and the macro row needs at least 660 um, which gives the first outline of 680 x 340 um with a spare band whose use the plan states.
+The peel loop is about 19 gate levels and is mostly SLVT.
