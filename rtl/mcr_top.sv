@@ -74,6 +74,87 @@ module mcr_top
     slice_rst_n_q <= {4{~(rst_q | init_busy)}};
   end
 
+  // INGRESS
+  logic        head_valid;
+  logic        head_sop;
+  logic [63:0] head_data;
+  logic        pop;
+
+  mcr_ingress u_ingress (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_q      (rst_q),
+    .init_busy  (init_busy),
+    .job_valid  (job_valid),
+    .job_sop    (job_sop),
+    .job_data   (job_data),
+    .job_ready  (job_ready),
+    .head_valid (head_valid),
+    .head_sop   (head_sop),
+    .head_data  (head_data),
+    .pop        (pop)
+  );
+
+  // DECODER
+  logic         credit_ok;
+  logic         room_ok;
+  logic         job_issue;
+  logic         read_issue;
+  logic         issue_job_q;
+  logic         issue_table_write_q;
+  logic         issue_table_read_q;
+  logic         issue_reg_write_q;
+  logic         issue_reg_read_q;
+  logic [11:0]  issue_group_q;
+  logic [2:0]   issue_target_q;
+  logic [7:0]   issue_address_q;
+  logic [31:0]  issue_word_q;
+  logic [255:0] write_data_q;
+  logic [2:0]   drop_beats_q;
+  logic [1:0]   drop_packets_q;
+
+  mcr_decoder u_decoder (
+    .clk                 (clk),
+    .rst_q               (rst_q),
+    .head_valid          (head_valid),
+    .head_sop            (head_sop),
+    .head_data           (head_data),
+    .pop                 (pop),
+    .credit_ok           (credit_ok),
+    .room_ok             (room_ok),
+    .job_issue           (job_issue),
+    .read_issue          (read_issue),
+    .issue_job_q         (issue_job_q),
+    .issue_table_write_q (issue_table_write_q),
+    .issue_table_read_q  (issue_table_read_q),
+    .issue_reg_write_q   (issue_reg_write_q),
+    .issue_reg_read_q    (issue_reg_read_q),
+    .issue_group_q       (issue_group_q),
+    .issue_target_q      (issue_target_q),
+    .issue_address_q     (issue_address_q),
+    .issue_word_q        (issue_word_q),
+    .write_data_q        (write_data_q),
+    .drop_beats_q        (drop_beats_q),
+    .drop_packets_q      (drop_packets_q)
+  );
+
+  // ISSUE
+  logic [3:0]  slice_job_credit;
+  logic        response_release;
+  logic [15:0] credits;
+
+  mcr_issue u_issue (
+    .clk              (clk),
+    .rst_q            (rst_q),
+    .slice_job_credit (slice_job_credit),
+    .job_issue        (job_issue),
+    .read_issue       (read_issue),
+    .response_release (response_release),
+    .credit_ok        (credit_ok),
+    .room_ok          (room_ok),
+    .credits          (credits)
+  );
+
   // GROUP TABLE
   logic [255:0] row_q;
   logic [6:0]   partial_q [4][4];
@@ -82,34 +163,149 @@ module mcr_top
     .clk          (clk),
     .init_busy    (init_busy),
     .init_row     (init_row),
-    .access_valid (1'b0),
-    .access_write (1'b0),
-    .access_group (12'h000),
-    .write_data   ('0),
+    .access_valid (issue_job_q | issue_table_read_q | issue_table_write_q),
+    .access_write (issue_table_write_q),
+    .access_group (issue_group_q),
+    .write_data   (write_data_q),
     .row_q        (row_q),
     .partial_q    (partial_q)
   );
 
-  // SLICE PORTS
+  // LOOKUP PIPELINE
+  // Jobs and reads follow the table access through three stages, so that
+  // each reaches the row registers, the slices and the response FIFO in the
+  // same cycle as its row.
+  logic [2:0]  job_pipe_q;
+  logic [31:0] desc_pipe_q [3];
+  logic [3:0]  table_read_pipe_q;
+  logic [3:0]  slice_read_pipe_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      job_pipe_q <= '0;
+      table_read_pipe_q <= '0;
+      slice_read_pipe_q <= '0;
+    end else begin
+      job_pipe_q <= {job_pipe_q[1:0], issue_job_q};
+      table_read_pipe_q <= {table_read_pipe_q[2:0], issue_table_read_q};
+      slice_read_pipe_q <= {slice_read_pipe_q[2:0], issue_reg_read_q && issue_target_q != TARGET_TOP};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_pipe_q[0] <= issue_word_q;
+    desc_pipe_q[1] <= desc_pipe_q[0];
+    desc_pipe_q[2] <= desc_pipe_q[1];
+  end
+
+  // SLICE JOB PORTS
   logic [3:0]  slice_job_valid_q;
   logic [31:0] slice_job_desc_q [4];
-  logic [3:0]  slice_job_credit;
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      slice_job_valid_q <= '0;
+    else
+      slice_job_valid_q <= {4{job_pipe_q[2]}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++)
+      slice_job_desc_q[slice] <= desc_pipe_q[2];
+  end
+
+  // SLICE REGISTER BUS
   logic [3:0]  slice_reg_valid_q;
   logic [3:0]  slice_reg_write_q;
   logic [7:0]  slice_reg_addr_q [4];
   logic [31:0] slice_reg_wdata_q [4];
   logic [3:0]  slice_reg_rvalid;
   logic [31:0] slice_reg_rdata [4];
-  logic [7:0]  scan_link [5];
+  logic [3:0]  slice_reg_rvalid_q;
+  logic [31:0] slice_reg_rdata_q [4];
+  logic [31:0] slice_read_data;
 
-  assign slice_job_valid_q = '0;
-  assign slice_job_desc_q = '{default: '0};
-  assign slice_reg_valid_q = '0;
-  assign slice_reg_write_q = '0;
-  assign slice_reg_addr_q = '{default: '0};
-  assign slice_reg_wdata_q = '{default: '0};
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (rst_q) begin
+        slice_reg_valid_q[slice] <= 1'b0;
+        slice_reg_rvalid_q[slice] <= 1'b0;
+      end else begin
+        slice_reg_valid_q[slice] <= (issue_reg_read_q | issue_reg_write_q) && issue_target_q == 3'(slice + 1);
+        slice_reg_rvalid_q[slice] <= slice_reg_rvalid[slice];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_reg_write_q[slice] <= issue_reg_write_q;
+      slice_reg_addr_q[slice] <= issue_address_q;
+      slice_reg_wdata_q[slice] <= issue_word_q;
+      slice_reg_rdata_q[slice] <= slice_reg_rdata[slice];
+    end
+  end
+
+  // Reads of targets 5 to 7 reach no slice and so return zero.
+  always_comb begin
+    slice_read_data = '0;
+    for (int slice = 0; slice < 4; slice++)
+      slice_read_data |= slice_reg_rdata_q[slice] & {32{slice_reg_rvalid_q[slice]}};
+  end
+
+  // COPY COUNT
+  // The descriptor is taken from the copy beside slice 1, the nearest to
+  // the east edge.
+  mcr_copy_count u_copy_count (
+    .clk       (clk),
+    .rst_q     (rst_q),
+    .job_valid (slice_job_valid_q[1]),
+    .job_desc  (slice_job_desc_q[1]),
+    .partial_q (partial_q),
+    .cnt_valid (cnt_valid),
+    .cnt_count (cnt_count),
+    .cnt_desc  (cnt_desc)
+  );
+
+  // TOP REGISTERS
+  logic        top_read_valid;
+  logic [31:0] top_read_data;
+
+  mcr_top_regs u_top_regs (
+    .clk               (clk),
+    .rst_q             (rst_q),
+    .issue_reg_write_q (issue_reg_write_q),
+    .issue_reg_read_q  (issue_reg_read_q),
+    .issue_target_q    (issue_target_q),
+    .issue_address_q   (issue_address_q),
+    .drop_beats_q      (drop_beats_q),
+    .drop_packets_q    (drop_packets_q),
+    .job_counted       (cnt_valid),
+    .copies_counted    (cnt_valid ? cnt_count : 9'd0),
+    .credits           (credits),
+    .read_valid        (top_read_valid),
+    .read_data         (top_read_data)
+  );
+
+  // RESPONSES
+  // Table, slice and top reads all land here four cycles after issue, so the
+  // FIFO takes them in request order. The row register is zero in the
+  // cycle of a register read, since no bank was read for it.
+  mcr_rsp_fifo u_rsp_fifo (
+    .clk            (clk),
+    .rst_q          (rst_q),
+    .write_valid    (table_read_pipe_q[3] | slice_read_pipe_q[3] | top_read_valid),
+    .write_long     (table_read_pipe_q[3]),
+    .write_data     ({row_q[255:32], row_q[31:0] | slice_read_data | top_read_data}),
+    .release_record (response_release),
+    .rsp_ready      (rsp_ready),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data)
+  );
 
   // SLICES
+  logic [7:0] scan_link [5];
+
   assign scan_link[0] = scan_in;
   assign scan_out = scan_link[4];
 
@@ -204,13 +400,5 @@ module mcr_top
     .scan_in        (scan_link[3]),
     .scan_out       (scan_link[4])
   );
-
-  // OUTPUTS
-  assign job_ready = 1'b0;
-  assign rsp_valid = 1'b0;
-  assign rsp_data = '0;
-  assign cnt_valid = 1'b0;
-  assign cnt_count = '0;
-  assign cnt_desc = '0;
 
 endmodule

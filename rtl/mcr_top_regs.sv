@@ -1,0 +1,138 @@
+// Top registers: four 48-bit event counters, configuration and credits.
+module mcr_top_regs
+  import mcr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_q,
+  input  logic        issue_reg_write_q,
+  input  logic        issue_reg_read_q,
+  input  logic [2:0]  issue_target_q,
+  input  logic [7:0]  issue_address_q,
+  input  logic [2:0]  drop_beats_q,
+  input  logic [1:0]  drop_packets_q,
+  input  logic        job_counted,
+  input  logic [8:0]  copies_counted,
+  input  logic [15:0] credits,
+  output logic        read_valid,
+  output logic [31:0] read_data
+);
+
+  localparam int JOBS = 0;
+  localparam int COPIES = 1;
+  localparam int DROP_BEATS = 2;
+  localparam int DROP_PKTS = 3;
+
+  // ACCESS DELAY
+  // Accesses act four cycles after issue, so that a read answers in the same
+  // cycle as a table or slice read. Drops act one cycle earlier, so that a
+  // read sees exactly the drops of the beats ahead of it in the stream.
+  logic       access_read_q [4];
+  logic       access_write_q [4];
+  logic       access_mapped_q [4];
+  logic [3:0] access_address_q [4];
+  logic [2:0] drop_beats_delay_q [3];
+  logic [1:0] drop_packets_delay_q [3];
+  logic       top_target;
+
+  assign top_target = issue_target_q == TARGET_TOP;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      access_read_q <= '{default: 1'b0};
+      access_write_q <= '{default: 1'b0};
+      drop_beats_delay_q <= '{default: '0};
+      drop_packets_delay_q <= '{default: '0};
+    end else begin
+      access_read_q[0] <= issue_reg_read_q & top_target;
+      access_write_q[0] <= issue_reg_write_q & top_target;
+      for (int stage = 1; stage < 4; stage++) begin
+        access_read_q[stage] <= access_read_q[stage - 1];
+        access_write_q[stage] <= access_write_q[stage - 1];
+      end
+      drop_beats_delay_q[0] <= drop_beats_q;
+      drop_packets_delay_q[0] <= drop_packets_q;
+      for (int stage = 1; stage < 3; stage++) begin
+        drop_beats_delay_q[stage] <= drop_beats_delay_q[stage - 1];
+        drop_packets_delay_q[stage] <= drop_packets_delay_q[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_mapped_q[0] <= issue_address_q <= TOP_CREDITS;
+    access_address_q[0] <= issue_address_q[3:0];
+    for (int stage = 1; stage < 4; stage++) begin
+      access_mapped_q[stage] <= access_mapped_q[stage - 1];
+      access_address_q[stage] <= access_address_q[stage - 1];
+    end
+  end
+
+  // COUNTERS
+  logic        read_now;
+  logic        write_now;
+  logic [3:0]  address_now;
+  logic [3:0]  clear;
+  logic [3:0]  capture;
+  logic [47:0] counter_q [4];
+  logic [15:0] hold_q [4];
+  logic [8:0]  increment [4];
+
+  assign read_now = access_read_q[3];
+  assign write_now = access_write_q[3];
+  assign address_now = access_address_q[3];
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      clear[index] = write_now && access_mapped_q[3] && address_now == 4'(2 * index);
+      capture[index] = read_now && access_mapped_q[3] && address_now == 4'(2 * index);
+    end
+  end
+
+  // A job or copy event that meets a clear is lost, since it belongs to a
+  // job ahead of the clear. A drop that meets a clear belongs to a beat
+  // behind it and is kept.
+  always_comb begin
+    increment[JOBS] = clear[JOBS] ? 9'd0 : {8'd0, job_counted};
+    increment[COPIES] = clear[COPIES] ? 9'd0 : copies_counted;
+    increment[DROP_BEATS] = {6'd0, drop_beats_delay_q[2]};
+    increment[DROP_PKTS] = {7'd0, drop_packets_delay_q[2]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (rst_q) begin
+        counter_q[index] <= '0;
+        hold_q[index] <= '0;
+      end else begin
+        counter_q[index] <= (clear[index] ? 48'd0 : counter_q[index]) + {39'd0, increment[index]};
+        if (clear[index])
+          hold_q[index] <= '0;
+        else if (capture[index])
+          hold_q[index] <= counter_q[index][47:32];
+      end
+    end
+  end
+
+  // READ
+  logic [31:0] selected;
+
+  always_comb begin
+    selected = '0;
+    case ({4'h0, address_now})
+      TOP_JOBS_LO, TOP_COPIES_LO, TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO:
+        selected = counter_q[address_now[2:1]][31:0];
+      TOP_JOBS_HI, TOP_COPIES_HI, TOP_DROP_BEATS_HI, TOP_DROP_PKTS_HI:
+        selected = {16'd0, hold_q[address_now[2:1]]};
+      TOP_CONFIG:
+        selected = {16'd0, 8'(JOB_CREDITS), 8'(LANES)};
+      TOP_CREDITS:
+        selected = {16'd0, credits};
+      default:
+        selected = '0;
+    endcase
+  end
+
+  assign read_valid = read_now;
+  assign read_data = read_now && access_mapped_q[3] ? selected : 32'd0;
+
+endmodule
