@@ -293,6 +293,15 @@ class Replay:
         return "\n".join(lines)
 
 
+def check(lines, lanes=mcr.LANES, report=print, max_reported=20):
+    events, parse_errors = parse(lines)
+    replay = Replay(lanes, report, max_reported)
+    for text in parse_errors:
+        replay.error(None, text)
+    replay.run(events)
+    return replay
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check a testbench transaction log against the model.")
     parser.add_argument("log", nargs="?", help="log file, standard input if absent")
@@ -306,11 +315,7 @@ def main(argv=None):
     else:
         lines = sys.stdin.readlines()
 
-    events, parse_errors = parse(lines)
-    replay = Replay(args.lanes, max_reported=args.max_reported)
-    for text in parse_errors:
-        replay.error(None, text)
-    replay.run(events)
+    replay = check(lines, args.lanes, max_reported=args.max_reported)
     print(replay.summary())
     return 0 if not replay.errors else 1
 
