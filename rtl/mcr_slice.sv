@@ -15,7 +15,9 @@ module mcr_slice
   input  logic         reg_valid,
   input  logic         reg_write,
   input  logic [7:0]   reg_addr,
-  input  logic [31:0]  reg_wdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]  reg_wdata,          // a write only clears a counter
+  // verilator lint_on UNUSEDSIGNAL
   output logic         reg_rvalid,
   output logic [31:0]  reg_rdata,
 
@@ -39,43 +41,160 @@ module mcr_slice
     rst_q <= ~rst_n;
   end
 
-  // QUEUE BANKS
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic [7:0] port_room;
-    logic [1:0] stage_room;
-    logic copy_written;
-    logic desc_pulled;
-    logic request_empty;
-    logic [7:0][5:0] occupancy;
+  // JOB PIN REGISTERS
+  logic        job_valid_q;
+  logic [63:0] job_map_q;
+  logic [31:0] job_desc_q;
 
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      job_valid_q <= 1'b0;
+    end else begin
+      job_valid_q <= job_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_map_q <= job_map;
+    job_desc_q <= job_desc;
+  end
+
+  // JOB FIFO
+  logic        pop;
+  logic        head_valid;
+  logic        head_zero;
+  logic [63:0] head_map;
+  logic [31:0] head_desc;
+
+  mcr_job_fifo u_job_fifo (
+    .clk(clk),
+    .rst_q(rst_q),
+    .scan_en(scan_en),
+    .push(job_valid_q),
+    .push_map(job_map_q),
+    .push_desc(job_desc_q),
+    .pop(pop),
+    .head_valid(head_valid),
+    .head_zero(head_zero),
+    .head_map(head_map),
+    .head_desc(head_desc),
+    .credit(job_credit)
+  );
+
+  // DISPATCH
+  logic [LANES-1:0]       lane_free;
+  logic [LANES-1:0]       lane_load;
+  logic [LANES-1:0][63:0] lane_bitmap;
+  logic [LANES-1:0][63:0] older_map;
+
+  mcr_dispatch u_dispatch (
+    .clk(clk),
+    .rst_q(rst_q),
+    .head_valid(head_valid),
+    .head_zero(head_zero),
+    .pop(pop),
+    .lane_free(lane_free),
+    .lane_bitmap(lane_bitmap),
+    .lane_load(lane_load),
+    .older_map(older_map)
+  );
+
+  // PEEL LANES
+  logic [2*LANES-1:0]      entry_valid;
+  logic [2*LANES-1:0][5:0] entry_port;
+  logic [2*LANES-1:0]      entry_blocked;
+  logic [2*LANES-1:0]      entry_granted;
+  logic [LANES-1:0][31:0]  slot_desc;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    mcr_peel_lane u_lane (
+      .clk(clk),
+      .rst_q(rst_q),
+      .scan_en(scan_en),
+      .load(lane_load[lane]),
+      .load_map(head_map),
+      .load_desc(head_desc),
+      .older_map(older_map[lane]),
+      .bitmap(lane_bitmap[lane]),
+      .free(lane_free[lane]),
+      .entry_valid(entry_valid),
+      .entry_port(entry_port),
+      .entry_granted(entry_granted),
+      .slot_granted(entry_granted[2*lane +: 2]),
+      .slot_valid(entry_valid[2*lane +: 2]),
+      .slot_port(entry_port[2*lane +: 2]),
+      .slot_blocked(entry_blocked[2*lane +: 2]),
+      .slot_desc(slot_desc[lane])
+    );
+  end
+
+  // CROSSBAR
+  logic [BANKS-1:0][7:0]       port_room;
+  logic [BANKS-1:0][1:0]       stage_room;
+  logic [BANKS-1:0][1:0]       push_valid;
+  logic [BANKS-1:0][1:0][2:0]  push_port;
+  logic [BANKS-1:0][1:0][31:0] push_desc;
+
+  mcr_xbar u_xbar (
+    .clk(clk),
+    .rst_q(rst_q),
+    .entry_valid(entry_valid),
+    .entry_port(entry_port),
+    .entry_blocked(entry_blocked),
+    .slot_desc(slot_desc),
+    .entry_granted(entry_granted),
+    .port_room(port_room),
+    .stage_room(stage_room),
+    .push_valid(push_valid),
+    .push_port(push_port),
+    .push_desc(push_desc)
+  );
+
+  // QUEUE BANKS
+  logic [BANKS-1:0]           copy_written;
+  logic [BANKS-1:0]           desc_pulled;
+  logic [BANKS-1:0]           request_empty;
+  logic [BANKS-1:0][7:0][5:0] occupancy;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     mcr_qbank u_bank (
       .clk(clk),
       .rst_q(rst_q),
       .scan_en(scan_en),
-      .push_valid(2'b00),
-      .push_port('0),
-      .push_desc('0),
-      .port_room(port_room),
-      .stage_room(stage_room),
+      .push_valid(push_valid[bank]),
+      .push_port(push_port[bank]),
+      .push_desc(push_desc[bank]),
+      .port_room(port_room[bank]),
+      .stage_room(stage_room[bank]),
       .egr_req_valid(egr_req_valid[bank]),
       .egr_req_port(egr_req_port[3*bank +: 3]),
       .egr_desc_valid(egr_desc_valid[bank]),
       .egr_desc(egr_desc[32*bank +: 32]),
       .egr_nonempty(egr_nonempty[8*bank +: 8]),
-      .copy_written(copy_written),
-      .desc_pulled(desc_pulled),
-      .request_empty(request_empty),
-      .occupancy(occupancy)
+      .copy_written(copy_written[bank]),
+      .desc_pulled(desc_pulled[bank]),
+      .request_empty(request_empty[bank]),
+      .occupancy(occupancy[bank])
     );
   end
 
-  // UNUSED IN SKELETON
-  assign job_credit = 1'b0;
-  assign reg_rvalid = 1'b0;
-  assign reg_rdata = '0;
+  // REGISTERS
+  mcr_slice_regs u_regs (
+    .clk(clk),
+    .rst_q(rst_q),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_rvalid(reg_rvalid),
+    .reg_rdata(reg_rdata),
+    .copy_written(copy_written),
+    .desc_pulled(desc_pulled),
+    .request_empty(request_empty),
+    .occupancy(occupancy)
+  );
 
   // SCAN
-  // Chains are stitched after synthesis.
+  // The chains are stitched after synthesis.
   assign scan_out = scan_in;
 
 endmodule
