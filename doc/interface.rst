@@ -20,46 +20,46 @@ An input is sampled at the end of its cycle, and an output that is "shown in cyc
 A transfer on a valid/ready interface happens in every cycle in which both are high.
 Sizes that verification needs are collected here.
 
-====================  =============================================  =================================================
-name                  value                                          meaning
-====================  =============================================  =================================================
-``LANES``             5                                              peel lanes per slice (a package constant, 2 to 6)
-``JOB_CREDITS``       12                                             job FIFO entries per slice, and credits per slice
-``QUEUE_DEPTH``       32                                             descriptors held per egress port
-``EGRESS_LATENCY`` 3  cycles from an egress request to its response
-``FLAG_LAG``          2                                              see `Non-empty flags`_
-``RESET_CYCLES``      8                                              minimum number of cycles with ``rst_n`` low
-``INIT_CYCLES``       256                                            table initialisation after reset
-``RSP_DEPTH``         4                                              response records the top can hold
-====================  =============================================  =================================================
+==================  =====  =================================================
+name                value  meaning
+==================  =====  =================================================
+``LANES``           5      peel lanes per slice (a package constant, 2 to 6)
+``JOB_CREDITS``     12     job FIFO entries per slice, and credits per slice
+``QUEUE_DEPTH``     32     descriptors held per egress port
+``EGRESS_LATENCY``  3      cycles from an egress request to its response
+``FLAG_LAG``        2      see `Non-empty flags`_
+``RESET_CYCLES``    8      minimum number of cycles with ``rst_n`` low
+``INIT_CYCLES``     256    table initialisation after reset
+``RSP_DEPTH``       4      response records the top can hold
+==================  =====  =================================================
 
 Top ports
 ---------
 
-=======================  ===  =====  ==================================  ============================================
-port                     dir  width  edge                                use
-=======================  ===  =====  ==================================  ============================================
-``clk``                  in   1      west                                clock, 909 ps
-``rst_n``                in   1      west                                synchronous reset, active low
-``job_valid``            in   1      west                                job stream beat valid
-``job_ready``            out  1      west                                job stream ready
-``job_sop``              in   1      west                                first beat of a packet
-``job_data``             in   64     west                                beat
-``rsp_valid``            out  1      west                                response beat valid
-``rsp_ready``            in   1      west                                response ready
-``rsp_data``             out  64     west                                response beat
-``cnt_valid``            out  1      east                                copy count valid, one cycle per job
-``cnt_count``            out  9      east                                number of copies of the job (0 to 256)
-``cnt_desc``             out  32     east                                the job's descriptor
-``egrS_req_valid``       in   8      N/S                                 egress request of slice S, one bit per lane
-``egrS_req_port``        in   24     N/S                                 port bits 5 to 3, three bits per lane
-``egrS_desc_valid`` out  8    N/S    descriptor valid, one bit per lane
-``egrS_desc``            out  256    N/S                                 descriptor, 32 bits per lane
-``egrS_nonempty``        out  64     N/S                                 one flag per local port of slice S
-``scan_en``              in   1      west                                scan shift enable, 0 in functional operation
-``scan_in``              in   8      west                                scan chain inputs
-``scan_out``             out  8      west                                scan chain outputs
-=======================  ===  =====  ==================================  ============================================
+===================  ===  =====  ====  ============================================
+port                 dir  width  edge  use
+===================  ===  =====  ====  ============================================
+``clk``              in   1      west  clock, 909 ps
+``rst_n``            in   1      west  synchronous reset, active low
+``job_valid``        in   1      west  job stream beat valid
+``job_ready``        out  1      west  job stream ready
+``job_sop``          in   1      west  first beat of a packet
+``job_data``         in   64     west  beat
+``rsp_valid``        out  1      west  response beat valid
+``rsp_ready``        in   1      west  response ready
+``rsp_data``         out  64     west  response beat
+``cnt_valid``        out  1      east  copy count valid, one cycle per job
+``cnt_count``        out  9      east  number of copies of the job (0 to 256)
+``cnt_desc``         out  32     east  the job's descriptor
+``egrS_req_valid``   in   8      N/S   egress request of slice S, one bit per lane
+``egrS_req_port``    in   24     N/S   port bits 5 to 3, three bits per lane
+``egrS_desc_valid``  out  8      N/S   descriptor valid, one bit per lane
+``egrS_desc``        out  256    N/S   descriptor, 32 bits per lane
+``egrS_nonempty``    out  64     N/S   one flag per local port of slice S
+``scan_en``          in   1      west  scan shift enable, 0 in functional operation
+``scan_in``          in   8      west  scan chain inputs
+``scan_out``         out  8      west  scan chain outputs
+===================  ===  =====  ====  ============================================
 
 ``S`` is 0 to 3.
 The egress ports of slices 0 and 1 are on the north edge, those of slices 2 and 3 on the south edge.
@@ -189,12 +189,12 @@ Responses
 
 Table reads and register reads are answered on the response stream in request order.
 
-===============  =======================================  =========================================================
-request          beats                                    beats of the response
-===============  =======================================  =========================================================
-table read       4                                        bits 63:0 of the row first, then 127:64, 191:128, 255:192
-register read 1  bits 63:32 zero, bits 31:0 the register
-===============  =======================================  =========================================================
+=============  =====  =========================================================
+request        beats  beats of the response
+=============  =====  =========================================================
+table read     4      bits 63:0 of the row first, then 127:64, 191:128, 255:192
+register read  1      bits 63:32 zero, bits 31:0 the register
+=============  =====  =========================================================
 
 ``rsp_data`` holds its value while ``rsp_valid`` is high and ``rsp_ready`` is low.
 A table read returns the row as it stands at the read's place in the stream.
@@ -213,20 +213,20 @@ Writes to other addresses have no effect.
 Top registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  =============================================================  =========================================  ====================================================
-address  name                                                           kind                                       content
-=======  =============================================================  =========================================  ====================================================
-0x00     ``JOBS_LO``                                                    ctr                                        jobs issued to the slices, bits 31:0
-0x01     ``JOBS_HI``                                                    ctr                                        captured bits 47:32
-0x02     ``COPIES_LO``                                                  ctr                                        sum of all ``cnt_count`` values sent, bits 31:0
-0x03     ``COPIES_HI``                                                  ctr                                        captured bits 47:32
-0x04     ``DROP_BEATS_LO`` ctr beats dropped by the decoder, bits 31:0
-0x05     ``DROP_BEATS_HI`` ctr captured bits 47:32
-0x06     ``DROP_PKTS_LO`` ctr                                           packets dropped by the decoder, bits 31:0
-0x07     ``DROP_PKTS_HI`` ctr                                           captured bits 47:32
-0x08     ``CONFIG``                                                     ro                                         7:0 ``LANES``, 15:8 ``JOB_CREDITS``
-0x09     ``CREDITS``                                                    ro                                         bits ``4s+3`` to ``4s``: free credits of slice ``s``
-=======  =============================================================  =========================================  ====================================================
+=======  =================  ====  ====================================================
+address  name               kind  content
+=======  =================  ====  ====================================================
+0x00     ``JOBS_LO``        ctr   jobs issued to the slices, bits 31:0
+0x01     ``JOBS_HI``        ctr   captured bits 47:32
+0x02     ``COPIES_LO``      ctr   sum of all ``cnt_count`` values sent, bits 31:0
+0x03     ``COPIES_HI``      ctr   captured bits 47:32
+0x04     ``DROP_BEATS_LO``  ctr   beats dropped by the decoder, bits 31:0
+0x05     ``DROP_BEATS_HI``  ctr   captured bits 47:32
+0x06     ``DROP_PKTS_LO``   ctr   packets dropped by the decoder, bits 31:0
+0x07     ``DROP_PKTS_HI``   ctr   captured bits 47:32
+0x08     ``CONFIG``         ro    7:0 ``LANES``, 15:8 ``JOB_CREDITS``
+0x09     ``CREDITS``        ro    bits ``4s+3`` to ``4s``: free credits of slice ``s``
+=======  =================  ====  ====================================================
 
 Slice registers (target s+1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,7 +241,7 @@ address   name           kind  content
 0x04      ``EMPTY_LO``   ctr   egress requests that found an empty queue, bits 31:0
 0x05      ``EMPTY_HI``   ctr   captured bits 47:32
 0x08      ``CONFIG``     ro    7:0 ``LANES``, 15:8 ``JOB_CREDITS``, 23:16 ``EGRESS_LATENCY``
-0x40 + p  ``OCC[p]``     ro    5:0 descriptors in the queue of local port ``p`` (0 to 63)
+0x40 + p  ``OCC[p]``     ro    5:0 descriptors in the queue of local port ``p`` (0 to 32)
 ========  =============  ====  =============================================================
 
 Register accesses and jobs
