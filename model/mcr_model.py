@@ -1,5 +1,5 @@
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # SIZES
 LANES = 5
@@ -214,7 +214,7 @@ class Counter:
         self.exact = True
         self.hold_exact = True
         self.hold_mark = 0
-        self.clear_pending = False
+        self.clear_pending = None  # access number of a clear not yet bounded by a read
 
     def add(self, amount=1):
         self.value = (self.value + amount) & COUNTER_MASK
@@ -251,6 +251,7 @@ class ResponseBeat:
     slice_index: int = None
     egress_sensitive: bool = False
     egress_mark: int = 0
+    access: int = 0
 
     def matches(self, data):
         return ((data ^ self.value) & self.mask) == 0
@@ -283,6 +284,7 @@ class Slice:
         self.waiting = [deque() for _ in range(SLICE_PORTS)]  # copies held back by a full port
         self.counters = {name: Counter() for name in self.COUNTER_NAMES.values()}
         self.egress_events = 0
+        self.accesses = 0
 
     # COPIES
 
@@ -344,12 +346,13 @@ class Slice:
     def _egress_event(self):
         self.egress_events += 1
         for counter in self.counters.values():
-            if counter.clear_pending:
+            if counter.clear_pending is not None:
                 counter.exact = False
 
-    def settle(self):
+    def settle(self, before=None):
         for counter in self.counters.values():
-            counter.clear_pending = False
+            if counter.clear_pending is not None and (before is None or counter.clear_pending < before):
+                counter.clear_pending = None
 
     # REGISTERS
 
@@ -370,6 +373,11 @@ class Slice:
         return 0
 
     def read(self, address, settled):
+        self.accesses += 1
+        beat = self._read(address, settled)
+        return replace(beat, access=self.accesses)
+
+    def _read(self, address, settled):
         mark = self.egress_events
         counter = self._counter(address)
         if counter:
@@ -391,23 +399,19 @@ class Slice:
         return exact_beat(self.value(address), f"slice {self.index} {source}", slice_index=self.index)
 
     def write(self, address, settled):
+        self.accesses += 1
         if address in self.COUNTER_NAMES:
             counter = self.counters[self.COUNTER_NAMES[address]]
             counter.clear(settled)
-            counter.clear_pending = address != SLICE_COPIES_LO or self.waiting_copies > 0
+            if address != SLICE_COPIES_LO or self.waiting_copies > 0:
+                counter.clear_pending = self.accesses
 
 
 # TOP
 
 class Replicator:
-    """Transaction-level model of the whole block.
-
-    Feed it the accepted job stream beats with ``beat`` and the egress
-    answers with ``pull``.  It owes copy counts (``take_count``), response
-    beats (``take_response``) and per-port descriptors (``head``).  ``idle``
-    marks the point at which no job has been in flight for a while, which
-    makes counters and occupancies exact again.
-    """
+    """``idle`` must be called once no job has been in flight for a while, since
+    only then are counters and occupancies exact again."""
 
     TOP_COUNTER_NAMES = {
         TOP_JOBS_LO: "JOBS",
@@ -442,10 +446,6 @@ class Replicator:
         for packet in decoded.packets:
             self.execute(packet)
         return decoded
-
-    def beats(self, stream):
-        for sop, data in stream:
-            self.beat(sop, data)
 
     def packet(self, words):
         self.beat(1, words[0])
@@ -548,16 +548,12 @@ class Replicator:
         if beat.slice_index is None:
             return beat
         slice_model = self.slices[beat.slice_index]
-        slice_model.settle()
+        slice_model.settle(before=beat.access)
         if beat.egress_sensitive and slice_model.egress_events != beat.egress_mark:
-            beat = ResponseBeat(beat.value, beat.format_mask, beat.source, beat.format_mask,
-                                beat.slice_index, beat.egress_sensitive, beat.egress_mark)
+            beat = replace(beat, mask=beat.format_mask)
         return beat
 
     # EGRESS
-
-    def slice_port(self, port):
-        return self.slices[port // SLICE_PORTS], port % SLICE_PORTS
 
     def head(self, slice_index, port):
         return self.slices[slice_index].head(port)

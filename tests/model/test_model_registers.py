@@ -197,3 +197,13 @@ def test_clear_of_pulls_met_by_a_pull_before_next_read_frees_counter():
     assert read(model, 1, SLICE_PULLS_LO).mask == MASK64
     model.pull(0, 1)
     assert read(model, 1, SLICE_PULLS_LO).value == 1
+
+
+def test_read_issued_before_a_clear_does_not_bound_it():
+    model = busy_model()
+    model.idle()
+    model.beat(1, register_read_beat(1, SLICE_CONFIG))
+    write(model, 1, SLICE_PULLS_LO)
+    model.take_response()
+    model.pull(0, 1)
+    assert read(model, 1, SLICE_PULLS_LO).mask == LOW_WORD_FORMAT
