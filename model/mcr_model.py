@@ -294,11 +294,12 @@ class Slice:
 
     def job(self, quarter, desc):
         copies = 0
-        for port in range(SLICE_PORTS):
-            if (quarter >> port) & 1:
-                self.waiting[port].append(desc)
-                copies += 1
-                self._fill(port)
+        while quarter:
+            port = (quarter & -quarter).bit_length() - 1
+            quarter &= quarter - 1
+            self.waiting[port].append(desc)
+            self._fill(port)
+            copies += 1
         return copies
 
     def _fill(self, port):
