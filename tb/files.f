@@ -1,0 +1,28 @@
+rtl/mcr_pkg.sv
+rtl/mcr_copy_count.sv
+rtl/mcr_counter48.sv
+rtl/mcr_decoder.sv
+rtl/mcr_dispatch.sv
+rtl/mcr_icg.sv
+rtl/mcr_ingress.sv
+rtl/mcr_issue.sv
+rtl/mcr_job_fifo.sv
+rtl/mcr_lot.sv
+rtl/mcr_peel_lane.sv
+rtl/mcr_popcount.sv
+rtl/mcr_qbank.sv
+rtl/mcr_qbank_mem.sv
+rtl/mcr_rsp_fifo.sv
+rtl/mcr_slice.sv
+rtl/mcr_slice_regs.sv
+rtl/mcr_stage_fifo.sv
+rtl/mcr_table.sv
+rtl/mcr_table_group.sv
+rtl/mcr_tbank_mem.sv
+rtl/mcr_top.sv
+rtl/mcr_top_regs.sv
+rtl/mcr_xbar.sv
+sim/fakeram7_256x256.v
+sim/fakeregfile_128x64.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tb/mcr_tb.sv
