@@ -4,7 +4,7 @@ module mcr_copy_count (
   input  logic        rst_q,
   input  logic        job_valid,
   input  logic [31:0] job_desc,
-  input  logic [6:0]  partial_q [4][4],   // [group][quarter]
+  input  logic [5:0]  partial_q [4][8],   // [group][part]
   output logic        cnt_valid,
   output logic [8:0]  cnt_count,
   output logic [31:0] cnt_desc
@@ -13,15 +13,16 @@ module mcr_copy_count (
   // SUM
   // Only the group that holds the row has nonzero partial counts, so the
   // groups are ORed rather than added.
-  logic [6:0] quarter_count [4];
+  logic [5:0] part_count [8];
   logic [8:0] total;
 
   always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++)
-      quarter_count[quarter] = partial_q[0][quarter] | partial_q[1][quarter] | partial_q[2][quarter] | partial_q[3][quarter];
+    total = '0;
+    for (int part = 0; part < 8; part++) begin
+      part_count[part] = partial_q[0][part] | partial_q[1][part] | partial_q[2][part] | partial_q[3][part];
+      total += {3'b000, part_count[part]};
+    end
   end
-
-  assign total = ({2'b00, quarter_count[0]} + {2'b00, quarter_count[1]}) + ({2'b00, quarter_count[2]} + {2'b00, quarter_count[3]});
 
   // OUTPUT REGISTER
   logic       cnt_valid_q;

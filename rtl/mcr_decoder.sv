@@ -90,9 +90,16 @@ module mcr_decoder
   // The table banks take their write data straight from this register. It
   // is cleared by reset, so that initialisation writes zeros, and it holds
   // for two cycles after the last beat, since the next table write's first
-  // data beat can come no sooner.
+  // data beat can come no sooner. Its reset is a local copy, one cycle
+  // late, to keep 256 loads off rst_q.
+  logic clear_data_q;
+
   always_ff @(posedge clk) begin
-    if (rst_q)
+    clear_data_q <= rst_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_data_q)
       write_data_q <= '0;
     else if (data_beat)
       write_data_q[64 * data_beats_q +: 64] <= head_data;

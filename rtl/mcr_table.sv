@@ -8,7 +8,7 @@ module mcr_table (
   input  logic [11:0]  access_group,
   input  logic [255:0] write_data,
   output logic [255:0] row_q,
-  output logic [6:0]   partial_q [4][4]   // [group][quarter]
+  output logic [5:0]   partial_q [4][8]   // [group][part]
 );
 
   // GROUPS

@@ -10,7 +10,7 @@ module mcr_table_group #(
   input  logic [11:0]  access_group,
   input  logic [255:0] write_data,
   output logic [255:0] merged_q,
-  output logic [6:0]   partial_q [4]      // set bits per 64-bit quarter
+  output logic [5:0]   partial_q [8]      // set bits per 32-bit part
 );
 
   // ADDRESS REGISTER
@@ -92,12 +92,12 @@ module mcr_table_group #(
   end
 
   // PARTIAL COUNTS
-  logic [6:0] partial [4];
+  logic [5:0] partial [8];
 
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-    mcr_popcount #(.WIDTH(64)) u_count (
-      .bits  (merged_q[64 * quarter +: 64]),
-      .count (partial[quarter])
+  for (genvar part = 0; part < 8; part++) begin : g_part
+    mcr_popcount #(.WIDTH(32)) u_count (
+      .bits  (merged_q[32 * part +: 32]),
+      .count (partial[part])
     );
   end
 

@@ -157,7 +157,7 @@ module mcr_top
 
   // GROUP TABLE
   logic [255:0] row_q;
-  logic [6:0]   partial_q [4][4];
+  logic [5:0]   partial_q [4][8];
 
   mcr_table u_table (
     .clk          (clk),

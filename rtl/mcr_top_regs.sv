@@ -22,14 +22,23 @@ module mcr_top_regs
   localparam int DROP_BEATS = 2;
   localparam int DROP_PKTS = 3;
 
+  // LOCAL RESET
+  // The counters take their own copy of the reset, one cycle later, to keep
+  // the load off rst_q. No event reaches them in that cycle.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_q;
+  end
+
   // ACCESS DELAY
   // Accesses act four cycles after issue, so that a read answers in the same
   // cycle as a table or slice read. Drops act one cycle earlier, so that a
   // read sees exactly the drops of the beats ahead of it in the stream.
-  logic       access_read_q [4];
-  logic       access_write_q [4];
-  logic       access_mapped_q [4];
-  logic [3:0] access_address_q [4];
+  logic       access_read_q [3];
+  logic       access_write_q [3];
+  logic       access_mapped_q [3];
+  logic [3:0] access_address_q [3];
   logic [2:0] drop_beats_delay_q [3];
   logic [1:0] drop_packets_delay_q [3];
   logic       top_target;
@@ -45,13 +54,11 @@ module mcr_top_regs
     end else begin
       access_read_q[0] <= issue_reg_read_q & top_target;
       access_write_q[0] <= issue_reg_write_q & top_target;
-      for (int stage = 1; stage < 4; stage++) begin
-        access_read_q[stage] <= access_read_q[stage - 1];
-        access_write_q[stage] <= access_write_q[stage - 1];
-      end
       drop_beats_delay_q[0] <= drop_beats_q;
       drop_packets_delay_q[0] <= drop_packets_q;
       for (int stage = 1; stage < 3; stage++) begin
+        access_read_q[stage] <= access_read_q[stage - 1];
+        access_write_q[stage] <= access_write_q[stage - 1];
         drop_beats_delay_q[stage] <= drop_beats_delay_q[stage - 1];
         drop_packets_delay_q[stage] <= drop_packets_delay_q[stage - 1];
       end
@@ -61,53 +68,70 @@ module mcr_top_regs
   always_ff @(posedge clk) begin
     access_mapped_q[0] <= issue_address_q <= TOP_CREDITS;
     access_address_q[0] <= issue_address_q[3:0];
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       access_mapped_q[stage] <= access_mapped_q[stage - 1];
       access_address_q[stage] <= access_address_q[stage - 1];
     end
   end
 
+  // ACCESS DECODE
+  logic       read_q;
+  logic [3:0] address_q;
+  logic       mapped_q;
+  logic [3:0] clear_q;
+  logic [3:0] capture_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_q <= 1'b0;
+      clear_q <= '0;
+      capture_q <= '0;
+    end else begin
+      read_q <= access_read_q[2];
+      for (int index = 0; index < 4; index++) begin
+        clear_q[index] <= access_write_q[2] && access_mapped_q[2] && access_address_q[2] == 4'(2 * index);
+        capture_q[index] <= access_read_q[2] && access_mapped_q[2] && access_address_q[2] == 4'(2 * index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_q <= access_address_q[2];
+    mapped_q <= access_mapped_q[2];
+  end
+
   // COUNTERS
-  logic        read_now;
-  logic        write_now;
-  logic [3:0]  address_now;
-  logic [3:0]  clear;
-  logic [3:0]  capture;
   logic [47:0] counter_q [4];
   logic [15:0] hold_q [4];
   logic [8:0]  increment [4];
+  logic [8:0]  after_clear [4];
 
-  assign read_now = access_read_q[3];
-  assign write_now = access_write_q[3];
-  assign address_now = access_address_q[3];
-
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      clear[index] = write_now && access_mapped_q[3] && address_now == 4'(2 * index);
-      capture[index] = read_now && access_mapped_q[3] && address_now == 4'(2 * index);
-    end
-  end
+  assign increment[JOBS] = {8'd0, job_counted};
+  assign increment[COPIES] = copies_counted;
+  assign increment[DROP_BEATS] = {6'd0, drop_beats_delay_q[2]};
+  assign increment[DROP_PKTS] = {7'd0, drop_packets_delay_q[2]};
 
   // A job or copy event that meets a clear is lost, since it belongs to a
   // job ahead of the clear. A drop that meets a clear belongs to a beat
   // behind it and is kept.
-  always_comb begin
-    increment[JOBS] = clear[JOBS] ? 9'd0 : {8'd0, job_counted};
-    increment[COPIES] = clear[COPIES] ? 9'd0 : copies_counted;
-    increment[DROP_BEATS] = {6'd0, drop_beats_delay_q[2]};
-    increment[DROP_PKTS] = {7'd0, drop_packets_delay_q[2]};
-  end
+  assign after_clear[JOBS] = '0;
+  assign after_clear[COPIES] = '0;
+  assign after_clear[DROP_BEATS] = increment[DROP_BEATS];
+  assign after_clear[DROP_PKTS] = increment[DROP_PKTS];
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
-      if (rst_q) begin
+      if (reset_q) begin
         counter_q[index] <= '0;
         hold_q[index] <= '0;
       end else begin
-        counter_q[index] <= (clear[index] ? 48'd0 : counter_q[index]) + {39'd0, increment[index]};
-        if (clear[index])
+        if (clear_q[index])
+          counter_q[index] <= {39'd0, after_clear[index]};
+        else
+          counter_q[index] <= counter_q[index] + {39'd0, increment[index]};
+        if (clear_q[index])
           hold_q[index] <= '0;
-        else if (capture[index])
+        else if (capture_q[index])
           hold_q[index] <= counter_q[index][47:32];
       end
     end
@@ -118,11 +142,11 @@ module mcr_top_regs
 
   always_comb begin
     selected = '0;
-    case ({4'h0, address_now})
+    case ({4'h0, address_q})
       TOP_JOBS_LO, TOP_COPIES_LO, TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO:
-        selected = counter_q[address_now[2:1]][31:0];
+        selected = counter_q[address_q[2:1]][31:0];
       TOP_JOBS_HI, TOP_COPIES_HI, TOP_DROP_BEATS_HI, TOP_DROP_PKTS_HI:
-        selected = {16'd0, hold_q[address_now[2:1]]};
+        selected = {16'd0, hold_q[address_q[2:1]]};
       TOP_CONFIG:
         selected = {16'd0, 8'(JOB_CREDITS), 8'(LANES)};
       TOP_CREDITS:
@@ -132,7 +156,7 @@ module mcr_top_regs
     endcase
   end
 
-  assign read_valid = read_now;
-  assign read_data = read_now && access_mapped_q[3] ? selected : 32'd0;
+  assign read_valid = read_q;
+  assign read_data = read_q && mapped_q ? selected : 32'd0;
 
 endmodule
