@@ -1,0 +1,3 @@
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+TOOL_VERSIONS = gatesyn --version; laypnr --version
