@@ -1,0 +1,103 @@
+include tools/tools.mk
+
+NUM_THREADS ?= 4
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR NUM_THREADS
+
+RTL := rtl/mcr_pkg.sv $(filter-out rtl/mcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := flow/load.tcl
+
+# LEVELS
+DESIGN_slice := mcr_slice
+SDC_slice ?= constraints/mcr_slice_func.sdc
+MACRO_LEFS_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+BLACKBOXES_slice :=
+
+DESIGN_top := mcr_top
+SDC_top ?= constraints/mcr_top_func.sdc
+MACRO_LEFS_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/slice/mcr_slice.lef
+MACRO_LIBS_top := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+BLACKBOXES_top := mcr_slice
+
+# CONTENT HASHES
+# A stage reruns when the bytes of its inputs change, not their dates, since
+# the checkout is laid anew in every session.
+define update_hash
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^); $(TOOL_VERSIONS); } 2>&1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+
+# SYNTHESIS
+define SYNTH_RULES
+$(BUILD)/$(1)/synth.sha: $(RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(DESIGN_$(1))_*) FORCE
+	$$(update_hash)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports/synth
+	SYNTH_TOP=$(DESIGN_$(1)) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_OUT=$(BUILD)/$(1)/reports/synth SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" SYNTH_MACRO_LEFS="$(filter $(PLATFORM_DIR)/%,$(MACRO_LEFS_$(1)))" \
+	$(SYNTHESIZE) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	cp $(BUILD)/$(1)/reports/synth/synth.v $$@
+endef
+
+# LAYOUT STAGES
+# A stage reads the database of the one before and writes its own.
+stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl) flow/$(2).tcl)
+
+define STAGE_RULES
+$(BUILD)/$(1)/$(2).sha: $(3) $(call stage_script,$(1),$(2)) flow/settings_$(1).tcl $(FLOW_COMMON) $(wildcard constraints/$(DESIGN_$(1))_*) FORCE
+	$$(update_hash)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) IN=$(3) OUT=$$@ SDC=$(SDC_$(1)) \
+	REPORTS=$(BUILD)/$(1)/reports/$(2) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	$(LAYOUT) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+define LEVEL_RULES
+$(eval $(call SYNTH_RULES,$(1)))
+$(eval $(call STAGE_RULES,$(1),floorplan,$(BUILD)/$(1)/synth.v))
+$(eval $(call STAGE_RULES,$(1),tap,$(BUILD)/$(1)/floorplan.odb))
+$(eval $(call STAGE_RULES,$(1),pdn,$(BUILD)/$(1)/tap.odb))
+$(eval $(call STAGE_RULES,$(1),scan_swap,$(BUILD)/$(1)/pdn.odb))
+$(eval $(call STAGE_RULES,$(1),global_place,$(BUILD)/$(1)/scan_swap.odb))
+$(eval $(call STAGE_RULES,$(1),scan_stitch,$(BUILD)/$(1)/global_place.odb))
+$(eval $(call STAGE_RULES,$(1),place,$(BUILD)/$(1)/scan_stitch.odb))
+endef
+
+$(eval $(call LEVEL_RULES,slice))
+$(eval $(call LEVEL_RULES,top))
+
+# The top's synthesis and floorplan read the placed slice's abstract.
+$(BUILD)/top/floorplan.sha: $(BUILD)/slice/mcr_slice.lef
+
+$(BUILD)/slice/abstract.sha: $(BUILD)/slice/place.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
+	$(update_hash)
+
+$(BUILD)/slice/mcr_slice.lef: $(BUILD)/slice/abstract.sha
+	LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/place.odb OUT=$@ SDC=$(SDC_slice) \
+	REPORTS=$(BUILD)/slice/reports/abstract MACRO_LEFS="$(MACRO_LEFS_slice)" MACRO_LIBS="$(MACRO_LIBS_slice)" \
+	$(LAYOUT) flow/abstract.tcl > $(BUILD)/slice/logs/abstract.log 2>&1 || { tail -20 $(BUILD)/slice/logs/abstract.log; exit 1; }
+
+# PICTURES
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/draw.tcl
+	LEVEL=$* IN=$(BUILD)/$*/place.def OUT=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw.log 2>&1
+
+# TARGETS
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top pictures
+synth-slice: $(BUILD)/slice/synth.v
+floorplan-slice: $(BUILD)/slice/pdn.odb
+place-slice: $(BUILD)/slice/place.odb
+abstract-slice: $(BUILD)/slice/mcr_slice.lef
+synth-top: $(BUILD)/top/synth.v
+floorplan-top: $(BUILD)/top/pdn.odb
+place-top: $(BUILD)/top/place.odb
+pictures: $(BUILD)/slice/place.png $(BUILD)/top/place.png

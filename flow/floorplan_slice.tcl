@@ -1,0 +1,168 @@
+source [file dirname [info script]]/load.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# QUEUE MACROS BY EGRESS LANE
+# Each macro is matched to the lane whose descriptor outputs its read data
+# reaches, so the row order follows the data flow and not the names.
+proc lanes_reached {macro depth} {
+  set lanes {}
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^egr_desc\[(\d+)\]$} [$bterm getName] -> bit]} {
+          dict set lanes [expr {$bit / 32}] 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $lanes]
+}
+
+set bank_macro [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $queue_macro} continue
+  set lanes [lanes_reached $inst 8]
+  if {[llength $lanes] != 1} {
+    error "queue macro [$inst getName] reaches egress lanes {$lanes}, expected one"
+  }
+  dict set bank_macro [lindex $lanes 0] $inst
+}
+if {[dict size $bank_macro] != 8} {
+  error "found [dict size $bank_macro] queue macros on distinct lanes, expected 8"
+}
+
+# OUTLINE
+# The core width is fixed by the top. Its height gives the target utilization
+# for the cells after scan swap, taps, clock and repair buffers, over the core
+# less the macros and their halos.
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    set scan_growth [expr {$scan_growth + $twin_area - $area}]
+  }
+}
+set macro_master [$db findMaster $queue_macro]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set macro_blocked [expr {8 * ($macro_width + 2 * $macro_halo) * ($macro_height + $macro_halo)}]
+set placed_area [expr {($cell_area + $scan_growth) * $layout_growth}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {($placed_area / $target_utilization + $macro_blocked) / $core_width}]
+# The macro column sets the least height, with a few rows beneath it.
+set core_height [expr {max($core_height, $macro_height + $macro_halo + 2.16)}]
+# Whole groups of four rows keep the rails of both supplies at the edges.
+set core_height [expr {ceil($core_height / 1.08) * 1.08}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "slice outline %.2f x %.2f um: cells %.0f um2, scan %.0f um2, placed estimate %.0f um2" \
+  $die_width $die_height $cell_area $scan_growth $placed_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+# One macro at the east end of each lane, flush with the egress edge, with its
+# pins facing west to that bank's logic.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set lane_width [expr {($core_right - $core_left) / 8.0}]
+# On a multiple of the M4 pitch the macro's pins fall on tracks.
+set macro_y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
+dict for {lane macro} $bank_macro {
+  # Snapped down to the placement grid so that the last one stays in the core.
+  set macro_x [expr {$core_left + ($lane + 1) * $lane_width - $macro_width}]
+  set macro_x [expr {floor($macro_x / 0.054) * 0.054}]
+  place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation R0
+  $macro setPlacementStatus FIRM
+}
+
+# PINS
+proc place_edge_pins {names edge start pitch} {
+  global pin_layer die_height
+  set y [expr {$edge eq "north" ? $die_height : 0}]
+  set x $start
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+proc bus {name high low} {
+  set bits {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Egress lane b sits over the logic west of its macro.
+set lane_pitch 0.576
+dict for {lane macro} $bank_macro {
+  set names [list "egr_req_valid\[$lane\]"]
+  lappend names {*}[bus egr_req_port [expr {3 * $lane + 2}] [expr {3 * $lane}]]
+  lappend names "egr_desc_valid\[$lane\]"
+  lappend names {*}[bus egr_desc [expr {32 * $lane + 31}] [expr {32 * $lane}]]
+  for {set port $lane} {$port < 64} {incr port 8} {
+    lappend names "egr_nonempty\[$port\]"
+  }
+  set logic_width [expr {$lane_width - $macro_width - $macro_halo}]
+  set start [expr {$core_left + $lane * $lane_width + ($logic_width - [llength $names] * $lane_pitch) / 2}]
+  place_edge_pins $names north $start $lane_pitch
+}
+
+# Band-side pins in the middle of the south edge, clk at the centre.
+set band_pitch 0.288
+set west_side [concat [bus scan_in 7 0] scan_en \
+  reg_valid reg_write [bus reg_addr 7 0] [bus reg_wdata 31 0] reg_rvalid [bus reg_rdata 31 0] rst_n]
+set east_side [concat job_valid job_credit [bus job_map 63 0] [bus job_desc 31 0] [bus scan_out 7 0]]
+set middle [expr {$die_width / 2}]
+place_edge_pins $west_side south [expr {$middle - ([llength $west_side] + 1) * $band_pitch}] $band_pitch
+place_edge_pins clk south $middle $band_pitch
+place_edge_pins $east_side south [expr {$middle + $band_pitch}] $band_pitch
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+write_db $::env(OUT)

@@ -1,0 +1,31 @@
+# CELLS
+# Same bar as synthesis: no flop without a scan twin, no fractional drives.
+set dont_use {
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+set tap_master TAPCELL_ASAP7_75t_L
+
+# FLOORPLAN
+set die_width 335.0
+set core_margin 1.08
+set target_utilization 0.62
+# Taps, clock and repair buffers on top of the scan netlist's cell area.
+set layout_growth 1.12
+set macro_halo 2.0
+set queue_macro fakeregfile_128x64
+set pin_layer M5
+
+# TAPS
+# Taps stand at twice this pitch in each row, staggered by one pitch between
+# rows, so every well sees one at least every 25 um.
+set tap_distance 25
+
+# POWER GRID
+set strap_pitch 5.4
+set bank_strap_pitch 1.08
+
+# PLACEMENT
+set place_density 0.68
+set scan_chains 8
+set scan_tail {port scan_out}
