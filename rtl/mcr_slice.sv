@@ -155,6 +155,7 @@ module mcr_slice
   logic [BANKS-1:0]           desc_pulled;
   logic [BANKS-1:0]           request_empty;
   logic [BANKS-1:0][7:0][5:0] occupancy;
+  logic [BANKS-1:0][7:0]      bank_nonempty;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     mcr_qbank u_bank (
@@ -170,12 +171,17 @@ module mcr_slice
       .egr_req_port(egr_req_port[3*bank +: 3]),
       .egr_desc_valid(egr_desc_valid[bank]),
       .egr_desc(egr_desc[32*bank +: 32]),
-      .egr_nonempty(egr_nonempty[8*bank +: 8]),
+      .egr_nonempty(bank_nonempty[bank]),
       .copy_written(copy_written[bank]),
       .desc_pulled(desc_pulled[bank]),
       .request_empty(request_empty[bank]),
       .occupancy(occupancy[bank])
     );
+
+    // Local port p sits in bank p mod 8, row p / 8.
+    for (genvar row = 0; row < 8; row++) begin : g_flag
+      assign egr_nonempty[8 * row + bank] = bank_nonempty[bank][row];
+    end
   end
 
   // REGISTERS
