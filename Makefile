@@ -5,7 +5,9 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR NUM_THREADS
 
-RTL := rtl/mcr_pkg.sv $(filter-out rtl/mcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A trial of another package (LANES) names its own copy here.
+RTL_PACKAGE ?= rtl/mcr_pkg.sv
+RTL := $(RTL_PACKAGE) $(filter-out rtl/mcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/load.tcl
 
 # LEVELS
@@ -18,7 +20,7 @@ BLACKBOXES_slice :=
 DESIGN_top := mcr_top
 SDC_top ?= constraints/mcr_top_func.sdc
 MACRO_LEFS_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/slice/mcr_slice.lef
-MACRO_LIBS_top := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+MACRO_LIBS_top := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(BUILD)/slice/mcr_slice_ss.lib
 BLACKBOXES_top := mcr_slice
 
 # CONTENT HASHES
@@ -75,8 +77,10 @@ endef
 $(eval $(call LEVEL_RULES,slice))
 $(eval $(call LEVEL_RULES,top))
 
-# The top's synthesis and floorplan read the placed slice's abstract.
-$(BUILD)/top/floorplan.sha: $(BUILD)/slice/mcr_slice.lef
+# The top's synthesis and floorplan read the placed slice's abstract and
+# timing view.
+$(BUILD)/top/synth.sha $(BUILD)/top/floorplan.sha: $(BUILD)/slice/mcr_slice.lef $(BUILD)/slice/mcr_slice_ss.lib
+$(BUILD)/slice/mcr_slice_ss.lib: $(BUILD)/slice/mcr_slice.lef
 
 $(BUILD)/slice/abstract.sha: $(BUILD)/slice/place.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
@@ -87,9 +91,12 @@ $(BUILD)/slice/mcr_slice.lef: $(BUILD)/slice/abstract.sha
 	$(LAYOUT) flow/abstract.tcl > $(BUILD)/slice/logs/abstract.log 2>&1 || { tail -20 $(BUILD)/slice/logs/abstract.log; exit 1; }
 
 # PICTURES
+RESOLUTION_slice := 0.3
+RESOLUTION_top := 0.5
+
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/draw.tcl
-	LEVEL=$* IN=$(BUILD)/$*/place.def OUT=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw.log 2>&1
+	IN=$(BUILD)/$*/place.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" RESOLUTION=$(RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw.log 2>&1
 
 # TARGETS
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top pictures

@@ -9,12 +9,15 @@ foreach view $::env(MACRO_LEFS) {
 }
 read_def $::env(IN)
 
-# Supply straps hide the cells at this scale, so only M5 and M6 stay, faint.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -resolution $::env(RESOLUTION) $::env(OUT)
+# Supply straps hide the cells at this scale, so the picture leaves them out.
+set options {}
+foreach {control value} {
+  Nets/Power false
+  Nets/Ground false
+  Layers/M5 false
+  Layers/M6 false
+  Layers/M4 false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(OUT)
