@@ -1,0 +1,32 @@
+# BUDGET SET
+source [file join $constraints_dir mcr_slice_budget_first.tcl]
+
+# DRIVERS AND LOADS
+# Timing views are written with port_drivers set to 0, because the clock
+# port's driver would otherwise be counted into every arc of the view.
+if {![info exists ::port_drivers] || $::port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [get_ports {job_credit reg_rvalid reg_rdata* scan_out*}]    ;# band flop and channel wire
+set_load 3 [get_ports {egr_desc_valid* egr_desc* egr_nonempty*}]       ;# port buffer and strip wire
+
+# Budgets count from the mean clock arrival at the slice's registers, which
+# becomes a reference pin once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# BAND EDGE
+set band_inputs [get_ports {rst_n job_valid job_map* job_desc* reg_valid reg_write reg_addr* reg_wdata* scan_en scan_in*}]
+set band_outputs [get_ports {job_credit reg_rvalid reg_rdata* scan_out*}]
+set_input_delay {*}$outside -max [expr {$budget(band_input) * $period}] $band_inputs
+set_input_delay {*}$outside -min $budget(input_hold_ps) $band_inputs
+set_output_delay {*}$outside -max [expr {$budget(band_output) * $period}] $band_outputs
+set_output_delay {*}$outside -min 0 $band_outputs
+
+# EGRESS EDGE
+set egress_inputs [get_ports {egr_req_valid* egr_req_port*}]
+set egress_outputs [get_ports {egr_desc_valid* egr_desc* egr_nonempty*}]
+set_input_delay {*}$outside -max [expr {$budget(egress_input) * $period}] $egress_inputs
+set_input_delay {*}$outside -min $budget(input_hold_ps) $egress_inputs
+set_output_delay {*}$outside -max [expr {$budget(egress_output) * $period}] $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs

@@ -1,0 +1,27 @@
+set constraints_dir [file dirname [info script]]
+
+# CLOCK
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The flow reads this file again once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The queue macro has a typical view only, so it carries 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Shift mode holds scan_en high, so every flop takes its scan input and
+# every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join $constraints_dir mcr_slice_ports.tcl]
