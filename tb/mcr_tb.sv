@@ -486,11 +486,12 @@ module mcr_tb;
 
   function automatic void check_unknown();
     if ($isunknown({job_ready, rsp_valid, rsp_data, cnt_valid, cnt_count, cnt_desc, scan_out}))
-      mismatch($sformatf("X or Z on a stream output: job_ready %b rsp_valid %b cnt_valid %b scan_out %b",
-                         job_ready, rsp_valid, cnt_valid, scan_out));
+      mismatch($sformatf("X or Z on an output: job_ready %b rsp_valid %b rsp_data %h cnt_valid %b cnt_count %h cnt_desc %h scan_out %b",
+                         job_ready, rsp_valid, rsp_data, cnt_valid, cnt_count, cnt_desc, scan_out));
     for (int s = 0; s < 4; s++)
       if ($isunknown({desc_valid[s], desc[s], nonempty[s]}))
-        mismatch($sformatf("X or Z on the egress outputs of slice %0d", s));
+        mismatch($sformatf("X or Z on the egress outputs of slice %0d: desc_valid %b nonempty %h desc %h",
+                           s, desc_valid[s], nonempty[s], desc[s]));
     if (cnt_count > 9'd256)
       mismatch($sformatf("cnt_count %0d exceeds 256", cnt_count));
   endfunction
