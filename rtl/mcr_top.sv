@@ -49,7 +49,7 @@ module mcr_top
   output logic [7:0]   scan_out
 );
 
-  // RESET
+  // RESET AND INITIALISATION
   logic rst_q;
   logic init_busy;
   logic [7:0] init_row;
@@ -70,6 +70,8 @@ module mcr_top
     end
   end
 
+  // One register per slice, placed beside it. These match ready_enable_q in
+  // the ingress, so job_ready rises in the cycle the slices leave reset.
   always_ff @(posedge clk) begin
     slice_rst_n_q <= {4{~(rst_q | init_busy)}};
   end
@@ -172,9 +174,8 @@ module mcr_top
   );
 
   // LOOKUP PIPELINE
-  // Jobs and reads follow the table access through three stages, so that
-  // each reaches the row registers, the slices and the response FIFO in the
-  // same cycle as its row.
+  // Jobs and reads follow their table access down the pipeline, so that each
+  // reaches the slices or the response FIFO in the cycle its row does.
   logic [2:0]  job_pipe_q;
   logic [31:0] desc_pipe_q [3];
   logic [3:0]  table_read_pipe_q;

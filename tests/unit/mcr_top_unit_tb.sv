@@ -226,6 +226,8 @@ module mcr_top_unit_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (cycle > 3 && $isunknown({job_ready, rsp_valid, cnt_valid}))
+      fail("control output unknown");
     transferred = job_valid && job_ready;
     // a beat taken in a cycle with rst_n low is discarded
     if (!rst_n) begin
@@ -401,7 +403,8 @@ module mcr_top_unit_tb;
 
   // RUN
   initial begin
-    int packets = 3000;
+    int packets;
+    packets = 3000;
     void'($value$plusargs("packets=%d", packets));
     ready_cycle = -1;
     last_low_cycle = 0;
