@@ -64,7 +64,8 @@ module mcr_decoder
   logic        data_beat;
   logic        last_data_beat;
 
-  assign data_beat = pop && !head_sop && assembling_q;
+  // A beat without job_sop never waits, so this skips the issue checks.
+  assign data_beat = head_valid && !head_sop && assembling_q;
   assign last_data_beat = data_beat && data_beats_q == 2'd3;
 
   always_ff @(posedge clk) begin
