@@ -33,7 +33,8 @@ set core_right [microns [$core xMax]]
 # MX, so that every egress edge faces the die edge and every job port the band.
 set north_y [expr {$die_height - $egress_strip - $slice_height}]
 set south_y $egress_strip
-set east_x [expr {$die_width - $core_margin - $slice_width}]
+# Snapped down to the track grid, as the placer would snap it up.
+set east_x [expr {floor(($core_right - $slice_width) / 0.048) * 0.048}]
 set slice_places [dict create \
   u_slice0 [list $core_margin $north_y R0] \
   u_slice1 [list $east_x $north_y R0] \
@@ -144,6 +145,39 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced] > 0} {
   error "ports without a pin: $unplaced"
+}
+
+# EGRESS PORT BUFFERS
+# One buffer per egress port and no register, placed in the strip straight
+# beside its pin. They are marked dont_touch, or the repair steps would take
+# them out again as plain wire buffers.
+set buffer_master [$db findMaster $egress_buffer]
+set strip_rows [expr {($egress_strip - $core_margin) / 2}]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match egr* $port]} continue
+  set outer_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block "${port}_buffered"]
+  set buffer [odb::dbInst_create $block $buffer_master "egress_buffer_$port"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $outer_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$buffer findITerm A] connect $outer_net
+    [$buffer findITerm Y] connect $inner_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] > $dbu * $die_height / 2 ? ($die_height - $core_margin - $strip_rows) : ($core_margin + $strip_rows)}]
+  $buffer setLocation $x [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 write_db $::env(OUT)

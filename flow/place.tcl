@@ -24,13 +24,24 @@ report_tns >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   > $reports/setup_paths.txt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/setup_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
 
+# Utilization counts cells and taps over the rows, which the taps cut around
+# the macros and their halos.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set cell_area 0.0
 set counts [dict create cells 0 taps 0 flops 0 clock_gates 0 slvt 0 buffers 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   set name [$master getName]
   if {[string match TAPCELL* $name]} {
     dict incr counts taps
@@ -47,6 +58,9 @@ dict for {key value} $counts {
   puts $out "$key $value"
 }
 puts $out [format "slvt_share %.3f" [expr {double([dict get $counts slvt]) / [dict get $counts cells]}]]
+puts $out [format "cell_area_um2 %.0f" $cell_area]
+puts $out [format "row_area_um2 %.0f" $row_area]
+puts $out [format "utilization %.3f" [expr {$cell_area / $row_area}]]
 close $out
 
 write_db $::env(OUT)

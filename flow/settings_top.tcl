@@ -15,9 +15,10 @@ set slice_gap 10.0
 set egress_strip 5.4
 # A pair's 1,046 pins on M4 face each other across this channel.
 set pair_channel 16.0
-set macro_halo 1.0
+set macro_halo 2.0
 set edge_pin_layer M4
 set egress_pin_layer M5
+set egress_buffer BUFx4_ASAP7_75t_L
 
 # TAPS
 set tap_distance 25
