@@ -6,6 +6,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock pins may reach 60 ps at the typical corner, and slews at SS run about
+# 1.5 times those at TT, so the tree is held to 80 ps at every corner.
+set_max_transition 80 -clock_path [get_clocks clk]
+
 # The flow reads this file again once the tree is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
