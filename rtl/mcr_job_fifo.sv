@@ -22,27 +22,28 @@ module mcr_job_fifo
   output logic        credit
 );
 
-  localparam int INDEX_WIDTH = $clog2(JOB_CREDITS);
+  localparam int FILL_WIDTH = $clog2(JOB_CREDITS + 1);
 
   // POINTERS
-  logic [INDEX_WIDTH-1:0] write_index;
-  logic [INDEX_WIDTH-1:0] read_index;
-  logic [INDEX_WIDTH:0]   fill;
+  // One-hot rings, so the head select is a plain AND-OR.
+  logic [JOB_CREDITS-1:0] write_select;
+  logic [JOB_CREDITS-1:0] read_select;
+  logic [FILL_WIDTH-1:0]  fill;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      write_index <= '0;
-      read_index <= '0;
+      write_select <= JOB_CREDITS'(1);
+      read_select <= JOB_CREDITS'(1);
       fill <= '0;
       credit <= 1'b0;
     end else begin
       if (push) begin
-        write_index <= (write_index == INDEX_WIDTH'(JOB_CREDITS - 1)) ? '0 : write_index + 1'b1;
+        write_select <= {write_select[JOB_CREDITS-2:0], write_select[JOB_CREDITS-1]};
       end
       if (pop) begin
-        read_index <= (read_index == INDEX_WIDTH'(JOB_CREDITS - 1)) ? '0 : read_index + 1'b1;
+        read_select <= {read_select[JOB_CREDITS-2:0], read_select[JOB_CREDITS-1]};
       end
-      fill <= fill + {{INDEX_WIDTH{1'b0}}, push} - {{INDEX_WIDTH{1'b0}}, pop};
+      fill <= fill + FILL_WIDTH'(push) - FILL_WIDTH'(pop);
       credit <= pop;
     end
   end
@@ -62,7 +63,7 @@ module mcr_job_fifo
 
     mcr_icg u_gate (
       .clk(clk),
-      .enable(push & (write_index == INDEX_WIDTH'(entry))),
+      .enable(push & write_select[entry]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -79,8 +80,15 @@ module mcr_job_fifo
   end
 
   // HEAD SELECT
-  assign head_map = entry_map[read_index];
-  assign head_desc = entry_desc[read_index];
-  assign head_zero = entry_zero[read_index];
+  always_comb begin
+    head_map = '0;
+    head_desc = '0;
+    head_zero = 1'b0;
+    for (int entry = 0; entry < JOB_CREDITS; entry++) begin
+      head_map = head_map | (read_select[entry] ? entry_map[entry] : 64'd0);
+      head_desc = head_desc | (read_select[entry] ? entry_desc[entry] : 32'd0);
+      head_zero = head_zero | (read_select[entry] & entry_zero[entry]);
+    end
+  end
 
 endmodule

@@ -23,6 +23,8 @@ module mcr_peel_lane
   input  logic [1:0]                    slot_granted,
   output logic [1:0]                    slot_valid,
   output logic [1:0][5:0]               slot_port,
+  output logic [1:0][7:0]               slot_bank,      // one-hot copies of the port
+  output logic [1:0][7:0]               slot_row,
   output logic [1:0]                    slot_blocked,
   output logic [31:0]                   slot_desc
 );
@@ -141,9 +143,31 @@ module mcr_peel_lane
     .gated_clk(slot_clk)
   );
 
+  // The crossbar requests from one-hot copies of the port, which come
+  // straight from the find and spare the decode on the grant path.
+  logic [1:0][7:0] bank_hot;
+  logic [1:0][7:0] row_hot;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      bank_hot[0][index] = 1'b0;
+      bank_hot[1][index] = 1'b0;
+      row_hot[0][index] = 1'b0;
+      row_hot[1][index] = 1'b0;
+      for (int other = 0; other < 8; other++) begin
+        bank_hot[0][index] = bank_hot[0][index] | first_hot[8 * other + index];
+        bank_hot[1][index] = bank_hot[1][index] | second_hot[8 * other + index];
+        row_hot[0][index] = row_hot[0][index] | first_hot[8 * index + other];
+        row_hot[1][index] = row_hot[1][index] | second_hot[8 * index + other];
+      end
+    end
+  end
+
   always_ff @(posedge slot_clk) begin
     slot_port[0] <= first_index;
     slot_port[1] <= second_index;
+    slot_bank <= bank_hot;
+    slot_row <= row_hot;
     slot_desc <= descriptor;
   end
 

@@ -147,7 +147,8 @@ module mcr_qbank
 
   // PORT UPDATE
   // The crossbar never grants one port twice in a cycle, so each port
-  // reserves at most one entry per cycle.
+  // reserves at most one entry per cycle. The grant comes late, so both
+  // outcomes of the reserved count are formed ahead and the grant picks one.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       logic reserve;
@@ -155,14 +156,16 @@ module mcr_qbank
       logic written;
       logic pulled;
       logic [5:0] count_next;
-      logic [5:0] reserved_next;
+      logic [5:0] kept;
+      logic [5:0] kept_plus_one;
 
       reserve = (push_valid[0] & (push_port[0] == 3'(port))) | (push_valid[1] & (push_port[1] == 3'(port)));
       advance = stage_valid & (stage_port == 3'(port));
       written = write_valid & (write_port == 3'(port));
       pulled = hit & (request_port == 3'(port));
       count_next = count[port] + {5'd0, written} - {5'd0, pulled};
-      reserved_next = reserved[port] + {5'd0, reserve} - {5'd0, pulled};
+      kept = reserved[port] - {5'd0, pulled};
+      kept_plus_one = reserved[port] + {5'd0, ~pulled};
 
       if (rst_q) begin
         head[port] <= '0;
@@ -175,8 +178,8 @@ module mcr_qbank
         head[port] <= head[port] + {4'd0, pulled};
         tail[port] <= tail[port] + {4'd0, advance};
         count[port] <= count_next;
-        reserved[port] <= reserved_next;
-        port_room[port] <= reserved_next < 6'(QUEUE_DEPTH);
+        reserved[port] <= reserve ? kept_plus_one : kept;
+        port_room[port] <= reserve ? (kept_plus_one < 6'(QUEUE_DEPTH)) : (kept < 6'(QUEUE_DEPTH));
         egr_nonempty[port] <= count_next != 6'd0;
       end
     end

@@ -102,6 +102,8 @@ module mcr_slice
   // PEEL LANES
   logic [2*LANES-1:0]      entry_valid;
   logic [2*LANES-1:0][5:0] entry_port;
+  logic [2*LANES-1:0][7:0] entry_bank;
+  logic [2*LANES-1:0][7:0] entry_row;
   logic [2*LANES-1:0]      entry_blocked;
   logic [2*LANES-1:0]      entry_granted;
   logic [LANES-1:0][31:0]  slot_desc;
@@ -123,6 +125,8 @@ module mcr_slice
       .slot_granted(entry_granted[2*lane +: 2]),
       .slot_valid(entry_valid[2*lane +: 2]),
       .slot_port(entry_port[2*lane +: 2]),
+      .slot_bank(entry_bank[2*lane +: 2]),
+      .slot_row(entry_row[2*lane +: 2]),
       .slot_blocked(entry_blocked[2*lane +: 2]),
       .slot_desc(slot_desc[lane])
     );
@@ -140,6 +144,8 @@ module mcr_slice
     .rst_q(rst_q),
     .entry_valid(entry_valid),
     .entry_port(entry_port),
+    .entry_bank(entry_bank),
+    .entry_row(entry_row),
     .entry_blocked(entry_blocked),
     .slot_desc(slot_desc),
     .entry_granted(entry_granted),

@@ -24,10 +24,14 @@ module mcr_stage_fifo
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
   logic [INDEX_WIDTH:0]   fill;
+  logic [INDEX_WIDTH:0]   fill_kept;
   logic [INDEX_WIDTH:0]   fill_next;
 
+  // The pushes come late from the crossbar, so they only pick among sums
+  // that are formed from the fill alone.
   assign head_valid = |fill;
-  assign fill_next = fill + {{INDEX_WIDTH{1'b0}}, push_valid[0]} + {{INDEX_WIDTH{1'b0}}, push_valid[1]} - {{INDEX_WIDTH{1'b0}}, head_valid};
+  assign fill_kept = fill - {{INDEX_WIDTH{1'b0}}, head_valid};
+  assign fill_next = push_valid[1] ? fill_kept + 2'd2 : (push_valid[0] ? fill_kept + 1'b1 : fill_kept);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin

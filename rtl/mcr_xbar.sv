@@ -8,6 +8,8 @@ module mcr_xbar
   // SLOT ENTRIES
   input  logic [2*LANES-1:0]             entry_valid,
   input  logic [2*LANES-1:0][5:0]        entry_port,
+  input  logic [2*LANES-1:0][7:0]        entry_bank,      // one-hot port bits 2:0
+  input  logic [2*LANES-1:0][7:0]        entry_row,       // one-hot port bits 5:3
   input  logic [2*LANES-1:0]             entry_blocked,
   input  logic [LANES-1:0][31:0]         slot_desc,
   output logic [2*LANES-1:0]             entry_granted,
@@ -21,84 +23,70 @@ module mcr_xbar
 );
 
   localparam int ENTRIES = 2 * LANES;
-  localparam int SPAN = 2 * ENTRIES;
-  localparam int LEVELS = $clog2(SPAN);
-
-  // READY ENTRIES
-  logic [ENTRIES-1:0] ready;
-
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
-    assign ready[entry] = entry_valid[entry] & ~entry_blocked[entry] & port_room[entry_port[entry][2:0]][entry_port[entry][5:3]];
-  end
 
   // ARBITERS
   logic [BANKS-1:0][ENTRIES-1:0] bank_grant;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [ENTRIES-1:0] request;
-    logic [ENTRIES-1:0] priority_mask;     // entries after the last grant
-    logic [SPAN-1:0]    candidates;
-    logic [SPAN-1:0]    below_one [0:LEVELS];
-    logic [SPAN-1:0]    below_two [0:LEVELS];
-    logic [SPAN-1:0]    first_at;
-    logic [SPAN-1:0]    second_at;
+    logic [ENTRIES-1:0] priority_mask;     // entries after the last first pick
+    logic [ENTRIES-1:0] after_pick;
+    logic [ENTRIES-1:0] masked;
+    logic [ENTRIES-1:0] unmasked;
+    logic [ENTRIES-1:0] masked_below;
+    logic [ENTRIES-1:0] request_below;
+    logic [ENTRIES-1:0] unmasked_above;
+    logic [ENTRIES-1:0] request_above;
     logic [ENTRIES-1:0] first_pick;
-    logic [ENTRIES-1:0] second_pick;
+    logic [ENTRIES-1:0] last_pick;
     logic [ENTRIES-1:0] grant_first;
     logic [ENTRIES-1:0] grant_second;
-    logic [ENTRIES-1:0] last_grant;
-    logic [ENTRIES-1:0] after_last;
 
+    // REQUESTS
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_request
-      assign request[entry] = ready[entry] & (entry_port[entry][2:0] == 3'(bank));
+      assign request[entry] = entry_valid[entry] & ~entry_blocked[entry] & entry_bank[entry][bank] & |(entry_row[entry] & port_room[bank]);
     end
 
-    // Round robin over the request vector taken twice, the entries after
-    // the last grant first; a lone request then shows up twice and is
-    // granted once.
-    assign candidates = {request, request & priority_mask};
+    // FIRST AND LAST IN ROUND-ROBIN ORDER
+    // The order starts after the last first pick and wraps. The bank grants
+    // the first and the last requester in that order, two one-hot searches
+    // from opposite ends that run side by side.
+    assign masked = request & priority_mask;
+    assign unmasked = request & ~priority_mask;
 
-    assign below_one[0] = {candidates[SPAN-2:0], 1'b0};
-    assign below_two[0] = '0;
+    assign masked_below[0] = 1'b0;
+    assign request_below[0] = 1'b0;
+    assign unmasked_above[ENTRIES - 1] = 1'b0;
+    assign request_above[ENTRIES - 1] = 1'b0;
 
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int DISTANCE = 1 << level;
-      for (genvar position = 0; position < SPAN; position++) begin : g_position
-        if (position >= DISTANCE) begin : g_merge
-          assign below_one[level + 1][position] = below_one[level][position] | below_one[level][position - DISTANCE];
-          assign below_two[level + 1][position] = below_two[level][position] | below_two[level][position - DISTANCE] | (below_one[level][position] & below_one[level][position - DISTANCE]);
-        end else begin : g_pass
-          assign below_one[level + 1][position] = below_one[level][position];
-          assign below_two[level + 1][position] = below_two[level][position];
-        end
-      end
+    for (genvar entry = 1; entry < ENTRIES; entry++) begin : g_scan
+      assign masked_below[entry] = masked_below[entry - 1] | masked[entry - 1];
+      assign request_below[entry] = request_below[entry - 1] | request[entry - 1];
+      assign unmasked_above[ENTRIES - 1 - entry] = unmasked_above[ENTRIES - entry] | unmasked[ENTRIES - entry];
+      assign request_above[ENTRIES - 1 - entry] = request_above[ENTRIES - entry] | request[ENTRIES - entry];
     end
 
-    assign first_at = candidates & ~below_one[LEVELS];
-    assign second_at = candidates & below_one[LEVELS] & ~below_two[LEVELS];
-    assign first_pick = first_at[ENTRIES-1:0] | first_at[SPAN-1:ENTRIES];
-    assign second_pick = (second_at[ENTRIES-1:0] | second_at[SPAN-1:ENTRIES]) & ~first_pick;
+    assign first_pick = (|masked) ? (masked & ~masked_below) : (request & ~request_below);
+    assign last_pick = (|unmasked) ? (unmasked & ~unmasked_above) : (request & ~request_above);
 
     // STAGING ROOM
+    // A lone requester is both first and last, and is granted once.
     assign grant_first = stage_room[bank][0] ? first_pick : '0;
-    assign grant_second = stage_room[bank][1] ? second_pick : '0;
+    assign grant_second = stage_room[bank][1] ? (last_pick & ~first_pick) : '0;
     assign bank_grant[bank] = grant_first | grant_second;
 
     // POINTER
-    assign last_grant = (|grant_second) ? grant_second : grant_first;
+    assign after_pick[0] = 1'b0;
 
-    always_comb begin
-      after_last = '0;
-      for (int entry = 1; entry < ENTRIES; entry++) begin
-        after_last[entry] = after_last[entry - 1] | last_grant[entry - 1];
-      end
+    for (genvar entry = 1; entry < ENTRIES; entry++) begin : g_after
+      assign after_pick[entry] = after_pick[entry - 1] | first_pick[entry - 1];
     end
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
         priority_mask <= '1;
       end else if (|grant_first) begin
-        priority_mask <= after_last;
+        priority_mask <= after_pick;
       end
     end
 
