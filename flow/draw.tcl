@@ -10,6 +10,7 @@ foreach view $::env(MACRO_LEFS) {
 read_def $::env(IN)
 
 # Supply straps hide the cells at this scale, so the picture leaves them out.
+# Cells under a pixel are not drawn, so placement density stands for them.
 set options {}
 foreach {control value} {
   Nets/Power false
@@ -17,6 +18,7 @@ foreach {control value} {
   Layers/M5 false
   Layers/M6 false
   Layers/M4 false
+  {Heat Maps/Placement Density} true
 } {
   lappend options -display_option [list $control $value]
 }

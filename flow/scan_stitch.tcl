@@ -4,8 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ORDER BY LOCATION
-# Flops are taken in bands of four rows, west to east and back in turn, and
-# the snake is cut into equal chains.
+# Flops are taken in bands of four rows from the bottom up and cut into equal
+# chains. Each chain starts and ends near its scan_in pin: it runs away from
+# the pin along the lower half of its strip and back along the upper half, on
+# each side of the pin.
 set band [expr {4 * 0.27 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
@@ -13,15 +15,34 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set row [expr {int($y / $band)}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $key $inst]
+  lappend flops [list [expr {int($y / $band)}] $x $y $inst]
 }
-set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 if {$count < $scan_chains} {
   error "only $count scan flops for $scan_chains chains"
+}
+
+proc chain_order {members pivot} {
+  set members [lsort -integer -index 2 $members]
+  set half [expr {[llength $members] / 2}]
+  set lower [lrange $members 0 [expr {$half - 1}]]
+  set upper [lrange $members $half end]
+  set lower_west {}
+  set upper_west {}
+  set lower_east {}
+  set upper_east {}
+  foreach flop $lower {
+    if {[lindex $flop 1] < $pivot} { lappend lower_west $flop } else { lappend lower_east $flop }
+  }
+  foreach flop $upper {
+    if {[lindex $flop 1] < $pivot} { lappend upper_west $flop } else { lappend upper_east $flop }
+  }
+  return [concat \
+    [lsort -integer -decreasing -index 1 $lower_west] \
+    [lsort -integer -increasing -index 1 $upper_west] \
+    [lsort -integer -increasing -index 1 $upper_east] \
+    [lsort -integer -decreasing -index 1 $lower_east]]
 }
 
 # STITCH
@@ -35,10 +56,14 @@ proc tail_terminal {chain} {
   return [[$block findInst [lindex $name 0]] findITerm "[lindex $name 1]\[$chain\]"]
 }
 
+set unnamed 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head_port [$block findBTerm "scan_in\[$chain\]"]
+  set head_net [$head_port getNet]
+  set pin_box [[lindex [$head_port getBPins] 0] getBBox]
+  set members [chain_order [lrange $flops $first $last] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set tail [tail_terminal $chain]
   set old_tail_net [$tail getNet]
   $tail disconnect
@@ -56,13 +81,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set previous $head_net
-  for {set i $first} {$i <= $last} {incr i} {
-    set flop [lindex $flops $i 2]
+  foreach member $members {
+    set flop [lindex $member 3]
     [$flop findITerm SI] connect $previous
     set output [$flop findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_chain${chain}_$i"]
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[incr unnamed]"]
       $output connect $previous
     }
   }

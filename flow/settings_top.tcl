@@ -19,6 +19,8 @@ set macro_halo 2.0
 set edge_pin_layer M4
 set egress_pin_layer M5
 set egress_buffer BUFx4_ASAP7_75t_L
+# Strip along the west and east edges that holds the port registers.
+set edge_register_depth 10.0
 
 # TAPS
 set tap_distance 25
