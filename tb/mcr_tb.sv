@@ -786,6 +786,7 @@ module mcr_tb;
       for (int b = 0; b < 8; b++) begin
         bit valid;
         bit [2:0] k;
+        req_pipe[cycle % 4][s][b] = '0;
         choose_request(s, b, valid, k);
         lane_valid[s][b] = valid;
         lane_port[s][3*b +: 3] = k;
@@ -1475,6 +1476,14 @@ module mcr_tb;
     send_table_write(700, rand_row(60));
     send_table_write(701, '1);
     send_table_write(702, rand_row(20));
+
+    // rows at both ends of every table bank, which initialisation must clear again
+    /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) begin
+      send_table_write(256 * k + 255, rand_row(50));
+      send_table_write(4080 + k, rand_row(50));
+      send_table_write(256 * k, rand_row(50));
+      send_table_write(k, rand_row(50));
+    end
     wait_sent();
 
     // reset of minimum length in mid-traffic, egress requests on every lane throughout
@@ -1503,6 +1512,12 @@ module mcr_tb;
 
     // after initialisation
     egr_mode = E_SMART;
+    /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) begin
+      send_table_read(256 * k + 255);
+      send_table_read(4080 + k);
+      send_table_read(256 * k);
+      send_table_read(k);
+    end
     send_table_read(700);
     send_job(701, tag++);
     send_table_write(703, rand_row(50));
@@ -1570,6 +1585,14 @@ module mcr_tb;
     send(1'b1, {OP_TABLE_WRITE, 60'd0});
     send(1'b0, 64'd1);
     send_job(900, tag++);
+    wait_idle();
+    read_mapped();
+    wait_responses();
+
+    // top COPIES past bit 16, so that a high-word capture from the wrong bits shows
+    egr_mode = E_SMART;
+    /*verilator unroll_disable*/ for (int i = 0; i < 260; i++)
+      send_job(901, tag++);
     wait_idle();
     read_mapped();
     wait_responses();
