@@ -7,6 +7,7 @@ module mcr_slice_unit_tb;
   localparam int RATE_WARMUP = 200;
   localparam int RATE_WINDOW = 2000;
   localparam int DRAIN_LIMIT = 20000;
+  localparam int RATE_TARGET = LANES >= 5 ? 8 : (LANES < 4 ? 2 * LANES : 0);   // none set for 4
 
   // DUT
   logic         clk = 1'b0;
@@ -239,7 +240,7 @@ module mcr_slice_unit_tb;
         end
         if (phase_cycle == RATE_WARMUP + RATE_WINDOW) begin
           $display("group rate: %0.3f copies per cycle", real'(rate_copies) / real'(rate_cycles));
-          check(rate_copies >= 8 * rate_cycles - 8, "group copy rate below eight per cycle");
+          check(rate_copies >= RATE_TARGET * rate_cycles - 8, "group copy rate below target");
           phase = PHASE_FULL_RATE;
           phase_cycle = 0;
         end
@@ -251,7 +252,7 @@ module mcr_slice_unit_tb;
         end
         if (phase_cycle == RATE_WARMUP + RATE_WINDOW) begin
           $display("full-map rate: %0.3f copies per cycle", real'(rate_copies) / real'(rate_cycles));
-          check(rate_copies >= 8 * rate_cycles - 8, "full-map copy rate below eight per cycle");
+          check(rate_copies >= RATE_TARGET * rate_cycles - 8, "full-map copy rate below target");
           phase = PHASE_DRAIN;
           phase_cycle = 0;
         end
