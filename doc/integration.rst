@@ -244,6 +244,7 @@ The top's budgets do not change, and flat timing must show every slice port with
 Status
 ------
 
-The early sign-off check (constraints with ideal clocks) passes its ``sdc``, ``constrained`` and ``exceptions`` items in both modes on synthesized netlists of both levels.
-At the top the slice had no timing view yet, so paths into and out of the slices were not judged.
+The early sign-off check (constraints with ideal clocks) passes its ``sdc``, ``constrained`` and ``exceptions`` items in both modes on the synthesized netlists of both levels and on the placed slice with its scan chains stitched.
+At the top it was run with the slice as a black box, and once with a first slice view written at SS alone.
+With that view every path into and out of the slices was constrained, but a slice timed by the same view at every corner counts as typical-only and would need a 10% derate, so the top needs a view of the slice for each corner.
 Slack, the port budgets against a built tree and the flat run across both levels have not been run.
