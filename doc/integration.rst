@@ -82,7 +82,7 @@ file                                   contents
 =====================================  ============================================================
 
 An SDC sources its neighbours from its own folder, so it must be read where it stands and not from a copy.
-The port files also source the sign-off command's helper ``/opt/signoff/sdc.tcl``, which synthesis must be allowed to read.
+The port files also source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures for port delays, and synthesis must be allowed to read that folder.
 All times are in ps and all loads in fF.
 
 Port delays count from the mean clock arrival at the level's own registers.
