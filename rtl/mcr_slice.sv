@@ -15,9 +15,7 @@ module mcr_slice
   input  logic         reg_valid,
   input  logic         reg_write,
   input  logic [7:0]   reg_addr,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]  reg_wdata,          // a write only clears a counter
-  // verilator lint_on UNUSEDSIGNAL
   output logic         reg_rvalid,
   output logic [31:0]  reg_rdata,
 
