@@ -1,0 +1,38 @@
+include = "signoff/mcr_slice.limits.toml"
+design = "designs/mcr_slice.json"
+patience = 2
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# Slice budgets before rebudget, as constraints/mcr_slice_budget_first.tcl sets them
+[[timing.port]]
+name = "egr_*"
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
