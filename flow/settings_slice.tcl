@@ -10,8 +10,10 @@ set tap_master TAPCELL_ASAP7_75t_L
 set die_width 335.0
 set core_margin 1.08
 set target_utilization 0.62
-# Taps, clock and repair buffers on top of the scan netlist's cell area.
-set layout_growth 1.12
+# Taps and repair buffers on top of the scan netlist's cell area, as measured
+# after placement at 4, 5 and 6 lanes (1.05 to 1.08). The clock tree is not
+# in it yet.
+set layout_growth 1.07
 set macro_halo 2.0
 set queue_macro fakeregfile_128x64
 set pin_layer M5
