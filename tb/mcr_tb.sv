@@ -908,7 +908,7 @@ module mcr_tb;
     egr_pct = 100;
     rsp_pct = 100;
     rsp_hold_low = 1'b0;
-    /*verilator unroll_disable*/ for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++)
       hold_port[p] = 1'b0;
     while (!quiet_now()) begin
       if (cycle - start > limit) begin
@@ -996,7 +996,7 @@ module mcr_tb;
 
   function automatic bit [255:0] one_port_per_bank();
     bit [255:0] row = '0;
-    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++)
       for (int b = 0; b < 8; b++)
         row[64 * s + 8 * below(8) + b] = 1'b1;
     return row;
@@ -1083,7 +1083,7 @@ module mcr_tb;
     base = delivered;
     feed_jobs(2000, 1, 1, tag);
     total = 0;
-    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++)
       total += delivered[s] - base[s];
     print_rate("copy_rate", total, 2000);
 
@@ -1092,7 +1092,7 @@ module mcr_tb;
     base = delivered;
     feed_jobs(1000, 100, 64, tag);
     total = 0;
-    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++)
       total += delivered[s] - base[s];
     print_rate("copy_rate_random", total, 1000);
     wait_idle();
@@ -1126,7 +1126,7 @@ module mcr_tb;
     end
 
     // mixed quarters, with the empty group
-    /*verilator unroll_disable*/ for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 200; i++) begin
       int pick = below(20);
       send_job(pick < 16 ? 16 + pick : pick == 16 ? 0 : 40 + below(4), tag++);
       if (i % 50 == 0)
@@ -1156,7 +1156,7 @@ module mcr_tb;
       bit [255:0] first = rand_row(20);
       bit [255:0] second = rand_row(20);
       only_held[held] = 1'b1;
-      /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 8; k++) begin
         first[64 * s + 8 * k + b] = chance(60);
         second[64 * s + 8 * k + b] = chance(60);
       end
@@ -1185,7 +1185,7 @@ module mcr_tb;
       // a busy bank: every job writes all eight ports of one bank
       begin
         bit [255:0] bank_row = '0;
-        /*verilator unroll_disable*/ for (int k = 0; k < 8; k++)
+        for (int k = 0; k < 8; k++)
           for (int t = 0; t < 4; t++)
             bank_row[64 * t + 8 * k + b] = t == s || chance(30);
         send_table_write(203, bank_row);
@@ -1297,12 +1297,12 @@ module mcr_tb;
     egr_mode = E_RANDOM;
     egr_pct = 30;
     gap_pct = 60;
-    /*verilator unroll_disable*/ for (int i = 0; i < 300; i++)
+    for (int i = 0; i < 300; i++)
       send_job(400 + below(3), tag++);
     wait_sent();
     egr_mode = E_SMART;
     egr_pct = 50;
-    /*verilator unroll_disable*/ for (int i = 0; i < 200; i++)
+    for (int i = 0; i < 200; i++)
       send_job(402, tag++);
     wait_sent();
     gap_pct = 0;
@@ -1313,7 +1313,7 @@ module mcr_tb;
     /*verilator unroll_disable*/ for (int i = 0; i < 20; i++)
       send_job(402, tag++);
     wait_settled();
-    /*verilator unroll_disable*/ for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 300; i++) begin
       int p = below(PORTS);
       script(p);
       tick(1 + below(3));
@@ -1490,7 +1490,7 @@ module mcr_tb;
     egr_mode = E_RANDOM;
     egr_pct = 70;
     gap_pct = 0;
-    /*verilator unroll_disable*/ for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 200; i++) begin
       case (below(6))
         0: send_table_read(700 + below(3));
         1: send_reg_read(0, below(10));
@@ -1557,7 +1557,7 @@ module mcr_tb;
     base = delivered;
     feed_jobs(1000, 800, 1, tag);
     total = 0;
-    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++)
       total += delivered[s] - base[s];
     print_rate("repeat_rate", total, 1000);
     if (total < 8 * 4 * 1000)
@@ -1578,7 +1578,7 @@ module mcr_tb;
     // some of every event
     egr_mode = E_RANDOM;
     egr_pct = 40;
-    /*verilator unroll_disable*/ for (int i = 0; i < 100; i++)
+    for (int i = 0; i < 100; i++)
       send_job(900 + below(2), tag++);
     send(1'b0, 64'd1);
     send(1'b1, {4'he, 60'd0});
@@ -1591,7 +1591,7 @@ module mcr_tb;
 
     // top COPIES past bit 16, so that a high-word capture from the wrong bits shows
     egr_mode = E_SMART;
-    /*verilator unroll_disable*/ for (int i = 0; i < 260; i++)
+    for (int i = 0; i < 260; i++)
       send_job(901, tag++);
     wait_idle();
     read_mapped();
@@ -1665,7 +1665,7 @@ module mcr_tb;
       gap_pct = below(60);
       rsp_pct = 20 + below(81);
       rsp_hold_low = 1'b0;
-      /*verilator unroll_disable*/ for (int i = 0; i < 150; i++) begin
+      for (int i = 0; i < 150; i++) begin
         int kind = below(100);
         if (kind < 60) begin
           send_job(1000 + below(34), tag++);
@@ -1693,13 +1693,13 @@ module mcr_tb;
         if (chance(2))
           rsp_hold_low = !rsp_hold_low;
         if (ready_low_run > 200) begin
-          /*verilator unroll_disable*/ for (int p = 0; p < PORTS; p++)
+          for (int p = 0; p < PORTS; p++)
             hold_port[p] = 1'b0;
           rsp_hold_low = 1'b0;
         end
         tick();
       end
-      /*verilator unroll_disable*/ for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++)
         hold_port[p] = 1'b0;
       rsp_hold_low = 1'b0;
       if (round % 2 == 1) begin
@@ -1780,11 +1780,11 @@ module mcr_tb;
     flags_prev = '0;
     req_now = '0;
     req_prev = '0;
-    /*verilator unroll_disable*/ for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < PORTS; p++) begin
       hold_port[p] = 1'b0;
       outstanding[p] = 0;
     end
-    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++)
       for (int s = 0; s < 4; s++)
         for (int b = 0; b < 8; b++)
           req_pipe[i][s][b] = '0;
@@ -1798,7 +1798,7 @@ module mcr_tb;
       end
     end
     clear_counters();
-    /*verilator unroll_disable*/ for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++)
       table_model[g] = '0;
 
     fork
