@@ -36,9 +36,16 @@ module mcr_copy_count (
       cnt_valid_q <= job_valid;
   end
 
+  // Count and descriptor are reset and held between jobs, so the east pins
+  // never show an unknown value after reset.
   always_ff @(posedge clk) begin
-    cnt_count_q <= total;
-    cnt_desc_q <= job_desc;
+    if (rst_q) begin
+      cnt_count_q <= '0;
+      cnt_desc_q <= '0;
+    end else if (job_valid) begin
+      cnt_count_q <= total;
+      cnt_desc_q <= job_desc;
+    end
   end
 
   assign cnt_valid = cnt_valid_q;

@@ -103,8 +103,12 @@ module mcr_rsp_fifo
       rsp_valid_q <= available;
   end
 
+  // Only stored records load the data register, so rsp_data is never
+  // unknown after reset.
   always_ff @(posedge clk) begin
-    if (load)
+    if (rst_q)
+      rsp_data_q <= '0;
+    else if (load & available)
       rsp_data_q <= beat_data;
   end
 
