@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Judge the placement gate reports of flow/ci_gate.tcl against signoff/pending."""
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+# REPORT GRAMMAR
+# Each line of a report is one of these. Anything else is an unparsed line,
+# which fails the gate.
+LINE_FORMS = [
+    ("design", re.compile(r"design (\S+)$")),
+    ("mode", re.compile(r"mode (\S+)$")),
+    ("input", re.compile(r"input (\S+)$")),
+    ("corner", re.compile(r"corner (\S+)$")),
+    ("sdc_message", re.compile(r"sdc_message (.+)$")),
+    ("sdc_messages", re.compile(r"sdc_messages (\d+)$")),
+    ("unconstrained", re.compile(r"unconstrained (.+)$")),
+    ("unconstrained_report_lines", re.compile(r"unconstrained_report_lines (\d+)$")),
+    ("placement", re.compile(r"placement (.+)$")),
+    ("placement_report_lines", re.compile(r"placement_report_lines (\d+)$")),
+    ("macro_error", re.compile(r"macro_error (.+)$")),
+    ("macros", re.compile(r"macros (\d+) errors (\d+)$")),
+    ("unconnected_supply", re.compile(r"unconnected_supply (.+)$")),
+    ("supply_pins", re.compile(r"supply_pins (\d+) unconnected (\d+)$")),
+    ("setup", re.compile(r"setup_slack_ps (-?[\d.]+(?:e[+-]?\d+)?) tns_ps (-?[\d.]+(?:e[+-]?\d+)?) violations (\d+)$")),
+    ("end", re.compile(r"end$")),
+]
+
+SINGLE = ["design", "mode", "input", "corner", "sdc_messages", "unconstrained_report_lines",
+          "placement_report_lines", "macros", "supply_pins", "setup", "end"]
+LISTED = ["sdc_message", "unconstrained", "placement", "macro_error", "unconnected_supply"]
+
+
+class GateError(Exception):
+    pass
+
+
+def parse_report(path):
+    """Return the report as a dict of single facts and lists, or raise GateError."""
+    text = Path(path).read_text()
+    facts = {kind: [] for kind in LISTED}
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip():
+            continue
+        for kind, form in LINE_FORMS:
+            match = form.match(line)
+            if match:
+                break
+        else:
+            raise GateError(f"{path}:{number}: unparsed line: {line}")
+        if kind in LISTED:
+            facts[kind].append(match.group(1))
+        elif kind in facts:
+            raise GateError(f"{path}:{number}: '{kind}' given twice")
+        else:
+            facts[kind] = match.groups()
+    missing = [kind for kind in SINGLE if kind not in facts]
+    if missing:
+        raise GateError(f"{path}: report is incomplete, missing: {', '.join(missing)}")
+    return facts
+
+
+def read_pending(path):
+    """Return the pending rows as (key, reason) pairs; an absent file has none."""
+    rows = []
+    path = Path(path)
+    if not path.exists():
+        return rows
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows.append((key, reason.strip()))
+    return rows
+
+
+def pending_row(rows, design, check, item):
+    """Return the first row that covers design:check:item, or None.
+
+    Rows of an early run (NAME starting 'early/') cover nothing here.
+    """
+    for key, reason in rows:
+        parts = key.split(":")
+        if len(parts) < 2 or parts[0].startswith("early/"):
+            continue
+        name, row_check = parts[0], parts[1]
+        row_item = ":".join(parts[2:]) if len(parts) > 2 else None
+        if not fnmatch.fnmatchcase(design, name) or row_check != check:
+            continue
+        if row_item is None or fnmatch.fnmatchcase(item, row_item):
+            return key, reason
+    return None
+
+
+def judge(facts, rows):
+    """Return (rule, passed, text) for each rule of one report."""
+    design = facts["design"][0]
+    mode = facts["mode"][0]
+    corner = facts["corner"][0]
+    results = []
+
+    def count_agrees(kind, total):
+        if int(total) != len(facts[kind]):
+            raise GateError(f"{design}/{mode}: {total} {kind} lines announced, {len(facts[kind])} found")
+
+    count_agrees("sdc_message", facts["sdc_messages"][0])
+    count_agrees("unconstrained", facts["unconstrained_report_lines"][0])
+    count_agrees("placement", facts["placement_report_lines"][0])
+
+    messages = facts["sdc_message"]
+    results.append(("sdc", not messages, f"{len(messages)} messages while reading the constraints"
+                    + "".join(f"\n    {m}" for m in messages[:20])))
+
+    lines = facts["unconstrained"]
+    results.append(("unconstrained", not lines, f"{len(lines)} report lines on unconstrained endpoints"
+                    + "".join(f"\n    {m}" for m in lines[:20])))
+
+    lines = facts["placement"]
+    results.append(("placement", not lines, f"{len(lines)} report lines from the placement check"
+                    + "".join(f"\n    {m}" for m in lines[:20])))
+
+    macros, errors = facts["macros"]
+    listed = facts["macro_error"]
+    if int(errors) != len(listed):
+        raise GateError(f"{design}/{mode}: {errors} macro errors announced, {len(listed)} found")
+    results.append(("macros", int(errors) == 0, f"{errors} errors over {macros} macros"
+                    + "".join(f"\n    {m}" for m in listed[:20])))
+
+    pins, unconnected = facts["supply_pins"]
+    listed = facts["unconnected_supply"]
+    if min(int(unconnected), 50) != len(listed):
+        raise GateError(f"{design}/{mode}: {unconnected} unconnected supply pins announced, {len(listed)} found")
+    results.append(("supply", int(unconnected) == 0 and int(pins) > 0,
+                    f"{unconnected} of {pins} supply pins off a supply net"
+                    + "".join(f"\n    {m}" for m in listed[:20])))
+
+    worst, total, violations = facts["setup"]
+    worst = float(worst)
+    item = f"setup/{mode}/{corner}"
+    row = pending_row(rows, design, "slack", item)
+    text = f"worst {worst:.2f} ps, total {float(total):.2f} ps, {violations} endpoints"
+    if worst >= 0:
+        passed = True
+        if row:
+            text += f" (pending row {row[0]} covers nothing here)"
+    elif row:
+        passed = True
+        text += f", pending as {row[0]}: {row[1]}"
+    else:
+        passed = False
+        text += f", and signoff/pending has no row {design}:slack:{item}"
+    results.append((f"slack {item}", passed, text))
+    return results
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args(argv)
+
+    rows = read_pending(args.pending)
+    if not Path(args.pending).exists():
+        print(f"note: {args.pending} does not exist, so no row is pending")
+    failed = 0
+    passed = 0
+    for path in args.reports:
+        try:
+            facts = parse_report(path)
+            results = judge(facts, rows)
+        except (GateError, OSError, ValueError) as error:
+            print(f"FAIL  {path}: {error}")
+            failed += 1
+            continue
+        label = f"{facts['design'][0]}/{facts['mode'][0]}"
+        for rule, ok, text in results:
+            print(f"{'PASS' if ok else 'FAIL'}  {label} {rule}: {text}")
+            if ok:
+                passed += 1
+            else:
+                failed += 1
+    print(f"gate: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
