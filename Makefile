@@ -80,15 +80,18 @@ $(eval $(call LEVEL_RULES,top))
 # The top's synthesis and floorplan read the placed slice's abstract and
 # timing view.
 $(BUILD)/top/synth.sha $(BUILD)/top/floorplan.sha: $(BUILD)/slice/mcr_slice.lef $(BUILD)/slice/mcr_slice_ss.lib
-$(BUILD)/slice/mcr_slice_ss.lib: $(BUILD)/slice/mcr_slice.lef
+$(BUILD)/slice/mcr_slice_ss.lib $(BUILD)/slice/mcr_slice_tt.lib $(BUILD)/slice/mcr_slice_ff.lib: $(BUILD)/slice/mcr_slice.lef
 
 $(BUILD)/slice/abstract.sha: $(BUILD)/slice/place.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 
 $(BUILD)/slice/mcr_slice.lef: $(BUILD)/slice/abstract.sha
-	LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/place.odb OUT=$@ SDC=$(SDC_slice) \
-	REPORTS=$(BUILD)/slice/reports/abstract MACRO_LEFS="$(MACRO_LEFS_slice)" MACRO_LIBS="$(MACRO_LIBS_slice)" \
-	$(LAYOUT) flow/abstract.tcl > $(BUILD)/slice/logs/abstract.log 2>&1 || { tail -20 $(BUILD)/slice/logs/abstract.log; exit 1; }
+	for corner in SS TT FF; do \
+	  CORNER=$$corner LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/place.odb OUT=$@ SDC=$(SDC_slice) \
+	  REPORTS=$(BUILD)/slice/reports/abstract MACRO_LEFS="$(MACRO_LEFS_slice)" MACRO_LIBS="$(MACRO_LIBS_slice)" \
+	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/slice/logs/abstract_$$corner.log 2>&1 \
+	  || { tail -20 $(BUILD)/slice/logs/abstract_$$corner.log; exit 1; }; \
+	done
 
 # PICTURES
 RESOLUTION_slice := 0.3

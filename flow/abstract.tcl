@@ -4,5 +4,8 @@ set port_drivers 0
 source [file dirname [info script]]/load.tcl
 
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $::env(OUT)
-write_timing_model -library_name mcr_slice_ss -cell_name mcr_slice [file rootname $::env(OUT)]_ss.lib
+set view [string tolower $corner]
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)
+}
+write_timing_model -library_name mcr_slice_$view -cell_name mcr_slice [file rootname $::env(OUT)]_$view.lib

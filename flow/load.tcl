@@ -4,10 +4,13 @@ file mkdir $reports
 source [file dirname [info script]]/settings_$::env(LEVEL).tcl
 
 # LIBRARIES
+# Placement and repair run at SS. The block's timing views are written one
+# corner a session.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach view $::env(MACRO_LIBS) {
