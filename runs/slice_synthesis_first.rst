@@ -90,6 +90,28 @@ the launching register. Timed with an ideal clock, the same path has 114 ps of
 slack. This is a matter of the port budget and of the clock tree, not of the
 RTL.
 
+Netlist simulation
+------------------
+
+We ran the slice unit bench (``tests/unit/mcr_slice_unit_tb.sv``) on the
+synthesized netlist in Verilator, from a random start state, with seeds 1 and
+2. Both runs passed the data, order, latency, flag, register and credit
+checks:
+
+.. code-block:: text
+
+   jobs 9645, copies 41690, pulls 41690, empty requests 3118
+   PASS
+   jobs 9747, copies 41527, pulls 41527, empty requests 3281
+   PASS
+
+The kit has simulation models of its RVT cells only, so the LVT and SLVT cells
+ran on copies of those models with the names changed, made in the build
+folder. The flops ran on the flow's plain flop models, because the simulator
+does not run the kit's sequential UDP tables. The copy-rate and queue-fill
+figures of the bench read internal signals, which the netlist does not keep,
+so they were left out of this run.
+
 Known loose ends
 ----------------
 
@@ -97,3 +119,5 @@ Known loose ends
   Synthesis leaves that fan-out to layout, and the unbuffered netlist times it
   far out of reach.
 * Hold was not timed, and no equivalence check of this netlist was run.
+* The reset check of the netlist could not run, because the queue macro's
+  library gives it no function.
