@@ -35,6 +35,11 @@ The slice stands at about a third of the 110,000-cell ceiling. The registers
 are mostly the job FIFO (12 entries of 97 bits), the five lanes (196 each),
 the 32 staging entries and the queue state of the 64 ports.
 
+With ``LANES`` = 6 the same run gives 39,075 cells and 6,153 registers, so a
+lane with its share of the crossbar costs about 4,400 cells. The six-lane slice
+also meets the 800 ps clock by the estimate, with its worst path ending at a
+slot entry's dependency register.
+
 Timing
 ------
 
