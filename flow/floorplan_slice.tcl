@@ -154,6 +154,17 @@ place_edge_pins $west_side south [expr {$middle - ([llength $west_side] + 1) * $
 place_edge_pins clk south $middle $band_pitch
 place_edge_pins $east_side south [expr {$middle + $band_pitch}] $band_pitch
 
+# EDGE REGISTERS
+# Every port is registered at the edge, so its register is held to a strip
+# along its edge: the egress registers under the north edge, the band-side
+# ones over the south edge.
+source [file dirname [info script]]/edge_registers.tcl
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+hold_port_registers egress_registers {egr_*} \
+  [list $core_left [expr {$core_top - $edge_register_depth}] $core_right $core_top]
+hold_port_registers band_registers {rst_n job_* reg_*} \
+  [list $core_left $core_bottom $core_right [expr {$core_bottom + $edge_register_depth}]]
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -151,62 +151,11 @@ if {[llength $unplaced] > 0} {
 # The registers behind the west and east pins are held to a strip along their
 # edge, so that the port budgets are spent on the pin side and the run across
 # the band falls on a register-to-register path.
-proc port_registers {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set found {}
-  set frontier [list [$bterm getNet]]
-  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match DFF* $master]} {
-          if {!$input || [[$iterm getMTerm] getName] eq "D"} {
-            lappend found $inst
-          }
-          continue
-        }
-        if {![regexp {^(BUF|INV|CKINV)} $master]} continue
-        foreach other [$inst getITerms] {
-          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-            if {[$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $found
-}
-
-foreach {side ports x0 x1} [list \
-  west {rst_n job_* rsp_*} $core_left [expr {$core_left + $edge_register_depth}] \
-  east {cnt_*} [expr {$core_right - $edge_register_depth}] $core_right] {
-  set region [odb::dbRegion_create $block ${side}_registers]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($band_top * $dbu)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${side}_registers]
-  set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $ports {
-      if {[string match $pattern $name]} {
-        foreach register [port_registers $bterm] {
-          dict set registers [$register getName] $register
-        }
-      }
-    }
-  }
-  dict for {name register} $registers {
-    $group addInst $register
-  }
-  puts "$side edge registers: [dict size $registers]"
-}
+source [file dirname [info script]]/edge_registers.tcl
+hold_port_registers west_registers {rst_n job_* rsp_*} \
+  [list $core_left $band_bottom [expr {$core_left + $edge_register_depth}] $band_top]
+hold_port_registers east_registers {cnt_*} \
+  [list [expr {$core_right - $edge_register_depth}] $band_bottom $core_right $band_top]
 
 # EGRESS PORT BUFFERS
 # One buffer per egress port and no register, placed in the strip straight

@@ -17,6 +17,8 @@ set layout_growth 1.07
 set macro_halo 2.0
 set queue_macro fakeregfile_128x64
 set pin_layer M5
+# Strips along the north and south edges that hold the port registers.
+set edge_register_depth 5.4
 
 # TAPS
 # Taps stand at twice this pitch in each row, staggered by one pitch between
