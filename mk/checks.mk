@@ -1,0 +1,69 @@
+ifndef CHECKS_MK
+CHECKS_MK := 1
+CHECKS_GOAL := $(.DEFAULT_GOAL)
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+PENDING ?= signoff/pending
+
+# PLACEMENT GATE
+# One report a mode, each from the placed database with that mode's
+# constraints alone.
+define GATE_RULES
+.PHONY: gate-$(1)
+gate-$(1):
+	@mkdir -p $$(BUILD)/$(1)/checks
+	@rm -f $$(BUILD)/$(1)/checks/gate_*
+	@test -f $$(BUILD)/$(1)/place.odb || { echo "no placed database $$(BUILD)/$(1)/place.odb"; exit 1; }
+	@set -e; for sdc in $$(sort $$(wildcard constraints/$$(DESIGN_$(1))_*.sdc)); do \
+	  mode=$$$${sdc##*_}; mode=$$$${mode%.sdc}; \
+	  LEVEL=$(1) DESIGN=$$(DESIGN_$(1)) MODE=$$$$mode SDC=$$$$sdc IN=$$(BUILD)/$(1)/place.odb \
+	  OUT=$$(BUILD)/$(1)/checks/gate_$$$$mode.txt MACRO_LEFS="$$(MACRO_LEFS_$(1))" MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
+	  $$(LAYOUT) flow/ci_gate.tcl > $$(BUILD)/$(1)/checks/gate_$$$$mode.log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1)/checks/gate_$$$$mode.log; exit 1; }; \
+	done
+	$$(PYTHON) scripts/ci_gate.py --pending $$(PENDING) $$(BUILD)/$(1)/checks/gate_*.txt
+endef
+
+$(eval $(call GATE_RULES,slice))
+$(eval $(call GATE_RULES,top))
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level on its placed DEF.
+define EARLY_RULES
+.PHONY: early-$(1)
+early-$(1):
+	@test -f $$(BUILD)/$(1)/place.def || { echo "no placed DEF $$(BUILD)/$(1)/place.def"; exit 1; }
+	$$(SIGNOFF) run signoff/$$(DESIGN_$(1)).toml --early $$(BUILD)/$(1)/place.def -j $$(NUM_THREADS) \
+	  --out $$(BUILD)/$(1)/checks/early
+endef
+
+$(eval $(call EARLY_RULES,slice))
+$(eval $(call EARLY_RULES,top))
+
+# FLOORPLAN AND SCAN RULES
+FLOORPLAN_FACTS = $(BUILD)/slice/checks/floorplan.json $(BUILD)/top/checks/floorplan.json
+
+define FACT_RULES
+.PHONY: facts-$(1)
+facts-$(1):
+	@mkdir -p $$(BUILD)/$(1)/checks
+	@test -f $$(BUILD)/$(1)/place.odb || { echo "no placed database $$(BUILD)/$(1)/place.odb"; exit 1; }
+	LEVEL=$(1) DESIGN=$$(DESIGN_$(1)) IN=$$(BUILD)/$(1)/place.odb OUT=$$(BUILD)/$(1)/checks/floorplan.json \
+	MACRO_LEFS="$$(MACRO_LEFS_$(1))" \
+	$$(LAYOUT) flow/dump_floorplan.tcl > $$(BUILD)/$(1)/checks/dump_floorplan.log 2>&1 \
+	  || { tail -20 $$(BUILD)/$(1)/checks/dump_floorplan.log; exit 1; }
+endef
+
+$(eval $(call FACT_RULES,slice))
+$(eval $(call FACT_RULES,top))
+
+.PHONY: floorplan-check
+floorplan-check: facts-slice facts-top
+	$(PYTHON) scripts/check_floorplan.py --slice $(BUILD)/slice/checks/floorplan.json \
+	  --top $(BUILD)/top/checks/floorplan.json
+
+# Included early, this file leaves the default goal to the main makefile.
+.DEFAULT_GOAL := $(CHECKS_GOAL)
+
+endif
