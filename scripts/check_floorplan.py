@@ -251,6 +251,7 @@ def lane_of(name):
 
 
 def slice_egress_over_banks(facts):
+    """Bank b, its macro and the pins of egress lane b share the b-th eighth of the core."""
     banks = {}
     for macro in macros_of(facts, facts["settings"]["queue_macro"]):
         match = re.search(r"g_bank\[(\d+)\]", plain_name(macro["name"]))
@@ -259,9 +260,12 @@ def slice_egress_over_banks(facts):
         banks[int(match.group(1))] = macro["box"]
     if sorted(banks) != list(range(QUEUE_MACROS)):
         raise FactError(f"queue banks {sorted(banks)}")
-    edges = [facts["die"][0]] + [banks[b][2] for b in range(QUEUE_MACROS)]
+    core = facts["core"]
+    slot = width(core) / QUEUE_MACROS
+    edges = [core[0] + lane * slot for lane in range(QUEUE_MACROS + 1)]
+    stray = [f"bank {b} macro at x {banks[b][0]:.1f} to {banks[b][2]:.1f}" for b in range(QUEUE_MACROS)
+             if banks[b][0] < edges[b] - 0.1 or banks[b][2] > edges[b + 1] + 0.1]
     counts = [0] * QUEUE_MACROS
-    stray = []
     for port in facts["ports"]:
         if not EGRESS.match(port["name"]):
             continue
@@ -271,7 +275,7 @@ def slice_egress_over_banks(facts):
         if not edges[lane] <= x <= edges[lane + 1]:
             stray.append(f"{port['name']} at x {x:.1f}")
     ok = not stray and min(counts) > 0 and len(set(counts)) == 1
-    text = f"pins per bank {counts}, {len(stray)} outside their bank's section"
+    text = f"pins per bank {counts}, {len(stray)} pins or macros outside their bank's {slot:.1f} um slot"
     if stray:
         text += "; " + ", ".join(stray[:8])
     return ok, text
@@ -282,7 +286,9 @@ def queue_row(facts):
     core = facts["core"]
     if len(macros) != QUEUE_MACROS:
         raise FactError(f"{len(macros)} queue macros")
-    turned = [plain_name(m["name"]) + " " + m["orientation"] for m in macros if m["orientation"] != "R0"]
+    # Mirrored about the y axis, a bank keeps its place in the row and only
+    # turns its pins to face the other way.
+    turned = [plain_name(m["name"]) + " " + m["orientation"] for m in macros if m["orientation"] not in ("R0", "MY")]
     bottoms = [m["box"][1] for m in macros]
     gap = max(core[3] - m["box"][3] for m in macros)
     ok = not turned and max(bottoms) - min(bottoms) < 0.001 and 0 <= gap <= 0.27

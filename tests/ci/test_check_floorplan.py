@@ -56,6 +56,11 @@ def egress_pin_over_other_bank(data):
     port["boxes"] = [[10.0, 59.9, 10.02, 60.0]]
 
 
+def banks_swapped(data):
+    first, second = data["macros"][1], data["macros"][2]
+    first["box"], second["box"] = second["box"], first["box"]
+
+
 def band_pin_north(data):
     find(data["ports"], "job_valid")["boxes"] = [[169.0, 59.9, 169.02, 60.0]]
 
@@ -122,6 +127,7 @@ def macros_missing(data):
     (lower_bank, "queue bank row"),
     (egress_pin_south, "pin sides"),
     (egress_pin_over_other_bank, "egress pins over banks"),
+    (banks_swapped, "egress pins over banks"),
     (band_pin_north, "pin sides"),
     (unknown_port, "pin sides"),
     (cell_in_halo, "halos"),
