@@ -79,8 +79,8 @@ set macro_blocked [expr {8 * ($macro_width + 2 * $macro_halo) * ($macro_height +
 set placed_area [expr {($cell_area + $scan_growth) * $layout_growth}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {($placed_area / $target_utilization + $macro_blocked) / $core_width}]
-# The macro column sets the least height, with a few rows beneath it.
-set core_height [expr {max($core_height, $macro_height + $macro_halo + 2.16)}]
+# The macro column sets the least height, with a channel of rows beneath it.
+set core_height [expr {max($core_height, $macro_height + $macro_halo + $band_channel)}]
 # Whole groups of four rows keep the rails of both supplies at the edges.
 set core_height [expr {ceil($core_height / 1.08) * 1.08}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -93,8 +93,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# One macro at the east end of each lane, flush with the egress edge, with its
-# pins facing west to that bank's logic.
+# Each macro stands at the outer end of its lane, flush with the egress edge,
+# with its pins facing the slice's middle: the west four are mirrored. The
+# bank's logic then lies between its macro and the crossbar, so the copies for
+# a bank never cross that bank's own macro, which blocks M1 to M4.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
@@ -102,11 +104,20 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set lane_width [expr {($core_right - $core_left) / 8.0}]
 # On a multiple of the M4 pitch the macro's pins fall on tracks.
 set macro_y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
+set logic_boxes [dict create]
 dict for {lane macro} $bank_macro {
-  # Snapped down to the placement grid so that the last one stays in the core.
-  set macro_x [expr {$core_left + ($lane + 1) * $lane_width - $macro_width}]
-  set macro_x [expr {floor($macro_x / 0.054) * 0.054}]
-  place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation R0
+  set lane_left [expr {$core_left + $lane * $lane_width}]
+  set lane_right [expr {$lane_left + $lane_width}]
+  if {$lane < 4} {
+    set macro_x [expr {ceil($lane_left / 0.054) * 0.054}]
+    set orientation MY
+    dict set logic_boxes $lane [list [expr {$macro_x + $macro_width + $macro_halo}] $lane_right]
+  } else {
+    set macro_x [expr {floor(($lane_right - $macro_width) / 0.054) * 0.054}]
+    set orientation R0
+    dict set logic_boxes $lane [list $lane_left [expr {$macro_x - $macro_halo}]]
+  }
+  place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation $orientation
   $macro setPlacementStatus FIRM
 }
 
@@ -129,8 +140,8 @@ proc bus {name high low} {
   return $bits
 }
 
-# Egress lane b sits over the logic west of its macro.
-set lane_pitch 0.576
+# Egress lane b sits over its bank's logic.
+set lane_ports [dict create]
 dict for {lane macro} $bank_macro {
   set names [list "egr_req_valid\[$lane\]"]
   lappend names {*}[bus egr_req_port [expr {3 * $lane + 2}] [expr {3 * $lane}]]
@@ -139,8 +150,12 @@ dict for {lane macro} $bank_macro {
   for {set port $lane} {$port < 64} {incr port 8} {
     lappend names "egr_nonempty\[$port\]"
   }
-  set logic_width [expr {$lane_width - $macro_width - $macro_halo}]
-  set start [expr {$core_left + $lane * $lane_width + ($logic_width - [llength $names] * $lane_pitch) / 2}]
+  dict set lane_ports $lane $names
+}
+set lane_pitch 0.576
+dict for {lane names} $lane_ports {
+  lassign [dict get $logic_boxes $lane] logic_left logic_right
+  set start [expr {($logic_left + $logic_right - [llength $names] * $lane_pitch) / 2}]
   place_edge_pins $names north $start $lane_pitch
 }
 
@@ -155,15 +170,15 @@ place_edge_pins clk south $middle $band_pitch
 place_edge_pins $east_side south [expr {$middle + $band_pitch}] $band_pitch
 
 # EDGE REGISTERS
-# Every port is registered at the edge, so its register is held to a strip
-# along its edge: the egress registers under the north edge, the band-side
-# ones over the south edge.
+# Each lane's egress registers are held to a strip under its own pins, since
+# a quarter of the cycle is all that the egress budget leaves inside the
+# slice. Regions are closed to other cells, so the strip stays shallow.
 source [file dirname [info script]]/edge_registers.tcl
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-hold_port_registers egress_registers {egr_*} \
-  [list $core_left [expr {$core_top - $edge_register_depth}] $core_right $core_top]
-hold_port_registers band_registers {rst_n job_* reg_*} \
-  [list $core_left $core_bottom $core_right [expr {$core_bottom + $edge_register_depth}]]
+dict for {lane names} $lane_ports {
+  lassign [dict get $logic_boxes $lane] logic_left logic_right
+  hold_port_registers egress$lane [lmap name $names {string map {[ \\[ ] \\]} $name}] \
+    [list $logic_left [expr {$core_top - $edge_register_depth}] $logic_right $core_top]
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

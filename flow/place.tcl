@@ -65,3 +65,10 @@ close $out
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+
+# CONGESTION
+# A global route after the database is written, only for its report, so the
+# routing stage starts from the placement alone.
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt

@@ -15,10 +15,12 @@ set target_utilization 0.62
 # in it yet.
 set layout_growth 1.07
 set macro_halo 2.0
+# Rows between the macro column and the band edge, at the least.
+set band_channel 2.16
 set queue_macro fakeregfile_128x64
 set pin_layer M5
-# Strips along the north and south edges that hold the port registers.
-set edge_register_depth 5.4
+# Strip under the egress pins that holds the egress registers.
+set edge_register_depth 2.16
 
 # TAPS
 # Taps stand at twice this pitch in each row, staggered by one pitch between
@@ -30,6 +32,7 @@ set strap_pitch 5.4
 set bank_strap_pitch 1.08
 
 # PLACEMENT
+set top_routing_layer M6
 set place_density 0.68
 set scan_chains 8
 set scan_tail {port scan_out}

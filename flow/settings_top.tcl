@@ -30,6 +30,7 @@ set strap_pitch 5.4
 set table_strap_pitch 1.08
 
 # PLACEMENT
+set top_routing_layer M7
 set place_density 0.55
 set scan_chains 8
 set scan_tail {pin {u_slice0 scan_in}}
