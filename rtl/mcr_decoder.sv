@@ -99,11 +99,15 @@ module mcr_decoder
     clear_data_q <= rst_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (clear_data_q)
-      write_data_q <= '0;
-    else if (data_beat)
-      write_data_q[64 * data_beats_q +: 64] <= head_data;
+  // One enable per quarter with a constant slice, since not every reader
+  // takes a part-select with a variable base on the left of an assignment.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_write_quarter
+    always_ff @(posedge clk) begin
+      if (clear_data_q)
+        write_data_q[64 * quarter +: 64] <= '0;
+      else if (data_beat && data_beats_q == 2'(quarter))
+        write_data_q[64 * quarter +: 64] <= head_data;
+    end
   end
 
   // DROPS
