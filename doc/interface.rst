@@ -23,7 +23,7 @@ Sizes that verification needs are collected here.
 ==================  =====  =================================================
 name                value  meaning
 ==================  =====  =================================================
-``LANES``           5      peel lanes per slice (a package constant, 2 to 6)
+``LANES``           6      peel lanes per slice (a package constant, 2 to 6)
 ``JOB_CREDITS``     12     job FIFO entries per slice, and credits per slice
 ``QUEUE_DEPTH``     32     descriptors held per egress port
 ``EGRESS_LATENCY``  3      cycles from an egress request to its response
@@ -141,7 +141,7 @@ A port's queue holds ``QUEUE_DEPTH`` descriptors.
 A copy for a full port waits inside its slice.
 
 A slice writes at most eight copies per cycle, one into each of its eight queue banks.
-With ``LANES`` = 5 it sustains eight copies per cycle whenever the jobs keep every bank supplied, for example when every job addresses all 256 ports, or when one group with one port in each bank of a slice is repeated in every cycle.
+With ``LANES`` at 5 or more it sustains eight copies per cycle whenever the jobs keep every bank supplied, for example when every job addresses all 256 ports, or when one group with one port in each bank of a slice is repeated in every cycle.
 With ``LANES`` below 4 it sustains two copies per lane per cycle.
 These rates hold while the egress side keeps pulling and no queue is full.
 

@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field, replace
 
 # SIZES
-LANES = 5
+LANES = 6
 JOB_CREDITS = 12
 QUEUE_DEPTH = 32
 EGRESS_LATENCY = 3

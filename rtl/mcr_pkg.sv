@@ -2,7 +2,7 @@
 package mcr_pkg;
 
   // SIZING
-  localparam int LANES = 5;               // peel lanes per slice, 2 to 6
+  localparam int LANES = 6;               // peel lanes per slice, 2 to 6
   localparam int JOB_CREDITS = 12;        // slice job FIFO entries
   localparam int STAGE_DEPTH = 4;         // write staging entries per bank
   localparam int BANKS = 8;               // queue banks per slice

@@ -4,7 +4,7 @@
 module mcr_tb;
 
   // SIZES FROM THE SPECIFICATION
-  localparam int LANES = 5;
+  localparam int LANES = 6;
   localparam int JOB_CREDITS = 12;
   localparam int QUEUE_DEPTH = 32;
   localparam int EGRESS_LATENCY = 3;

@@ -110,8 +110,8 @@ def test_targets_5_to_7_read_zero_and_ignore_writes(target):
 
 def test_config_registers_show_sizes():
     model = Replicator()
-    assert read(model, 0, TOP_CONFIG).value == 0x0C05
-    assert read(model, 3, SLICE_CONFIG).value == 0x03_0C_05
+    assert read(model, 0, TOP_CONFIG).value == 0x0C06
+    assert read(model, 3, SLICE_CONFIG).value == 0x03_0C_06
     assert read(Replicator(lanes=3), 1, SLICE_CONFIG).value == 0x03_0C_03
 
 
