@@ -111,3 +111,4 @@ synth-top: $(BUILD)/top/synth.v
 floorplan-top: $(BUILD)/top/pdn.odb
 place-top: $(BUILD)/top/place.odb
 pictures: $(BUILD)/slice/place.png $(BUILD)/top/place.png
+include mk/ci.mk
