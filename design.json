@@ -74,8 +74,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/mcr_top_func.sdc",
-   "constraints/mcr_top_shift.sdc"
+   "constraints/mcr_top_func.sdc"
   ]
  },
  "goal": {

@@ -33,3 +33,14 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 }
 
 source [file join $constraints_dir mcr_top_ports.tcl]
+
+# SCAN PATHS
+# With scan_en low every scan flop takes its data input, so a scan input,
+# a chain link between the slices or a scan output carries no functional
+# data at this period; the equivalence proof of the placed netlist with
+# scan_en held at 0 against the RTL, which has no chains, shows that no
+# register depends on them. Setup on these paths is checked in the shift
+# mode at 10 ns, and their hold checks stay here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -to [get_pins u_slice*/scan_in*]

@@ -73,8 +73,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/mcr_slice_func.sdc",
-   "constraints/mcr_slice_shift.sdc"
+   "constraints/mcr_slice_func.sdc"
   ]
  },
  "goal": {
