@@ -97,25 +97,33 @@ source $platform/openRoad/make_tracks.tcl
 # with its pins facing the slice's middle: the west four are mirrored. The
 # bank's logic then lies between its macro and the crossbar, so the copies for
 # a bank never cross that bank's own macro, which blocks M1 to M4.
+# With a bank_logic_width, the banks close up at the two ends of the slice
+# instead of taking an eighth each, and the lanes, job FIFO and crossbar keep
+# the wide middle to themselves.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set lane_width [expr {($core_right - $core_left) / 8.0}]
+if {$bank_logic_width > 0} {
+  set bank_pitch [expr {$macro_width + 2 * $macro_halo + $bank_logic_width}]
+} else {
+  set bank_pitch [expr {($core_right - $core_left) / 8.0}]
+}
 # On a multiple of the M4 pitch the macro's pins fall on tracks.
 set macro_y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
 set logic_boxes [dict create]
 dict for {lane macro} $bank_macro {
-  set lane_left [expr {$core_left + $lane * $lane_width}]
-  set lane_right [expr {$lane_left + $lane_width}]
   if {$lane < 4} {
-    set macro_x [expr {ceil($lane_left / 0.054) * 0.054}]
+    set macro_x [expr {ceil(($core_left + $lane * $bank_pitch) / 0.054) * 0.054}]
     set orientation MY
-    dict set logic_boxes $lane [list [expr {$macro_x + $macro_width + $macro_halo}] $lane_right]
+    set logic_left [expr {$macro_x + $macro_width + $macro_halo}]
+    dict set logic_boxes $lane [list $logic_left [expr {$core_left + ($lane + 1) * $bank_pitch - $macro_halo}]]
   } else {
-    set macro_x [expr {floor(($lane_right - $macro_width) / 0.054) * 0.054}]
+    set macro_right [expr {$core_right - (7 - $lane) * $bank_pitch}]
+    set macro_x [expr {floor(($macro_right - $macro_width) / 0.054) * 0.054}]
     set orientation R0
-    dict set logic_boxes $lane [list $lane_left [expr {$macro_x - $macro_halo}]]
+    set logic_right [expr {$macro_x - $macro_halo}]
+    dict set logic_boxes $lane [list [expr {$core_right - (8 - $lane) * $bank_pitch + $macro_halo}] $logic_right]
   }
   place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation $orientation
   $macro setPlacementStatus FIRM
@@ -152,9 +160,9 @@ dict for {lane macro} $bank_macro {
   }
   dict set lane_ports $lane $names
 }
-set lane_pitch 0.576
 dict for {lane names} $lane_ports {
   lassign [dict get $logic_boxes $lane] logic_left logic_right
+  set lane_pitch [expr {min(0.576, floor(($logic_right - $logic_left) / [llength $names] / 0.048) * 0.048)}]
   set start [expr {($logic_left + $logic_right - [llength $names] * $lane_pitch) / 2}]
   place_edge_pins $names north $start $lane_pitch
 }

@@ -17,6 +17,9 @@ set layout_growth 1.07
 set macro_halo 2.0
 # Rows between the macro column and the band edge, at the least.
 set band_channel 2.16
+# Rows beside each queue macro for its bank's logic, with the banks closed up
+# at the two ends; 0 gives each bank an eighth of the width.
+set bank_logic_width 0
 set queue_macro fakeregfile_128x64
 set pin_layer M5
 # Strip under the egress pins that holds the egress registers.
