@@ -17,12 +17,15 @@ Slice size against lanes       slice  4      place  +45.9     0          -27.4  
 Slice size against lanes       slice  6      place  +19.3     0          -29.2  23%       --   6,030       43,166  61.1%
 First placement of the top     top    5      place  -270.2    -3,233.4   +21.8  --        --   3,858       24,759  3.3%
 First placement of the top     top    5      place  -191.8    -1,181.6   +24.7  0         --   3,843       24,552  3.2%
+Six-lane slice                 slice  6      place  +24.0     0          -29.3  24%       --   6,034       43,371  61.1%
+Six-lane slice, banks at ends  slice  6      place  +44.1     0          -28.9  19%       --   5,985       42,323  60.6%
+Six-lane slice                 top    6      place  +42.3     0          +22.8  0         --   3,853       24,383  3.3%
 =============================  =====  =====  =====  ========  =========  =====  ========  ===  ==========  ======  ===========
 
-The first row of each pair is the first run of that record, and the second the run after its fixes.
+Within a record the rows are runs in order, the first before its fixes.
 The first slice run came before the flow reported utilization over the rows, and the first runs of both levels before it reported congestion.
-The top's worst slack is set by scan links in functional mode. Without them it is -23.0 ps.
-At the top, 75 gcell edges pass the router's adjusted capacity, all with free tracks, which the table shows as 0.
+In the five-lane top runs the worst slack is set by scan links in functional mode (-23.0 ps without them). The constraints have since taken those links out of functional setup, with their reason.
+At the top, 75 to 248 gcell edges pass the router's adjusted capacity, all with free tracks, which the table shows as 0.
 The utilization of the top is over the rows that the slices and macros leave, most of which the band's spare area holds.
 
 Records
@@ -31,3 +34,4 @@ Records
 * First placement of the slice: the first full slice netlist, the outline and its derivation, the congestion over the macro column, and the floorplan and grid faults met on the way.
 * Slice size against the number of peel lanes: synthesized and placed cell counts at 4, 5 and 6 lanes.
 * First placement of the top: the top floorplan, the scan links that cross the die, the partial count path, and the edge registers and chain order that mended two misses.
+* Six-lane slice and where its banks stand: the congestion of a bank in every eighth, and the banks closed up at the ends, which route in the estimate.
