@@ -19,6 +19,8 @@ A macro blocks M1 to M4 over 33.6 um of the 42 um, so a wire can cross it only o
 The lanes, job FIFO and crossbar hold about three quarters of the cells and sit in the middle, in the 66 um between the two inner macros, and they spill over those macros into the next eighths.
 About 1,480 nets cross the inner east macro and 1,300 the next one, against some 400 tracks of M6 over a macro.
 
+.. image:: img/slice_six_lanes.png
+
 Banks at the ends
 -----------------
 
