@@ -57,7 +57,7 @@ if {[dict size $bank_macro] != 8} {
 
 # OUTLINE
 # The core width is fixed by the top. Its height gives the target utilization
-# for the cells after scan swap, taps, clock and repair buffers, over the core
+# for the cells after scan swap, taps and repair buffers, over the core
 # less the macros and their halos.
 set cell_area 0.0
 set scan_growth 0.0
