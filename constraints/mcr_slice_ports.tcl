@@ -7,7 +7,10 @@ source [file join $constraints_dir mcr_slice_budget_first.tcl]
 if {![info exists ::port_drivers] || $::port_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [get_ports {job_credit reg_rvalid reg_rdata* scan_out*}]    ;# band flop and channel wire
+set_load 4 [get_ports {job_credit scan_out*}]                         ;# band flop and channel wire
+# The register bus returns to the top's register block across the band, and
+# 4 fF left these drivers too weak for that wire at the top.
+set_load 12 [get_ports {reg_rvalid reg_rdata*}]                        ;# band flop and about 60 um of wire
 set_load 3 [get_ports {egr_desc_valid* egr_desc* egr_nonempty*}]       ;# port buffer and strip wire
 
 # Budgets count from the mean clock arrival at the slice's registers, which

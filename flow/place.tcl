@@ -63,12 +63,16 @@ puts $out [format "row_area_um2 %.0f" $row_area]
 puts $out [format "utilization %.3f" [expr {$cell_area / $row_area}]]
 close $out
 
+# SUPPLIES
+# Repair buffers and tie cells join the supply nets here.
+global_connect
+
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
 
 # CONGESTION
 # A global route after the database is written, only for its report, so the
 # routing stage starts from the placement alone.
-set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt

@@ -39,4 +39,10 @@ if {$plain > 0} {
   error "$plain sequential cells have no scan twin"
 }
 
+# SUPPLIES
+# The rebuilt flops come without supply connections.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $::env(OUT)

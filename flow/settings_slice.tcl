@@ -18,8 +18,9 @@ set macro_halo 2.0
 # Rows between the macro column and the band edge, at the least.
 set band_channel 2.16
 # Rows beside each queue macro for its bank's logic, with the banks closed up
-# at the two ends; 0 gives each bank an eighth of the width.
-set bank_logic_width 0
+# at the two ends and the middle left to the lanes; 0 gives each bank an
+# eighth of the width, which left the lanes' nets crossing the inner macros.
+set bank_logic_width 12.0
 set queue_macro fakeregfile_128x64
 set pin_layer M5
 # Strip under the egress pins that holds the egress registers.
@@ -34,8 +35,29 @@ set tap_distance 25
 set strap_pitch 5.4
 set bank_strap_pitch 1.08
 
+# ROUTING
+# M1 carries the cell pins and rails, so signals start on M2.
+set min_routing_layer M2
+set max_routing_layer M6
+
 # PLACEMENT
-set top_routing_layer M6
 set place_density 0.68
 set scan_chains 8
 set scan_tail {port scan_out}
+
+# CLOCK TREE
+# SLVT buffers with leaves of up to 64 sinks keep the tree to six levels.
+set clock_wire_layer M5
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_max_slew 70
+set clock_leaf_size 64
+set clock_buffer_distance 100
+set early_clock_pins {fakeregfile_128x64 {rclk wclk}}
+# Macro clock pins lead the registers by this much at SS, about 50 ps at FF.
+set macro_clock_lead 90
+set macro_tap_reach 80
+set macro_tap_buffer BUFx4_ASAP7_75t_SL
+set setup_margin 0
+set hold_margin 10

@@ -29,8 +29,12 @@ set tap_distance 25
 set strap_pitch 5.4
 set table_strap_pitch 1.08
 
+# ROUTING
+# M1 carries the cell pins and rails, so signals start on M2.
+set min_routing_layer M2
+set max_routing_layer M7
+
 # PLACEMENT
-set top_routing_layer M7
 set place_density 0.55
 set scan_chains 8
 set scan_tail {pin {u_slice0 scan_in}}
