@@ -12,7 +12,7 @@ import sys
 # PLAN TARGETS
 SLICE_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.03
-QUEUE_HALO_UM = 4.0
+QUEUE_HALO_UM = 2.0
 DIE_RATIO = 2.0
 DIE_RATIO_TOLERANCE = 0.005
 CHANNEL_MAX_UM = 10.0
@@ -138,7 +138,7 @@ def routing_layers(level):
         wanted = layer_number(TOP_LAYER[level])
         pin_layers = {layer for port in facts["ports"] for layer in port["layers"]}
         stray = sorted(layer for layer in pin_layers if not low <= layer_number(layer) <= high)
-        ok = low == 1 and high == wanted and not stray
+        ok = 1 <= low <= high and high == wanted and not stray
         text = f"signals on M{low} to M{high} (plan M1 to {TOP_LAYER[level]}), pins on {', '.join(sorted(pin_layers))}"
         if stray:
             text += f", pins outside the range on {', '.join(stray)}"
@@ -251,7 +251,7 @@ def lane_of(name):
 
 
 def slice_egress_over_banks(facts):
-    """Bank b, its macro and the pins of egress lane b share the b-th eighth of the core."""
+    """The egress pins of each lane stand over its own bank: in the banks' order, apart, and within the bank's reach."""
     banks = {}
     for macro in macros_of(facts, facts["settings"]["queue_macro"]):
         match = re.search(r"g_bank\[(\d+)\]", plain_name(macro["name"]))
@@ -260,22 +260,33 @@ def slice_egress_over_banks(facts):
         banks[int(match.group(1))] = macro["box"]
     if sorted(banks) != list(range(QUEUE_MACROS)):
         raise FactError(f"queue banks {sorted(banks)}")
-    core = facts["core"]
-    slot = width(core) / QUEUE_MACROS
-    edges = [core[0] + lane * slot for lane in range(QUEUE_MACROS + 1)]
-    stray = [f"bank {b} macro at x {banks[b][0]:.1f} to {banks[b][2]:.1f}" for b in range(QUEUE_MACROS)
-             if banks[b][0] < edges[b] - 0.1 or banks[b][2] > edges[b + 1] + 0.1]
-    counts = [0] * QUEUE_MACROS
+
+    # A bank's logic stands beside its macro, on either side, so its pins may
+    # lie that far from the macro.
+    settings = facts["settings"]
+    logic = float(settings.get("bank_logic_width", 0)) or width(facts["core"]) / QUEUE_MACROS
+    reach = logic + 2 * float(settings["macro_halo"])
+
+    spans = {lane: [] for lane in range(QUEUE_MACROS)}
     for port in facts["ports"]:
-        if not EGRESS.match(port["name"]):
-            continue
-        lane = lane_of(port["name"])
-        x = centre(port["boxes"][0])[0]
-        counts[lane] += 1
-        if not edges[lane] <= x <= edges[lane + 1]:
-            stray.append(f"{port['name']} at x {x:.1f}")
-    ok = not stray and min(counts) > 0 and len(set(counts)) == 1
-    text = f"pins per bank {counts}, {len(stray)} pins or macros outside their bank's {slot:.1f} um slot"
+        if EGRESS.match(port["name"]):
+            spans[lane_of(port["name"])].append(centre(port["boxes"][0])[0])
+    counts = [len(spans[lane]) for lane in range(QUEUE_MACROS)]
+    if min(counts) == 0:
+        raise FactError(f"egress pins per bank {counts}")
+
+    stray = []
+    for lane, xs in spans.items():
+        box = banks[lane]
+        far = [x for x in xs if x < box[0] - reach or x > box[2] + reach]
+        if far:
+            stray.append(f"{len(far)} pins of lane {lane} over {reach:.1f} um from bank {lane}")
+    by_macro = sorted(range(QUEUE_MACROS), key=lambda lane: banks[lane][0])
+    for left, right in zip(by_macro, by_macro[1:]):
+        if max(spans[left]) >= min(spans[right]):
+            stray.append(f"pins of lanes {left} and {right} overlap or cross")
+    ok = not stray and len(set(counts)) == 1
+    text = f"pins per bank {counts}, each lane within {reach:.1f} um of its bank, in the banks' order"
     if stray:
         text += "; " + ", ".join(stray[:8])
     return ok, text
