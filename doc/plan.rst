@@ -28,7 +28,7 @@ reset                  ``rst_n``, active low, synchronous
 modes                  ``func`` (``scan_en`` held 0) and ``shift`` (``scan_en`` held 1,
                        ``clk`` at 100 MHz)
 sizing parameter       ``LANES`` in ``rtl/mcr_pkg.sv``, peel lanes per slice, planned 5,
-                       range 2 to 6, never overridden at an instance
+                       set to 6, range 2 to 6, never overridden at an instance
 limits                 ``signoff/mcr_top.limits.toml``, ``signoff/mcr_slice.limits.toml``
 =====================  ===================================================================
 
@@ -164,7 +164,7 @@ Slice pipeline
 --------------
 
 The slice turns each quarter into one copy per set bit and writes every copy into the queue of its port.
-It sustains eight copies per cycle at ``LANES`` = 5, bounded by one write per cycle in each of its eight queue banks, and two copies per lane per cycle below four lanes.
+It sustains eight copies per cycle at ``LANES`` of 5 or more, bounded by one write per cycle in each of its eight queue banks, and two copies per lane per cycle below four lanes.
 
 Job FIFO and dispatch
 ~~~~~~~~~~~~~~~~~~~~~
@@ -294,6 +294,19 @@ A lane costs about 8,000 cells (two lanes make the block about a third smaller, 
 We count cells at the first synthesis of the whole RTL and again after the first placement with scan, clock gates and repair, and record both in runs/.
 ``LANES`` is then set, within 2 to 6, so that the placed slice comes nearest 67,000 cells while the synthesized slice stays below 110,000.
 
+The measured counts (runs/slice_lanes.rst) came in far under the estimate: a lane costs about 4,400 cells, not 8,000.
+
+=====  ===========  ======
+LANES  synthesized  placed
+=====  ===========  ======
+4      30,676       32,562
+5      35,141       37,711
+6      39,460       43,166
+=====  ===========  ======
+
+Six lanes come nearest 67,000, so ``LANES`` is 6.
+The estimate is not met by padding, and the block is about 200,000 cells as placed rather than 290,000.
+
 Floorplan
 ---------
 
@@ -307,37 +320,41 @@ Between each slice's egress edge and the die edge lies a strip of top rows, 10 u
 Sizes
 ~~~~~
 
-=======================  ====================================================================  ==========
-item                     derivation                                                            result
-=======================  ====================================================================  ==========
-pair channel             2 x 523 = 1,046 pin wires turn north or south on M3, M5 and M7        16 um
-                         (27.8, 20.8 and 15.6 tracks per um, 64 per um)
-macro row                16 x 33.25 um of macros and 8 channels of 16 um                       660 um
-die                      macro row with 10 um at each end, 2:1                                 680 x 340
-slice width              (680 - 10) / 2, half the die less one channel                         335 um
-slice cells              67,000 cells at about 0.12 um2                                        8,040 um2
-slice core               cells at 62% utilization                                              12,970 um2
-bank halos               8 x (8.36 + 8) x (33.6 + 8) um2, a 4 um halo on every side            5,450 um2
-slice height             (12,970 + 5,450) / 335                                                55 um
-band height              340 - 2 x (10 + 55 + 10)                                              190 um
-=======================  ====================================================================  ==========
+The plan sized the slice from the 67,000-cell estimate.
+The table gives that derivation and, in the last column, the outline that the six-lane slice was placed in.
 
-The 4 um halo is about the width in which a bank's 210 pin wires can turn onto M3 and M5.
+============  ==============================================================  ==========  =========
+item          derivation                                                      planned     as placed
+============  ==============================================================  ==========  =========
+pair channel  2 x 523 = 1,046 pin wires turn north or south on M3, M5 and M7  16 um       16 um
+macro row     16 x 33.25 um of macros and 8 channels of 16 um                 660 um      660 um
+die           macro row with 10 um at each end, 2:1                           680 x 340   682 x 341
+slice width   (680 - 10) / 2, half the die less one channel                   335 um      335 um
+slice cells   cells, taps and buffers at about 0.12 um2 a cell                8,040 um2   5,989 um2
+slice rows    cells at 62% utilization                                        12,970 um2  9,876 um2
+bank halos    8 x (8.36 + 2h) x (33.6 + h) um2 with halo h                    h = 4 um    h = 2 um
+slice height  rows and banks over 335 um                                      55 um       42.12 um
+band height   die height less two slices, strips and channels                 190 um      246 um
+============  ==============================================================  ==========  =========
+
+The pair channel takes 27.8, 20.8 and 15.6 tracks per um on M3, M5 and M7, 64 per um in all.
+The placed figures come from the first placement with ``LANES`` at 6 (runs/README.rst, six-lane rows).
+A 2 um halo leaves room for the banks' pin wires, since every bank's pins lie on one side edge on M4 and the wires leave on M3 and M5.
 The die width is the larger of the macro row with its channels and the width at which four slices and the band fill a 2:1 outline.
-Four slices of 335 x 55 um and a band of the macro row and the top's logic need about 133,000 um2, which fits 2:1 at about 520 um wide.
-The macro row therefore sets the width.
+Four slices and a band of the macro row and the top's logic fit 2:1 at about 520 um wide, so the macro row sets the width.
 
 The slices are therefore flat and the band is large.
-Of the band's 129,200 um2 the macros take 44,700 um2 (35%) and the top's own cells about 2,600 um2.
-The band's rows are about 3% utilized, and more than half of the band is spare.
+The macros take about a third of the band and the top's own cells a few percent.
 We keep the spare area for the band's pipeline registers, hold and repair buffers and decoupling.
 
 Slice interior
 ~~~~~~~~~~~~~~
 
-The eight queue banks stand in a row along the egress edge, about 42 um apart, one under each egress lane's pins.
-Each bank's queue state, staging and read pipeline sit beside its pin edge.
+The eight queue banks stand in a row along the egress edge, one under each egress lane's pins.
+Each bank's queue state, staging and read pipeline sit in 12 um of rows beside its macro.
+Banks 0 to 3 are closed up at the west end of the slice and banks 4 to 7 at the east end, with the west four mirrored so that every bank's pins face the middle.
 The lanes, the job FIFO and the dispatch sit at the middle of the band edge, and the crossbar between them and the banks.
+With a bank in every eighth of the width, the lanes spilled over the two inner macros, which block M1 to M4 over 33.6 of the slice's 42 um, and the router's estimate was 7,039 gcell edges short of tracks; closed up at the ends, it is short of none (runs/slice_lanes.rst).
 The slice's pin order is the same for the R0 and MX instances, and the placement mirrors it.
 
 Pin sides
