@@ -54,10 +54,23 @@ set clock_max_skew 20
 set clock_max_slew 70
 set clock_leaf_size 64
 set clock_buffer_distance 100
+set clock_pad_buffer BUFx2_ASAP7_75t_L
 set early_clock_pins {fakeregfile_128x64 {rclk wclk}}
 # Macro clock pins lead the registers by this much at SS, about 50 ps at FF.
-set macro_clock_lead 90
-set macro_tap_reach 80
-set macro_tap_buffer BUFx4_ASAP7_75t_SL
+set clock_leads {fakeregfile_128x64 100}
+set block_clock_masters {}
 set setup_margin 0
 set hold_margin 10
+
+# ROUTE
+set min_clock_routing_layer M4
+# M2 and M3 carry most pin access, so they are held back more in the
+# global route's estimate.
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ECO
+# Pins that get a buffer of the given cell ahead of them, and whether timing
+# repair runs; both empty until the last violations are known.
+set eco_buffers {}
+set eco_repair 0

@@ -38,3 +38,29 @@ set max_routing_layer M7
 set place_density 0.55
 set scan_chains 8
 set scan_tail {pin {u_slice0 scan_in}}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_max_slew 70
+set clock_leaf_size 64
+set clock_buffer_distance 100
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+# The slices' clock pins lead the top's registers by the slices' own
+# insertion delay, which their timing view gives.
+set early_clock_pins {fakeram7_256x256 clk mcr_slice clk}
+set clock_leads {fakeram7_256x256 100}
+set block_clock_masters {mcr_slice}
+set setup_margin 0
+set hold_margin 10
+
+# ROUTE
+set min_clock_routing_layer M4
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ECO
+set eco_buffers {}
+set eco_repair 0

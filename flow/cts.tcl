@@ -1,0 +1,105 @@
+# The tree and the repairs behind it are timed with scan_en free, so that
+# hold repair reaches the scan chains as well as the functional paths.
+set ::scan_en_free 1
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/clock_taps.tcl
+source [file dirname [info script]]/clock_report.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# EARLY CLOCK PINS
+# Macro clock pins (and at the top the slices') leave the clock before the
+# tree is built, so that the tree balances the registers alone. Each master
+# then gets a branch of its own, padded to lead the registers.
+set early_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $early_clock_pins $master]} continue
+  foreach pin [dict get $early_clock_pins $master] {
+    [$inst findITerm $pin] disconnect
+    dict lappend early_pins $master "[$inst getName]/$pin"
+  }
+}
+
+# A hardened block's pin leads by the block's own insertion delay at SS,
+# which its timing view gives.
+foreach master $block_clock_masters {
+  set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+  dict set clock_leads $master [block_insertion $view]
+}
+
+# REGISTER TREE
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_leaf_size -distance_between_buffers $clock_buffer_distance]
+clock_tree_synthesis {*}$tree_options
+report_cts -out_file $reports/cts.txt
+set register_root [[lindex [[$block findNet clk] getITerms] 0] getInst]
+set ::clock_tree_built 1
+
+# EARLY BRANCHES
+set roots [dict create]
+dict for {master pins} $early_pins {
+  dict set roots $master [[build_branch $master $pins {*}$tree_options] getName]
+}
+estimate_parasitics -placement
+
+# A sample of the registers stands for their mean while the branches are padded.
+set registers {}
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {[dict exists $early_clock_pins $master] || [string match ICG* $master]} continue
+  if {[incr count] % 16 == 0} {
+    lappend registers $pin
+  }
+}
+
+# CLOCK PADDING
+# Where a branch cannot arrive early enough, the register tree is delayed
+# behind its root; then each branch is delayed to its own lead. Both are
+# built from cells, so the leads scale with the cells from SS to FF.
+set register_arrival [mean_arrival $registers SS]
+set needed $register_arrival
+dict for {master pins} $early_pins {
+  set arrival [mean_arrival [get_pins $pins] SS]
+  set needed [expr {max($needed, $arrival + [dict get $clock_leads $master])}]
+}
+set pads [pad_clock "[$register_root getName]/A" $registers $needed $clock_pad_buffer registers]
+set register_arrival [mean_arrival $registers SS]
+dict for {master pins} $early_pins {
+  set target [expr {$register_arrival - [dict get $clock_leads $master]}]
+  lappend pads {*}[pad_clock "[dict get $roots $master]/A" [get_pins $pins] $target $clock_pad_buffer $master]
+}
+# Padding and branches keep their cells through timing repair.
+set_dont_touch [get_cells [concat $pads [dict values $roots]]]
+detailed_placement
+estimate_parasitics -placement
+write_clock_report $reports/clock_branches.txt
+
+# TIMING REPAIR
+# The constraints are read once more with the tree built, which sets the
+# port budgets against the registers' mean arrival.
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area > $reports/area.txt
+report_worst_slack -max > $reports/slack.txt
+report_tns >> $reports/slack.txt
+report_worst_slack -min >> $reports/slack.txt
+foreach scene $corners {
+  report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $reports/hold_paths_$scene.txt
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+write_clock_report $reports/clock.txt
+
+write_db $::env(OUT)

@@ -1,0 +1,76 @@
+set ::scan_en_free 1
+set ::clock_tree_built 1
+source [file dirname [info script]]/load_corners.tcl
+set block [ord::get_db_block]
+set final [file dirname $::env(OUT)]/eco
+
+# Where each net's pins stand, so that the nets an edit touches can be found.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getOrigin] ,][$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# TIMING
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max > $reports/slack_before.txt
+report_worst_slack -min >> $reports/slack_before.txt
+
+# EDITS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+set count 0
+foreach {pin cell} $eco_buffers {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_buffer_$count -net_name eco_net_$count
+  incr count
+}
+if {$eco_repair} {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
+detailed_placement
+
+# Wires of every net whose pins changed or moved are taken out, so that the
+# router joins them afresh.
+set after [net_pins]
+set touched 0
+dict for {name places} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $count buffers named, $touched nets touched"
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $::env(OUT)
+write_def $final.def
+write_verilog $final.v
+
+# REPORTS
+extract_parasitics -for_timing
+report_worst_slack -max > $reports/slack.txt
+report_tns >> $reports/slack.txt
+report_worst_slack -min >> $reports/slack.txt

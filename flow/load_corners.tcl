@@ -1,0 +1,29 @@
+set platform $::env(PLATFORM_DIR)
+set reports $::env(REPORTS)
+file mkdir $reports
+source [file dirname [info script]]/settings_$::env(LEVEL).tcl
+
+# LIBRARIES
+# From the clock tree on, setup is repaired at SS and hold at SS and FF in
+# one session. The macros' typical views stand in at both corners.
+set corners {SS FF}
+define_corners {*}$corners
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach view $::env(MACRO_LIBS) {
+    read_liberty -corner $corner [string map [list _ss.lib _[string tolower $corner].lib] $view]
+  }
+}
+
+# DESIGN
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_thread_count $::env(NUM_THREADS)

@@ -1,0 +1,65 @@
+set ::scan_en_free 1
+set ::clock_tree_built 1
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/clock_taps.tcl
+source [file dirname [info script]]/clock_report.tcl
+set block [ord::get_db_block]
+set final [file dirname $::env(OUT)]/final
+
+# GLOBAL ROUTE
+# Without -allow_congestion an overflow stops the stage here, before the
+# detailed route.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_global_route.txt
+report_worst_slack -min >> $reports/slack_global_route.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_repair.txt
+report_tns >> $reports/slack_repair.txt
+report_worst_slack -min >> $reports/slack_repair.txt
+
+# ANTENNAS
+# The kit's LEF states no antenna rules, so this is expected to find none.
+check_antennas -report_file $reports/antenna.txt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# FILL
+# Plain fillers only: decaps placed after routing can break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# DATABASE
+write_db $::env(OUT)
+write_def $final.def
+write_verilog $final.v
+
+# REPORTS
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_design_area > $reports/area.txt
+report_worst_slack -max > $reports/slack.txt
+report_tns >> $reports/slack.txt
+report_worst_slack -min >> $reports/slack.txt
+foreach scene $corners {
+  report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $reports/hold_paths_$scene.txt
+  report_checks -scene $scene -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/setup_paths_$scene.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+write_clock_report $reports/clock.txt
