@@ -5,17 +5,23 @@ puts $report "design $::env(DESIGN)"
 puts $report "mode $mode"
 puts $report "input $::env(IN)"
 
+# A routed database is timed with its clock tree and extracted wires, at the
+# corner given, and may also have its wiring checked.
+set routed [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "routed"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+puts $report "stage [expr {$routed ? "routed" : "placed"}]"
+
 # LIBRARIES
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach view $::env(MACRO_LIBS) {
-  read_liberty $view
+  read_liberty [string map [list _ss.lib _[string tolower $corner].lib] $view]
 }
-puts $report "corner SS"
+puts $report "corner $corner"
 
 # DESIGN
 if {[file extension $::env(IN)] eq ".def"} {
@@ -48,6 +54,9 @@ proc report_lines {kind text} {
 }
 
 # CONSTRAINTS
+if {$routed} {
+  set ::clock_tree_built 1
+}
 sta::redirect_string_begin
 set failed [catch {read_sdc $::env(SDC)} message]
 set text [sta::redirect_string_end]
@@ -63,7 +72,12 @@ foreach line [split $text "\n"] {
 }
 puts $report "sdc_messages $count"
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # UNCONSTRAINED ENDPOINTS
 sta::redirect_string_begin
@@ -149,6 +163,54 @@ set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set violations [sta::endpoint_violation_count max]
 puts $report [format "setup_slack_ps %.2f tns_ps %.2f violations %d" $worst $total $violations]
+
+# HOLD SLACK
+if {$routed} {
+  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+  set violations [sta::endpoint_violation_count min]
+  puts $report [format "hold_slack_ps %.2f tns_ps %.2f violations %d" $worst $total $violations]
+}
+
+# WIRING
+# A signal net with two pins or more and no wire is unrouted. The router's
+# own check counts what breaks its rules, by rule and layer.
+if {[info exists ::env(ROUTING_CHECKS)] && $::env(ROUTING_CHECKS)} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {$unrouted < 50} {
+      puts $report "unrouted [$net getName]"
+    }
+    incr unrouted
+  }
+  puts $report "unrouted_nets $unrouted"
+
+  set markers [file rootname $::env(OUT)]_drc.rpt
+  file delete $markers
+  detailed_route -check_only -output_drc $markers
+  set counts [dict create]
+  set total 0
+  if {[file exists $markers]} {
+    set channel [open $markers]
+    set rule ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> rule]} continue
+      if {$rule ne "" && [regexp {^\s*(?:srcs:.*)?bbox = .* on Layer (\S+)} $line -> layer]} {
+        dict incr counts "[string map {" " _} $rule]/$layer"
+        incr total
+        set rule ""
+      }
+    }
+    close $channel
+  }
+  dict for {item count} $counts {
+    puts $report "router_violation $item $count"
+  }
+  puts $report "router_violations $total"
+}
 
 puts $report "end"
 close $report

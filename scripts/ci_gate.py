@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the placement gate reports of flow/ci_gate.tcl against signoff/pending."""
+"""Judge the gate reports of flow/ci_gate.tcl, placed or routed, against signoff/pending."""
 
 import argparse
 import fnmatch
@@ -14,6 +14,7 @@ LINE_FORMS = [
     ("design", re.compile(r"design (\S+)$")),
     ("mode", re.compile(r"mode (\S+)$")),
     ("input", re.compile(r"input (\S+)$")),
+    ("stage", re.compile(r"stage (placed|routed)$")),
     ("corner", re.compile(r"corner (\S+)$")),
     ("sdc_message", re.compile(r"sdc_message (.+)$")),
     ("sdc_messages", re.compile(r"sdc_messages (\d+)$")),
@@ -26,12 +27,21 @@ LINE_FORMS = [
     ("unconnected_supply", re.compile(r"unconnected_supply (.+)$")),
     ("supply_pins", re.compile(r"supply_pins (\d+) unconnected (\d+)$")),
     ("setup", re.compile(r"setup_slack_ps (-?[\d.]+(?:e[+-]?\d+)?) tns_ps (-?[\d.]+(?:e[+-]?\d+)?) violations (\d+)$")),
+    ("hold", re.compile(r"hold_slack_ps (-?[\d.]+(?:e[+-]?\d+)?) tns_ps (-?[\d.]+(?:e[+-]?\d+)?) violations (\d+)$")),
+    ("unrouted", re.compile(r"unrouted (\S+)$")),
+    ("unrouted_nets", re.compile(r"unrouted_nets (\d+)$")),
+    ("router_violation", re.compile(r"router_violation (\S+) (\d+)$")),
+    ("router_violations", re.compile(r"router_violations (\d+)$")),
     ("end", re.compile(r"end$")),
 ]
 
 SINGLE = ["design", "mode", "input", "corner", "sdc_messages", "unconstrained_report_lines",
           "placement_report_lines", "macros", "supply_pins", "setup", "end"]
-LISTED = ["sdc_message", "unconstrained", "placement", "macro_error", "unconnected_supply"]
+LISTED = ["sdc_message", "unconstrained", "placement", "macro_error", "unconnected_supply",
+          "unrouted", "router_violation"]
+# A routed report also times hold, and its wiring checks come as a pair.
+ROUTED = ["hold"]
+WIRING = ["unrouted_nets", "router_violations"]
 
 
 class GateError(Exception):
@@ -52,12 +62,17 @@ def parse_report(path):
         else:
             raise GateError(f"{path}:{number}: unparsed line: {line}")
         if kind in LISTED:
-            facts[kind].append(match.group(1))
+            facts[kind].append(" ".join(match.groups()))
         elif kind in facts:
             raise GateError(f"{path}:{number}: '{kind}' given twice")
         else:
             facts[kind] = match.groups()
-    missing = [kind for kind in SINGLE if kind not in facts]
+    required = list(SINGLE)
+    if facts.get("stage", ("placed",))[0] == "routed":
+        required += ROUTED
+    if any(kind in facts for kind in WIRING):
+        required += WIRING
+    missing = [kind for kind in required if kind not in facts]
     if missing:
         raise GateError(f"{path}: report is incomplete, missing: {', '.join(missing)}")
     return facts
@@ -138,22 +153,47 @@ def judge(facts, rows):
                     f"{unconnected} of {pins} supply pins off a supply net"
                     + "".join(f"\n    {m}" for m in listed[:20])))
 
-    worst, total, violations = facts["setup"]
-    worst = float(worst)
-    item = f"setup/{mode}/{corner}"
-    row = pending_row(rows, design, "slack", item)
-    text = f"worst {worst:.2f} ps, total {float(total):.2f} ps, {violations} endpoints"
-    if worst >= 0:
-        passed = True
+    def against_pending(check, item, failing, text):
+        row = pending_row(rows, design, check, item)
+        if not failing:
+            if row:
+                text += f" (pending row {row[0]} covers nothing here)"
+            return True, text
         if row:
-            text += f" (pending row {row[0]} covers nothing here)"
-    elif row:
-        passed = True
-        text += f", pending as {row[0]}: {row[1]}"
-    else:
-        passed = False
-        text += f", and signoff/pending has no row {design}:slack:{item}"
-    results.append((f"slack {item}", passed, text))
+            return True, text + f", pending as {row[0]}: {row[1]}"
+        return False, text + f", and signoff/pending has no row {design}:{check}:{item}"
+
+    for kind, name in (("setup", "setup"), ("hold", "hold")):
+        if kind not in facts:
+            continue
+        worst, total, violations = facts[kind]
+        worst = float(worst)
+        item = f"{name}/{mode}/{corner}"
+        text = f"worst {worst:.2f} ps, total {float(total):.2f} ps, {violations} endpoints"
+        passed, text = against_pending("slack", item, worst < 0, text)
+        results.append((f"slack {item}", passed, text))
+
+    if "unrouted_nets" in facts:
+        count = int(facts["unrouted_nets"][0])
+        listed = facts["unrouted"]
+        if min(count, 50) != len(listed):
+            raise GateError(f"{design}/{mode}: {count} unrouted nets announced, {len(listed)} found")
+        text = f"{count} signal nets without wires" + "".join(f"\n    {m}" for m in listed[:20])
+        passed, text = against_pending("routing", "opens", count > 0, text)
+        results.append(("routing opens", passed, text))
+
+    if "router_violations" in facts:
+        total = int(facts["router_violations"][0])
+        counted = 0
+        for entry in facts["router_violation"]:
+            counted += int(entry.rsplit(" ", 1)[1])
+        if counted != total:
+            raise GateError(f"{design}/{mode}: {total} router violations announced, {counted} listed")
+        results.append(("routing rules", True, f"{total} router violations"))
+        for entry in facts["router_violation"]:
+            item, count = entry.rsplit(" ", 1)
+            passed, text = against_pending("routing", f"rules/{item}", int(count) > 0, f"{count} markers")
+            results.append((f"routing rules/{item}", passed, text))
     return results
 
 

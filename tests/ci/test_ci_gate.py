@@ -107,3 +107,51 @@ def test_pending_negative_slack_passes(tmp_path, capsys, row):
     code, out = run(["ci_gate_negative_slack.txt"], pending, capsys)
     assert code == 0, out
     assert "pending as" in out
+
+
+# ROUTED REPORTS
+def test_routed_clean_report_passes(no_pending, capsys):
+    code, out = run(["ci_gate_routed_clean.txt"], no_pending, capsys)
+    assert code == 0, out
+    assert "slack hold/func/SS" in out
+    assert "routing opens" in out
+
+
+def test_routed_misses_fail_without_rows(no_pending, capsys):
+    code, out = run(["ci_gate_routed_drc.txt"], no_pending, capsys)
+    assert code == 1
+    assert "FAIL  mcr_slice/func slack hold/func/FF" in out
+    assert "FAIL  mcr_slice/func routing opens" in out
+    assert "FAIL  mcr_slice/func routing rules/Short/M2" in out
+    assert "no row mcr_slice:routing:rules/Metal_Spacing/M3" in out
+
+
+def test_routed_misses_pass_with_rows(tmp_path, capsys):
+    pending = write_pending(tmp_path, "\n".join([
+        "mcr_slice:slack:hold/func/FF  12 ends at the egress inputs",
+        "mcr_slice:routing:rules/*  four markers near the band pins",
+        "mcr_slice:routing:opens  one net left open",
+    ]) + "\n")
+    code, out = run(["ci_gate_routed_drc.txt"], pending, capsys)
+    assert code == 0, out
+
+
+def test_routed_rule_row_covers_only_its_rule(tmp_path, capsys):
+    pending = write_pending(tmp_path, "mcr_slice:routing:rules/Short/*  shorts on M2\n"
+                            "mcr_slice:slack:hold/*/FF  egress inputs\nmcr_slice:routing:opens  one net\n")
+    code, out = run(["ci_gate_routed_drc.txt"], pending, capsys)
+    assert code == 1
+    assert "PASS  mcr_slice/func routing rules/Short/M2" in out
+    assert "FAIL  mcr_slice/func routing rules/Metal_Spacing/M3" in out
+
+
+@pytest.mark.parametrize("edit", [
+    lambda text: text.replace("hold_slack_ps 3.10 tns_ps 0.00 violations 0\n", ""),
+    lambda text: text.replace("router_violations 0\n", ""),
+    lambda text: text.replace("router_violations 0\n", "router_violation Short/M2 1\nrouter_violations 2\n"),
+    lambda text: text.replace("unrouted_nets 0\n", "unrouted_nets 3\n"),
+])
+def test_unreadable_routed_report_fails(tmp_path, no_pending, capsys, edit):
+    report = tmp_path / "gate.txt"
+    report.write_text(edit((CASES / "ci_gate_routed_clean.txt").read_text()))
+    assert ci_gate.main(["--pending", no_pending, str(report)]) == 1
