@@ -977,6 +977,32 @@ module mcr_tb;
     end
   endfunction
 
+  function automatic int ctr_target(int ctr);
+    return ctr < 4 ? 0 : 1 + (ctr - 4) / 3;
+  endfunction
+
+  function automatic int ctr_address(int ctr);
+    return ctr < 4 ? 2 * ctr : 2 * ((ctr - 4) % 3);
+  endfunction
+
+  function automatic void read_counters();
+    /*verilator unroll_disable*/ for (int ctr = 0; ctr < COUNTERS; ctr++)
+      send_reg_read(ctr_target(ctr), ctr_address(ctr));
+  endfunction
+
+  // Jobs, drops, pulls and empty requests, so that every counter moves, then rest.
+  task automatic make_events(ref bit [31:0] tag);
+    egr_mode = E_RANDOM;
+    egr_pct = 60;
+    send_job(901, tag++);
+    send_job(901, tag++);
+    send(1'b0, rand64());
+    send(1'b1, {4'hf, 60'(rand64())});
+    wait_sent();
+    tick(30);
+    wait_idle();
+  endtask
+
   function automatic void read_all_addresses();
     /*verilator unroll_disable*/ for (int t = 0; t < 8; t++)
       for (int a = 0; a < 256; a++)
@@ -1650,6 +1676,13 @@ module mcr_tb;
       for (int i = 0; i < 4; i++)
         send_reg_write(t, below(256), rand32());
     send_reg_write(0, 8'h0a + below(246), rand32());
+
+    // unmapped addresses that share the low bits of a counter's low word
+    /*verilator unroll_disable*/ for (int ctr = 0; ctr < COUNTERS; ctr++) begin
+      send_reg_write(ctr_target(ctr), 8'h10 * (1 + below(15)) + ctr_address(ctr), rand32());
+      send_reg_read(ctr_target(ctr), 8);
+      send_reg_read(ctr_target(ctr), ctr_address(ctr) + 1);
+    end
     read_all_addresses();
     wait_responses(40000);
     wait_settled();
@@ -1670,6 +1703,27 @@ module mcr_tb;
     send_reg_write(2, 0, 0);
     read_mapped();
     wait_responses();
+
+    // each counter cleared alone at rest, then every counter read. The two packets behind a clear
+    // vary, since the top decodes a clear over several cycles. The second round goes backward, so
+    // that every counter still holds a count when any other one is cleared.
+    /*verilator unroll_disable*/ for (int round = 0; round < 2; round++) begin
+      make_events(tag);
+      /*verilator unroll_disable*/ for (int i = 0; i < COUNTERS; i++) begin
+        int ctr = round == 0 ? i : COUNTERS - 1 - i;
+        send_reg_write(ctr_target(ctr), ctr_address(ctr), rand32());
+        /*verilator unroll_disable*/ for (int k = 0; k < 2; k++) begin
+          case ((i + 2 * round) % 4)
+            0: send_reg_read(0, 8'h0a + below(246));
+            1: send_table_read(3000 + below(1000));
+            2: send_reg_write(5 + below(3), below(256), rand32());
+            default: ;
+          endcase
+        end
+        read_counters();
+      end
+      wait_responses();
+    end
   endtask
 
   task automatic test_random();
