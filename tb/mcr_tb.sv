@@ -1028,6 +1028,70 @@ module mcr_tb;
     return row;
   endfunction
 
+  function automatic bit [63:0] few_bits(int most, bit [63:0] avoid);
+    bit [63:0] bits = '0;
+    int wanted = 1 + below(most);
+    while ($countones(bits) < wanted) begin
+      int position = below(64);
+      if (!avoid[position])
+        bits[position] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  function automatic bit [255:0] few_bits_row(int most);
+    bit [255:0] row;
+    for (int s = 0; s < 4; s++)
+      row[64*s +: 64] = few_bits(most, '0);
+    return row;
+  endfunction
+
+  // Exactly three bits under one node of a lane's drain count, two in one half of the node and
+  // one in the other. A node of level k spans 2**(k+1) bits. Bits in avoid are never drawn, and
+  // zero comes back when the node cannot be drawn around them.
+  function automatic bit [63:0] three_under_node(int level, int node, bit two_high, bit [63:0] avoid);
+    int half = 1 << level;
+    int two_base = 2 * half * node + (two_high ? half : 0);
+    int one_base = 2 * half * node + (two_high ? 0 : half);
+    int two_free [$];
+    int one_free [$];
+    int first;
+    int second;
+    bit [63:0] bits = '0;
+    for (int i = 0; i < half; i++) begin
+      if (!avoid[two_base + i])
+        two_free.push_back(two_base + i);
+      if (!avoid[one_base + i])
+        one_free.push_back(one_base + i);
+    end
+    if (two_free.size() < 2 || one_free.size() < 1)
+      return '0;
+    first = below(two_free.size());
+    second = (first + 1 + below(two_free.size() - 1)) % two_free.size();
+    bits[two_free[first]] = 1'b1;
+    bits[two_free[second]] = 1'b1;
+    bits[one_free[below(one_free.size())]] = 1'b1;
+    return bits;
+  endfunction
+
+  // Two more bits above the highest one, which the lane peels first.
+  function automatic bit [63:0] two_above(bit [63:0] bits, bit [63:0] avoid);
+    int top = 63;
+    int above [$];
+    int first;
+    while (top > 0 && !bits[top])
+      top--;
+    for (int position = top + 1; position < 64; position++)
+      if (!avoid[position])
+        above.push_back(position);
+    if (above.size() < 2)
+      return bits;
+    first = below(above.size());
+    bits[above[first]] = 1'b1;
+    bits[above[(first + 1 + below(above.size() - 1)) % above.size()]] = 1'b1;
+    return bits;
+  endfunction
+
   function automatic void print_rate(string name, longint total, int window);
     real rate = real'(total) / real'(4 * window);
     $display("FIGURE %s %0.3f", name, rate);
@@ -1188,6 +1252,91 @@ module mcr_tb;
     wait_idle();
   endtask
 
+  // The lanes below the one under test hold jobs whose first copy waits for a full port, so the
+  // lane under test is the lowest free one. Its jobs have three bits around each node of the drain
+  // count in every quarter. A lane that reports itself empty a cycle early is loaded over its last
+  // copy, which the scoreboard then misses.
+  localparam int SWEEP_GROUP = 2048;
+
+  task automatic lane_sweep(ref bit [31:0] tag);
+    int level_of [$];
+    int node_of [$];
+    bit high_of [$];
+    int rows;
+    for (int level = 1; level < 6; level++)
+      for (int node = 0; node < 64 >> (level + 1); node++)
+        for (int high = 0; high < 2; high++) begin
+          level_of.push_back(level);
+          node_of.push_back(node);
+          high_of.push_back(1'(high));
+        end
+    rows = 3 * level_of.size();
+
+    /*verilator unroll_disable*/ for (int variant = 0; variant < 2; variant++) begin
+      int held = variant == 0 ? 2 : 63;   // holder bits held, held - 1 and held - 2
+      bit [63:0] avoid = 64'd5 << (held - 2);
+      bit [255:0] fill_row = '0;
+      bit [255:0] holder_row = '0;
+      int order [$];
+
+      // rows, with two more bits above the three in the third pass
+      for (int s = 0; s < 4; s++) begin
+        fill_row[64 * s + held] = 1'b1;
+        holder_row[64 * s + held -: 3] = 3'b111;
+      end
+      send_table_write(SWEEP_GROUP - 2, fill_row);
+      send_table_write(SWEEP_GROUP - 1, holder_row);
+      /*verilator unroll_disable*/ for (int i = 0; i < rows; i++) begin
+        bit [255:0] row;
+        for (int s = 0; s < 4; s++) begin
+          int pick = (i + 13 * s) % level_of.size();
+          bit [63:0] bits = three_under_node(level_of[pick], node_of[pick], high_of[pick], avoid);
+          if (bits == '0)
+            bits = few_bits(5, avoid);
+          else if (i >= 2 * level_of.size())
+            bits = two_above(bits, avoid);
+          row[64*s +: 64] = bits;
+        end
+        send_table_write(SWEEP_GROUP + i, row);
+        order.push_back(i);
+      end
+      wait_sent();
+
+      /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++) begin
+        egr_mode = E_SMART;
+        egr_pct = 100;
+        gap_pct = 0;
+        for (int s = 0; s < 4; s++)
+          hold_port[64 * s + held] = 1'b1;
+
+        // held port full, then one holder per lane below
+        if (lane > 0) begin
+          /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH; i++)
+            send_job(SWEEP_GROUP - 2, tag++);
+          wait_sent();
+          tick(40);
+          /*verilator unroll_disable*/ for (int i = 0; i < lane; i++)
+            send_job(SWEEP_GROUP - 1, tag++);
+          wait_sent();
+          tick(20);
+        end
+
+        // three-bit jobs back to back, in a new order for every lane
+        /*verilator unroll_disable*/ for (int i = rows - 1; i > 0; i--) begin
+          int j = below(i + 1);
+          int swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        /*verilator unroll_disable*/ for (int i = 0; i < rows; i++)
+          send_job(SWEEP_GROUP + order[i], tag++);
+        wait_sent();
+        tick(20);
+        wait_idle();
+      end
+    end
+  endtask
+
   task automatic test_refill();
     bit [31:0] tag = 32'h3000_0000;
     /*verilator unroll_disable*/ for (int round = 0; round < 4; round++) begin
@@ -1243,6 +1392,7 @@ module mcr_tb;
     end
     read_mapped();
     wait_responses();
+    lane_sweep(tag);
   endtask
 
   task automatic test_rsp_stall();
@@ -1729,7 +1879,7 @@ module mcr_tb;
   task automatic test_random();
     bit [31:0] tag = 32'hc000_0000;
     /*verilator unroll_disable*/ for (int g = 0; g < 32; g++)
-      send_table_write(1000 + g, rand_row(below(100)));
+      send_table_write(1000 + g, chance(30) ? few_bits_row(5) : rand_row(below(100)));
     /*verilator unroll_disable*/ for (int round = 0; round < 6; round++) begin
       egr_mode = chance(50) ? E_SMART : E_RANDOM;
       egr_pct = 20 + below(81);
@@ -1741,7 +1891,7 @@ module mcr_tb;
         if (kind < 60) begin
           send_job(1000 + below(34), tag++);
         end else if (kind < 68) begin
-          send_table_write(1000 + below(32), rand_row(below(100)));
+          send_table_write(1000 + below(32), chance(30) ? few_bits_row(5) : rand_row(below(100)));
         end else if (kind < 74) begin
           send_table_read(1000 + below(34));
         end else if (kind < 82) begin
