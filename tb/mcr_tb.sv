@@ -921,6 +921,20 @@ module mcr_tb;
       $display("LOG IDLE %0d", cycle);
   endtask
 
+  // Every copy pulled, without the wait for quiet.
+  task automatic wait_drained(int limit = 20000);
+    int start = cycle;
+    egr_mode = E_SMART;
+    egr_pct = 100;
+    while (beat_q.size() != 0 || offering || count_q.size() != 0 || backlog_total != 0) begin
+      if (cycle - start > limit) begin
+        mismatch($sformatf("not drained after %0d cycles: %s", limit, idle_state()));
+        finish_run();
+      end
+      tick();
+    end
+  endtask
+
   // Quiet without pulling: every copy has landed and the queues hold what the model holds.
   task automatic wait_settled(int limit = 20000);
     int start = cycle;
@@ -1654,6 +1668,31 @@ module mcr_tb;
     send_reg_read(0, 9);
     read_mapped();
     wait_responses();
+
+    // every port driven exactly full by back-to-back copies, with more waiting, then pulled
+    // slowly while copies keep coming, so that pulls and pushes meet at the limit. A lane stops at
+    // the first copy for a full port, so each job holds only the two ports that it peels together.
+    /*verilator unroll_disable*/ for (int pair = 0; pair < 32; pair++) begin
+      bit [255:0] ports = '0;
+      for (int s = 0; s < 4; s++)
+        ports[64 * s + 2 * pair +: 2] = 2'b11;
+      send_table_write(602, ports);
+      wait_sent();
+      egr_mode = E_SMART;
+      egr_pct = 100;
+      for (int p = 0; p < PORTS; p++)
+        hold_port[p] = ports[p];
+      /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH + 8; i++)
+        send_job(602, tag++);
+      wait_sent();
+      tick(30);
+      for (int p = 0; p < PORTS; p++)
+        hold_port[p] = 1'b0;
+      egr_pct = 20 + 10 * (pair % 8);
+      feed_jobs(60, 602, 1, tag);
+      wait_drained();
+    end
+    wait_idle();
   endtask
 
   task automatic test_reset();
