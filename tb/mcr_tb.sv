@@ -1190,6 +1190,8 @@ module mcr_tb;
     for (int s = 0; s < 4; s++)
       total += delivered[s] - base[s];
     print_rate("copy_rate", total, 2000);
+    if (total < 8 * 4 * 2000)
+      mismatch($sformatf("jobs to all ports delivered %0d copies in 2000 cycles, below eight per slice per cycle", total));
 
     // random bitmaps
     feed_jobs(200, 100, 64, tag);
