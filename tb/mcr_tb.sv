@@ -1168,6 +1168,23 @@ module mcr_tb;
     wait_idle();
     read_mapped();
     wait_responses();
+
+    // every table bank with all ones, a pattern and its complement, read back and counted
+    /*verilator unroll_disable*/ for (int bank = 0; bank < 16; bank++) begin
+      int group = 256 * bank + below(256);
+      bit [255:0] pattern = {rand64(), rand64(), rand64(), rand64()};
+      send_table_write(group, '1);
+      send_table_read(group);
+      send_job(group, tag++);
+      send_table_write(group, pattern);
+      send_table_read(group);
+      send_job(group, tag++);
+      send_table_write(group, ~pattern);
+      send_table_read(group);
+      send_job(group, tag++);
+      wait_sent();
+    end
+    wait_idle();
   endtask
 
   task automatic test_workload();
@@ -1249,23 +1266,6 @@ module mcr_tb;
     wait_idle();
     send_reg_read(0, 9);
     wait_responses();
-
-    // every table bank with all ones, a pattern and its complement, read back and counted
-    /*verilator unroll_disable*/ for (int bank = 0; bank < 16; bank++) begin
-      int group = 256 * bank + below(256);
-      bit [255:0] pattern = {rand64(), rand64(), rand64(), rand64()};
-      send_table_write(group, '1);
-      send_table_read(group);
-      send_job(group, tag++);
-      send_table_write(group, pattern);
-      send_table_read(group);
-      send_job(group, tag++);
-      send_table_write(group, ~pattern);
-      send_table_read(group);
-      send_job(group, tag++);
-      wait_sent();
-    end
-    wait_idle();
   endtask
 
   // The lanes below the one under test hold jobs whose first copy waits for a full port, so the
