@@ -19,13 +19,19 @@ mkdir -p "$out"
 # CASES
 # check NAME MODEL EXPECTED PATTERN [CONSTANT=VALUE ...]
 # A case expected to fail passes only if the verifier reports an error whose
-# text contains PATTERN.
+# text contains PATTERN. Broken variants run on one thread, which searches
+# breadth first and so reports the shortest trace, the same on every run.
 check() {
   local name=$1 model=$2 expected=$3 pattern=$4
   shift 4
   local source=$out/$name.m
   local log=$out/$name.log
+  local verifier_threads=$threads
   local setting constant value outcome rc summary
+
+  if [ "$expected" = fail ]; then
+    verifier_threads=1
+  fi
 
   cp "$here/$model" "$source"
   for setting in "$@"; do
@@ -39,7 +45,7 @@ check() {
     sed -i "s/^  $constant : .*;/  $constant : $value;/" "$source"
   done
 
-  if ! rumur --threads "$threads" "$source" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
+  if ! rumur --threads "$verifier_threads" "$source" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
     echo "$name: MISS, rumur failed (see $out/$name.rumur.log)"
     failed=$((failed + 1))
     return

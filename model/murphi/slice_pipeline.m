@@ -3,7 +3,6 @@ const
   LANES : 2;
   BANKS : 2;
   PORTS : 3;                 -- ports 0 and 2 share bank 0
-  PORTS_PER_BANK : 2;
   ENTRIES : 4;               -- two slot entries per lane
   FIFO_DEPTH : 1;
   QUEUE_DEPTH : 1;
@@ -114,11 +113,6 @@ end;
 function BankOf(p : port_t) : bank_t;
 begin
   return p % BANKS;
-end;
-
-function BankPorts(b : bank_t) : 0..PORTS_PER_BANK;
-begin
-  return (PORTS - b + BANKS - 1) / BANKS;
 end;
 
 function PortRoom(var s : slice_t; p : port_t) : boolean;
