@@ -13,7 +13,7 @@ const
   DRAIN_CYCLES : 24;
 
 -- VARIANTS
--- 0 is the scheme as planned. The others must fail: 1 records no
+-- 0 is the scheme as designed. The others must fail: 1 records no
 -- dependency mask, 2 drops the older-lane term from eligibility, 3 checks
 -- a port's room against its queue alone and ignores its staged copies.
   BROKEN : 0;
