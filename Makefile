@@ -23,6 +23,17 @@ MACRO_LEFS_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/slice/mcr_sl
 MACRO_LIBS_top := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(BUILD)/slice/mcr_slice_ss.lib
 BLACKBOXES_top := mcr_slice
 
+# Scripts that the stages from the clock tree on share.
+CLOCK_FLOW := flow/load_corners.tcl flow/clock_taps.tcl flow/clock_report.tcl
+
+# GDS
+# The fake memories have no layout, so their cells stay empty in the GDS.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+GDS_CELLS_top := $(BUILD)/slice/final.gds
+
 # CONTENT HASHES
 # A stage reruns when the bytes of its inputs change, not their dates, since
 # the checkout is laid anew in every session.
@@ -72,6 +83,19 @@ $(eval $(call STAGE_RULES,$(1),scan_swap,$(BUILD)/$(1)/pdn.odb))
 $(eval $(call STAGE_RULES,$(1),global_place,$(BUILD)/$(1)/scan_swap.odb))
 $(eval $(call STAGE_RULES,$(1),scan_stitch,$(BUILD)/$(1)/global_place.odb))
 $(eval $(call STAGE_RULES,$(1),place,$(BUILD)/$(1)/scan_stitch.odb))
+$(eval $(call STAGE_RULES,$(1),cts,$(BUILD)/$(1)/place.odb))
+$(eval $(call STAGE_RULES,$(1),route,$(BUILD)/$(1)/cts.odb))
+$(eval $(call STAGE_RULES,$(1),eco,$(BUILD)/$(1)/route.odb))
+$(BUILD)/$(1)/cts.sha $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/eco.sha: $(CLOCK_FLOW)
+
+# The router writes the final DEF and netlist beside its database.
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/route.odb
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(GDS_CELLS_$(1))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd gds="$(CELL_GDS) $(GDS_CELLS_$(1))" \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
 $(eval $(call LEVEL_RULES,slice))
@@ -82,16 +106,46 @@ $(eval $(call LEVEL_RULES,top))
 $(BUILD)/top/synth.sha $(BUILD)/top/floorplan.sha: $(BUILD)/slice/mcr_slice.lef $(BUILD)/slice/mcr_slice_ss.lib
 $(BUILD)/slice/mcr_slice_ss.lib $(BUILD)/slice/mcr_slice_tt.lib $(BUILD)/slice/mcr_slice_ff.lib: $(BUILD)/slice/mcr_slice.lef
 
-$(BUILD)/slice/abstract.sha: $(BUILD)/slice/place.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
+# The top's clock tree leads each slice pin by the routed slice's insertion
+# delay, from the slice's clock report.
+$(BUILD)/slice/reports/route/clock.txt: $(BUILD)/slice/route.odb
+$(BUILD)/top/cts.sha: $(BUILD)/slice/reports/route/clock.txt $(BUILD)/slice/mcr_slice_ss.lib
+
+# The top reads the routed slice's abstract and timing views.
+$(BUILD)/slice/abstract.sha: $(BUILD)/slice/route.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 
 $(BUILD)/slice/mcr_slice.lef: $(BUILD)/slice/abstract.sha
 	for corner in SS TT FF; do \
-	  CORNER=$$corner LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/place.odb OUT=$@ SDC=$(SDC_slice) \
+	  CORNER=$$corner LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/route.odb OUT=$@ SDC=$(SDC_slice) \
 	  REPORTS=$(BUILD)/slice/reports/abstract MACRO_LEFS="$(MACRO_LEFS_slice)" MACRO_LIBS="$(MACRO_LIBS_slice)" \
 	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/slice/logs/abstract_$$corner.log 2>&1 \
 	  || { tail -20 $(BUILD)/slice/logs/abstract_$$corner.log; exit 1; }; \
 	done
+
+# ROUTED GATE
+# Each mode at SS and FF from the routed database, and the wiring checks once.
+define ROUTED_GATE_RULES
+.PHONY: gate-routed-$(1)
+gate-routed-$(1): $(BUILD)/$(1)/route.odb
+	@mkdir -p $(BUILD)/$(1)/checks
+	@rm -f $(BUILD)/$(1)/checks/routed_*
+	@set -e; for sdc in $(sort $(wildcard constraints/$(DESIGN_$(1))_*.sdc)); do \
+	  mode=$$$${sdc##*_}; mode=$$$${mode%.sdc}; \
+	  for corner in SS FF; do \
+	    wiring=0; if [ $$$$mode = func ] && [ $$$$corner = SS ]; then wiring=1; fi; \
+	    STAGE=routed CORNER=$$$$corner ROUTING_CHECKS=$$$$wiring LEVEL=$(1) DESIGN=$(DESIGN_$(1)) MODE=$$$$mode \
+	    SDC=$$$$sdc IN=$(BUILD)/$(1)/route.odb OUT=$(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.txt \
+	    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	    $(LAYOUT) flow/ci_gate.tcl > $(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$$(PYTHON) scripts/ci_gate.py --pending $$(PENDING) $(BUILD)/$(1)/checks/routed_*.txt
+endef
+
+$(eval $(call ROUTED_GATE_RULES,slice))
+$(eval $(call ROUTED_GATE_RULES,top))
 
 # PICTURES
 RESOLUTION_slice := 0.3
@@ -101,8 +155,13 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/draw.tcl
 	IN=$(BUILD)/$*/place.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" RESOLUTION=$(RESOLUTION_$*) \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw.log 2>&1
 
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/draw.tcl
+	IN=$(BUILD)/$*/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" RESOLUTION=$(RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw_final.log 2>&1
+
 # TARGETS
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top pictures
+.PHONY: cts-slice route-slice gds-slice eco-slice cts-top route-top gds-top eco-top route
 synth-slice: $(BUILD)/slice/synth.v
 floorplan-slice: $(BUILD)/slice/pdn.odb
 place-slice: $(BUILD)/slice/place.odb
@@ -110,5 +169,14 @@ abstract-slice: $(BUILD)/slice/mcr_slice.lef
 synth-top: $(BUILD)/top/synth.v
 floorplan-top: $(BUILD)/top/pdn.odb
 place-top: $(BUILD)/top/place.odb
+cts-slice: $(BUILD)/slice/cts.odb
+route-slice: $(BUILD)/slice/route.odb
+gds-slice: $(BUILD)/slice/final.gds
+eco-slice: $(BUILD)/slice/eco.odb
+cts-top: $(BUILD)/top/cts.odb
+route-top: $(BUILD)/top/route.odb
+gds-top: $(BUILD)/top/final.gds
+eco-top: $(BUILD)/top/eco.odb
+route: route-slice route-top
 pictures: $(BUILD)/slice/place.png $(BUILD)/top/place.png
 include mk/ci.mk

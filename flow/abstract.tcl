@@ -1,9 +1,12 @@
 # Views are written without the ports' driving cells, which would otherwise
 # count into every arc of the model.
 set port_drivers 0
+set clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 
-estimate_parasitics -placement
+# The routed slice is extracted, so the views carry its real clock tree.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 set view [string tolower $corner]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)

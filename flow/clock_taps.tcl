@@ -79,13 +79,16 @@ proc pad_clock {load_pin pins target cell name} {
   return $cells
 }
 
-# Insertion delay of a block from its timing view, in ps.
+# Insertion delay of a hardened block at SS: the mean arrival at its
+# registers, from the clock report that its own routing stage wrote beside
+# its timing views.
 proc block_insertion {view} {
-  set text [read [set channel [open $view]]]
+  set path [file dirname $view]/reports/route/clock.txt
+  set channel [open $path]
+  set text [read $channel]
   close $channel
-  regexp {time_unit\s*:\s*"1(\w+)"} $text -> unit
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $text -> value]} {
-    error "$view has no max_clock_tree_path"
+  if {![regexp {registers SS count \d+ mean_ps ([-\d.]+)} $text -> mean]} {
+    error "$path gives no mean register arrival at SS"
   }
-  expr {$unit eq "ns" ? $value * 1000.0 : $value}
+  return $mean
 }

@@ -1,6 +1,3 @@
-# The tree and the repairs behind it are timed with scan_en free, so that
-# hold repair reaches the scan chains as well as the functional paths.
-set ::scan_en_free 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/clock_taps.tcl
 source [file dirname [info script]]/clock_report.tcl
@@ -21,8 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A hardened block's pin leads by the block's own insertion delay at SS,
-# which its timing view gives.
+# A hardened block's pin leads by the block's own insertion delay at SS.
 foreach master $block_clock_masters {
   set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
   dict set clock_leads $master [block_insertion $view]
@@ -80,7 +76,7 @@ write_clock_report $reports/clock_branches.txt
 # TIMING REPAIR
 # The constraints are read once more with the tree built, which sets the
 # port budgets against the registers' mean arrival.
-read_sdc $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

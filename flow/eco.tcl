@@ -1,4 +1,3 @@
-set ::scan_en_free 1
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 set block [ord::get_db_block]
@@ -57,17 +56,27 @@ dict for {name places} $after {
 }
 puts "eco: $count buffers named, $touched nets touched"
 global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
 
-# FILL
+# FILL AND ROUTE
 filler_placement $fill_cells
 global_connect
 check_placement
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
 
 write_db $::env(OUT)
 write_def $final.def
-write_verilog $final.v
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $fill_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
 extract_parasitics -for_timing

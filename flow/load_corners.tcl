@@ -21,8 +21,17 @@ foreach corner $corners {
 }
 
 # DESIGN
+# The constraints leave scan_en free when asked, so that hold repair reaches
+# the scan paths. Its own paths to the scan flops then stay out of setup,
+# which the shift mode checks at its own period.
+set ::scan_en_free 1
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 read_db $::env(IN)
-read_sdc $::env(SDC)
+read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use

@@ -1,4 +1,3 @@
-set ::scan_en_free 1
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/clock_taps.tcl
@@ -33,20 +32,57 @@ report_worst_slack -min >> $reports/slack_repair.txt
 # The kit's LEF states no antenna rules, so this is expected to find none.
 check_antennas -report_file $reports/antenna.txt
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
-
 # FILL
-# Plain fillers only: decaps placed after routing can break spacing to wires.
+# Every row is filled before the detailed route, which then routes clear of
+# the decaps' metal. Each threshold voltage needs its own fillers, since the
+# rows take the implant of the cells beside them.
 filler_placement $fill_cells
 global_connect
 check_placement
 
+# DETAILED ROUTE
+proc marker_count {path} {
+  set count 0
+  if {[file exists $path]} {
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# The router ends a call by itself once its count falls slowly. A second
+# call, bounded in time, goes on from where the first stopped.
+set markers [marker_count $reports/drc.rpt]
+puts "detailed route: $markers markers after the first call"
+if {$markers > 0 && $route_extra_seconds > 0} {
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1 -droute_time_limit $route_extra_seconds
+  puts "detailed route: [marker_count $reports/drc.rpt] markers after the second call"
+}
+
 # DATABASE
 write_db $::env(OUT)
 write_def $final.def
-write_verilog $final.v
+# The netlist leaves out the fill, which has no logic.
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $fill_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -47,11 +47,13 @@ set scan_tail {port scan_out}
 
 # CLOCK TREE
 # SLVT buffers with leaves of up to 64 sinks keep the tree to six levels.
+# The slew aim leaves 20 ps of the 80 ps limit to the routed wires, which
+# took 70 ps aims to 89 ps behind the clock gates.
 set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
-set clock_max_slew 70
+set clock_max_slew 60
 set clock_leaf_size 64
 set clock_buffer_distance 100
 set clock_pad_buffer BUFx2_ASAP7_75t_L
@@ -67,7 +69,9 @@ set min_clock_routing_layer M4
 # M2 and M3 carry most pin access, so they are held back more in the
 # global route's estimate.
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Time for a second detailed route where the first leaves markers.
+set route_extra_seconds 900
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
 # Pins that get a buffer of the given cell ahead of them, and whether timing

@@ -44,7 +44,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
-set clock_max_slew 70
+set clock_max_slew 60
 set clock_leaf_size 64
 set clock_buffer_distance 100
 set clock_pad_buffer BUFx2_ASAP7_75t_L
@@ -59,7 +59,9 @@ set hold_margin 10
 # ROUTE
 set min_clock_routing_layer M4
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Time for a second detailed route where the first leaves markers.
+set route_extra_seconds 900
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
 set eco_buffers {}

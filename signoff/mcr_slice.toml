@@ -4,7 +4,8 @@ patience = 2
 
 [files]
 synth = "build/slice/synth.v"
-def = "build/slice/place.def"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
 
 [[mode]]
 name = "func"

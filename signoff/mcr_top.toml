@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/place.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +23,11 @@ model = ["sim/fakeram7_256x256.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The routed slice's abstract, layout and timing views.
 [[macro]]
 name = "mcr_slice"
 lef = "build/slice/mcr_slice.lef"
+gds = "build/slice/final.gds"
 lib = { slow = "build/slice/mcr_slice_ss.lib", typical = "build/slice/mcr_slice_tt.lib", fast = "build/slice/mcr_slice_ff.lib" }
 
 # rst_n, clk and the scan ports; the locked entries bind the stream, count and egress ports
