@@ -46,7 +46,8 @@ proc report_lines {kind text} {
   set count 0
   foreach line [split $text "\n"] {
     set line [string trim $line]
-    if {$line eq ""} continue
+    # Notes of the parasitics estimate can land in a redirected report.
+    if {$line eq "" || [string match {\[INFO *} $line]} continue
     puts $report "$kind $line"
     incr count
   }
