@@ -2,31 +2,39 @@ Runs
 ====
 
 This table lists the layout runs that decided something, with the record that describes each.
-Timing is at SS (0.63 V, 100 C) with ideal clocks, 5% OCV and 27 ps of setup uncertainty, after placement and timing repair.
-Hold is read before any clock tree or hold repair, so it only shows what the tree must mend.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, after placement with ideal clocks, or after the clock tree and routing with the tree propagated.
+Placed hold is read before any clock tree or hold repair, so it only shows what the tree must mend. After the tree, hold is the worse of SS and FF.
 Paths through the queue and table macros rest on their typical views, and the top's paths through the slices on a view of the placed slice, so those figures are estimates.
-No run has been routed yet, so there is no DRC count.
+DRC is the detailed router's count of markers.
 Overflow is the share of the die that a global route after placement finds over capacity, and area is the standard cell and tap area.
 
-=============================  =====  =====  =====  ========  =========  =====  ========  ===  ==========  ======  ===========
-record                         level  LANES  stage  WNS (ps)  TNS (ps)   hold   overflow  DRC  area (um2)  cells   utilization
-=============================  =====  =====  =====  ========  =========  =====  ========  ===  ==========  ======  ===========
-First placement of the slice   slice  5      place  +22.9     0          -26.8  --        --   5,566       39,455  --
-First placement of the slice   slice  5      place  +42.8     0          -26.7  16%       --   5,393       37,711  58.7%
-Slice size against lanes       slice  4      place  +45.9     0          -27.4  8%        --   4,787       32,562  52.1%
-Slice size against lanes       slice  6      place  +19.3     0          -29.2  23%       --   6,030       43,166  61.1%
-First placement of the top     top    5      place  -270.2    -3,233.4   +21.8  --        --   3,858       24,759  3.3%
-First placement of the top     top    5      place  -191.8    -1,181.6   +24.7  0         --   3,843       24,552  3.2%
-Six-lane slice                 slice  6      place  +24.0     0          -29.3  24%       --   6,034       43,371  61.1%
-Six-lane slice, banks at ends  slice  6      place  +44.1     0          -28.9  19%       --   5,985       42,323  60.6%
-Six-lane slice                 top    6      place  +42.3     0          +22.8  0         --   3,853       24,383  3.3%
-=============================  =====  =====  =====  ========  =========  =====  ========  ===  ==========  ======  ===========
+=============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
+record                         level  LANES  stage  WNS (ps)  TNS (ps)   hold   overflow  DRC    area (um2)  cells   utilization
+=============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
+First placement of the slice   slice  5      place  +22.9     0          -26.8  --        --     5,566       39,455  --
+First placement of the slice   slice  5      place  +42.8     0          -26.7  16%       --     5,393       37,711  58.7%
+Slice size against lanes       slice  4      place  +45.9     0          -27.4  8%        --     4,787       32,562  52.1%
+Slice size against lanes       slice  6      place  +19.3     0          -29.2  23%       --     6,030       43,166  61.1%
+First placement of the top     top    5      place  -270.2    -3,233.4   +21.8  --        --     3,858       24,759  3.3%
+First placement of the top     top    5      place  -191.8    -1,181.6   +24.7  0         --     3,843       24,552  3.2%
+Six-lane slice                 slice  6      place  +24.0     0          -29.3  24%       --     6,034       43,371  61.1%
+Six-lane slice, banks at ends  slice  6      place  +44.1     0          -28.9  19%       --     5,985       42,323  60.6%
+Six-lane slice                 top    6      place  +42.3     0          +22.8  0         --     3,853       24,383  3.3%
+Slice clock tree and route     slice  6      cts    +2.2      0          -14.6  --        --     --          --      --
+Slice clock tree and route     slice  6      route  --        --         --     20%       5,578  --          --      --
+Slice clock tree and route     slice  6      route  +9.7      0          -13.9  20%       1,812  --          --      --
+Slice clock tree and route     slice  6      route  -17.6     -148.0     -17.6  20%       2,739  6,340       46,198  65%
+Top clock tree and route       top    6      cts    -7.6      -299.0     -44.6  --        --     --          --      --
+Top clock tree and route       top    6      route  -2.1      -25.5      -31.1  0         0      4,354       29,434  --
+=============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
 The first slice run came before the flow reported utilization over the rows, and the first runs of both levels before it reported congestion.
 In the five-lane top runs the worst slack is set by scan links in functional mode (-23.0 ps without them). The constraints have since taken those links out of functional setup, with their reason.
 At the top, 75 to 248 gcell edges pass the router's adjusted capacity, all with free tracks, which the table shows as 0.
 The utilization of the top is over the rows that the slices and macros leave, most of which the band's spare area holds.
+Routed rows count cells without fill and taps, and the routed top's timing is from the gate, one corner a session, where the other routed rows are from the stage's own report with SS and FF loaded together.
+The first slice route stopped before it wrote any timing, at the filler step.
 
 Records
 -------
@@ -35,3 +43,5 @@ Records
 * Slice size against the number of peel lanes: synthesized and placed cell counts at 4, 5 and 6 lanes.
 * First placement of the top: the top floorplan, the scan links that cross the die, the partial count path, and the edge registers and chain order that mended two misses.
 * Six-lane slice and where its banks stand: the congestion of a bank in every eighth, and the banks closed up at the ends, which route in the estimate.
+* Clock tree and first route of the slice: the register tree and the macros' early branch, the router markers left in the middle column, and the egress inputs that miss both ways.
+* Clock tree and first route of the top: the slice branch and its offset at SS and FF, the clean route, and the misses on the egress pass-throughs.

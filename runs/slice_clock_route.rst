@@ -1,0 +1,92 @@
+Clock tree and first route of the slice
+=======================================
+
+We took the six-lane slice (banks at the ends, RTL and floorplan at ``0ac7f09``) through the new clock-tree and routing stages.
+The tree meets its skew and slew aims and taps the queue macros early as planned, but the detailed route does not close.
+About 2,700 router markers are left, almost all in one column at the middle of the slice, and the egress request inputs miss both setup and hold by up to 18 ps.
+
+Clock tree
+----------
+
+The register tree is built with SLVT buffers, clock wires estimated on M5 and a skew bound of 20 ps.
+The queue macros' clock pins are taken off the clock first and get a branch of their own from the clock pin, and the register tree is then delayed behind its root until the branch leads it by 100 ps at SS::
+
+   [INFO CTS-0901]  Latency 241.0 - 257.6 ps, skew 16.7 ps, largest slew at a register 50.7 ps, wire 18580 um
+   [INFO CTS-0901]  Latency 143.1 - 145.8 ps, skew 2.7 ps, largest slew at a register 32.3 ps, wire 575 um
+   clock pad registers: 2 buffers, mean arrival 287.5 ps at SS against 283.9
+
+===============================  ================  ================
+figure                           after the tree    after routing
+===============================  ================  ================
+register arrival, SS (mean)      287.4 ps          278.1 ps
+register spread, SS              17.6 ps           34.8 ps
+register arrival, FF (mean)      178.1 ps          171.9 ps
+register spread, FF              17.1 ps           29.1 ps
+macro lead at SS                 105.4 to 107.9    108.9 to 111.1
+macro lead at FF                 57.6 to 60.3      61.3 to 63.8
+clock cells                      594               594
+===============================  ================  ================
+
+The lead at FF is the 40 to 60 ps that the plan asks for.
+The insertion is nearly twice the plan's 150 ps.
+The tree alone reaches 241 to 258 ps, since the 56 clock gates put a gate and a second tree in front of most registers, and the padding adds 30 ps so that the macro branch, which crosses half the slice to reach the banks at each end, can lead by 100 ps.
+The first tree aimed at 70 ps of slew and left three buffers behind the clock gates at 81 to 89 ps after routing, over the SDC's 80 ps, so the aim is now 60 ps, which added 200 clock buffers and 33 ps of insertion.
+
+Routing
+-------
+
+The global route finds no gcell edge short of tracks, but warns that a fifth of the die asks for more than the detailed router can fill::
+
+   [WARNING GRT-9012] 20% of the die asks for more than detailed routing can fill, up to 142% near (183.5, 6.8) um.
+
+The detailed router stops by itself when its count falls too slowly.
+Filled after routing, the first run also stopped at DPL-0050, since each threshold voltage needs its own fillers.
+The flow now fills every row before the detailed route and calls the router a second time, for at most 900 s, where the first call leaves markers.
+
+==================================================  ==============  ===============  ========  ========
+run                                                 first call      second call      WNS ps    hold ps
+==================================================  ==============  ===============  ========  ========
+fill after routing, clock slew aim 70 ps            5,578           not run          not run   not run
+fill before routing, slew aim 70 ps                 2,802           1,812            +9.7      -13.9
+fill before routing, slew aim 60 ps, final          4,019           2,739            -17.6     -17.6
+==================================================  ==============  ===============  ========  ========
+
+Timing is after extraction, with SS and FF loaded together, and hold is the worse of the two corners.
+The router's count moves by about a thousand markers between rounds and between runs, and the second call ends on whatever its last round left.
+
+The markers stand in a column about 25 um wide at the middle of the slice, the whole height of the die, and along the pin edge of one east macro.
+Of the final run's 2,739 markers, 2,442 lie between x = 160 and 200 um and 294 on the pin edge of ``g_bank[6]``'s macro.
+Most are end-of-line rules on M2 and M4 (``Lef58EolKeepOut``, ``Lef58SpacingEndOfLine``), then shorts and spacing on M4.
+
+.. image:: img/slice_route_markers.png
+
+The middle column is where every lane's traffic to the banks at the two ends crosses, above the band-side pins and the clock pin.
+A trial global placement at a density of 0.63 in place of 0.68 changed little at global route (21% of the die over, 135% at worst and 5,717 tracks over 115%, against 20%, 142% and 9,440), so we did not route it.
+The macro of ``g_bank[6]`` stands 24.408 um from its west neighbour, where the other east banks stand 24.354 um apart, and every marker of that edge is an M4 spacing or short between its pins and the supply nets.
+
+Timing
+------
+
+The egress request inputs (``egr_req_valid``, ``egr_req_port``) miss both ways on the same endpoints, the request registers of the banks.
+Their window is 75% of the cycle for setup and 20 ps early for hold, and the hold buffers that FF needs take the setup slack at SS.
+Hold repair reports it::
+
+   [INFO RSZ-9488] 32 endpoints that miss hold take setup slack, which setup repair has to win back.
+   [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+
+================  ==========  ==========  ============  ======  ========  ==========  ===========
+state             WNS (ps)    TNS (ps)    hold (ps)     DRC     cells     hold bufs   utilization
+================  ==========  ==========  ============  ======  ========  ==========  ===========
+placed            +36.9       0           -29.6 ideal   --      42,574    --          60.6%
+clock tree        +2.2        0           -14.6         --      --        1,570       --
+routed            -17.6       -148.0      -17.6         2,739   46,198    2,553       65%
+================  ==========  ==========  ============  ======  ========  ==========  ===========
+
+Cells leave out the 42,700 fillers and decaps and the 2,404 taps.
+
+Not run
+-------
+
+IR, power, DRC and LVS on the GDS have not run.
+The GDS is streamed (the fake register files stay empty cells), but not checked.
+The second detailed route and the density trial were each run once, so the spread between runs is known only from the three runs above.
