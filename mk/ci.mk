@@ -9,7 +9,13 @@ include tools/equiv.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_OUT ?= $(BUILD)/ci
-CI_FLOW ?= place-slice abstract-slice place-top
+# The flow runs at full size through detailed routing and the GDS at both
+# levels. The routed gates (gate-routed-slice, gate-routed-top) join it once
+# signoff/pending lists the routed levels' misses, which fail them today.
+CI_FLOW ?= route-slice gds-slice abstract-slice route-top gds-top
+CI_FLOW_GATES ?=
+# The flow runs alone in CI, so it takes eight threads.
+CI_THREADS ?= 8
 
 # STEPS
 # In order, and the first failure stops the run. The slice's bench runs in
@@ -46,7 +52,8 @@ ci-tests:
 	$(PYTHON) -m pytest -q tests/model tests/ci
 
 ci-flow:
-	$(MAKE) --no-print-directory -f $(firstword $(CI_MAKEFILES)) $(CI_FLOW)
+	$(MAKE) --no-print-directory -f $(firstword $(CI_MAKEFILES)) NUM_THREADS=$(CI_THREADS) $(CI_FLOW)
+	$(if $(CI_FLOW_GATES),$(MAKE) --no-print-directory -f $(firstword $(CI_MAKEFILES)) NUM_THREADS=$(CI_THREADS) $(CI_FLOW_GATES))
 
 ci-gate-slice: gate-slice
 ci-gate-top: gate-top
