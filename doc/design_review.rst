@@ -8,7 +8,8 @@ Findings R1 to R12 come from that review.
 D1 to D3 come from a second review of the fixed plan, and D4 and D5 were found while the interface specification was written.
 
 The status column gives the state at the commit of this table.
-At that point the RTL, the testbench and the flow were still being written, and no covering test or run had passed yet.
+Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
+D6 was found by the router's estimate after the first six-lane placement.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - Zero quarters enter the FIFO and are discarded at its head.
        There is at most one pop per cycle, and the slice pulses ``job_credit`` once per pop.
      - bench run ``quarter``, with every credit counter back to ``JOB_CREDITS`` at idle
-     - not yet run
+     - passes in both simulators; the credit model of doc/model_check.rst finds no lost credit
    * - R2
      - Per-port order breaks when a lane is refilled.
        With two lanes, lane 0 (job J1) peels ports 5 and 4 and empties while bank 5's staging is full.
@@ -38,14 +39,14 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - A younger lane never peels a port that an older lane holds in its bitmap, and banks grant round robin.
        Each slot entry waits for the earlier entries of its port through its dependency mask (D2).
      - bench run ``refill``, checked by the per-port order scoreboard
-     - not yet run
+     - passes in both simulators; the order model finds no order fault
    * - R3
      - A bubble at every refill.
        With two lanes and jobs that address all 64 ports, a lane that empties at one edge and reloads at the next takes 33 cycles for 64 copies, 3.88 copies per cycle instead of 4.
      - medium
      - A lane whose bitmap empties loads the FIFO head at the same edge.
      - lanes check, slice built with ``LANES`` at 2 and 3, two copies per lane per cycle
-     - not yet run
+     - passes: 4.000 copies per cycle at 2 lanes, 6.000 at 3
    * - R4
      - The response stream loses or repeats beats.
        Beat A is shown in cycle t with ``rsp_ready`` high, but a registered ``rsp_ready`` reaches the response flop only at edge t+1, when the register must already have loaded.
@@ -53,7 +54,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - high
      - ``rsp_ready`` drives the response register's load enable directly, the one gate between a pin and its flop in the first plan, with about 470 ps after its 45% input delay.
      - bench run ``rsp_stall``, every beat once and in order
-     - not yet run
+     - passes in both simulators
    * - R5
      - The non-empty flags are stale.
        Port 10 holds one descriptor and is requested in cycle t.
@@ -63,7 +64,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - The egress ports pass through the top with one buffer and no register.
        The interface specification states the flag lag exactly (two cycles), and the scheduler counts its own request of the last cycle against the flag.
      - bench run ``flags``, each flag against the stated lag, and the ``EMPTY`` counter
-     - not yet run
+     - passes in both simulators
    * - R6
      - A packet cut by reset turns bitmap beats into commands.
        A table write's header and two data beats arrive and the block alone is reset.
@@ -73,7 +74,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - A ``job_sop`` pin marks the first beat of every packet.
        After reset the decoder drops and counts every beat until a beat with ``job_sop``, and a data beat outside a table write is dropped and counted (refined by D3).
      - bench runs ``framing`` and ``reset``
-     - not yet run
+     - passes in both simulators
    * - R7
      - One slow port or a held-off response stream stalls every port.
        Port 5 of slice 0 fills, and its next copy waits at the head of bank 5's staging.
@@ -83,7 +84,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
        The interface specification obliges the egress side to pull every port, including ports whose link is down, and states how a stall spreads.
        No bypass is added for configuration, because in-band configuration must keep its order with the jobs.
      - bench runs ``port_hold`` and ``rsp_stall``
-     - not yet run
+     - passes in both simulators
    * - R8
      - The count and its run east do not fit one cycle.
        A 256-bit count is about 20 XOR levels, roughly 760 ps at SS, and with the clock to output, up to 590 um of wire to the east edge, setup and uncertainty the path needs about 1,130 ps against 909.
@@ -91,7 +92,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - The count is pipelined, because its latency is free.
        Each bank group registers partial counts, and the final sum is registered at the east edge.
      - placed timing at SS on the count path
-     - run not yet made
+     - met at placement: the partial count at the top has +42 to +74 ps at SS with ideal clocks; not yet timed after routing
    * - R9
      - The egress strip gets 45 ps.
        At 65% at the top pin and 70% at the slice pin, the top's port buffer, up to 10 um of wire and the clock offset between the slice's registers and the top's mean arrival share about 45 ps.
@@ -127,7 +128,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - The ceilings stay.
        The plan adds the rule that the synthesized slice stays below 110,000 cells, and sets ``LANES`` from the first placed count.
      - cell counts at first synthesis and first placement, recorded in runs/
-     - run not yet made
+     - recorded in runs/slice_lanes.rst: 39,460 synthesized and 43,166 placed cells at ``LANES`` = 6
    * - D1
      - Macro clocks tapped late make hold worse.
        At FF a flop launches at 36 ps.
@@ -137,7 +138,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - Macro clock pins are tapped 40 to 60 ps earlier than the flops that drive them, sized at FF to cover the 22 ps with derates and OCV, and built in the clock-tree stage.
        The cost is macro-input setup at SS, where the address paths have room (about 350 ps of logic in 909), and the read outputs gain the same time.
      - flat hold at FF in the four instances
-     - run not yet made
+     - built in the slice's tree, with the macros leading by 58 to 64 ps at FF (runs/slice_clock_route.rst); flat hold not yet run
    * - D2
      - The slot term in eligibility halves the rate.
        One group with one port in each bank is repeated in every cycle.
@@ -148,7 +149,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
        Each slot entry records, when it is loaded, the other slot entries that hold the same port and are not granted in that cycle, and it is blocked until they have drained.
        A younger lane still cannot peel a port that an older lane holds in its bitmap, so two copies of one port are never loaded in one cycle and per-port order holds.
      - bench run ``repeat_group`` (at least 8 copies per slice per cycle), with ``refill`` for the order
-     - not yet run
+     - passes: 8.000 copies per slice per cycle; the order model finds no order fault
    * - D3
      - A job after a cut table write can be lost.
        The traffic manager is reset after a table write's header and two data beats and then sends a job with ``job_sop``.
@@ -157,7 +158,7 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - A beat with ``job_sop`` always starts a new packet.
        A table write in progress is discarded without a table write and counted in ``DROP_PKTS`` and ``DROP_BEATS``.
      - bench run ``framing``, with ``job_sop`` at every beat position of a table write
-     - not yet run
+     - passes in both simulators
    * - D4
      - ``job_ready`` is high in the top's first reset cycle.
        The reset is registered once at the west edge, so the top is in reset one cycle after ``rst_n`` falls, and a registered ``job_ready`` is still high in that cycle.
@@ -165,17 +166,28 @@ At that point the RTL, the testbench and the flow were still being written, and 
      - medium
      - ``rst_n`` gates the input of the ``job_ready`` register, the second gate between a pin and a flop besides ``rsp_ready``.
      - bench run ``reset``, ``job_ready`` low from the cycle after ``rst_n`` falls
-     - not yet run
+     - passes in both simulators
    * - D5
      - Egress requests are answered during initialisation.
        If the slices left reset with the top, a request during the 256 cycles of table initialisation would get an empty response and be counted in ``EMPTY``, against the rule that such requests get no response, and the first access after reset would have no defined cycle.
      - medium
      - The slices are held in reset until the initialisation ends, and ``job_ready`` first rises in the cycle in which they leave reset.
      - bench run ``reset``, with a beat and an egress request in the first cycle in which ``job_ready`` is high
-     - not yet run
+     - passes in both simulators
+
+   * - D6
+     - The lanes do not route between banks spaced an eighth apart.
+       With a queue bank in every eighth of the slice, the lanes, job FIFO and crossbar spill over the two inner macros, which block M1 to M4 over 33.6 of the slice's 42 um.
+       About 1,480 nets cross a macro, and the router's estimate after placement was 7,039 gcell edges short of tracks.
+     - medium
+     - The banks close up at the two ends of the slice, each with 12 um of its own logic beside its macro, and the middle is left to the lanes.
+       The estimate is then short of no edge.
+       Each bank's egress pins stay over its own bank, in the banks' order.
+     - router's estimate after placement; the floorplan check's rule on egress pins over banks
+     - estimate clean; the detailed route still leaves markers in the middle of the slice (runs/slice_clock_route.rst)
 
 Smaller points were taken into the plan without a row of their own.
-``JOB_CREDITS`` is planned at 12 against a credit round trip of about 10 cycles, to be measured.
+``JOB_CREDITS`` is 12 against a credit round trip of about 10 cycles; the bench's ``quarter`` and ``workload`` runs issue a job every cycle with it.
 Counters are 48 bits, with the high word captured when the low word is read (bench run ``counters``).
 Egress requests during reset get no response (bench run ``reset``).
 The queue macro obstructs M1 to M4, and the macro row needs at least 660 um, which gives the first outline of 680 x 340 um with a spare band whose use the plan states.
