@@ -319,7 +319,7 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least ``RESET_CYCLES`` (8) cycles.
-The top enters reset one cycle after ``rst_n`` falls and the slices two cycles later, and a credit pulse or register response that leaves a slice just before it enters reset takes two more cycles to reach the top.
+The top enters reset one cycle after ``rst_n`` falls and the slices two cycles after the top (they leave it only when the initialisation ends), and a credit pulse or register response that leaves a slice just before it enters reset takes two more cycles to reach the top.
 The top must still be in reset when the last such pulse arrives, which takes four cycles of ``rst_n`` low.
 The specified eight cycles leave margin for pipeline stages added on the band.
 
