@@ -43,7 +43,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/signoff_mcr_top
+	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_mcr_top
 
 ci-signoff-slice:
 	$(SIGNOFF) run signoff/mcr_slice.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/signoff_mcr_slice
