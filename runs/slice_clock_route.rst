@@ -84,6 +84,15 @@ routed            -17.6       -148.0      -17.6         2,739   46,198    2,553 
 
 Cells leave out the 42,700 fillers and decaps and the 2,404 taps.
 
+The sign-off command's slack, electrical and routing checks on the final DEF (5 min 40 s at four jobs) agree.
+Electrical passes.
+Setup misses at SS by 20.0 ps on 15 endpoints and hold at FF by 12.4 ps on 32, all on the egress request inputs.
+Routing fails 31 of its 34 items, which are 30 rules over M2 to M6 and V2 to V5 (1,167 ``Lef58EolKeepOut`` markers on M2 the largest) and 304 shorts.
+
+The setup path shows where the window goes.
+The reference register arrives at 296.8 ps (late) and the capturing request register at 257.0 ps (early), so 40 ps of the egress budget go to derates and skew on a 280 ps tree, and five hold buffers add 159 ps at SS for the 66 ps that hold needs at FF.
+The RVT buffers that hold repair picks are 2.6 times slower at SS than at FF.
+
 Not run
 -------
 

@@ -40,7 +40,7 @@ Routing
 -------
 
 The global route leaves 36 gcell edges over the adjusted capacity, all with free tracks, and the detailed route ends clean in 8 s.
-Every row is filled, which takes 383,231 fillers and decaps in the band's empty rows: the routed database is 173 MB and the final DEF 100 MB.
+Every row is filled, which takes 383,231 fillers and decaps in the band's empty rows, so the routed database is 173 MB and the final DEF 100 MB.
 A no-op run of the ECO stage on the routed top rewrites the same design in 9 s, with no net touched and no marker.
 
 Timing
@@ -60,6 +60,14 @@ All of it sits on the egress pass-throughs, which have one buffer at the top and
 Setup misses run from the slices' descriptor outputs to the ``egr*_desc`` ports (27 endpoints at SS), and hold misses from the ``egr*_req_*`` ports into the slices at FF (130 endpoints).
 The slices' own egress request inputs miss hold at FF by 16 ps inside the slice, and the slices' 40 ps lag at FF adds to that at the top.
 Hold buffers on these paths then take the setup that the pass-through's share of the cycle leaves, as in the slice.
+
+The sign-off command's slack, electrical and routing checks on the final DEF (11 min 47 s at four jobs) pass routing and setup, and fail elsewhere:
+
+* hold at FF by 41.1 ps on 128 endpoints and at TT by 10.4 ps on 71, in both modes, all from ``egr*_req_*`` ports into the slices,
+* the minimum period at ``u_slice0/clk`` by 1.1 ps, which is the slice's own setup miss seen through its view,
+* slew in every mode and corner on eight pins, worst 369 ps at ``u_slice1/reg_rdata[9]`` at SS against 320 ps, where the slice's register read data drives the band's wire through the view's output.
+
+Its setup at SS passes, where the gate reads -2.1 ps on 27 endpoints with the router's own extraction.
 
 The gate also fails on one constraint message, which the routed slice's view brings and the placed one did not::
 
