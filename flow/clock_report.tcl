@@ -2,7 +2,7 @@
 # Register arrivals at each corner, and how far each macro's (and at the
 # top each block's) clock pin leads their mean.
 proc write_clock_report {path} {
-  global corners early_clock_pins
+  global corners early_clock_pins block_clock_masters
   set block [ord::get_db_block]
   set out [open $path w]
   set registers {}
@@ -30,6 +30,24 @@ proc write_clock_report {path} {
       foreach scene $corners {
         set arrival [clock_arrival [get_pins $name] $scene]
         append line [format " %s %.1f lead %.1f" $scene $arrival [expr {[dict get $means $scene] - $arrival}]]
+      }
+      puts $out $line
+    }
+  }
+
+  # BLOCK OFFSETS
+  # How late a block's registers see the clock against these registers: its
+  # pin's arrival plus its own insertion, less their mean.
+  foreach master $block_clock_masters {
+    set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set line "offset [$inst getName]"
+      foreach scene $corners {
+        set insertion [block_insertion $view $scene]
+        set arrival [clock_arrival [get_pins "[$inst getName]/[dict get $early_clock_pins $master]"] $scene]
+        append line [format " %s insertion %.1f late %.1f" $scene $insertion \
+          [expr {$arrival + $insertion - [dict get $means $scene]}]]
       }
       puts $out $line
     }

@@ -79,16 +79,16 @@ proc pad_clock {load_pin pins target cell name} {
   return $cells
 }
 
-# Insertion delay of a hardened block at SS: the mean arrival at its
+# Insertion delay of a hardened block at a corner: the mean arrival at its
 # registers, from the clock report that its own routing stage wrote beside
 # its timing views.
-proc block_insertion {view} {
+proc block_insertion {view {scene SS}} {
   set path [file dirname $view]/reports/route/clock.txt
   set channel [open $path]
   set text [read $channel]
   close $channel
-  if {![regexp {registers SS count \d+ mean_ps ([-\d.]+)} $text -> mean]} {
-    error "$path gives no mean register arrival at SS"
+  if {![regexp "registers $scene count \\d+ mean_ps (\[-\\d.\]+)" $text -> mean]} {
+    error "$path gives no mean register arrival at $scene"
   }
   return $mean
 }
