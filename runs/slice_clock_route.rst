@@ -62,6 +62,12 @@ Most are end-of-line rules on M2 and M4 (``Lef58EolKeepOut``, ``Lef58SpacingEndO
 
 The middle column is where every lane's traffic to the banks at the two ends crosses, above the band-side pins and the clock pin.
 A trial global placement at a density of 0.63 in place of 0.68 changed little at global route (21% of the die over, 135% at worst and 5,717 tracks over 115%, against 20%, 142% and 9,440), so we did not route it.
+The middle column holds 4,938 cells between x = 160 and 185 um against 3,551 between 120 and 145 um, at about the same cell area, so its pins are denser.
+Two trials on the final tree did not help:
+
+* A site of padding on each side of the 11,331 cells between x = 150 and 200 um, legalised before the global route, moved no cell more than 1.4 um and left 6,751 and then 5,186 markers, against 4,019 and 2,739.
+* Global-route adjustments of 0.7 on M2 and 0.5 on M3, in place of 0.5 and 0.4, raised the tracks over 115% from 9,440 to 11,540 with the same 20% of the die over, so we stopped it before the detailed route.
+
 The macro of ``g_bank[6]`` stands 24.408 um from its west neighbour, where the other east banks stand 24.354 um apart, and every marker of that edge is an M4 spacing or short between its pins and the supply nets.
 
 Timing
@@ -98,4 +104,4 @@ Not run
 
 IR, power, DRC and LVS on the GDS have not run.
 The GDS is streamed (the fake register files stay empty cells), but not checked.
-The second detailed route and the density trial were each run once, so the spread between runs is known only from the three runs above.
+The second detailed route, the density trial and the padding trial were each run once, so the spread between runs is known only from the runs above.
