@@ -65,9 +65,15 @@ The sign-off command's slack, electrical and routing checks on the final DEF (11
 
 * hold at FF by 41.1 ps on 128 endpoints and at TT by 10.4 ps on 71, in both modes, all from ``egr*_req_*`` ports into the slices,
 * the minimum period at ``u_slice0/clk`` by 1.1 ps, which is the slice's own setup miss seen through its view,
-* slew in every mode and corner on eight pins, worst 369 ps at ``u_slice1/reg_rdata[9]`` at SS against 320 ps, where the slice's register read data drives the band's wire through the view's output.
+* slew in every mode and corner on eight pins, ``reg_rdata[9]`` of each slice and the buffer it drives, worst 369 ps at SS against 320 ps.
 
 Its setup at SS passes, where the gate reads -2.1 ps on 27 endpoints with the router's own extraction.
+
+The slew comes from inside the slice, whose constraints set no slew limit on its outputs, so its repair leaves them slow::
+
+   [INFO RSZ-9982] 317 output port(s) have no buffer and no limit of slew; the slowest is reg_rdata[30] at 415.338.
+
+A fifth of each slew limit kept in hand by the top's repair left the eight pins as they were, so we took it out again.
 
 The gate also fails on one constraint message, which the routed slice's view brings and the placed one did not::
 
