@@ -71,7 +71,7 @@ Its setup at SS passes, where the gate reads -2.1 ps on 27 endpoints with the ro
 
 The slew comes from inside the slice, whose constraints set no slew limit on its outputs, so its repair leaves them slow::
 
-   [INFO RSZ-9982] 317 output port(s) have no buffer and no limit of slew; the slowest is reg_rdata[30] at 415.338.
+   [INFO RSZ-9982] 316 output port(s) have no buffer and no limit of slew; the slowest is reg_rdata[30] at 409.439.
 
 A fifth of each slew limit kept in hand by the top's repair left the eight pins as they were, so we took it out again.
 
