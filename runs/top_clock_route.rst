@@ -79,7 +79,8 @@ The gate also fails on one constraint message, which the routed slice's view bri
 
    [WARNING STA-3792] a model cannot know that these pins switch as one: u_slice0/reg_addr[0], u_slice0/scan_in[0].
 
-The two pins are driven by different nets at the top, and the cause inside the view is not found yet.
+The two pins are driven by two copies of one register: ``u_slice0/reg_addr[0]`` from ``slice_reg_addr_q[0][0]`` and ``u_slice0/scan_in[0]``, the end of the top's chain 0, from ``slice_reg_addr_q[2][0]``, which loads the same data.
+The placement gate meets the same warning after the constraints are read and does not count it, while the routed gate, with the tree built, meets it while they are read.
 
 Not run
 -------
