@@ -88,8 +88,8 @@ $(eval $(call STAGE_RULES,$(1),route,$(BUILD)/$(1)/cts.odb))
 $(eval $(call STAGE_RULES,$(1),eco,$(BUILD)/$(1)/route.odb))
 $(BUILD)/$(1)/cts.sha $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/eco.sha: $(CLOCK_FLOW)
 
-# The router writes the final DEF and netlist beside its database.
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/route.odb
+# The router writes the final database, DEF and netlist beside its own.
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/route.odb
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(GDS_CELLS_$(1))
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ \

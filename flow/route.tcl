@@ -70,6 +70,7 @@ if {$markers > 0 && $route_extra_seconds > 0} {
 
 # DATABASE
 write_db $::env(OUT)
+file copy -force $::env(OUT) $final.odb
 write_def $final.def
 # The netlist leaves out the fill, which has no logic.
 set fill_masters {}
