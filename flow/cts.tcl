@@ -53,8 +53,8 @@ foreach pin [all_registers -clock_pins] {
 
 # CLOCK PADDING
 # Where a branch cannot arrive early enough, the register tree is delayed
-# behind its root; then each branch is delayed to its own lead. Both are
-# built from cells, so the leads scale with the cells from SS to FF.
+# behind its root; then each branch is delayed to its own lead. Both delays
+# are cells, not wire, so that they scale with the trees' cells to FF.
 set register_arrival [mean_arrival $registers SS]
 set needed $register_arrival
 dict for {master pins} $early_pins {
