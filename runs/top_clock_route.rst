@@ -34,6 +34,10 @@ table macro lead                     93.6 to 101.1     46.7 to 51.0
 The offset is built from cells, but the slice branch carries 1,280 um of wire and the slice's own tree 18,580 um, which do not speed up at FF.
 The branch takes 0.68 of its SS time at FF and the top's register tree 0.60, so the slices' registers fall 20 ps further behind at FF than at SS.
 That is twice the 20 ps hold allowance that the slice's band-side budgets carry.
+A trial with the slice pins led by 20 ps more than the slice's insertion brought the slices to 2 to 4 ps early at SS and 23 to 30 ps late at FF.
+Setup then failed by 22.8 ps with -15,387 ps in all, since every path from the top's registers into the slices lost those 20 ps, hold still failed by 24.0 ps (both with SS and FF loaded together), and hold repair added 7,068 buffers against 5,124, so we kept the lead at the slice's insertion.
+Each picosecond of lead at SS buys only about 0.65 ps at FF.
+
 Extracted wires took about 65 ps off both the register tree and the slice branch, against the estimate on M5, so the offset at SS moved from the 265 ps built to 260 ps.
 
 Routing
