@@ -56,6 +56,21 @@ proc tail_terminal {chain} {
   return [[$block findInst [lindex $name 0]] findITerm "[lindex $name 1]\[$chain\]"]
 }
 
+# Whether a net reaches a block pin directly or through a few cells.
+proc drives_block {net depth} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return 1 }
+    if {$depth > 0 && [$iterm isInputSignal]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [drives_block [$output getNet] [expr {$depth - 1}]]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
 set unnamed 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
@@ -65,6 +80,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set pin_box [[lindex [$head_port getBPins] 0] getBBox]
   set members [chain_order [lrange $flops $first $last] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set tail [tail_terminal $chain]
+
+  # The chain's last flop must not already drive a slice pin: the timer warns
+  # that a block's model cannot know two of its inputs switch as one when
+  # they come from copies of one register (STA-3792). The nearest flop from
+  # the end that drives no block pin moves to the end.
+  if {[lindex $scan_tail 0] ne "port"} {
+    for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+      set net [[[lindex $members $position 3] findITerm QN] getNet]
+      if {![drives_block $net 2]} break
+    }
+    if {$position < 0} {
+      error "chain $chain: every flop drives a block pin"
+    }
+    set free [lindex $members $position]
+    set members [concat [lreplace $members $position $position] [list $free]]
+  }
+
   set old_tail_net [$tail getNet]
   $tail disconnect
   # A buffer left driving nothing behind the old tail net goes too.
