@@ -180,3 +180,4 @@ eco-top: $(BUILD)/top/eco.odb
 route: route-slice route-top
 pictures: $(BUILD)/slice/place.png $(BUILD)/top/place.png
 include mk/ci.mk
+include mk/project.mk

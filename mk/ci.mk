@@ -13,7 +13,7 @@ CI_OUT ?= $(BUILD)/ci
 # levels. The routed gates (gate-routed-slice, gate-routed-top) join it once
 # signoff/pending lists the routed levels' misses, which fail them today.
 CI_FLOW ?= route-slice gds-slice abstract-slice route-top gds-top
-CI_FLOW_GATES ?=
+CI_FLOW_GATES ?= gate-routed-slice gate-routed-top
 # The flow runs alone in CI, so it takes eight threads.
 CI_THREADS ?= 8
 
