@@ -31,10 +31,10 @@ model:
 # One whole run at a time: a slice run needs most of the machine's memory.
 # The slice goes first, because the top's levels check reads its verdict.
 .PHONY: signoff signoff-slice signoff-top
-signoff-slice:
+signoff-slice: gds-slice abstract-slice
 	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice gds-top
 	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top lanes-check bench-four-state
