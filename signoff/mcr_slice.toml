@@ -19,6 +19,11 @@ sdc = ["constraints/mcr_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The top's table macro, for the bench in which the slice is tested where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
 # Slice budgets before rebudget, as constraints/mcr_slice_budget_first.tcl sets them
 [[timing.port]]
 name = "egr_*"
