@@ -45,3 +45,4 @@ Records
 * Six-lane slice and where its banks stand: the congestion of a bank in every eighth, and the banks closed up at the ends, which route in the estimate.
 * Clock tree and first route of the slice: the register tree and the macros' early branch, the router markers left in the middle column, and the egress inputs that miss both ways.
 * Clock tree and first route of the top: the slice branch and its offset at SS and FF, the clean route, and the misses on the egress pass-throughs.
+* First whole sign-off run of the slice (runs/slice_signoff_first.rst): SIGNOFF FAIL, with the function checks blocked by a missing macro model in the configuration and drc and lvs in the unfinished middle column.

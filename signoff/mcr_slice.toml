@@ -42,3 +42,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "a register write to a slice only clears the counter it names, whatever its data, so the slice reads no write data"
