@@ -12,20 +12,20 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 
 ## Status
 
-The design is **not signed off**: no whole sign-off run has been made at either level yet.
+The design is **not signed off**. The one whole sign-off run so far, of the slice, ended in SIGNOFF FAIL (runs/slice_signoff_first.rst), and the top has had only subsets of the checks; every known miss stands in `signoff/pending` with its figure.
 The figures below come from commit `c19455e` unless a row names another, and from the runs named in [runs/README.rst](runs/README.rst).
 Timing after placement is at SS with ideal clocks, 5% OCV and 27 ps of setup uncertainty; paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | placed, ideal clock: slice +36.9 ps, top +74.1 ps setup; hold not yet repaired | placement reports |
+| clock | 909 ps at SS, hold also at FF | placed, ideal clock: slice +36.9 ps, top +74.1 ps setup (`c19455e`). Routed, extracted: slice -20.0 ps setup at SS and -12.4 ps hold at FF (sign-off); top -41.9 ps setup at SS and -41.1 ps hold at FF, all on the egress ports (runs/top_clock_route.rst) | placement reports, sign-off, routed gate |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice first set egress 75%, band side 40% | early sign-off check passes `sdc`, `constrained`, `exceptions` |
 | flat timing, four contexts, both corners | every slice port within its budget | not run | |
 | slice utilization | 62% | 60.6% over the rows, 61.2% over the core less macros and halos | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
-| routing layers | slice M1 to M6, top M1 to M7 | set in the flow's settings; routing not closed | floorplan check |
+| routing layers | slice M1 to M6, top M1 to M7 | kept by the flow's settings; the top routes with 0 router markers, the slice leaves 2,739 in its middle column | floorplan check, router |
 | SLVT share | at most 32% of cells | slice 19.9%, top 11.0% after placement | placement reports |
 | static IR drop | 3% in all | not run | |
 | size | planned 67,000 cells a slice, 22,000 at the top | slice 39,460 synthesized, 43,166 placed at `LANES` = 6; top 24,244 placed | runs/slice_lanes.rst |
@@ -41,12 +41,14 @@ Timing after placement is at SS with ideal clocks, 5% OCV and 27 ps of setup unc
 - Self-checking bench from the specification: twelve runs, all passing in both simulators, and replayed by the reference model.
 - Murphi models of per-port order and of the job credits (`make model`, outside CI), with broken variants that fail.
 - Constraints by mode for both levels, with the slice's first budgets.
-- Both levels synthesized, floorplanned from the data flow, power grid, taps, scan flops swapped and stitched in eight chains, placed and repaired, within the timing target at SS.
+- Both levels synthesized, floorplanned from the data flow, power grid, taps, scan flops swapped and stitched in eight chains, placed and repaired within the timing target at SS, then taken through clock trees (macro clock pins tapped early: 61 to 64 ps at FF in the slice, 47 to 51 ps at the top), routing, fill and GDS; the whole flow takes about 15 minutes on 8 threads.
 
 ### Open
 
-- Clock trees, routing and GDS: in progress (runs/slice_clock_route.rst, runs/top_clock_route.rst); the slice does not yet route clean.
-- Whole sign-off runs at both levels, flat timing across the levels, IR, DRC and LVS, the rebudget and the hand-off views.
+- The slice's detailed route: 2,739 markers and 304 shorts in the middle column, which also give its drc and lvs failures.
+- The egress ports at both levels miss setup and hold after routing; the slices' registers see the clock 37 to 42 ps after the top's at FF against the 20 ps allowance. This is the rebudget's work.
+- The slices' `reg_rdata` outputs exceed the 320 ps slew limit at the top (369 ps worst).
+- A clean whole sign-off run at both levels, flat timing across the levels, IR with the bump model, the rebudget and the hand-off views.
 - Scan shift simulation through every chain, and the clock-slew measurement that the SDC's clock-path transition limit calls for.
 - RTL freeze has not been declared.
 
