@@ -13,7 +13,7 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**. The one whole sign-off run so far, of the slice, ended in SIGNOFF FAIL (runs/slice_signoff_first.rst), and the top has had only subsets of the checks; every known miss stands in `signoff/pending` with its figure.
-The figures below come from commit `c19455e` unless a row names another, and from the runs named in [runs/README.rst](runs/README.rst).
+Placement figures come from commit `c19455e`, routed and sign-off figures from the runs of commit `3c9a7eb`'s flow, as named in [runs/README.rst](runs/README.rst).
 Timing after placement is at SS with ideal clocks, 5% OCV and 27 ps of setup uncertainty; paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
