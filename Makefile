@@ -181,3 +181,7 @@ route: route-slice route-top
 pictures: $(BUILD)/slice/place.png $(BUILD)/top/place.png
 include mk/ci.mk
 include mk/project.mk
+include mk/flat.mk
+include mk/scan.mk
+include mk/clock.mk
+include mk/ir.mk

@@ -1,0 +1,4 @@
+ifndef CLOCK_MK
+CLOCK_MK := 1
+
+endif

@@ -1,0 +1,4 @@
+ifndef FLAT_MK
+FLAT_MK := 1
+
+endif

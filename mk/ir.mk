@@ -1,0 +1,4 @@
+ifndef IR_MK
+IR_MK := 1
+
+endif

@@ -1,0 +1,4 @@
+ifndef SCAN_MK
+SCAN_MK := 1
+
+endif
