@@ -65,9 +65,11 @@ foreach row [$block getRows] {
 lappend facts rows [array_of $rows]
 
 # STANDARD CELLS
+# The threshold voltage share counts logic cells alone, without taps, fill
+# and decaps, so that it reads the same on a placed and a routed database.
 set cell_boxes {}
 set cell_area 0.0
-set counts [dict create cells 0 taps 0 scan_flops 0 plain_flops 0]
+set counts [dict create cells 0 taps 0 scan_flops 0 plain_flops 0 standard 0 slvt 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -79,6 +81,12 @@ foreach inst [$block getInsts] {
     dict incr counts taps
   } else {
     dict incr counts cells
+  }
+  if {$name ne $tap_master && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    dict incr counts standard
+    if {[string match *_SL $name]} {
+      dict incr counts slvt
+    }
   }
   if {[string match SDF* $name]} {
     dict incr counts scan_flops

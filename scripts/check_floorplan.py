@@ -16,6 +16,7 @@ QUEUE_HALO_UM = 2.0
 DIE_RATIO = 2.0
 DIE_RATIO_TOLERANCE = 0.005
 CHANNEL_MAX_UM = 10.0
+SLVT_SHARE_MAX = 0.32
 SCAN_CHAINS = 8
 SLICE_COUNT = 4
 TABLE_MACROS = 16
@@ -161,6 +162,18 @@ def halos(level, plan_halo=None):
                 f"{len(facts['macros'])} macros have a cell inside")
         return ok, text
     return check
+
+
+def slvt_share(facts):
+    cells = facts["cells"]
+    standard, slvt = cells["standard"], cells["slvt"]
+    if standard <= 0:
+        raise FactError("no standard cells counted")
+    share = slvt / standard
+    ok = share <= SLVT_SHARE_MAX
+    text = (f"{100 * share:.1f}% ({slvt} SLVT of {standard} cells without taps, fill and decaps), "
+            f"at most {100 * SLVT_SHARE_MAX:.0f}%")
+    return ok, text
 
 
 def scan_common(facts):
@@ -505,6 +518,7 @@ def main(argv=None):
             ("egress pins over banks", slice_egress_over_banks),
             ("queue bank row", queue_row),
             ("routing layers", routing_layers("slice")),
+            ("SLVT share", slvt_share),
             ("scan chains", slice_scan),
         ]))
     if args.top:
@@ -516,6 +530,7 @@ def main(argv=None):
             ("halos", halos("top")),
             ("pin sides", top_pin_sides),
             ("routing layers", routing_layers("top")),
+            ("SLVT share", slvt_share),
             ("scan chains", top_scan),
         ]))
     for level, path, rules in levels:

@@ -107,7 +107,8 @@ def enable_off(data):
 
 
 def routing_missing(data):
-    del data["settings"]["signal_layers"]
+    for name in ("signal_layers", "min_routing_layer", "max_routing_layer"):
+        data["settings"].pop(name, None)
 
 
 def routing_too_high(data):
@@ -120,6 +121,15 @@ def pin_layer_too_high(data):
 
 def macros_missing(data):
     del data["macros"]
+
+
+def slvt_over_share(data):
+    cells = data["cells"]
+    cells["slvt"] = int(0.33 * cells["standard"])
+
+
+def slvt_count_missing(data):
+    del data["cells"]["slvt"]
 
 
 @pytest.mark.parametrize("doctor, rule", [
@@ -143,6 +153,8 @@ def macros_missing(data):
     (routing_too_high, "routing layers"),
     (pin_layer_too_high, "routing layers"),
     (macros_missing, "queue bank row"),
+    (slvt_over_share, "SLVT share"),
+    (slvt_count_missing, "SLVT share"),
 ])
 def test_doctored_slice_fails(tmp_path, capsys, doctor, rule):
     data = copy.deepcopy(facts("slice"))
@@ -181,8 +193,8 @@ def wide_slice_channel(data):
 
 def deep_strip(data):
     box = find(data["macros"], "u_slice0")["box"]
-    box[1] -= 1.0
-    box[3] -= 1.0
+    box[1] -= 5.0
+    box[3] -= 5.0
 
 
 def die_not_two_to_one(data):
@@ -239,6 +251,7 @@ def slice_cell_in_halo(data):
     (table_macro_missing, "table pairs"),
     (routing_missing, "routing layers"),
     (slice_cell_in_halo, "halos"),
+    (slvt_over_share, "SLVT share"),
 ])
 def test_doctored_top_fails(tmp_path, capsys, doctor, rule):
     data = copy.deepcopy(facts("top"))
