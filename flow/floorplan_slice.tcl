@@ -104,23 +104,29 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+# The pitch is a whole number of 0.432 um, the common multiple of the site
+# and the M3 and M5 pitches, so that every macro's pin edge meets the tracks
+# alike. A macro 0.054 um off the others' phase left 294 spacing markers
+# along its pins.
 if {$bank_logic_width > 0} {
   set bank_pitch [expr {$macro_width + 2 * $macro_halo + $bank_logic_width}]
 } else {
   set bank_pitch [expr {($core_right - $core_left) / 8.0}]
 }
+set bank_pitch [expr {ceil($bank_pitch / 0.432 - 1e-9) * 0.432}]
+set west_first [expr {ceil($core_left / 0.054) * 0.054}]
+set east_last [expr {floor(($core_right - $macro_width) / 0.054) * 0.054}]
 # On a multiple of the M4 pitch the macro's pins fall on tracks.
 set macro_y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
 set logic_boxes [dict create]
 dict for {lane macro} $bank_macro {
   if {$lane < 4} {
-    set macro_x [expr {ceil(($core_left + $lane * $bank_pitch) / 0.054) * 0.054}]
+    set macro_x [expr {round(($west_first + $lane * $bank_pitch) * 1000) / 1000.0}]
     set orientation MY
     set logic_left [expr {$macro_x + $macro_width + $macro_halo}]
     dict set logic_boxes $lane [list $logic_left [expr {$core_left + ($lane + 1) * $bank_pitch - $macro_halo}]]
   } else {
-    set macro_right [expr {$core_right - (7 - $lane) * $bank_pitch}]
-    set macro_x [expr {floor(($macro_right - $macro_width) / 0.054) * 0.054}]
+    set macro_x [expr {round(($east_last - (7 - $lane) * $bank_pitch) * 1000) / 1000.0}]
     set orientation R0
     set logic_right [expr {$macro_x - $macro_halo}]
     dict set logic_boxes $lane [list [expr {$core_right - (8 - $lane) * $bank_pitch + $macro_halo}] $logic_right]

@@ -42,6 +42,7 @@ set max_routing_layer M6
 
 # PLACEMENT
 set place_density 0.68
+set place_routability 1
 set scan_chains 8
 set scan_tail {port scan_out}
 

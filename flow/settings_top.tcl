@@ -36,6 +36,7 @@ set max_routing_layer M7
 
 # PLACEMENT
 set place_density 0.55
+set place_routability 0
 set scan_chains 8
 set scan_tail {pin {u_slice0 scan_in}}
 
