@@ -1,0 +1,107 @@
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import flat_budget  # noqa: E402
+
+GOOD = CASES / "flat_func_SS.txt"
+EXTRACTION = CASES / "flat_extract_slice_SS.txt"
+
+
+def run(reports, capsys, extraction=(EXTRACTION,), extra=()):
+    argv = [str(path) for path in reports] + list(extra)
+    for path in extraction:
+        argv += ["--extraction", str(path)]
+    code = flat_budget.main(argv)
+    return code, capsys.readouterr().out
+
+
+def edited(tmp_path, old, new, source=GOOD, name="report.txt"):
+    text = source.read_text()
+    assert old in text
+    path = tmp_path / name
+    path.write_text(text.replace(old, new))
+    return path
+
+
+# GOOD REPORTS
+def test_good_report_passes(tmp_path, capsys):
+    tsv = tmp_path / "ports.tsv"
+    code, out = run([GOOD], capsys, extra=["--tsv", str(tsv)])
+    assert code == 0, out
+    assert "flat timing: 1 of 1 reports read, 0 fault(s)" in out
+    assert "u_slice1 registers: 6257, mean 554.8 ps, -43.5 against the top" in out
+    assert "setup egr_desc[255] -62.8 (81.9% of 75%)" in out
+    rows = tsv.read_text().splitlines()
+    assert rows[0].split("\t")[:4] == ["mode", "corner", "instance", "pin"]
+    assert len(rows) == 1 + 20
+    assert sum(row.endswith("\tunused") for row in rows) == 4
+
+
+def test_budget_misses_do_not_fail(capsys):
+    code, out = run([GOOD], capsys)
+    assert code == 0
+    assert "u_slice1 band_in: 2 ports, 1 over" in out
+
+
+# REPORTS THAT FAIL
+def test_truncated_report_fails(capsys):
+    code, out = run([CASES / "flat_truncated.txt"], capsys)
+    assert code == 1
+    assert "unparsed line: port u_slice1" in out
+    assert "0 of 1 reports read, 1 fault(s)" in out
+
+
+def test_report_without_end_fails(tmp_path, capsys):
+    path = edited(tmp_path, "\nend\n", "\n")
+    code, out = run([path], capsys)
+    assert code == 1
+    assert "report is incomplete, missing: end" in out
+
+
+def test_missing_report_fails(tmp_path, capsys):
+    code, out = run([GOOD, tmp_path / "func_FF.txt"], capsys)
+    assert code == 1
+    assert "func_FF.txt: missing report" in out
+    assert "1 of 2 reports read" in out
+
+
+def test_missing_slice_fails(tmp_path, capsys):
+    text = GOOD.read_text()
+    path = tmp_path / "report.txt"
+    path.write_text("\n".join(line for line in text.splitlines() if "u_slice3" not in line) + "\n")
+    code, out = run([path], capsys)
+    assert code == 1
+    assert "paths u_slice3 inside setup" in out
+    assert "ports of u_slice3" in out
+
+
+def test_unannotated_net_fails(tmp_path, capsys):
+    path = edited(tmp_path, "annotation unannotated 0 dangling 19 partial 0",
+                  "unannotated u_slice2/_40001_/Y\nannotation unannotated 1 dangling 19 partial 0")
+    code, out = run([path], capsys)
+    assert code == 1
+    assert "1 driver(s) with loads and no parasitics" in out
+
+
+def test_unmatched_parasitics_fail(tmp_path, capsys):
+    path = edited(tmp_path, "spef_count STA-3499 1", "spef_count STA-3499 1\nspef_count STA-1647 12")
+    code, out = run([path], capsys)
+    assert code == 1
+    assert "12 parasitics message(s) STA-1647" in out
+
+
+def test_same_session_twice_fails(capsys):
+    code, out = run([GOOD, GOOD], capsys)
+    assert code == 1
+    assert "func SS given twice" in out
+
+
+def test_incomplete_extraction_fails(tmp_path, capsys):
+    path = edited(tmp_path, "layout_faults 481\n", "", source=EXTRACTION, name="extract.txt")
+    code, out = run([GOOD], capsys, extraction=[path])
+    assert code == 1
+    assert "missing: layout_faults" in out
