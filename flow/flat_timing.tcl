@@ -222,15 +222,22 @@ proc clock_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
+set blocks {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend blocks [$master getName]
+    }
+  }
+}
 set arrivals [dict create top {}]
 foreach slice $slices {
   dict set arrivals $slice {}
 }
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro]} continue
-  if {[string match ICG* [get_property $cell ref_name]]} continue
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master in $blocks || [string match ICG* $master]} continue
   set group [lindex [split $name /] 0]
   if {$group ni $slices} {
     set group top

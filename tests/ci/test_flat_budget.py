@@ -33,8 +33,8 @@ def test_good_report_passes(tmp_path, capsys):
     code, out = run([GOOD], capsys, extra=["--tsv", str(tsv)])
     assert code == 0, out
     assert "flat timing: 1 of 1 reports read, 0 fault(s)" in out
-    assert "u_slice1 registers: 6257, mean 554.8 ps, -43.5 against the top" in out
-    assert "setup egr_desc[255] -62.8 (81.9% of 75%)" in out
+    assert "u_slice1 registers: 6249, mean 554.9 ps, -43.8 against the top" in out
+    assert "setup egr_desc[255] -63.0 (81.9% of 75%)" in out
     rows = tsv.read_text().splitlines()
     assert rows[0].split("\t")[:4] == ["mode", "corner", "instance", "pin"]
     assert len(rows) == 1 + 20
