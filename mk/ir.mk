@@ -9,9 +9,8 @@ IR_THREADS ?= 4
 
 # IR SUM
 # Both runs take the machine's sign-off lock, so that they never overlap
-# another sign-off run. The top's run finds the slice's power in the run
-# beside its own. A failed run still lets the other run and the sum report,
-# and fails the target at the end.
+# another sign-off run. A failed run still lets the other run and the sum
+# report, and fails the target at the end.
 .PHONY: ir-sum
 ir-sum:
 	@mkdir -p $(BUILD)/ir

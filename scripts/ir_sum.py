@@ -33,11 +33,14 @@ def read_run(path, level):
 def read_drops(run, path, level, rails):
     """{rail: (drop %, drop mV, the level's share %, status)}, and the rails that could not be read."""
     items = {item.get("name"): item for item in run["checks"]["ir"].get("items", []) if isinstance(item, dict)}
+    errors = [f"{item.get('name')}: {item.get('text')}" for name, item in items.items()
+              if item.get("status") == "error" and not str(name).startswith("drop/")]
+    reason = f" (ir {errors[0]})" if errors else ""
     drops, problems = {}, []
     for rail in rails:
         item = items.get(f"drop/{rail}")
         if item is None:
-            problems.append(f"{level}: {path} has no drop for {rail}")
+            problems.append(f"{level}: {path} has no drop for {rail}{reason}")
             continue
         match = DROP_TEXT.match(item.get("text", ""))
         if item.get("status") not in ("pass", "fail") or not match:

@@ -58,6 +58,16 @@ def test_rail_absent_from_slice_fails(tmp_path, capsys):
     assert "has no drop for VDD" in out
 
 
+def test_check_that_could_not_run_fails_with_its_reason(tmp_path, capsys):
+    def cannot_run(report):
+        report["checks"]["ir"] = {"status": "error", "items": [
+            {"name": "run", "status": "error", "text": "the bench does not build"}]}
+    code, out = add(edited(tmp_path, "ir_sum_top.json", cannot_run), capsys)
+    assert code == 1
+    assert "has no drop for VDD (ir run: the bench does not build)" in out
+    assert "has no drop for VSS (ir run: the bench does not build)" in out
+
+
 def test_missing_report_fails(tmp_path, capsys):
     code, out = add(tmp_path / "report.json", capsys)
     assert code == 1
