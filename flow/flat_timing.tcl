@@ -196,6 +196,24 @@ foreach {check side} {setup max hold min} {
   puts $report "${check}_worst [path_line [find_timing_paths -path_delay $side]]"
 }
 
+# Every failing endpoint by the level of its start and its end, the top's
+# ports counted with the top.
+proc level {pin} {
+  if {[regexp {^(u_slice\d)/} [get_full_name $pin] -> slice]} {
+    return $slice
+  }
+  return top
+}
+foreach {check side} {setup max hold min} {
+  set counts [dict create]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    dict incr counts "[level [get_property $end startpoint]] [level [get_property $end endpoint]]"
+  }
+  dict for {levels count} $counts {
+    puts $report "misses $check $levels $count"
+  }
+}
+
 # PATHS BY SLICE
 # Inside a slice, into it through its inputs, and out of it through its
 # outputs.

@@ -37,6 +37,7 @@ LINE_FORMS = [
     ("hold", re.compile(rf"hold wns_ps ({NUMBER}) tns_ps ({NUMBER}) violations (\d+)$")),
     ("setup_worst", re.compile(rf"setup_worst (none|{NUMBER} \S+ \S+)$")),
     ("hold_worst", re.compile(rf"hold_worst (none|{NUMBER} \S+ \S+)$")),
+    ("misses", re.compile(r"misses (setup|hold) (\S+) (\S+) (\d+)$")),
     ("paths", re.compile(rf"paths (\S+) (inside|in|out) (setup|hold) (none|({NUMBER}) (\S+) (\S+))$")),
     ("clock", re.compile(rf"clock (\S+) count (\d+) mean_ps ({NUMBER}) min_ps ({NUMBER}) max_ps ({NUMBER})$")),
     ("offset", re.compile(rf"offset (\S+) late_ps ({NUMBER}) clock_pin_ps ({NUMBER}) insertion_ps ({NUMBER})$")),
@@ -109,13 +110,15 @@ def parse_report(path):
     """Return one session's report as a dict, or raise ReportError."""
     facts = {"spef_message": [], "spef_count": {}, "sdc_message": [], "sdc_count": {},
              "dangling": [], "unannotated": [], "partial": [], "paths": {}, "clock": {},
-             "offset": {}, "ports": []}
+             "offset": {}, "ports": [], "misses": []}
     for kind, groups, number, line in read_lines(path, LINE_FORMS):
         where = f"{path}:{number}"
         if kind in ("spef_message", "sdc_message", "dangling", "unannotated", "partial"):
             facts[kind].append(groups[0])
         elif kind in ("spef_count", "sdc_count"):
             facts[kind][groups[0]] = int(groups[1])
+        elif kind == "misses":
+            facts["misses"].append((groups[0], groups[1], groups[2], int(groups[3])))
         elif kind == "paths":
             key = groups[:3]
             if key in facts["paths"]:
@@ -204,6 +207,10 @@ def summary(facts, path):
                  f" hold WNS {float(hold[0]):+.2f} ps, TNS {float(hold[1]):.2f} ps, {hold[2]} endpoints")
     lines.append(f"  worst setup {facts['setup_worst'][0]}")
     lines.append(f"  worst hold {facts['hold_worst'][0]}")
+    for check in ("setup", "hold"):
+        found = [f"{count} from {start} to {end}" for kind, start, end, count in facts["misses"] if kind == check]
+        if found:
+            lines.append(f"  failing {check} endpoints: {', '.join(found)}")
     top = facts["clock"]["top"]
     lines.append(f"  top registers: {top['count']}, mean {top['mean']:.1f} ps, {top['min']:.1f} to {top['max']:.1f}")
     for slice_name in SLICES:

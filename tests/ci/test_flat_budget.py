@@ -35,6 +35,7 @@ def test_good_report_passes(tmp_path, capsys):
     assert "flat timing: 1 of 1 reports read, 0 fault(s)" in out
     assert "u_slice1 registers: 6249, mean 554.9 ps, -43.8 against the top" in out
     assert "setup egr_desc[255] -63.0 (81.9% of 75%)" in out
+    assert "failing setup endpoints: 32 from top to u_slice0" in out
     rows = tsv.read_text().splitlines()
     assert rows[0].split("\t")[:4] == ["mode", "corner", "instance", "pin"]
     assert len(rows) == 1 + 20
