@@ -26,7 +26,8 @@ puts $report "renamed_nets $renamed"
 # EXTRACTION
 # The kit's rules hold one model, so the files of the two corners are one
 # extraction under two names, which keeps a kit with corner rules a change
-# of this file alone. A routed level with shorts left by the router is refused as it is. The
+# of this file alone.
+# A routed level with shorts left by the router is refused as it is. The
 # first try counts the faults for the report, and the second keeps the
 # wires so that the flat run can still go ahead on them.
 set rules $platform/rcx_patterns.rules
