@@ -1169,6 +1169,19 @@ module mcr_tb;
     read_mapped();
     wait_responses();
 
+    // every port at 31 and then at 32 copies, so that each OCC bit reads as one and as zero
+    egr_mode = E_OFF;
+    /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+      send_job(511, tag++);
+    wait_settled();
+    read_mapped();
+    wait_responses();
+    send_job(511, tag++);
+    wait_settled();
+    read_mapped();
+    wait_responses();
+    wait_idle();
+
     // every table bank with all ones, a pattern and its complement, read back and counted
     /*verilator unroll_disable*/ for (int bank = 0; bank < 16; bank++) begin
       int group = 256 * bank + below(256);
@@ -1272,12 +1285,39 @@ module mcr_tb;
   // lane under test is the lowest free one. Its jobs have three bits around each node of the drain
   // count in every quarter. A lane that reports itself empty a cycle early is loaded over its last
   // copy, which the scoreboard then misses.
+  // Two-bit jobs follow the find's tree instead: the lower bit at every position of every level,
+  // and the upper bit in the near or the far half of the window above it. A lane that misses its
+  // second bit still reports itself empty and loses that copy in the same way.
   localparam int SWEEP_GROUP = 2048;
+
+  function automatic bit [63:0] pair_under_window(int level, int low, bit far, bit [63:0] avoid);
+    int width = 1 << level;
+    int first = low + 1 + (far ? width : 0);
+    int last = first + width - 1;
+    int free [$];
+    bit [63:0] bits = '0;
+    if (last > 63)
+      last = 63;
+    if (avoid[low])
+      return '0;
+    for (int position = first; position <= last; position++)
+      if (!avoid[position])
+        free.push_back(position);
+    if (free.size() == 0)
+      return '0;
+    bits[low] = 1'b1;
+    bits[free[below(free.size())]] = 1'b1;
+    return bits;
+  endfunction
 
   task automatic lane_sweep(ref bit [31:0] tag);
     int level_of [$];
     int node_of [$];
     bit high_of [$];
+    int pair_level [$];
+    int pair_low [$];
+    bit pair_far [$];
+    int triples;
     int rows;
     for (int level = 1; level < 6; level++)
       for (int node = 0; node < 64 >> (level + 1); node++)
@@ -1286,7 +1326,16 @@ module mcr_tb;
           node_of.push_back(node);
           high_of.push_back(1'(high));
         end
-    rows = 3 * level_of.size();
+    for (int level = 0; level < 6; level++)
+      for (int low = 0; low + (1 << level) < 64; low++)
+        for (int far = 0; far < 2; far++)
+          if (far == 0 || low + (1 << level) < 63) begin
+            pair_level.push_back(level);
+            pair_low.push_back(low);
+            pair_far.push_back(1'(far));
+          end
+    triples = 3 * level_of.size();
+    rows = triples + (pair_level.size() + 3) / 4;
 
     /*verilator unroll_disable*/ for (int variant = 0; variant < 2; variant++) begin
       int held = variant == 0 ? 2 : 63;   // holder bits held, held - 1 and held - 2
@@ -1305,12 +1354,20 @@ module mcr_tb;
       /*verilator unroll_disable*/ for (int i = 0; i < rows; i++) begin
         bit [255:0] row;
         for (int s = 0; s < 4; s++) begin
-          int pick = (i + 13 * s) % level_of.size();
-          bit [63:0] bits = three_under_node(level_of[pick], node_of[pick], high_of[pick], avoid);
-          if (bits == '0)
-            bits = few_bits(5, avoid);
-          else if (i >= 2 * level_of.size())
-            bits = two_above(bits, avoid);
+          bit [63:0] bits;
+          if (i < triples) begin
+            int pick = (i + 13 * s) % level_of.size();
+            bits = three_under_node(level_of[pick], node_of[pick], high_of[pick], avoid);
+            if (bits == '0)
+              bits = few_bits(5, avoid);
+            else if (i >= 2 * level_of.size())
+              bits = two_above(bits, avoid);
+          end else begin
+            int pick = (4 * (i - triples) + s) % pair_level.size();
+            bits = pair_under_window(pair_level[pick], pair_low[pick], pair_far[pick], avoid);
+            if (bits == '0)
+              bits = few_bits(2, avoid);
+          end
           row[64*s +: 64] = bits;
         end
         send_table_write(SWEEP_GROUP + i, row);
@@ -1694,6 +1751,93 @@ module mcr_tb;
       feed_jobs(60, 602, 1, tag);
       wait_drained();
     end
+    wait_idle();
+    lanes_share_port(tag);
+    zero_quarter_past_stopped_lanes(tag);
+  endtask
+
+  // An older job's copy waits in its slot for a full port while younger jobs of the same port load
+  // the next lanes. The older job keeps a third port in its bitmap, so its lane stays busy and the
+  // younger jobs go to other lanes. Each round holds a different port in every slice.
+  task automatic lanes_share_port(ref bit [31:0] tag);
+    /*verilator unroll_disable*/ for (int round = 0; round < 4; round++) begin
+      bit [255:0] full_row = '0;
+      bit [255:0] older_row = '0;
+      bit [255:0] younger_row = '0;
+      for (int s = 0; s < 4; s++) begin
+        int port = 2 + (4 + 17 * (4 * round + s)) % 62;
+        int below_first = below(port);
+        int below_second = (below_first + 1 + below(port - 1)) % port;
+        full_row[64 * s + port] = 1'b1;
+        older_row[64 * s + port] = 1'b1;
+        older_row[64 * s + below_first] = 1'b1;
+        older_row[64 * s + below_second] = 1'b1;
+        younger_row[64 * s + port] = 1'b1;
+        if (chance(50))
+          younger_row[64 * s + below(64)] = 1'b1;
+      end
+      send_table_write(605, full_row);
+      send_table_write(606, older_row);
+      send_table_write(607, younger_row);
+      wait_idle();
+      egr_mode = E_SMART;
+      egr_pct = 100;
+      for (int p = 0; p < PORTS; p++)
+        hold_port[p] = full_row[p];
+
+      // held ports full, then the older job alone, then the younger ones
+      /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH; i++)
+        send_job(605, tag++);
+      wait_sent();
+      tick(40);
+      send_job(606, tag++);
+      wait_sent();
+      tick(10);
+      /*verilator unroll_disable*/ for (int i = 0; i < 2 + round; i++)
+        send_job(607, tag++);
+      wait_sent();
+      tick(20 + 10 * round);
+      for (int p = 0; p < PORTS; p++)
+        hold_port[p] = 1'b0;
+      wait_idle();
+    end
+  endtask
+
+  // A job whose quarter is zero is dropped at the head of the slice's job FIFO, so it must pass a
+  // slice whose lanes have all stopped. QUEUE_DEPTH jobs fill the held port, one more waits in a
+  // slot and LANES more stand one in each lane, which leaves that slice's FIFO empty.
+  task automatic zero_quarter_past_stopped_lanes(ref bit [31:0] tag);
+    int stopped = below(4);
+    int held = 64 * stopped + below(64);
+    int start;
+    bit [255:0] held_row = '0;
+    bit [255:0] other_row = few_bits_row(3);
+    held_row[held] = 1'b1;
+    other_row[64 * stopped +: 64] = '0;
+    send_table_write(608, held_row);
+    send_table_write(609, other_row);
+    wait_idle();
+    egr_mode = E_SMART;
+    egr_pct = 100;
+    hold_port[held] = 1'b1;
+    /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH + 1 + LANES; i++)
+      send_job(608, tag++);
+    wait_sent();
+    tick(40);
+
+    // two rounds of the FIFO's entries, each job without a copy for the stopped slice
+    /*verilator unroll_disable*/ for (int i = 0; i < 2 * JOB_CREDITS; i++)
+      send_job(chance(50) ? 609 : 7, tag++);
+    start = cycle;
+    while (beat_q.size() != 0 || offering || count_q.size() != 0) begin
+      if (cycle - start > 300) begin
+        mismatch($sformatf("jobs with no copy for slice %0d waited behind its stopped lanes (%0d beats, %0d counts left)",
+                           stopped, beat_q.size() + offering, count_q.size()));
+        break;
+      end
+      tick();
+    end
+    hold_port[held] = 1'b0;
     wait_idle();
   endtask
 
