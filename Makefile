@@ -107,9 +107,8 @@ $(BUILD)/top/synth.sha $(BUILD)/top/floorplan.sha: $(BUILD)/slice/mcr_slice.lef 
 $(BUILD)/slice/mcr_slice_ss.lib $(BUILD)/slice/mcr_slice_tt.lib $(BUILD)/slice/mcr_slice_ff.lib: $(BUILD)/slice/mcr_slice.lef
 
 # The top's clock tree leads each slice pin by the routed slice's insertion
-# delay, from the slice's clock report.
-$(BUILD)/slice/reports/route/clock.txt: $(BUILD)/slice/route.odb
-$(BUILD)/top/cts.sha: $(BUILD)/slice/reports/route/clock.txt $(BUILD)/slice/mcr_slice_ss.lib
+# delay, which the abstract stage measures at each corner.
+$(BUILD)/top/cts.sha: $(BUILD)/slice/mcr_slice_ss.lib
 
 # The top reads the routed slice's abstract and timing views.
 $(BUILD)/slice/abstract.sha: $(BUILD)/slice/route.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE

@@ -12,3 +12,23 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)
 }
 write_timing_model -library_name mcr_slice_$view -cell_name mcr_slice [file rootname $::env(OUT)]_$view.lib
+
+# INSERTION
+# The top leads each slice clock pin by this mean register arrival. It is
+# taken here, without the clock port's driver, since the top's tree drives
+# the pin and the driver in the slice's constraints added 20 ps at SS.
+set_propagated_clock [all_clocks]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set master [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [expr {($early + $late) / 2.0}]
+}
+set out [open $reports/clock_$corner.txt w]
+puts $out [format "registers %s count %d mean_ps %.1f min_ps %.1f max_ps %.1f" $corner [llength $arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $out

@@ -80,10 +80,9 @@ proc pad_clock {load_pin pins target cell name} {
 }
 
 # Insertion delay of a hardened block at a corner: the mean arrival at its
-# registers, from the clock report that its own routing stage wrote beside
-# its timing views.
+# registers, as the block's abstract stage measured it beside each timing view.
 proc block_insertion {view {scene SS}} {
-  set path [file dirname $view]/reports/route/clock.txt
+  set path [file dirname $view]/reports/abstract/clock_$scene.txt
   set channel [open $path]
   set text [read $channel]
   close $channel
