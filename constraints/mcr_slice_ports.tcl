@@ -13,6 +13,10 @@ set_load 4 [get_ports {job_credit scan_out*}]                         ;# band fl
 set_load 12 [get_ports {reg_rvalid reg_rdata*}]                        ;# band flop and about 60 um of wire
 set_load 3 [get_ports {egr_desc_valid* egr_desc* egr_nonempty*}]       ;# port buffer and strip wire
 
+# The top's wires come on top of these loads, so outputs are held to half of
+# the cells' 320 ps. Without a limit, reg_rdata reached 369 ps at the top.
+set_max_transition 160 [all_outputs]
+
 # Budgets count from the mean clock arrival at the slice's registers, which
 # becomes a reference pin once the tree is built.
 source /opt/signoff/sdc.tcl
