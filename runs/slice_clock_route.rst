@@ -9,10 +9,11 @@ Clock tree
 ----------
 
 The register tree is built with SLVT buffers, clock wires estimated on M5 and a skew bound of 20 ps.
-The queue macros' clock pins are taken off the clock first and get a branch of their own from the clock pin, and the register tree is then delayed behind its root until the branch leads it by 100 ps at SS::
+The queue macros' clock pins are taken off the clock first and get a branch of their own from the clock pin, and the register tree is then delayed behind its root until the branch leads it by 100 ps at SS.
+The tree builder reports a latency of 241.0 to 257.6 ps for the register tree, with 16.7 ps of skew, at most 50.7 ps of slew at a register and 18,580 um of wire.
+The macro branch reaches 143.1 to 145.8 ps, with 2.7 ps of skew, 32.3 ps of slew and 575 um of wire.
+The padding stage reports::
 
-   [INFO CTS-0901]  Latency 241.0 - 257.6 ps, skew 16.7 ps, largest slew at a register 50.7 ps, wire 18580 um
-   [INFO CTS-0901]  Latency 143.1 - 145.8 ps, skew 2.7 ps, largest slew at a register 32.3 ps, wire 575 um
    clock pad registers: 2 buffers, mean arrival 287.5 ps at SS against 283.9
 
 ===============================  ================  ================
@@ -35,9 +36,7 @@ The first tree aimed at 70 ps of slew and left three buffers behind the clock ga
 Routing
 -------
 
-The global route finds no gcell edge short of tracks, but warns that a fifth of the die asks for more than the detailed router can fill::
-
-   [WARNING GRT-9012] 20% of the die asks for more than detailed routing can fill, up to 142% near (183.5, 6.8) um.
+The global route finds no gcell edge short of tracks, but warns that 20% of the die asks for more than the detailed router can fill, up to 142% near (183.5, 6.8) um.
 
 The detailed router stops by itself when its count falls too slowly.
 Filled after routing, the first run also stopped at DPL-0050, since each threshold voltage needs its own fillers.
@@ -75,10 +74,7 @@ Timing
 
 The egress request inputs (``egr_req_valid``, ``egr_req_port``) miss both ways on the same endpoints, the request registers of the banks.
 Their window is 75% of the cycle for setup and 20 ps early for hold, and the hold buffers that FF needs take the setup slack at SS.
-Hold repair reports it::
-
-   [INFO RSZ-9488] 32 endpoints that miss hold take setup slack, which setup repair has to win back.
-   [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+Hold repair reports that its buffers on 32 endpoints take setup slack, and that setup repair did not win that slack back.
 
 ================  ==========  ==========  ============  ======  ========  ==========  ===========
 state             WNS (ps)    TNS (ps)    hold (ps)     DRC     cells     hold bufs   utilization

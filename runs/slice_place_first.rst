@@ -38,7 +38,7 @@ hold WNS (ps), no repair    -26.7
 ==========================  ==============
 
 All eight chains hold 751 flops and run from ``scan_in[k]`` to ``scan_out[k]``, which we traced through the repair buffers after placement.
-``scan_en`` reaches its loads through a buffer tree that ``repair_design -case_ports`` builds, since the functional constraints hold it by case analysis.
+``scan_en`` reaches its loads through a buffer tree that design repair builds on request, since the functional constraints hold it by case analysis.
 The early sign-off check passes on the placed DEF (lock, placement taps, exceptions, constrained, sdc).
 
 .. image:: img/slice_place.png
@@ -48,10 +48,8 @@ Placement density is shown in place of the cells, which are smaller than a pixel
 Congestion
 ----------
 
-A global route after placement (M2 to M6, the platform's 0.25 adjustment) says the slice will not route as it stands::
-
-   [WARNING GRT-9012] 16% of the die asks for more than detailed routing can fill, up to 454% near
-   (131.1, 27.4) um. With 17911 tracks over 115% and 3393 gcell edges short of free tracks ...
+A global route after placement (M2 to M6, the platform's 0.25 adjustment) says the slice will not route as it stands.
+It finds that 16% of the die asks for more than detailed routing can fill, up to 454% near (131.1, 27.4) um, with 17,911 tracks over 115% and 3,393 gcell edges short of free tracks.
 
 The overflow is horizontal and lies over the macros, at every height.
 A macro blocks M1 to M4 over the full 33.6 um of its column, so a wire that crosses it horizontally has M6 alone, and the slice is only 6 um taller than the column.
@@ -79,7 +77,7 @@ Issues met on the way
 * The first floorplan put the last macro 0.04 um past the core's east edge (``MPL-0034 Cannot place g_bank[7]...outside of the core``), because the rows stop at a whole site. Macro positions now count from the core box that the floorplan returns, snapped to the site grid, and the macro's y is a multiple of the M4 pitch so that its pins fall on tracks.
 * The rail just below each macro lost its vias up (``PDN-0257 Rails beside macro ... have no via up over two pitches of the straps``), since the macro grid's halo equalled the rows' halo. The macro grid's halo is now half the rows' halo, and the warnings are gone.
 * The growth factor was first a guess of 1.12. Placed runs at 4, 5 and 6 lanes measured 1.05 to 1.08 of the scan netlist's area, and 1.07 brought the six-lane slice from 57.2% to 62.3% utilization.
-* Regions in the placer are closed to all other cells (``GPL-9040``), so a strip for the band-side registers took 12% of the rows from the lanes, and regions for whole banks left no rows for the rest (``GPL-0303 Region top-level has no free row area``). Only the egress strips stay, at 2.16 um.
+* Regions in the placer are closed to all other cells, so a strip for the band-side registers took 12% of the rows from the lanes, and regions for whole banks left no rows for the rest (``GPL-0303 Region top-level has no free row area``). Only the egress strips stay, at 2.16 um.
 
 Not run
 -------

@@ -9,10 +9,8 @@ The six-lane slice
 ------------------
 
 The cells now set the height: 42.12 um for 61.1% utilization, with 6.5 um of rows under the macro column.
-Setup meets by 24.0 ps and the early sign-off check passes, but the router's estimate is poor::
-
-   [WARNING GRT-9012] 24% of the die asks for more than detailed routing can fill, up to 401% near
-   (206.3, 27.4) um. With 24542 tracks over 115% and 7039 gcell edges short of free tracks ...
+Setup meets by 24.0 ps and the early sign-off check passes, but the router's estimate is poor.
+It finds that 24% of the die asks for more than detailed routing can fill, up to 401% near (206.3, 27.4) um, with 24,542 tracks over 115% and 7,039 gcell edges short of free tracks.
 
 The overflow is horizontal, over the macros.
 A macro blocks M1 to M4 over 33.6 um of the 42 um, so a wire can cross it only on M6 or in the rows beneath it.

@@ -8,11 +8,19 @@ Clock tree
 ----------
 
 The top builds three trees from the west clock pin: the register tree, a branch to the four slice clock pins and a branch to the sixteen table macros.
-The register tree is delayed behind its root by eleven buffers, so that the slice pins lead the top's registers by the slice's own insertion at SS (278.1 ps, the mean at its registers after routing), and the table macros' branch is padded to lead by 100 ps::
+The register tree is delayed behind its root by eleven buffers, so that the slice pins lead the top's registers by the slice's own insertion at SS (278.1 ps, the mean at its registers after routing), and the table macros' branch is padded to lead by 100 ps.
+The tree builder reports these latencies:
 
-   [INFO CTS-0901]  Latency 443.9 - 454.7 ps, skew 10.8 ps, largest slew at a register 59.8 ps, wire 8970 um
-   [INFO CTS-0901]  Latency 325.8 - 326.0 ps, skew 0.2 ps, largest slew at a register 46.2 ps, wire 1280 um
-   [INFO CTS-0901]  Latency 342.8 - 343.2 ps, skew 0.4 ps, largest slew at a register 39.0 ps, wire 1542 um
+=================  ================  ========  ====================  ========
+tree               latency (ps)      skew      slew at a register    wire
+=================  ================  ========  ====================  ========
+registers          443.9 to 454.7    10.8 ps   59.8 ps               8,970 um
+slice branch       325.8 to 326.0    0.2 ps    46.2 ps               1,280 um
+table branch       342.8 to 343.2    0.4 ps    39.0 ps               1,542 um
+=================  ================  ========  ====================  ========
+
+The padding stage reports::
+
    clock pad registers: 11 buffers, mean arrival 650.8 ps at SS against 643.2
 
 The register tree alone takes 444 to 455 ps, since the 340 um trunk and the band's 660 um are long, and the slice branch needs 326 ps to reach pins 630 um of wire from the clock pin.
@@ -73,15 +81,13 @@ The sign-off command's slack, electrical and routing checks on the final DEF (11
 
 Its setup at SS passes, where the gate reads -2.1 ps on 27 endpoints with the router's own extraction.
 
-The slew comes from inside the slice, whose constraints set no slew limit on its outputs, so its repair leaves them slow::
-
-   [INFO RSZ-9982] 316 output port(s) have no buffer and no limit of slew; the slowest is reg_rdata[30] at 409.439.
+The slew comes from inside the slice, whose constraints set no slew limit on its outputs, so its repair leaves them slow.
+The slice's repair reports 316 output ports with no buffer and no slew limit, the slowest ``reg_rdata[30]`` at 409 ps.
 
 A fifth of each slew limit kept in hand by the top's repair left the eight pins as they were, so we took it out again.
 
-The gate also fails on one constraint message, which the routed slice's view brings and the placed one did not::
-
-   [WARNING STA-3792] a model cannot know that these pins switch as one: u_slice0/reg_addr[0], u_slice0/scan_in[0].
+The gate also fails on one constraint message, which the routed slice's view brings and the placed one did not.
+The timer warns that the slice's model cannot know that ``u_slice0/reg_addr[0]`` and ``u_slice0/scan_in[0]`` switch as one.
 
 The two pins are driven by two copies of one register: ``u_slice0/reg_addr[0]`` from ``slice_reg_addr_q[0][0]`` and ``u_slice0/scan_in[0]``, the end of the top's chain 0, from ``slice_reg_addr_q[2][0]``, which loads the same data.
 The placement gate meets the same warning after the constraints are read and does not count it, while the routed gate, with the tree built, meets it while they are read.

@@ -87,6 +87,6 @@ Checks
 ------
 
 The early sign-off check passes on the placed DEF (lock, placement taps, exceptions, constrained, sdc), with the slice's views at SS, TT and FF.
-A global route after placement finds no overflow that lacks free tracks (``GRT-9010 75 gcell edges exceed the adjusted capacity by 75 tracks; all have free tracks``).
+A global route after placement finds 75 gcell edges over the adjusted capacity by 75 tracks in all, every one of them with free tracks.
 No clock tree, hold repair, detailed routing or IR analysis has run.
 The M8 and M9 mesh and the slices' M6-to-M7 via stacks are built, but not yet checked against the deck.

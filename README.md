@@ -79,7 +79,7 @@ Tools the project needs:
 | `model/` | Python reference model and log replay; `model/murphi/` the Murphi models |
 | `constraints/` | SDC by level and mode, and the slice's budget sets |
 | `flow/` | layout scripts, one per stage, and their settings by level |
-| `tools/` | tool-specific make include, synthesis script and notes |
+| `tools/` | tool-specific make includes, synthesis script, layout hooks and notes |
 | `mk/`, `scripts/` | CI, gate and floorplan-check rules |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `tests/` | model, gate and check tests, hand-written cases, unit benches, the lanes check |
