@@ -8,7 +8,7 @@ export PLATFORM_DIR NUM_THREADS
 # A trial of another package (LANES) names its own copy here.
 RTL_PACKAGE ?= rtl/mcr_pkg.sv
 RTL := $(RTL_PACKAGE) $(filter-out rtl/mcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/load.tcl flow/edge_registers.tcl
+FLOW_COMMON := flow/load.tcl flow/edge_registers.tcl $(LAYOUT_HOOKS)
 
 # LEVELS
 DESIGN_slice := mcr_slice

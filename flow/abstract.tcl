@@ -5,8 +5,7 @@ set clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 
 # The routed slice is extracted, so the views carry its real clock tree.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 set view [string tolower $corner]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)

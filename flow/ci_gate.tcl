@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 set mode $::env(MODE)
 set report [open $::env(OUT) w]
 puts $report "design $::env(DESIGN)"
@@ -74,8 +75,7 @@ foreach line [split $text "\n"] {
 puts $report "sdc_messages $count"
 source $platform/setRC.tcl
 if {$routed} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_timing_parasitics $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
@@ -191,7 +191,7 @@ if {[info exists ::env(ROUTING_CHECKS)] && $::env(ROUTING_CHECKS)} {
 
   set markers [file rootname $::env(OUT)]_drc.rpt
   file delete $markers
-  detailed_route -check_only -output_drc $markers
+  write_route_markers $markers
   set counts [dict create]
   set total 0
   if {[file exists $markers]} {

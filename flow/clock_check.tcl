@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 set corner $::env(CORNER)
 source [file dirname [info script]]/settings_$::env(LEVEL).tcl
 source [file dirname [info script]]/clock_taps.tcl
@@ -49,8 +50,7 @@ if {[llength $::clock_path_limits] > 0} {
 puts $report "clock_path_limit_ps $limit"
 
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 set_thread_count $::env(NUM_THREADS)
 
 # CLOCK NETWORK

@@ -26,7 +26,7 @@ foreach master $block_clock_masters {
 
 # REGISTER TREE
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  {*}[clock_tree_limits $clock_max_skew $clock_max_slew] \
   -sink_clustering_size $clock_leaf_size -distance_between_buffers $clock_buffer_distance]
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file $reports/cts.txt
@@ -90,7 +90,7 @@ report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
 foreach scene $corners {
-  report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+  report_checks -scenes $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
     > $reports/hold_paths_$scene.txt
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \

@@ -19,8 +19,7 @@ proc net_pins {} {
 }
 
 # TIMING
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 report_worst_slack -max > $reports/slack_before.txt
 report_worst_slack -min >> $reports/slack_before.txt
 
@@ -79,7 +78,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
-extract_parasitics -for_timing
+extract_timing_parasitics
 report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt

@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 set report [open $::env(REPORT) w]
 puts $report "level $::env(LEVEL)"
 puts $report "corner $::env(CORNER)"
@@ -27,20 +28,10 @@ puts $report "renamed_nets $renamed"
 # The kit's rules hold one model, so the files of the two corners are one
 # extraction under two names, which keeps a kit with corner rules a change
 # of this file alone.
-# A routed level with shorts left by the router is refused as it is. The
-# first try counts the faults for the report, and the second keeps the
-# wires so that the flat run can still go ahead on them.
-set rules $platform/rcx_patterns.rules
-set faults 0
-sta::redirect_string_begin
-set failed [catch {extract_parasitics -ext_model_file $rules} message]
-set text [sta::redirect_string_end]
-if {$failed} {
-  if {![regexp {(\d+) faults of the layout} $text -> faults]} {
-    error "extraction failed: $message"
-  }
-  extract_parasitics -allow_connection_faults -ext_model_file $rules
-}
+# A routed level with shorts left by the router is refused as it is. Their
+# count goes into the report, and the wires are then kept as they are so
+# that the flat run can still go ahead on them.
+set faults [extract_parasitics_allowing_faults $platform/rcx_patterns.rules]
 puts $report "layout_faults $faults"
 write_spef $::env(OUT)
 puts $report "spef $::env(OUT)"

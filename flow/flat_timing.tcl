@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
@@ -73,7 +74,8 @@ proc outside_loads {driver slice} {
   return $loads
 }
 
-# Report lines: every message of a step, and its count by code.
+# Report lines: every message of a step, and its count by code. The layout
+# tool's own codes are counted under neutral keys.
 proc write_messages {kind text} {
   global report
   set counts [dict create]
@@ -85,6 +87,7 @@ proc write_messages {kind text} {
       }
       continue
     }
+    set code [message_key $code]
     dict incr counts $code
     if {[dict get $counts $code] <= 20} {
       puts $report "${kind}_message [string trim $line]"

@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 set reports $::env(REPORTS)
 file mkdir $reports
 source [file dirname [info script]]/settings_$::env(LEVEL).tcl

@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 # scan_en is held by case analysis in the functional constraints, so its net
 # is buffered only on request.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement

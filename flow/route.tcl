@@ -63,8 +63,8 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_l
 set markers [marker_count $reports/drc.rpt]
 puts "detailed route: $markers markers after the first call"
 if {$markers > 0 && $route_extra_seconds > 0} {
-  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1 -droute_time_limit $route_extra_seconds
+  detailed_route_bounded $route_extra_seconds -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
   puts "detailed route: [marker_count $reports/drc.rpt] markers after the second call"
 }
 
@@ -86,16 +86,15 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 report_design_area > $reports/area.txt
 report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
 foreach scene $corners {
-  report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+  report_checks -scenes $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
     > $reports/hold_paths_$scene.txt
-  report_checks -scene $scene -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
     > $reports/setup_paths_$scene.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt

@@ -81,10 +81,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [chain_order [lrange $flops $first $last] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set tail [tail_terminal $chain]
 
-  # The chain's last flop must not already drive a slice pin: the timer warns
-  # that a block's model cannot know two of its inputs switch as one when
-  # they come from copies of one register (STA-3792). The nearest flop from
-  # the end that drives no block pin moves to the end.
+  # The chain's last flop must not already drive a slice pin, because the
+  # timer warns where two inputs of a block's model come from copies of one
+  # register, which the model cannot know switch as one. The nearest flop
+  # from the end that drives no block pin moves to the end.
   if {[lindex $scan_tail 0] ne "port"} {
     for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
       set net [[[lindex $members $position 3] findITerm QN] getNet]

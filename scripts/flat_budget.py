@@ -11,8 +11,9 @@ GROUPS = ["egress_in", "egress_out", "band_in", "band_out", "scan"]
 PATH_CLASSES = ["inside", "in", "out"]
 NUMBER = r"-?\d+(?:\.\d+)?(?:e[+-]?\d+)?"
 # The design's names for nets that the extraction names otherwise are matched
-# by their pins, which is no fault.
-ACCEPTED_SPEF_CODES = {"STA-3499"}
+# by their pins, which is no fault. The flat timing run counts this message
+# under a neutral key.
+ACCEPTED_SPEF_CODES = {"spef_nets_found_by_pins"}
 
 # REPORT GRAMMAR
 # Each line of a report is one of these. Anything else is an unparsed line,

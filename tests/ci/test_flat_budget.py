@@ -1,3 +1,4 @@
+import subprocess
 import sys
 from pathlib import Path
 
@@ -89,10 +90,19 @@ def test_unannotated_net_fails(tmp_path, capsys):
 
 
 def test_unmatched_parasitics_fail(tmp_path, capsys):
-    path = edited(tmp_path, "spef_count STA-3499 1", "spef_count STA-3499 1\nspef_count STA-1647 12")
+    path = edited(tmp_path, "spef_count spef_nets_found_by_pins 1",
+                  "spef_count spef_nets_found_by_pins 1\nspef_count STA-1647 12")
     code, out = run([path], capsys)
     assert code == 1
     assert "12 parasitics message(s) STA-1647" in out
+
+
+def test_accepted_keys_come_from_the_hooks():
+    hooks = ROOT / "tools" / "layout_hooks.tcl"
+    script = f"source {{{hooks}}}; puts [join [dict values $layout_message_keys] \\n]"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    keys = set(result.stdout.split())
+    assert flat_budget.ACCEPTED_SPEF_CODES <= keys
 
 
 def test_same_session_twice_fails(capsys):
