@@ -18,10 +18,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A hardened block's pin leads by the block's own insertion delay at SS.
+# A hardened block's pin leads by the block's own insertion delay at SS and
+# a margin for the branch's wire.
 foreach master $block_clock_masters {
   set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
-  dict set clock_leads $master [block_insertion $view]
+  dict set clock_leads $master [expr {[block_insertion $view] + $block_lead_margin}]
 }
 
 # REGISTER TREE

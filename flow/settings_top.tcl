@@ -54,6 +54,11 @@ set clock_pad_buffer BUFx2_ASAP7_75t_L
 set early_clock_pins {fakeram7_256x256 clk mcr_slice clk}
 set clock_leads {fakeram7_256x256 100}
 set block_clock_masters {mcr_slice}
+# The slices' branch is long wire, which slows less than cells at FF, so
+# each slice pin leads by its insertion and this much more. The slices'
+# registers then sit about 10 ps early at SS and under the 20 ps allowance
+# late at FF, where they were 11 and 30 to 35 ps late with none.
+set block_lead_margin 20
 set setup_margin 0
 set hold_margin 10
 
