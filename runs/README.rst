@@ -47,3 +47,4 @@ Records
 * Clock tree and first route of the top: the slice branch and its offset at SS and FF, the clean route, and the misses on the egress pass-throughs.
 * First whole sign-off run of the slice (runs/slice_signoff_first.rst): SIGNOFF FAIL, with the function checks blocked by a missing macro model in the configuration and drc and lvs in the unfinished middle column.
 * First flat timing of both levels (runs/flat_timing_first.rst): the result before rebudget, with 128 egress request paths into the slices missing setup by up to 42.7 ps at SS, the slices' registers 44 ps ahead of the top's at SS, and every slice port against its budget.
+* First IR drop at both levels (runs/ir_first.rst): the bump array, each level's power, the slice at 0.54% of its 1.0% share, and the top at 24.5% and 33.7% on a renamed copy of its DEF, whose own netlist does not build and whose slices load the grid at one point each.
