@@ -532,6 +532,30 @@ run               case
 Because the bench may not override parameters, the lanes check in ``tests/lanes`` has a make target of its own.
 It builds the slice with ``LANES`` at 2 and 3 and checks two copies per lane per cycle.
 
+Mutants that no run kills
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutants check runs the bench on mutants of the RTL, once for the top and once for the slice where it stands in the top.
+We answer a survivor with a better test.
+The six below change nothing that the bench can see at the ports within a run, so they stay as survivors.
+They are all that survived both checks on commit ``62b05a2`` (``signoff run signoff/mcr_slice.toml --only bench,coverage,mutants``, and the same for ``mcr_top.toml``).
+
+* Slice mutant 10 (``mcr_counter48.sv`` line 20) holds bit 9 of the slice's ``COPIES`` holding register at 0.
+  That is bit 41 of the counter, which takes 2.7 x 10^11 cycles at eight copies per cycle.
+  The bench may not reach inside the design to preload a counter, and in the check the slice is a netlist without the RTL's names.
+* Slice mutant 92 (``mcr_slice_regs.sv`` line 76) makes every slice read capture the ``COPIES`` high part, not only a read of ``COPIES_LO``.
+  The high part stays zero for the first 5.4 x 10^8 cycles at eight copies per cycle, so every capture takes zero either way.
+* Slice mutant 99 (``mcr_stage_fifo.sv`` line 36) holds bit 2 of a staging FIFO's fill at 0, and that bit is never set.
+  A bank takes two grants only when the fill is at most 2 and one only when it is at most 3, and the head leaves in every cycle in which it is valid, so the fill never passes 3.
+* Top mutant 6 (``mcr_xbar.sv`` line 55) hides entry 5 from the second pick of bank 0 in slice 3.
+  The bank then grants one copy in some cycles where it could grant two, and the other copy follows a cycle later.
+  The specification leaves the grant order and the write cycle of a copy free, and the bank still writes one copy per cycle, so the rate checks of ``workload`` and ``repeat_group`` pass with it.
+* Top mutant 19 (``mcr_qbank_mem.sv`` line 13) holds one queue macro's read enable high.
+  The macro is then read in every cycle, but its data reaches ``egr_desc`` only in the cycle after a hit, so no output changes.
+* Top mutant 28 (``mcr_peel_lane.sv`` line 108) holds ``drain_all`` low in lane 3 of slice 3.
+  That lane then takes its next job one cycle later, once its bitmap is empty, and the other five lanes cover that cycle, so no stated rate changes.
+  The specification states a rate per lane only for ``LANES`` below 4, which the bench cannot set.
+
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
