@@ -160,16 +160,20 @@ hold_port_registers east_registers {cnt_*} \
 # EGRESS PORT BUFFERS
 # One buffer per egress port and no register, placed in the strip straight
 # beside its pin. They are marked dont_touch, or the repair steps would take
-# them out again as plain wire buffers.
+# them out again as plain wire buffers. Each port keeps a net of its own name
+# and new names carry no brackets: a port's name left on the net behind an
+# output buffer made the netlist written from the DEF join the two, and
+# escaped brackets kept the extracted parasitics from matching.
 set buffer_master [$db findMaster $egress_buffer]
 set strip_rows [expr {($egress_strip - $core_margin) / 2}]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {![string match egr* $port]} continue
+  set tag [string map {[ _ ] _} $port]
   set outer_net [$bterm getNet]
-  set inner_net [odb::dbNet_create $block "${port}_buffered"]
-  set buffer [odb::dbInst_create $block $buffer_master "egress_buffer_$port"]
+  set buffer [odb::dbInst_create $block $buffer_master "egress_buffer_$tag"]
   if {[$bterm getIoType] eq "INPUT"} {
+    set inner_net [odb::dbNet_create $block "${tag}_buffered"]
     foreach iterm [$outer_net getITerms] {
       $iterm disconnect
       $iterm connect $inner_net
@@ -177,10 +181,12 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $outer_net
     [$buffer findITerm Y] connect $inner_net
   } else {
+    $outer_net rename "${tag}_unbuffered"
+    set port_net [odb::dbNet_create $block $port]
     $bterm disconnect
-    $bterm connect $inner_net
+    $bterm connect $port_net
     [$buffer findITerm A] connect $outer_net
-    [$buffer findITerm Y] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
