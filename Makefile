@@ -88,8 +88,8 @@ $(eval $(call STAGE_RULES,$(1),route,$(BUILD)/$(1)/cts.odb))
 $(eval $(call STAGE_RULES,$(1),eco,$(BUILD)/$(1)/route.odb))
 $(BUILD)/$(1)/cts.sha $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/eco.sha: $(CLOCK_FLOW)
 
-# The router writes the final database, DEF and netlist beside its own.
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/route.odb
+# The ECO stage writes the final database, DEF and netlist beside its own.
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/eco.odb
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(GDS_CELLS_$(1))
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ \
@@ -111,12 +111,12 @@ $(BUILD)/slice/mcr_slice_ss.lib $(BUILD)/slice/mcr_slice_tt.lib $(BUILD)/slice/m
 $(BUILD)/top/cts.sha: $(BUILD)/slice/mcr_slice_ss.lib
 
 # The top reads the routed slice's abstract and timing views.
-$(BUILD)/slice/abstract.sha: $(BUILD)/slice/route.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/slice/abstract.sha: $(BUILD)/slice/final.odb flow/abstract.tcl flow/settings_slice.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 
 $(BUILD)/slice/mcr_slice.lef: $(BUILD)/slice/abstract.sha
 	for corner in SS TT FF; do \
-	  CORNER=$$corner LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/route.odb OUT=$@ SDC=$(SDC_slice) \
+	  CORNER=$$corner LEVEL=slice DESIGN=mcr_slice IN=$(BUILD)/slice/final.odb OUT=$@ SDC=$(SDC_slice) \
 	  REPORTS=$(BUILD)/slice/reports/abstract MACRO_LEFS="$(MACRO_LEFS_slice)" MACRO_LIBS="$(MACRO_LIBS_slice)" \
 	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/slice/logs/abstract_$$corner.log 2>&1 \
 	  || { tail -20 $(BUILD)/slice/logs/abstract_$$corner.log; exit 1; }; \
@@ -126,7 +126,7 @@ $(BUILD)/slice/mcr_slice.lef: $(BUILD)/slice/abstract.sha
 # Each mode at SS and FF from the routed database, and the wiring checks once.
 define ROUTED_GATE_RULES
 .PHONY: gate-routed-$(1)
-gate-routed-$(1): $(BUILD)/$(1)/route.odb
+gate-routed-$(1): $(BUILD)/$(1)/final.odb
 	@mkdir -p $(BUILD)/$(1)/checks
 	@rm -f $(BUILD)/$(1)/checks/routed_*
 	@set -e; for sdc in $(sort $(wildcard constraints/$(DESIGN_$(1))_*.sdc)); do \
@@ -134,7 +134,7 @@ gate-routed-$(1): $(BUILD)/$(1)/route.odb
 	  for corner in SS FF; do \
 	    wiring=0; if [ $$$$mode = func ] && [ $$$$corner = SS ]; then wiring=1; fi; \
 	    STAGE=routed CORNER=$$$$corner ROUTING_CHECKS=$$$$wiring LEVEL=$(1) DESIGN=$(DESIGN_$(1)) MODE=$$$$mode \
-	    SDC=$$$$sdc IN=$(BUILD)/$(1)/route.odb OUT=$(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.txt \
+	    SDC=$$$$sdc IN=$(BUILD)/$(1)/final.odb OUT=$(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.txt \
 	    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	    $(LAYOUT) flow/ci_gate.tcl > $(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.log 2>&1 \
 	      || { tail -20 $(BUILD)/$(1)/checks/routed_$$$${mode}_$$$$corner.log; exit 1; }; \

@@ -1,7 +1,9 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/clock_taps.tcl
+source [file dirname [info script]]/clock_report.tcl
 set block [ord::get_db_block]
-set final [file dirname $::env(OUT)]/eco
+set final [file dirname $::env(OUT)]/final
 
 # Where each net's pins stand, so that the nets an edit touches can be found.
 proc net_pins {} {
@@ -36,6 +38,11 @@ foreach {pin cell} $eco_buffers {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_buffer_$count -net_name eco_net_$count
   incr count
 }
+# The routed wires run longer than the global route's, which left a few nets
+# over the cells' slew limit.
+if {$eco_repair_design} {
+  repair_design
+}
 if {$eco_repair} {
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
@@ -64,6 +71,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_l
   -top_routing_layer $max_routing_layer -verbose 1
 
 write_db $::env(OUT)
+file copy -force $::env(OUT) $final.odb
 write_def $final.def
 set fill_masters {}
 foreach lib [[ord::get_db] getLibs] {
@@ -78,7 +86,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
-extract_timing_parasitics
+extract_timing_parasitics $platform/rcx_patterns.rules
+report_design_area > $reports/area.txt
 report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
+foreach scene $corners {
+  report_checks -scenes $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $reports/hold_paths_$scene.txt
+  report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/setup_paths_$scene.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+write_clock_report $reports/clock.txt

@@ -3,7 +3,6 @@ source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/clock_taps.tcl
 source [file dirname [info script]]/clock_report.tcl
 set block [ord::get_db_block]
-set final [file dirname $::env(OUT)]/final
 
 # GLOBAL ROUTE
 # Without -allow_congestion an overflow stops the stage here, before the
@@ -69,21 +68,8 @@ if {$markers > 0 && $route_extra_seconds > 0} {
 }
 
 # DATABASE
+# The ECO stage writes the final database, DEF and netlist.
 write_db $::env(OUT)
-file copy -force $::env(OUT) $final.odb
-write_def $final.def
-# The netlist leaves out the fill, which has no logic.
-set fill_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach pattern $fill_cells {
-      if {[string match $pattern [$master getName]]} {
-        lappend fill_masters [$master getName]
-      }
-    }
-  }
-}
-write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
 extract_timing_parasitics $platform/rcx_patterns.rules

@@ -76,6 +76,8 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 
 # ECO
 # Pins that get a buffer of the given cell ahead of them, and whether timing
-# repair runs; both empty until the last violations are known.
+# repair and design repair (slew, capacitance, fanout) run on the routed
+# database.
 set eco_buffers {}
 set eco_repair 0
+set eco_repair_design 1

@@ -72,3 +72,4 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 # ECO
 set eco_buffers {}
 set eco_repair 0
+set eco_repair_design 1

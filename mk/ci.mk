@@ -11,7 +11,7 @@ PYTHON ?= python3
 CI_OUT ?= $(BUILD)/ci
 # The flow runs at full size through detailed routing and the GDS at both
 # levels, and the routed gates judge what it left against signoff/pending.
-CI_FLOW ?= route-slice gds-slice abstract-slice route-top gds-top
+CI_FLOW ?= route-slice eco-slice gds-slice abstract-slice route-top eco-top gds-top
 CI_FLOW_GATES ?= gate-routed-slice gate-routed-top
 # The flow runs alone in CI, so it takes eight threads.
 CI_THREADS ?= 8
