@@ -125,7 +125,8 @@ top copy, port nets renamed               10 min 13 s  149, 149         stopped,
 top copy, port nets and buffers renamed   16 min 7 s   171, 964         power passes, IR fails
 ========================================  ===========  ===============  ==============================
 
-The slice's run also failed its ``pending/*`` items, since nothing failed any more under the slice's power and IR rows, which have since been taken off the pending list.
+The slice's first run also failed its ``pending/*`` items, since nothing failed any more under the slice's power and IR rows, which have since been taken off the pending list.
+``make ir-sum`` then ran both levels again (16 min 48 s in all): the slice passed both checks with the same figures (power 405 s, IR 470 s), the top stopped as before, and the target failed on the top's missing rails.
 
 The split
 ---------
