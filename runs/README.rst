@@ -26,6 +26,9 @@ Slice clock tree and route     slice  6      route  +9.7      0          -13.9  
 Slice clock tree and route     slice  6      route  -17.6     -148.0     -17.6  20%       2,739  6,340       46,198  65%
 Top clock tree and route       top    6      cts    -7.6      -299.0     -44.6  --        --     --          --      --
 Top clock tree and route       top    6      route  -2.1      -25.5      -31.1  0         0      4,354       29,434  --
+Routability-driven slice       slice  6      place  +33.7     0          -26.2  0         --     6,012       42,841  60.9%
+Routability-driven slice       slice  6      cts    +0.7      0          -14.5  --        --     --          --      --
+Routability-driven slice       slice  6      route  +4.7      0          -17.8  --        0      6,373       46,635  65%
 =============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
@@ -35,6 +38,7 @@ At the top, 75 to 248 gcell edges pass the router's adjusted capacity, all with 
 The utilization of the top is over the rows that the slices and macros leave, most of which the band's spare area holds.
 Routed rows count cells without fill and taps, and the routed top's timing is from the gate, one corner a session, where the other routed rows are from the stage's own report with SS and FF loaded together.
 The first slice route stopped before it wrote any timing, at the filler step.
+The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route row is after the ECO stage, whose one slew buffer left timing unchanged.
 
 Records
 -------
@@ -48,3 +52,4 @@ Records
 * First whole sign-off run of the slice (runs/slice_signoff_first.rst): SIGNOFF FAIL, with the function checks blocked by a missing macro model in the configuration and drc and lvs in the unfinished middle column.
 * First flat timing of both levels (runs/flat_timing_first.rst): the result before rebudget, with 128 egress request paths into the slices missing setup by up to 42.7 ps at SS, the slices' registers 44 ps ahead of the top's at SS, and every slice port against its budget.
 * First IR drop at both levels (runs/ir_first.rst): the bump array, each level's power, the slice at 0.54% of its 1.0% share, and the top at 24.5% and 33.7% on a renamed copy of its DEF, whose own netlist does not build and whose slices load the grid at one point each.
+* Routability-driven placement and a clean route of the slice (runs/slice_route_clean.rst): the crossbar column that the router could not finish, the bank pitch, five trials, and a route with no marker.
