@@ -56,7 +56,7 @@ Timing in this table is from the route stage's own report, with SS and FF loaded
 Result
 ------
 
-The slice of commit ``f940bf7`` (also with the 160 ps slew limit on its outputs, which the top's electrical check asked for), built at 8 threads from synthesis:
+The slice of commit ``51256cd``'s flow (also with the 160 ps slew limit on its outputs, which the top's electrical check asked for, and the ECO stage), built at 8 threads from synthesis:
 
 ======================  ==============  ===============
 figure                  first route     this run
@@ -67,6 +67,7 @@ SLVT share (placed)     19.9%           17.4%
 WNS after placement     +36.9 ps        +33.7 ps
 WNS after the tree      +2.2 ps         +0.7 ps
 WNS routed, SS          -17.6 ps        +4.7 ps
+cells (routed)          46,198          46,635
 hold routed, SS and FF  -17.6 ps        -17.8 ps
 router markers          2,739           0
 detailed route          two calls, the  41 s and 55 s
@@ -75,7 +76,8 @@ detailed route          two calls, the  41 s and 55 s
 
 The worst hold paths are still the egress request inputs into the banks' request registers, whose window the rebudget has to set.
 The router's first call left 11 markers and its second 0.
-Three nets still exceeded the cells' 320 ps slew after routing (389 ps at worst, on a slot register's output), which the new ECO stage mends with design repair on the routed database.
+Three pins still exceeded the cells' 320 ps slew after routing (389 ps at worst, on a slot register's output net).
+The new ECO stage mends them with design repair on the routed database: one buffer, two nets rerouted, no marker, and the same slack.
 
 .. image:: img/slice_place_routability.png
 
