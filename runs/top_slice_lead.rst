@@ -1,0 +1,59 @@
+The top on the clean slice, with a new slice clock lead
+=======================================================
+
+The first routed top missed setup by 41.9 ps and hold by 41.1 ps on its egress pass-throughs (runs/top_clock_route.rst), and the first flat timing found the slices' registers 44 ps ahead of the top's at SS (runs/flat_timing_first.rst).
+We rebuilt the top on the clean slice of runs/slice_route_clean.rst with three changes, and the misses fell to 6.8 ps of setup and 4.2 ps of hold.
+
+Causes and fixes
+----------------
+
+* The top led each slice clock pin by the slice's insertion from the slice's own routed clock report, 278.1 ps at SS.
+  That report times the slice with the driving cell that the slice's constraints put on ``clk``, which adds about 20 ps that the top's tree does not see.
+  The abstract stage now measures the insertion in each corner's session, without the port drivers, as it writes that corner's view (241.6 ps at SS, 184.4 at TT, 153.7 at FF for this slice), and the top reads that figure.
+* With the driver taken out, the slices' registers came out 11 ps late at SS and 30 to 35 ps late at FF, against the 20 ps allowance.
+  The top's slice branch runs about 280 um of wire, whose delay falls less than that of the slice's own buffers from SS to FF.
+  The top now leads each slice pin by a further 20 ps (``block_lead_margin``).
+* The netlist that the sign-off command writes from the top's DEF did not build, because each buffered egress output left the port's name on the net behind its buffer, and the buffers' bracketed names kept the extracted parasitics from matching (runs/ir_first.rst).
+  The floorplan now keeps each port on a net of its own name and gives the buffers and their nets names without brackets.
+
+Results
+-------
+
+Timing is from each run's own report after routing, with SS and FF loaded together, and from the flat timing of both routed levels for the last run.
+"Slices late" is the slices' mean register arrival less the top's, as the flow's clock report gives it, which adds the slice's insertion to the arrival at its pin.
+
+==================================  =============  ==============  ===============  ===============
+run                                 WNS (ps)       hold (ps)       slices late, SS  slices late, FF
+==================================  =============  ==============  ===============  ===============
+first route (session before)        -41.9          -41.1           17 to 18         37 to 42
+insertion without the driver        -12.5          -28.5           11 to 12         30 to 35
+and 20 ps more lead, new port nets  -2.8           -7.4            -33 to -25       0.6 to 2.3
+and the ECO stage, final            -6.8           -4.2            -44 to -38       -3.3 to -2.7
+final, flat timing                  -5.9           -5.7            -37 to -31       0.6 to 1.2
+==================================  =============  ==============  ===============  ===============
+
+The first row's figures come from the routed gate, one corner a session; the first flat run on that layout gave -42.7 ps and -8.0 ps.
+Every remaining miss is on the egress pass-throughs: setup at SS on requests into the slices and on descriptors out of them, and hold at FF on requests into the slices.
+The last two builds differ in the slice's one ECO buffer, which changed its views and so the top's synthesis and tree, and the 12 ps that the SS offset moved between them shows the spread between such runs.
+
+The final top routes with no marker, and its ECO stage found nothing to repair.
+
+=======================  =========================
+figure                   final top
+=======================  =========================
+cells placed             23,778 (10.5% SLVT)
+cells routed             29,978, 3,949 um2
+WNS after placement      +66.4 ps
+WNS after the tree       +1.5 ps, hold -30.5 ps
+registers, SS and FF     566.7 and 353.8 ps mean
+table macro lead, SS     116.0 to 119.7 ps
+=======================  =========================
+
+The egress budgets give the strip between the top pin and the slice pin 10% of the period, and the slices' registers now sit 31 to 37 ps early at SS in flat timing, which the strip's setup pays.
+The flat table against the budgets and the rebudget that it calls for are in runs/flat_timing_first.rst and the plan.
+
+Not run
+-------
+
+Each configuration was built once; the spread of the slices' offset between runs is known only from the last two rows.
+The lead margin was set once, from the second row, and not tuned.
