@@ -43,6 +43,29 @@ foreach {pin cell} $eco_buffers {
 if {$eco_repair_design} {
   repair_design
 }
+
+# PORT BUFFERS
+# Timing repair may take out a port's buffer, where a gate then meets the
+# port. Each such port gets a buffer again.
+if {$eco_port_buffer ne ""} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr gates
+      }
+    }
+    if {$gates > 0} {
+      insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$count \
+        -net_name port_net_$count
+      incr count
+    }
+  }
+  puts "eco: $count port buffers put back"
+}
 if {$eco_repair} {
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }

@@ -81,3 +81,4 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 set eco_buffers {}
 set eco_repair 0
 set eco_repair_design 1
+set eco_port_buffer BUFx2_ASAP7_75t_R
