@@ -46,7 +46,8 @@ if {$eco_repair_design} {
 
 # PORT BUFFERS
 # Timing repair may take out a port's buffer, where a gate then meets the
-# port. Each such port gets a buffer again.
+# port. Each such port gets a buffer again; a flop or a macro at a port is
+# left as it is.
 if {$eco_port_buffer ne ""} {
   set count 0
   foreach bterm [$block getBTerms] {
@@ -54,7 +55,9 @@ if {$eco_port_buffer ne ""} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set gates 0
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {![regexp {^(BUF|SDF|DFF|ICG)} [$master getName]]} {
         incr gates
       }
     }
