@@ -45,14 +45,14 @@ if {$eco_repair_design} {
 }
 
 # PORT BUFFERS
-# Timing repair may take out a port's buffer, where a gate then meets the
-# port. Each such port gets a buffer again; a flop or a macro at a port is
-# left as it is.
+# Timing repair may take out an input port's buffer, so that the port feeds
+# a gate. Each such port gets a buffer again; an input that feeds only flops
+# or a macro is left as it is.
 if {$eco_port_buffer ne ""} {
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set gates 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
