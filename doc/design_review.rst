@@ -92,7 +92,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The count is pipelined, because its latency is free.
        Each bank group registers partial counts, and the final sum is registered at the east edge.
      - placed timing at SS on the count path
-     - met at placement: the partial count at the top has +42 to +74 ps at SS with ideal clocks; not yet timed after routing
+     - met after routing: every setup miss of the routed top is on the egress pass-throughs (runs/top_slice_lead.rst)
    * - R9
      - The egress strip gets 45 ps.
        At 65% at the top pin and 70% at the slice pin, the top's port buffer, up to 10 um of wire and the clock offset between the slice's registers and the top's mean arrival share about 45 ps.
@@ -100,7 +100,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's first egress budget is 75% in and out, which gives the strip 91 ps and leaves the slice 200 ps.
      - flat timing of every egress port in the four instances at SS and FF
-     - run not yet made
+     - open: flat timing of the routed levels (``make flat-timing``, commit ``51256cd``'s flow) has the egress request inputs using 79% of the period outside the slice against 75% and the descriptor outputs 87%, with setup misses of up to 5.9 ps at SS; the rebudget is next
    * - R10
      - The IR split cannot close as planned.
        Sixteen table macros at 8 mW put about 2.3 W/mm2 on the macro row, and with one feed point per bump the top alone was estimated at about 4% of drop against its 2.0%.
@@ -110,7 +110,7 @@ D6 was found by the router's estimate after the first six-lane placement.
        Extra straps run over the table macros and a denser M5 grid over each queue bank.
        The split between the levels is set once from the first IR runs, with the sum kept at 3%.
      - sign-off's IR check at both levels at the first full pass, with the project's sum of the two
-     - run not yet made
+     - open: the slice drops 0.54% of its 1.0%; the top's drop is far over its 2.0% where the check puts each slice's current into the top's grid (runs/ir_first.rst), so the split is not yet set
    * - R11
      - Clock compensation holds at one corner only.
        With about 300 ps of slice insertion and about 230 ps of trunk to slice 1, the top pads its registers to about 530 ps.
@@ -119,7 +119,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
      - flat hold at FF in the four instances
-     - run not yet made
+     - partly fixed: the slice's tree is about 245 ps, longer than planned, and the top leads each slice pin by 20 ps more than its insertion for the wire of its branch; the slices' registers are 0.6 to 1.2 ps late at FF and 31 to 37 ps early at SS, and flat hold at FF misses by up to 5.7 ps on 42 egress request inputs and on no ``job_map`` input (runs/top_slice_lead.rst)
    * - R12
      - The size ceiling does not protect the machine.
        The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).
@@ -138,7 +138,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - Macro clock pins are tapped 40 to 60 ps earlier than the flops that drive them, sized at FF to cover the 22 ps with derates and OCV, and built in the clock-tree stage.
        The cost is macro-input setup at SS, where the address paths have room (about 350 ps of logic in 909), and the read outputs gain the same time.
      - flat hold at FF in the four instances
-     - built in the slice's tree, with the macros leading by 58 to 64 ps at FF (runs/slice_clock_route.rst); flat hold not yet run
+     - fixed: the macros lead by 52 to 57 ps at FF in the final slice, and no macro input is among the flat hold misses at FF
    * - D2
      - The slot term in eligibility halves the rate.
        One group with one port in each bank is repeated in every cycle.
@@ -184,7 +184,7 @@ D6 was found by the router's estimate after the first six-lane placement.
        The estimate is then short of no edge.
        Each bank's egress pins stay over its own bank, in the banks' order.
      - router's estimate after placement; the floorplan check's rule on egress pins over banks
-     - estimate clean; the detailed route still leaves markers in the middle of the slice (runs/slice_clock_route.rst)
+     - fixed: with routability-driven placement and the banks on a common track pitch, the detailed route ends with no marker (runs/slice_route_clean.rst)
 
 Smaller points were taken into the plan without a row of their own.
 ``JOB_CREDITS`` is 12 against a credit round trip of about 10 cycles; the bench's ``quarter`` and ``workload`` runs issue a job every cycle with it.

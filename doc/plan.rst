@@ -356,6 +356,9 @@ Banks 0 to 3 are closed up at the west end of the slice and banks 4 to 7 at the 
 The lanes, the job FIFO and the dispatch sit at the middle of the band edge, and the crossbar between them and the banks.
 With a bank in every eighth of the width, the lanes spilled over the two inner macros, which block M1 to M4 over 33.6 of the slice's 42 um, and the router's estimate was 7,039 gcell edges short of tracks; closed up at the ends, it is short of none (runs/slice_lanes.rst).
 The slice's pin order is the same for the R0 and MX instances, and the placement mirrors it.
+The crossbar, which picks one of the twelve slot entries for each bank and bit, is built from AND-OR cells of six to nine pins.
+Timing-driven placement packed them into one column at the middle, which the detailed route could not finish, so the slice is placed routability-driven, which spreads them in place (runs/slice_route_clean.rst).
+The banks stand on a pitch of a whole number of 0.432 um, the common multiple of the site and the M3 and M5 pitches, so that every macro's pin edge meets the tracks alike.
 
 Pin sides
 ~~~~~~~~~
@@ -421,7 +424,21 @@ slice registers late by       0         18
 FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
-We replace the estimate with the figure measured after the first clock tree.
+The routed levels gave these figures (runs/top_slice_lead.rst, flat timing of commit ``51256cd``'s flow):
+
+==================================  ==============  ==============
+measured                            SS (ps)         FF (ps)
+==================================  ==============  ==============
+slice insertion, without a driver   241.6           153.7
+slice insertion under the top       247.5           157.2
+top registers (mean)                566.7           353.8
+slice registers late by             -37 to -31      0.6 to 1.2
+==================================  ==============  ==============
+
+The slice's tree has 56 clock gates in front of most registers, so it is longer than the estimate.
+The top's slice branch is mostly wire, which slows less than cells at FF, and a lead of the slice's insertion alone left the slices' registers 30 to 35 ps late at FF.
+The top therefore leads each slice pin by the slice's insertion, as the slice's abstract stage measures it without a port driver, and 20 ps more.
+This puts the residue at FF within the 20 ps allowance, and the slices' registers are then early at SS, which the egress strip's setup pays until the rebudget.
 
 The macros' clock pins hang on the register tree and are tapped early, as derived under Memories.
 
@@ -493,6 +510,13 @@ Paths that set the period
 The pipelines above put a register at each end of these.
 Long paths are fixed in the RTL until placed timing at SS, with scan flops, clock gates, OCV and uncertainty, is within 5% of the period (45 ps).
 The find logic is a small part of the slice, and we expect the SLVT share to stay below 32% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``37943c6`` (``LANES`` = 6), the last commit that changed ``rtl/``.
+The runs of the first full pass, which took both levels to GDS and through whole sign-off runs, called for no RTL change, and the fixes they needed were in the floorplan, the flow and the constraints.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Verification
 ------------
