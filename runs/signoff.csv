@@ -1,0 +1,17 @@
+name,figure,value
+mcr_slice,bench_copy_rate,8
+mcr_slice,bench_copy_rate_random,6.751
+mcr_slice,bench_cycles,5636
+mcr_slice,bench_repeat_rate,8
+mcr_slice,cell_area_um2,6373.97
+mcr_slice,core_area_um2,13298.8
+mcr_slice,die_area_um2,14110.2
+mcr_slice,excepted_endpoints,0
+mcr_slice,exceptions,2
+mcr_slice,hold_slack_ns,-0.016456
+mcr_slice,period_ns,0.909
+mcr_slice,power_mw,84.416
+mcr_slice,setup_slack_ns,0.00423
+mcr_slice,synth_cells,39540
+mcr_slice,timed_endpoints,28152
+mcr_slice,wire_length_um,403620
