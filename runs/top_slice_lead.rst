@@ -2,7 +2,7 @@ The top on the clean slice, with a new slice clock lead
 =======================================================
 
 The first routed top missed setup by 41.9 ps and hold by 41.1 ps on its egress pass-throughs (runs/top_clock_route.rst), and the first flat timing found the slices' registers 44 ps ahead of the top's at SS (runs/flat_timing_first.rst).
-We rebuilt the top on the clean slice of runs/slice_route_clean.rst with three changes, and the misses fell to 6.8 ps of setup and 4.2 ps of hold.
+We rebuilt the top on the clean slice of runs/slice_route_clean.rst with three changes, and the misses fell to 6.8 ps of setup and 4.2 ps of hold, then rose to 26.0 and 15.9 ps with the slice's port buffers of the final build.
 
 Causes and fixes
 ----------------
@@ -28,26 +28,31 @@ run                                 WNS (ps)       hold (ps)       slices late, 
 first route (session before)        -41.9          -41.1           17 to 18         37 to 42
 insertion without the driver        -12.5          -28.5           11 to 12         30 to 35
 and 20 ps more lead, new port nets  -2.8           -7.4            -33 to -25       0.6 to 2.3
-and the ECO stage, final            -6.8           -4.2            -44 to -38       -3.3 to -2.7
-final, flat timing                  -5.9           -5.7            -37 to -31       0.6 to 1.2
+and the ECO stage                   -6.8           -4.2            -44 to -38       -3.3 to -2.7
+the same, flat timing               -5.9           -5.7            -37 to -31       0.6 to 1.2
+and the slice's port buffers        -26.0          -15.9           -36 to -32       -2.6 to -0.6
+the same, flat timing, final        -17.6          -10.8           -30 to -26       1.3 to 3.4
 ==================================  =============  ==============  ===============  ===============
 
 The first row's figures come from the routed gate, one corner a session; the first flat run on that layout gave -42.7 ps and -8.0 ps.
 Every remaining miss is on the egress pass-throughs: setup at SS on requests into the slices and on descriptors out of them, and hold at FF on requests into the slices.
-The last two builds differ in the slice's one ECO buffer, which changed its views and so the top's synthesis and tree, and the 12 ps that the SS offset moved between them shows the spread between such runs.
+The third and fourth builds differ in the slice's one ECO buffer, which changed its views and so the top's synthesis and tree, and the 12 ps that the SS offset moved between them shows the spread between such runs.
+The last build puts back a buffer on 14 slice inputs where timing repair had left a port feeding a gate, which the slice's sign-off failed on two of them (``egr_req_valid[5]``, ``job_valid``).
+That changed the slice's views a little, and the top that was built on them missed setup by 20 ps more, on 1,140 egress descriptor outputs in flat timing, with 2,264 more hold buffers (7,968 against 5,704); in both builds every one of the 1,312 egress outputs enters a hold buffer as it leaves its slice.
+The egress outputs must hold at the top pin with no margin below the top's mean clock, and the slices' registers launch them at about that time at FF, so the top pads every one of them for FF and pays for it at SS.
+How much it pads moves between builds, and that is what the rebudget has to settle.
 
-The final top routes with no marker, and its ECO stage found nothing to repair.
+Both tops route with no marker; the final one's ECO stage put back 54 input port buffers.
 
-=======================  =========================
-figure                   final top
-=======================  =========================
-cells placed             23,778 (10.5% SLVT)
-cells routed             29,978, 3,949 um2
-WNS after placement      +66.4 ps
-WNS after the tree       +1.5 ps, hold -30.5 ps
-registers, SS and FF     566.7 and 353.8 ps mean
-table macro lead, SS     116.0 to 119.7 ps
-=======================  =========================
+=======================  =========================  =========================
+figure                   ECO stage build            final top (``85110ed``)
+=======================  =========================  =========================
+cells placed             23,778 (10.5% SLVT)        23,947 (11.2% SLVT)
+cells routed             29,978, 3,949 um2          32,177, 4,098 um2
+WNS after placement      +66.4 ps                   +48.7 ps
+WNS after the tree       +1.5 ps, hold -30.5 ps     +2.1 ps, hold -27.4 ps
+registers, SS and FF     566.7 and 353.8 ps mean    566.3 and 356.2 ps mean
+=======================  =========================  =========================
 
 The egress budgets give the strip between the top pin and the slice pin 10% of the period, and the slices' registers now sit 31 to 37 ps early at SS in flat timing, which the strip's setup pays.
 The flat table against the budgets and the rebudget that it calls for are in runs/flat_timing_first.rst and the plan.
