@@ -29,6 +29,7 @@ Top clock tree and route       top    6      route  -2.1      -25.5      -31.1  
 Routability-driven slice       slice  6      place  +33.7     0          -26.2  0         --     6,012       42,841  60.9%
 Routability-driven slice       slice  6      cts    +0.7      0          -14.5  --        --     --          --      --
 Routability-driven slice       slice  6      route  +4.7      0          -17.8  --        0      6,373       46,635  65%
+Routability-driven slice       slice  6      route  +4.6      0          -17.8  --        0      6,374       46,649  65%
 Top on the clean slice         top    6      place  +66.4     0          +39.4  0         --     3,831       23,778  3.3%
 Top on the clean slice         top    6      cts    +1.5      0          -30.5  --        --     --          --      --
 Top on the clean slice         top    6      route  -6.8      -169.3     -4.2   --        0      3,949       29,978  --
@@ -43,7 +44,7 @@ At the top, 75 to 248 gcell edges pass the router's adjusted capacity, all with 
 The utilization of the top is over the rows that the slices and macros leave, most of which the band's spare area holds.
 Routed rows count cells without fill and taps, and the routed top's timing is from the gate, one corner a session, where the other routed rows are from the stage's own report with SS and FF loaded together.
 The first slice route stopped before it wrote any timing, at the filler step.
-The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route row is after the ECO stage, whose one slew buffer left timing unchanged.
+The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
 Records
 -------
