@@ -60,3 +60,4 @@ Records
 * First IR drop at both levels (runs/ir_first.rst): the bump array, each level's power, the slice at 0.54% of its 1.0% share, and the top at 24.5% and 33.7% on a renamed copy of its DEF, whose own netlist does not build and whose slices load the grid at one point each.
 * Routability-driven placement and a clean route of the slice (runs/slice_route_clean.rst): the crossbar column that the router could not finish, the bank pitch, five trials, and a route with no marker.
 * The top on the clean slice, with a new slice clock lead (runs/top_slice_lead.rst): the slice insertion without its port driver, 20 ps more lead for the branch's wire, port nets that the sign-off netlist can build, and the pass-through misses down to 6.8 ps of setup and 4.2 ps of hold, and back up to 26.0 and 15.9 ps on the final build, whose slice has its port buffers back.
+* Whole sign-off runs of the clean slice (runs/slice_signoff_second.rst): SIGNOFF OPEN with 27 checks passed and hold open on the egress request inputs, the port buffers that the first of the three runs found missing, and runs/signoff.csv.
