@@ -54,6 +54,27 @@ WNS after the tree       +1.5 ps, hold -30.5 ps     +2.1 ps, hold -27.4 ps
 registers, SS and FF     566.7 and 353.8 ps mean    566.3 and 356.2 ps mean
 =======================  =========================  =========================
 
+Ports against the first budgets
+-------------------------------
+
+``make flat-timing`` on the final build measures the share of the period that each slice port spends outside the slice, counted from the mean clock at that slice's registers, against the slice's first budgets (75% at the egress edge, 40% at the band edge, inputs held against a change 20 ps early).
+Functional mode; setup at SS with the worst port's share and margin, hold at FF with the worst input's margin above the allowance.
+
+=========  ================  =================  ================  ================  ===========  ==========
+instance   egress in, SS     egress out, SS     band in, SS       band out, SS      egress in    band in
+                                                                                    hold, FF     hold, FF
+=========  ================  =================  ================  ================  ===========  ==========
+u_slice0   78.2% (-29.4)     88.6% (-123.5)     55.8% (-143.8)    34.0% (+54.4)     +9.3         +45.3
+u_slice1   78.5% (-31.6)     88.3% (-120.9)     55.8% (-143.6)    38.2% (+16.6)     +7.3         +71.6
+u_slice2   78.0% (-27.2)     87.6% (-114.8)     54.0% (-127.4)    37.2% (+25.7)     +7.6         +53.9
+u_slice3   78.5% (-31.7)     87.1% (-109.7)     55.1% (-137.3)    34.5% (+49.9)     +7.3         +70.7
+=========  ================  =================  ================  ================  ===========  ==========
+
+Every egress port and about half of the band inputs (``job_map``, ``job_valid``) are over their first budget at SS, and the descriptor outputs stay over at FF (80%).
+No input comes earlier than the allowance.
+The band inputs still pass flat setup, since the slice's side of those paths is a pin register, so their share over the budget is time that the top's side takes; where the top's side spends it was not traced.
+The rebudget starts from this table and from the first one in runs/flat_timing_first.rst.
+
 The egress budgets give the strip between the top pin and the slice pin 10% of the period, and the slices' registers now sit 31 to 37 ps early at SS in flat timing, which the strip's setup pays.
 The flat table against the budgets and the rebudget that it calls for are in runs/flat_timing_first.rst and the plan.
 
