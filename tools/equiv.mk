@@ -33,17 +33,17 @@ EQUIV_REMOVED_top :=
 define EQUIV_RULES
 .PHONY: equiv-$(1)
 equiv-$(1):
-	@test -f $$(BUILD)/$(1)/place.odb || { echo "no placed database $$(BUILD)/$(1)/place.odb"; exit 1; }
+	@test -f $$(BUILD)/$(1)/final.odb || { echo "no routed database $$(BUILD)/$(1)/final.odb"; exit 1; }
 	@test -n "$$(strip $$(EQUIV_LIBS))" || { echo "no standard cell Liberty under $$(PLATFORM_DIR)"; exit 1; }
 	@rm -rf $$(BUILD)/$(1)/equiv
 	@mkdir -p $$(BUILD)/$(1)/equiv/in
-	@echo "$$(DESIGN_$(1)): reference from the RTL, netlist from $$(BUILD)/$(1)/place.odb"
+	@echo "$$(DESIGN_$(1)): reference from the RTL, netlist from $$(BUILD)/$(1)/final.odb"
 	@$$(EQUIV_REF) --top $$(DESIGN_$(1)) $$(addprefix --lib ,$$(EQUIV_LIBS)) $$(addprefix --blackbox ,$$(EQUIV_BOXES_$(1))) \
 	  $$(addprefix --remove-port ,$$(EQUIV_REMOVED_$(1))) --findings $$(BUILD)/$(1)/equiv/in/ref.findings \
 	  -o $$(BUILD)/$(1)/equiv/in/ref.v $$(RTL) $$(EQUIV_MODELS_$(1)) > $$(BUILD)/$(1)/equiv/ref.log 2>&1 \
 	  || { tail -20 $$(BUILD)/$(1)/equiv/ref.log; exit 1; }
 	@! grep -q '^stop' $$(BUILD)/$(1)/equiv/in/ref.findings || { grep '^stop' $$(BUILD)/$(1)/equiv/in/ref.findings; exit 1; }
-	@LEVEL=$(1) IN=$$(BUILD)/$(1)/place.odb FULL=$$(BUILD)/$(1)/equiv/place.v OUT=$$(BUILD)/$(1)/equiv/in/net.v \
+	@LEVEL=$(1) IN=$$(BUILD)/$(1)/final.odb FULL=$$(BUILD)/$(1)/equiv/final.v OUT=$$(BUILD)/$(1)/equiv/in/net.v \
 	  $$(EQUIV_NETLIST) tools/equiv_netlist.tcl > $$(BUILD)/$(1)/equiv/netlist.log 2>&1 \
 	  || { tail -20 $$(BUILD)/$(1)/equiv/netlist.log; exit 1; }
 	@sed -e "s|@TOP@|$$(DESIGN_$(1))|g" -e "s|@LIBERTY@|$$(EQUIV_LIBERTY)|" -e "s|@WALL@|$$(EQUIV_WALL_S)|" \

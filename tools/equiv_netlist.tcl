@@ -2,8 +2,17 @@ source [file dirname [info script]]/../flow/settings_$::env(LEVEL).tcl
 read_db $::env(IN)
 set block [ord::get_db_block]
 set taps [list $tap_master]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $fill_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend taps [$master getName]
+      }
+    }
+  }
+}
 
-# The whole netlist of the placed database, kept beside the proof.
+# The whole netlist of the routed database, kept beside the proof.
 write_verilog -remove_cells $taps $::env(FULL)
 
 # SCAN PATHS OFF
