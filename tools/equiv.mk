@@ -23,10 +23,9 @@ EQUIV_MODELS_slice := sim/fakeregfile_128x64.v
 EQUIV_BOXES_top := mcr_slice fakeram7_256x256
 EQUIV_MODELS_top := sim/fakeram7_256x256.v
 
-# The slice's chains end at scan_out, which leaves both sides. The top's end
-# at a slice pin, which tools/equiv_netlist.tcl puts back on scan_in.
+# The chains of both levels end at scan_out, which leaves both sides.
 EQUIV_REMOVED_slice := scan_out
-EQUIV_REMOVED_top :=
+EQUIV_REMOVED_top := scan_out
 
 # A level's proof runs in the real folder, not through the build link, with
 # its inputs one folder below, and only exit 0 passes.
