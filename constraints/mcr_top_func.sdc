@@ -37,7 +37,7 @@ source [file join $constraints_dir mcr_top_ports.tcl]
 # SCAN PATHS
 # With scan_en low every scan flop takes its data input, so a scan input,
 # a chain link between the slices or a scan output carries no functional
-# data at this period; the equivalence proof of the placed netlist with
+# data at this period; the equivalence proof of the routed netlist with
 # scan_en held at 0 against the RTL, which has no chains, shows that no
 # register depends on them. Setup on these paths is checked in the shift
 # mode at 10 ns, and their hold checks stay here.

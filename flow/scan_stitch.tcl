@@ -46,10 +46,10 @@ proc chain_order {members pivot} {
 }
 
 # STITCH
-# The RTL joins scan_in[k] to the chain's tail; the flops go in between.
-proc tail_terminal {chain} {
-  global block scan_tail
-  lassign $scan_tail kind name
+# The RTL joins the chain's head to its tail; the flops go in between.
+proc terminal {end chain} {
+  global block
+  lassign $end kind name
   if {$kind eq "port"} {
     return [$block findBTerm "$name\[$chain\]"]
   }
@@ -75,11 +75,11 @@ set unnamed 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set head_port [$block findBTerm "scan_in\[$chain\]"]
-  set head_net [$head_port getNet]
-  set pin_box [[lindex [$head_port getBPins] 0] getBBox]
+  set head_net [[terminal $scan_head $chain] getNet]
+  set tail [terminal $scan_tail $chain]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
   set members [chain_order [lrange $flops $first $last] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set tail [tail_terminal $chain]
 
   # The chain's last flop must not already drive a slice pin, because the
   # timer warns where two inputs of a block's model come from copies of one

@@ -44,6 +44,7 @@ set max_routing_layer M6
 set place_density 0.68
 set place_routability 1
 set scan_chains 8
+set scan_head {port scan_in}
 set scan_tail {port scan_out}
 
 # CLOCK TREE

@@ -38,7 +38,11 @@ set max_routing_layer M7
 set place_density 0.55
 set place_routability 0
 set scan_chains 8
-set scan_tail {pin {u_slice0 scan_in}}
+# Each chain runs through chain k of the four slices, as the RTL joins them,
+# and then through the top's own flops to scan_out. Slice 0's scan_in then
+# keeps its RTL net, which the sign-off command compares at the block's pins.
+set scan_head {pin {u_slice3 scan_out}}
+set scan_tail {port scan_out}
 
 # CLOCK TREE
 set clock_wire_layer M5

@@ -476,15 +476,15 @@ def top_scan(facts):
         if chain["error"]:
             continue
         steps = list(chain["steps"])
-        flops = steps.pop(0)["flops"] if steps and "flops" in steps[0] else 0
+        flops = steps.pop(-2)["flops"] if len(steps) > 1 and "flops" in steps[-2] else 0
         wanted = [{"block": f"u_slice{s}", "pin": f"scan_in[{k}]"} for s in range(SLICE_COUNT)]
         wanted.append({"port": f"scan_out[{k}]"})
-        if steps != wanted:
+        if steps != wanted or flops == 0:
             problems.append(f"chain {k} runs {describe(chain['steps'])}")
             continue
         own.append(flops)
-    text = (f"{len(facts['chains'])} chains, each through its own {min(own, default=0)} to "
-            f"{max(own, default=0)} top flops and then u_slice0 to u_slice3 in order; "
+    text = (f"{len(facts['chains'])} chains, each through u_slice0 to u_slice3 in order and then its own "
+            f"{min(own, default=0)} to {max(own, default=0)} top flops; "
             f"{facts['chained_flops']} of {facts['cells']['scan_flops']} scan flops chained")
     if problems:
         text += "; " + "; ".join(problems[:8])

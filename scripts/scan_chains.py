@@ -343,12 +343,12 @@ def describe(netlist, top=None, blocks=(), expect_blocks=()):
             if expect_blocks and order != list(expect_blocks):
                 errors.append(f"chain {chain['chain']}: passes {', '.join(order) or 'no block'}, "
                               f"not {', '.join(expect_blocks)}")
-            seen_block = False
+            seen_flop = False
             for element in chain["elements"]:
-                if "block" in element:
-                    seen_block = True
-                elif seen_block:
-                    errors.append(f"chain {chain['chain']}: flop {element['flop']} follows a block")
+                if "block" not in element:
+                    seen_flop = True
+                elif seen_flop:
+                    errors.append(f"chain {chain['chain']}: block {element['block']} follows a top flop")
                     break
 
     digest = hashlib.sha256(Path(netlist).read_bytes()).hexdigest()

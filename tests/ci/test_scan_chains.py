@@ -57,25 +57,31 @@ def slice_netlist():
     return "\n".join(lines) + "\n"
 
 
-def top_netlist(order=SLICES):
+def top_netlist(order=SLICES, top_first=False):
     lines = ["module mcr_top (clk, rst_n, scan_en, scan_in, scan_out);",
              " input clk;", " input rst_n;", " input scan_en;",
              " input [7:0] scan_in;", " output [7:0] scan_out;"]
-    for chain in range(CHAINS):
-        lines.append(f" wire top_q_{chain};")
-        lines.append(f" SDFHx2_ASAP7_75t_R \\top_bits[{chain}]$_DFF_P_  (.CLK(clk), .QN(top_q_{chain}), "
-                     f".D(rst_n), .SE(scan_en), .SI(scan_in[{chain}]));")
-    links = [[f"top_q_{chain}" for chain in range(CHAINS)]]
+    links = [[f"scan_in[{chain}]" for chain in range(CHAINS)]]
+    if top_first:
+        links.append([f"top_q_{chain}" for chain in range(CHAINS)])
     for index in range(len(order)):
         links.append([f"link_{index}_{chain}" for chain in range(CHAINS)])
-        lines += [f" wire {link};" for link in links[-1]]
+    for link in links[1:]:
+        lines += [f" wire {name};" for name in link]
+    if not top_first:
+        lines += [f" wire top_q_{chain};" for chain in range(CHAINS)]
+    first_slice = 1 if top_first else 0
     for index, name in enumerate(order):
-        scan_in = ", ".join(reversed(links[index]))
-        scan_out = ", ".join(reversed(links[index + 1]))
+        scan_in = ", ".join(reversed(links[first_slice + index]))
+        scan_out = ", ".join(reversed(links[first_slice + index + 1]))
         lines.append(f" mcr_slice {name} (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), "
                      f".scan_in({{{scan_in}}}), .scan_out({{{scan_out}}}));")
     for chain in range(CHAINS):
-        lines.append(f" BUFx2_ASAP7_75t_R out_{chain} (.A({links[-1][chain]}), .Y(scan_out[{chain}]));")
+        source = links[0][chain] if top_first else links[-1][chain]
+        lines.append(f" SDFHx2_ASAP7_75t_R \\top_bits[{chain}]$_DFF_P_  (.CLK(clk), .QN(top_q_{chain}), "
+                     f".D(rst_n), .SE(scan_en), .SI({source}));")
+        tail = links[-1][chain] if top_first else f"top_q_{chain}"
+        lines.append(f" BUFx2_ASAP7_75t_R out_{chain} (.A({tail}), .Y(scan_out[{chain}]));")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -119,7 +125,16 @@ def test_top_chains_pass_slices_in_order(tmp_path, slice_file):
     for chain in description["chains"]:
         assert chain["length"] == 1 + len(SLICES) * DEPTH
         assert chain["inverted"] is True
-        assert [element.get("block") for element in chain["elements"]] == [None] + SLICES
+        assert [element.get("block") for element in chain["elements"]] == SLICES + [None]
+
+
+def test_top_flops_ahead_of_slices_fail(tmp_path, slice_file):
+    block, _ = describe(slice_file)
+    top = tmp_path / "top.v"
+    top.write_text(top_netlist(top_first=True))
+    _, errors = describe(top, blocks=[block], expect_blocks=SLICES)
+    assert len(errors) == CHAINS
+    assert "block u_slice0 follows a top flop" in errors[0]
 
 
 def test_top_slices_out_of_order_fail(tmp_path, slice_file):
