@@ -214,7 +214,8 @@ Scan
 ----
 
 Each level has eight chains.
-Top chain ``k`` runs from ``scan_in[k]`` through the top's own segment and then through chain ``k`` of slices 0, 1, 2 and 3, in that order, to ``scan_out[k]``.
+Top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of slices 0, 1, 2 and 3, in that order, and then through the top's own segment to ``scan_out[k]``.
+Slice 0's ``scan_in`` thus keeps the net that the RTL gives it, because the sign-off command compares a hardened block's inputs and takes only ports as rewired by scan.
 The chains are stitched by location after a first placement, and the clock gates take ``scan_en`` on their test enable, so every gate is open in ``shift``.
 ASAP7's scan flop has only an inverted output, so a chain may invert.
 

@@ -373,5 +373,5 @@ Scan
 
 In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz.
 There are eight chains.
-Chain ``k`` runs from ``scan_in[k]`` through the top's own scan flops, then through chain ``k`` of slices 0, 1, 2 and 3, to ``scan_out[k]``.
+Chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of slices 0, 1, 2 and 3, then through the top's own scan flops, to ``scan_out[k]``.
 ``scan_en`` must be low in functional operation.

@@ -36,7 +36,7 @@ Every flop is on ``clk``.
 There is no asynchronous input and no asynchronous reset, because no ASAP7 scan flop has one.
 The reset is a registered data input at each level.
 Both levels have full scan with eight chains and clock gating.
-Top chain ``k`` runs through the top's own scan flops and then through chain ``k`` of slices 0, 1, 2 and 3.
+Top chain ``k`` runs through chain ``k`` of slices 0, 1, 2 and 3 and then through the top's own scan flops.
 
 Top pipeline
 ------------
