@@ -35,6 +35,8 @@ Top on the clean slice         top    6      cts    +1.5      0          -30.5  
 Top on the clean slice         top    6      route  -6.8      -169.3     -4.2   --        0      3,949       29,978  --
 Top on the clean slice         top    6      place  +48.7     0          +29.3  0         --     3,826       23,947  3.3%
 Top on the clean slice         top    6      route  -26.0     -18,701.5  -15.9  --        0      4,098       32,177  --
+Top on the clean slice         top    6      place  +70.3     0          +31.0  0         --     3,856       24,570  3.3%
+Top on the clean slice         top    6      route  -15.3     -449.2     -13.9  --        0      3,855       29,208  --
 =============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
@@ -59,5 +61,5 @@ Records
 * First flat timing of both levels (runs/flat_timing_first.rst): the result before rebudget, with 128 egress request paths into the slices missing setup by up to 42.7 ps at SS, the slices' registers 44 ps ahead of the top's at SS, and every slice port against its budget.
 * First IR drop at both levels (runs/ir_first.rst): the bump array, each level's power, the slice at 0.54% of its 1.0% share, and the top at 24.5% and 33.7% on a renamed copy of its DEF, whose own netlist does not build and whose slices load the grid at one point each.
 * Routability-driven placement and a clean route of the slice (runs/slice_route_clean.rst): the crossbar column that the router could not finish, the bank pitch, five trials, and a route with no marker.
-* The top on the clean slice, with a new slice clock lead (runs/top_slice_lead.rst): the slice insertion without its port driver, 20 ps more lead for the branch's wire, port nets that the sign-off netlist can build, and the pass-through misses down to 6.8 ps of setup and 4.2 ps of hold, and back up to 26.0 and 15.9 ps on the final build, whose slice has its port buffers back.
+* The top on the clean slice, with a new slice clock lead (runs/top_slice_lead.rst): the slice insertion without its port driver, 20 ps more lead for the branch's wire, port nets that the sign-off netlist can build, and the pass-through misses down to 6.8 ps of setup and 4.2 ps of hold, up to 26.0 and 15.9 ps with the slice's port buffers back, and 15.3 and 13.9 ps on the final build with the new scan chain order.
 * Whole sign-off runs of the clean slice (runs/slice_signoff_second.rst): SIGNOFF OPEN with 27 checks passed and hold open on the egress request inputs, the port buffers that the first of the three runs found missing, and runs/signoff.csv.
