@@ -12,45 +12,50 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 
 ## Status
 
-The design is **not signed off**. The one whole sign-off run so far, of the slice, ended in SIGNOFF FAIL (runs/slice_signoff_first.rst), and the top has had only subsets of the checks; every known miss stands in `signoff/pending` with its figure.
-Placement figures come from commit `c19455e`, routed and sign-off figures from the runs of commit `3c9a7eb`'s flow, as named in [runs/README.rst](runs/README.rst).
-Timing after placement is at SS with ideal clocks, 5% OCV and 27 ps of setup uncertainty; paths through the macros rest on their typical-only views and are estimates.
+The design is **not signed off**.
+Both levels are routed to GDS with no router marker, and each has had a whole sign-off run.
+The slice's ended in SIGNOFF OPEN, with 27 checks passed and only hold open (runs/slice_signoff_second.rst); the top's is described in runs/top_signoff_first.rst.
+Every known miss stands in `signoff/pending` with its figure.
+RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
+Layout and sign-off figures come from the build of commit `b01678e`'s flow (the slice's layout is the same as that of `85110ed`), as named in [runs/README.rst](runs/README.rst); paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | placed, ideal clock: slice +36.9 ps, top +74.1 ps setup (`c19455e`). Routed, extracted: slice -20.0 ps setup at SS and -12.4 ps hold at FF (sign-off); top -41.9 ps setup at SS and -41.1 ps hold at FF, all on the egress ports (runs/top_clock_route.rst) | placement reports, sign-off, routed gate |
+| clock | 909 ps at SS, hold also at FF | slice: setup +4.2 ps, hold -16.5 ps at FF and -5.4 ps at TT on the egress request inputs (sign-off). Top, routed: setup -15.3 ps at SS, hold -13.9 ps at FF, all on the egress pass-throughs | sign-off, runs/top_slice_lead.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
-| port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice first set egress 75%, band side 40% | early sign-off check passes `sdc`, `constrained`, `exceptions` |
-| flat timing, four contexts, both corners | every slice port within its budget | not run | |
-| slice utilization | 62% | 60.6% over the rows, 61.2% over the core less macros and halos | floorplan check |
+| port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice first set egress 75%, band side 40% | sign-off `sdc`, `constrained` |
+| flat timing, four contexts, both corners | every slice port within its budget | setup -14.7 ps at SS and hold -13.8 ps at FF, both on egress request inputs; every egress input, nearly every egress output and half the band inputs over the first budgets (table in runs/top_slice_lead.rst) | `make flat-timing` |
+| slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
-| routing layers | slice M1 to M6, top M1 to M7 | kept by the flow's settings; the top routes with 0 router markers, the slice leaves 2,739 in its middle column | floorplan check, router |
-| SLVT share | at most 32% of cells | slice 19.9%, top 11.0% after placement | placement reports |
-| static IR drop | 3% in all | not run | |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,460 synthesized, 43,166 placed at `LANES` = 6; top 24,244 placed | runs/slice_lanes.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | passes | sign-off `coverage` |
-| equivalence | placed netlist equal to the RTL | both levels proved, with `scan_en` held at 0 | `make equiv-slice equiv-top` |
+| routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
+| SLVT share | at most 32% of cells | slice 17.4%, top 10.7% after placement | floorplan check |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 67.5 ps (slice, SS), 64.2 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77%; top: see runs/top_signoff_first.rst | sign-off `ir`, `make ir-sum` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 46,649 routed; top 24,570 placed, 29,208 routed | sign-off `size`, runs/README.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
+| equivalence | routed netlist equal to the RTL | both levels proved, with `scan_en` held at 0 | `make equiv-slice equiv-top`, sign-off `equiv` |
+| scan | 8 chains a level, top chain k through slices 0 to 3 | all 16 chains shift a pattern and both flushes in simulation of the routed netlists | `make scan-shift` |
 
 `LANES` is 6, the top of its range, because the placed slice is far under the 67,000-cell estimate at every lane count (runs/slice_lanes.rst).
 
 ### Closed
 
-- Specification, reference model with its tests, and the whole RTL at full size: four slices, 16 table macros, 32 queue macros, 256 ports.
-- Self-checking bench from the specification: twelve runs, all passing in both simulators, and replayed by the reference model.
+- Specification, reference model with its tests, and the whole RTL at full size: four slices, 16 table macros, 32 queue macros, 256 ports. RTL freeze at `37943c6`.
+- Self-checking bench from the specification: twelve runs, passing in both simulators and replayed by the reference model; mutants answered with better tests where a test can see them, and the rest explained in the plan.
 - Murphi models of per-port order and of the job credits (`make model`, outside CI), with broken variants that fail.
 - Constraints by mode for both levels, with the slice's first budgets.
-- Both levels synthesized, floorplanned from the data flow, power grid, taps, scan flops swapped and stitched in eight chains, placed and repaired within the timing target at SS, then taken through clock trees (macro clock pins tapped early: 61 to 64 ps at FF in the slice, 47 to 51 ps at the top), routing, fill and GDS; the whole flow takes about 15 minutes on 8 threads.
+- Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
+- The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
+- Whole sign-off runs at both levels; the slice is OPEN on hold alone.
+- Own checks, each seen to fail on a bad input: flat timing, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
 
 ### Open
 
-- The slice's detailed route: 2,739 markers and 304 shorts in the middle column, which also give its drc and lvs failures.
-- The egress ports at both levels miss setup and hold after routing; the slices' registers see the clock 37 to 42 ps after the top's at FF against the 20 ps allowance. This is the rebudget's work.
-- The slices' `reg_rdata` outputs exceed the 320 ps slew limit at the top (369 ps worst).
-- A clean whole sign-off run at both levels, flat timing across the levels, IR with the bump model, the rebudget and the hand-off views.
-- Scan shift simulation through every chain, and the clock-slew measurement that the SDC's clock-path transition limit calls for.
-- RTL freeze has not been declared.
+- The egress ports at both levels miss setup and hold, and most slice ports are over their first budgets in flat timing. This is the rebudget's work (review items R9 and R11).
+- The top's IR drop, which the sign-off check concentrates where each slice's current enters the top's grid, and the split between the levels (R10).
+- The hand-off views (LEF, Liberty, netlist, SPEF, SDC) as a make target.
 
 ## Building and testing
 
@@ -58,8 +63,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels, the flow's gates against `signoff/pending`, the early sign-off check on each placed level, the floorplan and scan rules, and equivalence.
-Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, and `make signoff` for whole sign-off runs.
+It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone took 20 minutes.
+Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make ir-sum`, and `make signoff` for whole sign-off runs.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
 Tools the project needs:
