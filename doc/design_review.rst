@@ -100,7 +100,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's first egress budget is 75% in and out, which gives the strip 91 ps and leaves the slice 200 ps.
      - flat timing of every egress port in the four instances at SS and FF
-     - open: flat timing of the routed levels (``make flat-timing``, commit ``51256cd``'s flow) has the egress request inputs using 79% of the period outside the slice against 75% and the descriptor outputs 87%, with setup misses of up to 5.9 ps at SS; the rebudget is next
+     - open: flat timing of the routed levels (``make flat-timing``, commit ``b01678e``'s flow) has the egress request inputs using 81% of the period outside the slice against 75% and the egress outputs 85%, with setup misses of up to 14.7 ps at SS; the rebudget is next
    * - R10
      - The IR split cannot close as planned.
        Sixteen table macros at 8 mW put about 2.3 W/mm2 on the macro row, and with one feed point per bump the top alone was estimated at about 4% of drop against its 2.0%.
@@ -119,7 +119,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
      - flat hold at FF in the four instances
-     - partly fixed: the slice's tree is about 245 ps, longer than planned, and the top leads each slice pin by 20 ps more than its insertion for the wire of its branch; the slices' registers are 0.6 to 1.2 ps late at FF and 31 to 37 ps early at SS, and flat hold at FF misses by up to 5.7 ps on 42 egress request inputs and on no ``job_map`` input (runs/top_slice_lead.rst)
+     - partly fixed: the slice's tree is about 245 ps, longer than planned, and the top leads each slice pin by 20 ps more than its insertion for the wire of its branch; in the final build the slices' registers are 12.7 to 13.7 ps late at FF and 21 to 27 ps early at SS, and flat hold at FF misses by up to 13.8 ps on 112 egress request inputs and on no ``job_map`` input (runs/top_slice_lead.rst)
    * - R12
      - The size ceiling does not protect the machine.
        The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).

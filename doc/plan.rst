@@ -424,15 +424,15 @@ slice registers late by       0         18
 FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
-The routed levels gave these figures (runs/top_slice_lead.rst, flat timing of commit ``51256cd``'s flow):
+The routed levels gave these figures (runs/top_slice_lead.rst, flat timing of commit ``b01678e``'s flow):
 
 ==================================  ==============  ==============
 measured                            SS (ps)         FF (ps)
 ==================================  ==============  ==============
 slice insertion, without a driver   241.6           153.7
-slice insertion under the top       247.5           157.2
-top registers (mean)                566.7           353.8
-slice registers late by             -37 to -31      0.6 to 1.2
+slice insertion under the top       247.6           157.2
+top registers (mean)                577.7           353.1
+slice registers late by             -27 to -21      12.7 to 13.7
 ==================================  ==============  ==============
 
 The slice's tree has 56 clock gates in front of most registers, so it is longer than the estimate.
