@@ -48,6 +48,9 @@ Routed rows count cells without fill and taps, and the routed top's timing is fr
 The first slice route stopped before it wrote any timing, at the filler step.
 The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
+runs/signoff.csv is generated: the sign-off command writes each level's main figures there with ``--record``, and later whole runs compare their figures with it.
+The rows now come from the slice's second whole run and the top's second (runs/slice_signoff_second.rst, runs/top_signoff_first.rst).
+
 Records
 -------
 
@@ -63,3 +66,4 @@ Records
 * Routability-driven placement and a clean route of the slice (runs/slice_route_clean.rst): the crossbar column that the router could not finish, the bank pitch, five trials, and a route with no marker.
 * The top on the clean slice, with a new slice clock lead (runs/top_slice_lead.rst): the slice insertion without its port driver, 20 ps more lead for the branch's wire, port nets that the sign-off netlist can build, and the pass-through misses down to 6.8 ps of setup and 4.2 ps of hold, up to 26.0 and 15.9 ps with the slice's port buffers back, and 15.3 and 13.9 ps on the final build with the new scan chain order.
 * Whole sign-off runs of the clean slice (runs/slice_signoff_second.rst): SIGNOFF OPEN with 27 checks passed and hold open on the egress request inputs, the port buffers that the first of the three runs found missing, and runs/signoff.csv.
+* First whole sign-off runs of the top (runs/top_signoff_first.rst): the slice 0 scan inputs that the chain order left on the chains' tails, the new order, and SIGNOFF OPEN with 26 checks passed and slack, IR and levels open.

@@ -15,3 +15,19 @@ mcr_slice,setup_slack_ns,0.00423
 mcr_slice,synth_cells,39540
 mcr_slice,timed_endpoints,28152
 mcr_slice,wire_length_um,403620
+mcr_top,bench_copy_rate,8
+mcr_top,bench_copy_rate_random,6.751
+mcr_top,bench_cycles,5636
+mcr_top,bench_repeat_rate,8
+mcr_top,cell_area_um2,3855.05
+mcr_top,core_area_um2,230407
+mcr_top,die_area_um2,232671
+mcr_top,excepted_endpoints,48
+mcr_top,exceptions,5
+mcr_top,hold_slack_ns,-0.022305
+mcr_top,period_ns,0.909
+mcr_top,power_mw,526.137
+mcr_top,setup_slack_ns,-0.010824
+mcr_top,synth_cells,14995
+mcr_top,timed_endpoints,29484
+mcr_top,wire_length_um,860259

@@ -69,6 +69,10 @@ Their window is 75% of the cycle outside the slice for setup and a change 20 ps 
 Hold repair pads them at FF until setup at SS stops it, and about 16 ps are left.
 Flat timing (runs/top_slice_lead.rst) puts the slices' registers 1 to 3 ps late at FF against the top's, so the 20 ps allowance is larger than the top needs, and the rebudget can narrow it.
 
+.. image:: img/slice_final.png
+
+The picture is the routed slice, with the queue macros closed up at the two ends and the lanes and crossbar between them.
+
 Not run
 -------
 

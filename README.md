@@ -14,7 +14,7 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 
 The design is **not signed off**.
 Both levels are routed to GDS with no router marker, and each has had a whole sign-off run.
-The slice's ended in SIGNOFF OPEN, with 27 checks passed and only hold open (runs/slice_signoff_second.rst); the top's is described in runs/top_signoff_first.rst.
+The slice's ended in SIGNOFF OPEN, with 27 checks passed and only hold open (runs/slice_signoff_second.rst), and the top's in SIGNOFF OPEN, with 26 checks passed and slack, IR and levels open (runs/top_signoff_first.rst).
 Every known miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
 Layout and sign-off figures come from the build of commit `b01678e`'s flow (the slice's layout is the same as that of `85110ed`), as named in [runs/README.rst](runs/README.rst); paths through the macros rest on their typical-only views and are estimates.
@@ -31,7 +31,7 @@ Layout and sign-off figures come from the build of commit `b01678e`'s flow (the 
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
 | SLVT share | at most 32% of cells | slice 17.4%, top 10.7% after placement | floorplan check |
 | clock-tree slew | the SDC's 80 ps on clock paths | at most 67.5 ps (slice, SS), 64.2 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77%; top: see runs/top_signoff_first.rst | sign-off `ir`, `make ir-sum` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77%; top 24.6% on VDD and 33.8% on VSS where the check puts each slice's whole current at one node, pending with a `tool:` reason and no own check yet | sign-off `ir`, `make ir-sum` |
 | size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 46,649 routed; top 24,570 placed, 29,208 routed | sign-off `size`, runs/README.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
@@ -48,13 +48,13 @@ Layout and sign-off figures come from the build of commit `b01678e`'s flow (the 
 - Constraints by mode for both levels, with the slice's first budgets.
 - Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels; the slice is OPEN on hold alone.
+- Whole sign-off runs at both levels, both SIGNOFF OPEN: the slice on hold alone, the top on the egress timing, IR and the slice's open run.
 - Own checks, each seen to fail on a bad input: flat timing, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
 
 ### Open
 
 - The egress ports at both levels miss setup and hold, and most slice ports are over their first budgets in flat timing. This is the rebudget's work (review items R9 and R11).
-- The top's IR drop, which the sign-off check concentrates where each slice's current enters the top's grid, and the split between the levels (R10).
+- The top's IR drop: the sign-off check puts each slice's whole current into the top's grid at one node, which reads 24.6% and 33.8%; an own check that spreads the slices' current over their straps, and the split between the levels (R10), are still to come.
 - The hand-off views (LEF, Liberty, netlist, SPEF, SDC) as a make target.
 
 ## Building and testing
