@@ -5,7 +5,7 @@ A job names a 12-bit group and carries a 32-bit buffer descriptor.
 The top level (`mcr_top`) looks the group up in a 4,096 x 256-bit table held in sixteen 256x256 macros, returns the popcount with the descriptor to the buffer manager, and hands each 64-port quarter of the bitmap to one of four hardened slices (`mcr_slice`, instances `u_slice0` to `u_slice3`).
 A slice peels its quarter two copies per lane per cycle and writes every copy into the queue of its port, in eight 1R1W queue macros, from which the egress schedulers pull descriptors port by port.
 
-![Placed top level: four slices above and below the band of sixteen table macros](runs/img/top_place.png)
+![Routed top level: four slices above and below the band of sixteen table macros](runs/img/top_final.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and derived sizes is [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 Integration notes for the slice abstract and the constraint set are in [doc/integration.rst](doc/integration.rst).
@@ -21,7 +21,7 @@ Layout and sign-off figures come from the build of commit `b01678e`'s flow (the 
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice: setup +4.2 ps, hold -16.5 ps at FF and -5.4 ps at TT on the egress request inputs (sign-off). Top, routed: setup -15.3 ps at SS, hold -13.9 ps at FF, all on the egress pass-throughs | sign-off, runs/top_slice_lead.rst |
+| clock | 909 ps at SS, hold also at FF | slice: setup +4.2 ps, hold -16.5 ps at FF and -5.4 ps at TT on the egress request inputs (sign-off). Top: setup -10.8 ps at SS, hold -22.3 ps at FF, all on the egress pass-throughs (sign-off) | sign-off, runs/top_signoff_first.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice first set egress 75%, band side 40% | sign-off `sdc`, `constrained` |
