@@ -50,3 +50,7 @@ macro_mw.fakeram7_256x256 = 8.0
 [[goal]]
 figure = "bench_copy_rate"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 233000.0
