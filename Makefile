@@ -184,3 +184,4 @@ include mk/flat.mk
 include mk/scan.mk
 include mk/clock.mk
 include mk/ir.mk
+include mk/handoff.mk

@@ -23,13 +23,14 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session).txt)
 FLAT_EXTRACTIONS := $(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/extract_$(level)_$(corner).txt))
 
+# Level, corner and the folder that takes the report, its log and spef/.
 define FLAT_EXTRACT_RULES
-$(FLAT_OUT)/extract_$(1)_$(2).txt:
-	@mkdir -p $(FLAT_OUT)/spef
+$(3)/extract_$(1)_$(2).txt:
+	@mkdir -p $(3)/spef
 	@test -f $(BUILD)/$(1)/final.odb || { echo "FAIL  no routed database $(BUILD)/$(1)/final.odb"; exit 1; }
-	LEVEL=$(1) CORNER=$(2) IN=$(BUILD)/$(1)/final.odb OUT=$(FLAT_OUT)/spef/$(1)_$(2).spef REPORT=$$@ \
-	NUM_THREADS=$(FLAT_THREADS) $(LAYOUT) flow/flat_extract.tcl > $(FLAT_OUT)/extract_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(FLAT_OUT)/extract_$(1)_$(2).log; exit 1; }
+	LEVEL=$(1) CORNER=$(2) IN=$(BUILD)/$(1)/final.odb OUT=$(3)/spef/$(1)_$(2).spef REPORT=$$@ \
+	NUM_THREADS=$(FLAT_THREADS) $(LAYOUT) flow/flat_extract.tcl > $(3)/extract_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(3)/extract_$(1)_$(2).log; exit 1; }
 endef
 
 define FLAT_SESSION_RULES
@@ -45,7 +46,7 @@ $(FLAT_OUT)/$(1)_$(2).txt: $(FLAT_OUT)/extract_top_$(2).txt $(FLAT_OUT)/extract_
 	  || { tail -20 $(FLAT_OUT)/$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call FLAT_EXTRACT_RULES,$(level),$(corner)))))
+$(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call FLAT_EXTRACT_RULES,$(level),$(corner),$(FLAT_OUT)))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call FLAT_SESSION_RULES,$(mode),$(corner)))))
 
 # Every file is made afresh, since the routed levels may have changed under
