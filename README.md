@@ -74,6 +74,23 @@ Tools the project needs:
 - OpenROAD (pictures), Verilator, Yosys, KLayout and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`, and rumur for `make model`.
 - Python 3.11 with pytest.
 
+## Hand-off views
+
+`make handoff` builds both levels to GDS, the slice's abstract and timing views and flat timing, extracts each level's parasitics at TT beside the flat run's SS and FF, and gathers the views into `build/handoff`.
+`make handoff-collect` does the gathering alone and never rebuilds a level.
+A `MANIFEST` there lists every file with its size and SHA-256.
+
+| folder | contents |
+|---|---|
+| `mcr_slice/` | abstract LEF, GDS, routed netlist, and Liberty and SPEF at SS, TT and FF |
+| `mcr_top/` | GDS with the slices merged, a netlist holding the top and the slice module, and SPEF at SS, TT and FF |
+| `constraints/` | SDC of both levels in functional and scan shift mode, with the port files and every budget set of the slice |
+| `flat/` | the flat timing sessions, their summary and the port table |
+
+The step fails and writes no manifest when a view is missing or empty, or when a level's SPEF files come from more than one layout, which shows as different net counts in their extraction reports.
+`make handoff-missing-check`, run in CI, shows it failing on stand-in files.
+Note that the SDC files source the sign-off command's helper for the port budgets, which is not part of the hand-off.
+
 ## Repository
 
 | folder | contents |
