@@ -12,6 +12,8 @@ The slice abstract matters to whoever builds or times the top, and these notes c
 The block has one clock, ``clk``, one synchronous reset, ``rst_n``, and no asynchronous input.
 Every port is registered at the edge, with three exceptions at the top: the egress pass-throughs, which have one buffer and no register, ``rsp_ready`` into the response load enable, and ``rst_n`` into the ``job_ready`` register.
 
+Unless a figure names another run, the layout figures below are read from the routed levels of commit ``b01678e``'s flow, whose slice has the same layout as that of ``85110ed``.
+
 Views
 -----
 
@@ -19,7 +21,7 @@ Views
 view                 use
 ===================  ==========================================================================
 slice LEF            abstract of ``mcr_slice`` for the top's floorplan and routing
-slice Liberty        timing view of ``mcr_slice``, one file per corner
+slice Liberty        timing view of ``mcr_slice``, one file each for SS, TT and FF
 slice GDS            merged into the top's GDS
 top GDS and netlist  the block for chip integration
 constraints          ``constraints/``, one SDC per level and mode, described below
@@ -27,8 +29,122 @@ constraints          ``constraints/``, one SDC per level and mode, described bel
 
 The slice's timing views are written from ``constraints/mcr_slice_func.sdc`` with the Tcl variable ``port_drivers`` set to 0, one corner in each session.
 Without that variable the clock port's driving cell would be counted into every arc of the view, and with several corners loaded the fast view would take the slow clock-to-output.
+The same session measures the slice's clock insertion for that corner, which the top's clock tree reads (see `Clock lead`_).
 At the top the slice is a macro with these views, and the top's SDCs apply to it unchanged.
 Paths inside the slice are not in its view, so the flat run across both levels remains the final check of the boundary.
+
+Outline and pins
+----------------
+
+``mcr_top``
+~~~~~~~~~~~
+
+The die is 682.16 x 341.08 um (232,671 um2, against the specification's 233,000 um2), with a core margin of 1.08 um.
+The band runs east-west from y = 47.52 to 293.56 um and holds the sixteen table macros in one row (y = 128.544 to 212.544 um).
+The slices stand above and below it.
+
+==========  ===============  ===========  ==================================================
+instance    origin (um)      orientation  place
+==========  ===============  ===========  ==================================================
+u_slice0    1.104, 293.56    R0           north-west, egress edge 5.4 um below the die edge
+u_slice1    346.032, 293.56  R0           north-east
+u_slice2    1.104, 5.4       MX           south-west, egress edge 5.4 um above the die edge
+u_slice3    346.032, 5.4     MX           south-east
+==========  ===============  ===========  ==================================================
+
+The slices of a half are 9.93 um apart.
+The 5.4 um strip between each slice's egress edge and the die edge holds the top's egress port buffers (``BUFx4_ASAP7_75t_L``), one beside each pin.
+
+The top has 1,634 signal pins and no supply pin (see `Power`_).
+West and east pins stand at a 0.576 um pitch on M4, centred on the band's centre line.
+North and south pins stand on M5, each straight over or under the slice pin that it feeds, in eight lanes of 45 pins at a 0.24 um pitch per slice.
+Positions are pin centres.
+
+=====  =====  ===========
+edge   layer  signal pins
+=====  =====  ===========
+west   M4     152
+east   M4     42
+north  M5     720
+south  M5     720
+=====  =====  ===========
+
+=====  =====  ===============  ====  =====  ======================
+edge   layer  ports            dir   count  position (um)
+=====  =====  ===============  ====  =====  ======================
+west   M4     ``scan_out``     out   8      y 122.748 to 126.780
+west   M4     ``scan_in``      in    8      y 127.356 to 131.388
+west   M4     ``scan_en``      in    1      y 131.964
+west   M4     ``rsp_data``     out   64     y 132.540 to 168.828
+west   M4     ``rsp_ready``    in    1      y 169.404
+west   M4     ``rsp_valid``    out   1      y 169.980
+west   M4     ``clk``          in    1      y 170.556
+west   M4     ``rst_n``        in    1      y 171.132
+west   M4     ``job_valid``    in    1      y 171.708
+west   M4     ``job_sop``      in    1      y 172.284
+west   M4     ``job_ready``    out   1      y 172.860
+west   M4     ``job_data``     in    64     y 173.436 to 209.724
+east   M4     ``cnt_valid``    out   1      y 158.748
+east   M4     ``cnt_count``    out   9      y 159.324 to 163.932
+east   M4     ``cnt_desc``     out   32     y 164.508 to 182.364
+north  M5     ``egr0_*``       both  360    x 13.260 to 323.628
+north  M5     ``egr1_*``       both  360    x 358.188 to 668.556
+south  M5     ``egr2_*``       both  360    x 13.260 to 323.628
+south  M5     ``egr3_*``       both  360    x 358.188 to 668.556
+=====  =====  ===============  ====  =====  ======================
+
+Each ``egrS_*`` group holds ``egrS_req_valid`` (8 inputs), ``egrS_req_port`` (24 inputs), ``egrS_desc_valid`` (8 outputs), ``egrS_desc`` (256 outputs) and ``egrS_nonempty`` (64 outputs).
+Lane ``b`` of slice ``S`` has its 45 pins in the order given for the slice below, at the slice's lane position plus the slice's x origin.
+
+``mcr_slice``
+~~~~~~~~~~~~~
+
+The slice is 335 x 42.12 um (14,110 um2, against the specification's 14,500 um2).
+All its signal pins are on M5, 0.024 x 0.084 um, on the two long edges.
+In R0 the egress edge is the north edge and the band edge the south edge, and the MX instances turn both over.
+The pin order is the same for every instance, since the mirror is done by placement.
+
+=============  ==========  =====  =========  ==========================================================
+edge           y (um, R0)  pins   pitch      ports
+=============  ==========  =====  =========  ==========================================================
+egress (N)     42.12       360    0.24 um    ``egr_*``, 45 pins per lane above the lane's queue bank
+band (S)       0           192    0.288 um   ``clk``, ``rst_n``, ``job_*``, ``reg_*``, ``scan_*``
+=============  ==========  =====  =========  ==========================================================
+
+Lane ``b`` runs, west to east, ``egr_req_valid[b]``, ``egr_req_port[3b]`` to ``[3b+2]``, ``egr_desc_valid[b]``, ``egr_desc[32b]`` to ``[32b+31]``, and ``egr_nonempty[b]``, ``[b+8]`` and so on to ``[b+56]``.
+
+====  ===================  ====  ===================
+lane  x (um)               lane  x (um)
+====  ===================  ====  ===================
+0     12.156 to 22.716     4     238.092 to 248.652
+1     36.780 to 47.340     5     262.716 to 273.276
+2     61.404 to 71.964     6     287.340 to 297.900
+3     86.028 to 96.588     7     311.964 to 322.524
+====  ===================  ====  ===================
+
+The band-side pins stand in the middle of the south edge, with ``clk`` at the centre.
+
+===============  ====  =====  ====================
+port             dir   count  x (um)
+===============  ====  =====  ====================
+``scan_in``      in    8      142.716 to 144.756
+``scan_en``      in    1      145.020
+``reg_valid``    in    1      145.308
+``reg_write``    in    1      145.596
+``reg_addr``     in    8      145.884 to 147.924
+``reg_wdata``    in    32     148.188 to 157.140
+``reg_rvalid``   out   1      157.404
+``reg_rdata``    out   32     157.692 to 166.644
+``rst_n``        in    1      166.908
+``clk``          in    1      167.484
+``job_valid``    in    1      167.772
+``job_credit``   out   1      168.060
+``job_map``      in    64     168.348 to 186.516
+``job_desc``     in    32     186.780 to 195.732
+``scan_out``     out   8      195.996 to 198.036
+===============  ====  =====  ====================
+
+The supply pins are the slice's M6 straps, described under `Power`_.
 
 Clock and modes
 ---------------
@@ -42,7 +158,6 @@ mode       ``clk``      ``scan_en``                       SDC files
 
 Both modes have 27 ps of setup and 8 ps of hold uncertainty, and derates of 5% early and late on every cell and net.
 The two macros have only a typical view, so their cell delays are derated 10% each way instead (``fakeregfile_128x64`` in the slice, ``fakeram7_256x256`` at the top).
-Every figure that rests on them is an estimate.
 Setup is timed at SS (0.63 V, 100 C) and hold at FF.
 The corners are chosen by the flow and the sign-off configuration, not by the SDC.
 
@@ -50,21 +165,48 @@ The clock tree is held to 80 ps of slew at every corner.
 Sign-off allows 60 ps at clock pins at the typical corner, and slews at SS run about 1.5 times those at TT, so a tree that meets 80 ps at SS passes there.
 Because the SDC sets this limit, the project measures it on the final layout at every pin of the tree.
 
-Port sides
+Clock lead
 ----------
 
-=================  ===========  ================================================================
-level              edge         ports
-=================  ===========  ================================================================
-``mcr_top``        west         ``clk``, ``rst_n``, ``job_*``, ``rsp_*``, ``scan_*``
-``mcr_top``        east         ``cnt_*``
-``mcr_top``        north        ``egr0_*``, ``egr1_*``
-``mcr_top``        south        ``egr2_*``, ``egr3_*``
-``mcr_slice``      egress edge  ``egr_*``, facing the die edge
-``mcr_slice``      band edge    ``clk``, ``rst_n``, ``job_*``, ``reg_*``, ``scan_*``
-=================  ===========  ================================================================
+``clk`` enters at the west edge on the band's centre line.
+The top builds three trees from that pin: a balanced tree for its own registers, a branch to the sixteen table macros, and a branch to the four slice clock pins.
+Each slice pin must see the clock early by the slice's own insertion delay, so that the slice's registers and the top's see it together.
 
-The slice pin order is the same for the R0 and MX instances, and the mirror is done by placement.
+The clock-tree stage builds the lead as follows.
+
+* The slices' and the table macros' clock pins are taken off ``clk`` before the register tree is built, so that the tree balances the registers alone.
+* Each of the two groups then gets a branch of its own, built by the tree builder from a root buffer beside the clock pin.
+* The slices' lead is their insertion at SS, as the slice's abstract stage measured it without port drivers, plus ``block_lead_margin`` from the top's settings.
+* Pad buffers (``clock_pad_buffer``) delay the register tree behind its root until every branch can lead by its amount, and then delay each branch to its own lead. Arrivals are mean arrivals at SS, and the pads stop within half a buffer's delay of the aim.
+* The pads and branch roots are marked dont_touch, so that timing repair keeps them.
+
+The offset is made of cells, so that it follows the slice's cells from SS to FF.
+The slice branch also carries about 280 um of wire, which slows less than cells at FF, and each picosecond of lead at SS gained only about 0.65 ps at FF (run record "Clock tree and first route of the top").
+The lead margin pays for that wire.
+What is left at FF is carried as the hold allowance on every slice input (see `Slice budgets`_).
+
+The table gives the lead as built and measured on the final build (run record "The top on the clean slice, with a new slice clock lead", commit ``b01678e``'s flow).
+The slice's insertion comes from its abstract stage, the arrivals from ``make flat-timing`` with both levels' extracted wires, and the last but one row from the top's own clock report.
+
+====================================================  ==============  ==============
+figure                                                SS (ps)         FF (ps)
+====================================================  ==============  ==============
+slice insertion, abstract stage, no port driver       241.6           153.7
+lead margin, ``block_lead_margin``                    20
+lead aimed at each slice pin                          261.6
+pad cell ``BUFx2_ASAP7_75t_L``, ``clock_pad_buffer``
+slice insertion under the top, flat                   247.6           157.2
+top registers, mean arrival, flat                     577.7           353.1
+slice registers late against the top's, flat          -27 to -21      12.7 to 13.7
+the same, the top's clock report                      -34 to -27      8.8 to 9.8
+hold allowance on slice inputs                                        20
+====================================================  ==============  ==============
+
+A negative figure means that the slices' registers see the clock first.
+The slices' registers are early at SS, which the egress strip's setup pays, and late at FF within the allowance, although some egress request inputs still hold short of it in flat timing (see `Against the first set`_).
+The spread between builds is about 12 ps at SS, as the same record shows.
+
+The table macros' clock pins are led by 100 ps at SS in the same way (``clock_leads``), to cover the macros' 50 ps hold, as derived in the design plan (section Macro clock tap).
 
 Constraint set
 --------------
@@ -76,14 +218,17 @@ file                                   contents
 ``mcr_slice_shift.sdc``                slice clock, derates and mode for ``shift``
 ``mcr_slice_ports.tcl``                slice drivers, loads and port delays, for both modes
 ``mcr_slice_budget_first.tcl``         the slice's first budget set
-``mcr_top_func.sdc``                   top clock, derates and mode for ``func``
+``mcr_top_func.sdc``                   top clock, derates, mode and scan exceptions for ``func``
 ``mcr_top_shift.sdc``                  top clock, derates and mode for ``shift``
 ``mcr_top_ports.tcl``                  top drivers, loads and port delays, for both modes
 =====================================  ============================================================
 
 An SDC sources its neighbours from its own folder, so it must be read where it stands and not from a copy.
-The port files also source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures for port delays, and synthesis must be allowed to read that folder.
+The port files also source the sign-off command's own procedures for port delays, so synthesis and timing must run where that command is installed.
 All times are in ps and all loads in fF.
+
+The second budget set will go into ``mcr_slice_budget_second.tcl``, with the same names, and ``mcr_slice_ports.tcl`` will source it in place of the first.
+The first set stays in the repository.
 
 Port delays count from the mean clock arrival at the level's own registers.
 Before the clock tree that is the clock's ideal edge.
@@ -130,23 +275,26 @@ Slice budgets
 -------------
 
 The slice budgets belong to the project.
+They are set once before the first hardening, measured in flat timing of both routed levels, and set a second time by the rebudget.
+
+First budget set
+~~~~~~~~~~~~~~~~
+
 The first set is kept in ``mcr_slice_budget_first.tcl``.
 
-================================================================  ==========  ============  =============  ==========
-ports                                                             edge        input delay   output delay   at 909 ps
-================================================================  ==========  ============  =============  ==========
-``egr_req_valid``, ``egr_req_port``                               egress      75%                          682 ps
-``egr_desc_valid``, ``egr_desc``, ``egr_nonempty``                egress                    75%            682 ps
-``rst_n``, ``job_valid``, ``job_map``, ``job_desc``, ``reg_*``    band        40%                          364 ps
-``scan_en``, ``scan_in``                                          band        40%                          364 ps
-``job_credit``, ``reg_rvalid``, ``reg_rdata``, ``scan_out``       band                      40%            364 ps
-================================================================  ==========  ============  =============  ==========
+================  ======  ============  ======  ===================================================
+ports             edge    ``-max``      -min    reason
+================  ======  ============  ======  ===================================================
+egress inputs     egress  75% (682 ps)  -20 ps  the strip needs about 91 ps, the slice about 140 ps
+egress outputs    egress  75% (682 ps)  0       the same split, outward
+band inputs       band    40% (364 ps)  -20 ps  the slice's inputs fan out behind their registers
+band outputs      band    40% (364 ps)  0       the top's side is one register beside the slice
+================  ======  ============  ======  ===================================================
 
-Every slice input has a ``-min`` delay of -20 ps, the hold allowance described below, and every output a ``-min`` of 0.
+The egress inputs are ``egr_req_valid`` and ``egr_req_port``, and the egress outputs ``egr_desc_valid``, ``egr_desc`` and ``egr_nonempty``.
+The band inputs are ``rst_n``, ``job_valid``, ``job_map``, ``job_desc``, the ``reg_*`` inputs, ``scan_en`` and ``scan_in``, and the band outputs ``job_credit``, ``reg_rvalid``, ``reg_rdata`` and ``scan_out``.
+
 In ``shift`` the same fractions apply to the 10 ns period, which gives the scan ports 4 ns each way.
-
-Egress edge
-~~~~~~~~~~~
 
 An egress signal crosses the top's strip between the top pin and the slice pin, through one port buffer.
 The top pin has 65%, so the strip gets the difference between the slice's budget and 65%.
@@ -155,97 +303,253 @@ The top pin has 65%, so the strip gets the difference between the slice's budget
 share of the 909 ps period                        slice at 70%     slice at 75%
 ================================================  ===============  ===============
 outside the top (65%)                             591 ps           591 ps
-strip (port buffer, 10 um of wire, clock offset)  45 ps            91 ps
+strip (port buffer, wire, clock offset)           45 ps            91 ps
 slice, less 27 ps of uncertainty                  246 ps           200 ps
 slice needs about                                 140 ps           140 ps
 ================================================  ===============  ===============
 
 A port buffer at SS with 5% OCV nearly fills 45 ps, which would leave nothing for the wire and the clock offset.
 The slice needs about 140 ps for its register's clock to output (or setup), its wire to the pin and the uncertainty.
-At 75% both sides have room, and the strip's 91 ps also covers the offset residue between the slice's registers and the top's mean arrival.
-
-Band edge
-~~~~~~~~~
+At 75% both sides have room, and the strip's 91 ps also covers the offset between the slice's registers and the top's mean arrival.
+The plan allowed 10 um for the strip, and it was built 5.4 um deep.
 
 A band-side path runs from a top register beside the slice, across a channel of at most 10 um, to a register at the slice pin, or back.
 Both ends are a register and a short wire, so the split matters little at first.
 At 40% the top has 364 ps for its clock to output, the channel and the clock offset, and the slice keeps 518 ps after uncertainty.
 The slice gets the larger share because its band-side inputs fan out to the job FIFO and the register port behind the pins, while the top drives each pin from a register placed beside the slice.
 
-Clock offset and hold allowance
--------------------------------
+The ``-min`` of -20 ps on every input is the hold allowance.
+Part of the slice's tree is wire, which does not speed up at FF while the top's cell-built lead does, so the slice's registers may capture after the top's.
+The plan estimated 18 ps, and we carry 20 ps.
+The egress inputs take the same allowance, because their data also comes from the top's side of the offset and passes only one buffer there.
+Outputs need none, since a late slice clock moves their data away from the top's hold edge.
 
-``clk`` enters at the west edge and a balanced tree along the band feeds the table banks, the band's registers and the four slice clock pins.
-The slice's own tree is short, about 150 ps at SS, and the top reaches each slice pin early by that insertion delay, so that the slice's registers and the top's see the clock together.
-The offset is built from cells, not wire, so that it follows the slice's cells from SS to FF.
+Against the first set
+~~~~~~~~~~~~~~~~~~~~~
 
-About 40 ps of the slice's tree is wire, which does not speed up at FF.
-At FF the slice's insertion is therefore about 102 ps against an offset of 84 ps (cells at 0.56 of their SS delay), and the slice's registers capture about 18 ps after the top's.
-We round this to 20 ps and carry it as the ``-min`` delay of -20 ps on every slice input.
-The slice must then hold against data that changes 20 ps before its own mean clock edge.
-The top's clock to output (about 36 ps at FF) is not counted, and stays as margin at the boundary until the flat run measures the real offset.
+Flat timing of the final build (``make flat-timing`` on commit ``b01678e``'s flow, run record "The top on the clean slice, with a new slice clock lead") measures the share of the period that each slice port spends outside the slice, counted from the mean clock at that slice's registers.
+The table gives the range over the four instances of the worst port in each group, in ``func``.
 
-The same allowance is applied to the egress inputs, because their data also comes from the top's side of the clock offset and passes only one buffer there.
-Slice outputs need none, since a late slice clock moves their data away from the top's hold edge.
+===============  ======  ==================  ===================  ============================
+group            budget  share at SS         worst margin at SS   hold at FF, above allowance
+===============  ======  ==================  ===================  ============================
+egress inputs    75%     81.0% to 81.6%      -60.2 ps             -2.6 to -1.7 ps
+egress outputs   75%     84.4% to 85.0%      -90.8 ps
+band inputs      40%     54.8% to 61.1%      -191.8 ps            +34.0 ps or more
+band outputs     40%     27.7% to 47.0%      -63.8 ps
+===============  ======  ==================  ===================  ============================
+
+Each group is over for a reason of its own, which the second set has to answer.
+
+* The egress inputs are over because the slices' registers run early at SS against the top's (see `Clock lead`_), which the strip pays.
+* The egress outputs are over because the top pads every one of them with hold buffers for FF as it leaves its slice, and pays for it at SS.
+* About half of the band inputs (``job_map``) are over. Their slice side is a pin register, so the excess is time that the top's side takes, and they still pass flat setup.
+* Of the band outputs only ``job_credit`` of ``u_slice1`` is over.
+* At FF, 7 to 10 egress request inputs of each slice change up to 2.6 ps earlier than the allowance.
+
+Second budget set
+~~~~~~~~~~~~~~~~~
+
+The second set is derived in the design plan, in its section on the rebudget (section Slice budgets).
 
 Drivers and loads
 -----------------
 
-Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``.
+Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``, except in the slice's timing views (see `Views`_).
 The loads stand for what each output drives in place.
 
-================================  ========  ==========================================================
-outputs                           load      stands for
-================================  ========  ==========================================================
-every ``mcr_top`` output          10 fF     the neighbour's input and about 50 um of wire
-slice band-side outputs           4 fF      a top register beside the slice and the channel wire
-slice egress outputs              3 fF      a top port buffer and up to 10 um of strip wire
-================================  ========  ==========================================================
+=====================================  ========  ==========================================================
+outputs                                load      stands for
+=====================================  ========  ==========================================================
+every ``mcr_top`` output               10 fF     the neighbour's input and about 50 um of wire
+slice ``job_credit``, ``scan_out``     4 fF      a top register beside the slice and the channel wire
+slice ``reg_rvalid``, ``reg_rdata``    12 fF     a top register and about 60 um of wire across the band
+slice egress outputs                   3 fF      a top port buffer and the strip wire
+=====================================  ========  ==========================================================
 
-Reset
------
-
-``rst_n`` is active low and sampled on ``clk``.
-It is registered once at the west edge, and each slice's ``rst_n`` pin is driven by a top register beside the slice, which the slice registers once more.
-The reset is timed as data in both modes, with the budgets above and its hold check, and no exception names it.
-It must stay low for at least the number of cycles that the interface specification gives under Minimum length.
-
-Scan
-----
-
-Each level has eight chains.
-Top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of slices 0, 1, 2 and 3, in that order, and then through the top's own segment to ``scan_out[k]``.
-Slice 0's ``scan_in`` thus keeps the net that the RTL gives it, because the sign-off command compares a hardened block's inputs and takes only ports as rewired by scan.
-The chains are stitched by location after a first placement, and the clock gates take ``scan_en`` on their test enable, so every gate is open in ``shift``.
-ASAP7's scan flop has only an inverted output, so a chain may invert.
-
-``scan_en`` fans out to every scan flop and clock gate and needs a buffer tree of its own.
-In ``shift`` it is a constant, and in ``func`` it is held at 0, so its budget binds only where the flow leaves it free.
+The register bus returns to the top's register block across the band, and 4 fF left its drivers too weak for that wire.
+Every slice output is held to 160 ps of slew, half the cells' 320 ps, because the top's wire comes on top of these loads.
 
 Exceptions
 ----------
 
-The constraint set has no false path, multicycle path, maximum delay or clock group.
+=======================================================  ============  ==================================================================
+exception                                                mode          reason
+=======================================================  ============  ==================================================================
+``set_case_analysis 0`` on ``scan_en``                   ``func``      data inputs of the scan flops selected, clock gates on their enables
+``set_case_analysis 1`` on ``scan_en``                   ``shift``     scan inputs selected, every clock gate open
+``set_false_path -setup`` from ``scan_in*``              top ``func``  scan links carry no data with ``scan_en`` at 0
+``set_false_path -setup`` to ``scan_out*``               top ``func``  the same
+``set_false_path -setup`` to ``u_slice*/scan_in*``       top ``func``  the same, for the links between the slices
+=======================================================  ============  ==================================================================
 
-==========================================  ============  ==================================================================
-exception                                   mode          reason
-==========================================  ============  ==================================================================
-``set_case_analysis 0`` on ``scan_en``      ``func``      data inputs of the scan flops selected, clock gates on their enables
-``set_case_analysis 1`` on ``scan_en``      ``shift``     scan inputs selected, every clock gate open
-==========================================  ============  ==================================================================
+The scan paths keep their hold checks in ``func`` and are timed for setup in ``shift`` at 10 ns.
+The equivalence proof of the routed netlist with ``scan_en`` held at 0 against the RTL, which has no chains, shows that no register depends on them.
+The constraint set has no multicycle path, maximum delay or clock group.
 
-Rebudget
---------
+Power
+-----
 
-After the first hardening we time both levels flat with extracted parasitics, in the four slice contexts at SS and FF.
-The second budget set then goes into ``mcr_slice_budget_second.tcl``, with the same names, and ``mcr_slice_ports.tcl`` sources it in place of the first.
-The first set stays in the repository.
-The top's budgets do not change, and flat timing must show every slice port within the second set in all four instances with this one constraint set.
+Grid
+~~~~
+
+Both levels have one supply pair, ``VDD`` and ``VSS``, at 0.7 V at the typical corner.
+Widths, spacings and pitches are in um, and the spacing is that between the VDD and VSS straps of a pair.
+
+=====  ==========  ===========================================  ======================================================
+layer  direction   ``mcr_slice``                                ``mcr_top``
+=====  ==========  ===========================================  ======================================================
+M1     horizontal  rails 0.018 on every row (pitch 0.54)        the same
+M2     horizontal  rails 0.018 over the M1 rails                the same
+M5     vertical    straps 0.12, spacing 0.072, pitch 5.4,       the same, at pitch 1.08 over each table macro,
+                   at pitch 1.08 over each queue macro          none over the slices
+M6     horizontal  straps 0.288, spacing 0.096, pitch 5.4,      the same in the band, none over the slices
+                   the supply pins
+M7     vertical                                                 straps 0.544, spacing 0.544, pitch 10.8, across the
+                                                                whole die, with vias onto the slices' M6
+M8     horizontal                                               straps 1.6, pitch 50, VDD at y = 31.08 + 50k,
+                                                                VSS 25 um lower (7 each)
+M9     vertical                                                 straps 1.6, pitch 50, VDD at x = 31.08 + 50k (13),
+                                                                VSS 25 um to the left (14)
+=====  ==========  ===========================================  ======================================================
+
+The slice's supply pins are its eight VDD and eight VSS straps on M6, 0.288 um wide and running from x = 1.08 to 333.882 um.
+In R0 their centre lines are at y = 1.977 + 5.4k um for VDD and 1.593 + 5.4k um for VSS (k = 0 to 7).
+The top reaches them from every M7 strap that crosses the slice, with the cuts at a 0.078 um pitch.
+The macros' denser M5 straps carry their estimated power (3 mW a queue macro on 281 um2, 8 mW a table macro).
+
+The top has no supply pin in its DEF.
+Its supply is meant to enter through package bumps onto its M9 straps, as the bump model below assumes.
+
+Bump feed
+~~~~~~~~~
+
+``scripts/bumps.py`` writes the feed points of the top's sign-off configuration from the routed top's DEF.
+Each rail has bumps at a 50 um pitch on the crossings of its own M8 and M9 straps, with VSS offset 25 um from VDD in both directions.
+A bump is a 16 um pad, and it is kept only where the pad lies inside the die.
+It is fed at points 2 um apart along the M9 strap under its pad, nine points where the strap crosses the whole pad and five where the strap ends under it.
+
+====  =====  =====  ===========  ================================
+rail  bumps  array  feed points  sites (um)
+====  =====  =====  ===========  ================================
+VDD   91     13x7   715          x and y = 31.08 + 50k
+VSS   78     13x6   650          x and y = 56.08 + 50k
+====  =====  =====  ===========  ================================
+
+The VSS column and row at 6.08 um and the VDD column at 681.08 um would put their pads across the die's edge, so they have no bump.
+The IR figures below hold only for this feed, and a package that feeds the block otherwise must be analysed again.
+The counts are those of the run record "First IR drop at both levels" (commit ``3c9a7eb``'s flow), and the script gives the same on the final build.
+It must be run again whenever the die or the grid changes.
+
+IR drop
+~~~~~~~
+
+The drops of the two levels add, so the specification's 3.0% per rail is shared between them.
+The split is set once from the measured drops, and a new split changes both levels' limits together.
+
+=========  ======  ==========  ================================================================
+level      share   at 0.7 V    measured
+=========  ======  ==========  ================================================================
+slice      1.0%    7 mV        0.77% (5.4 mV), whole sign-off run of ``85110ed``'s slice
+top        2.0%    14 mV       24.6% VDD and 33.8% VSS in the sign-off check, which puts each
+                               slice's current into the grid at one node (commit ``b01678e``)
+sum        3.0%    21 mV       not yet measured with the slices' current spread over their pins
+=========  ======  ==========  ================================================================
+
+The slice figure is from the run record "Whole sign-off runs of the clean slice" and the top's from "First whole sign-off runs of the top".
+The first IR run also found the table macros at the band's two ends at 19.3 mV (VDD) and 20.1 mV (VSS), beyond the last bump column of their rail (commit ``3c9a7eb``'s flow).
+Both levels take their power from the bench's ``workload`` run at TT (84.4 mW a slice and 526.1 mW for the block), which rests on the macros' estimates (see `Estimates`_).
+
+Blockages and routing layers
+----------------------------
+
+==============  ===========  ==========  ===============================================
+level           signals      clock       power only
+==============  ===========  ==========  ===============================================
+``mcr_slice``   M2 to M6     M4 to M6    none above M6
+``mcr_top``     M2 to M7     M4 to M7    M8 and M9
+==============  ===========  ==========  ===============================================
+
+M1 carries the cell pins and rails, so signals start on M2.
+The limits files hold the highest routing layer of each level (M6 for the slice and M7 for the top).
+
+* The slice's LEF obstructs M1 to M6 over its whole outline. The top routes over a slice on M7 only, signals and power straps together.
+* The table and queue macros obstruct M1 to M4, with a 2 um halo. Each pair of table macros faces a 16 um channel for its pins.
+* ``mcr_top`` uses every layer from M1 to M9 over its whole outline, M1 to M7 for signals and power and M8 and M9 for its power mesh.
+
+The block therefore leaves no layer free for chip signals over it, and they must go around it.
+Its pins stand on the die edge on M4 (west and east) and M5 (north and south), so the chip meets them from outside the outline.
+
+Reset and initialisation
+------------------------
+
+``rst_n`` is active low and sampled on ``clk``, so ``clk`` must run while it is low.
+It must stay low for at least ``RESET_CYCLES`` (8) cycles, as the interface specification derives (section Minimum length).
+
+* The top registers ``rst_n`` once at the west edge, and that register is its reset.
+* ``rst_n`` also enters the ``job_ready`` register's input directly, so that ``job_ready`` is low in the first cycle of reset.
+* A register beside each slice drives the slice's ``rst_n`` pin, low while the top is in reset or initialising, and the slice registers it once more.
+* After reset the top writes zeros to all 256 rows of the sixteen table banks in parallel (``INIT_CYCLES``, 256).
+
+==============================  =============================================================
+cycle (``rst_n`` low from a)    state
+==============================  =============================================================
+a                               a beat accepted now is discarded
+a + 1                           top in reset, ``job_ready`` low
+a + 2                           slice ``rst_n`` pins low
+a + 3                           slices in reset
+end of reset, then 256 cycles   table initialisation with ``job_ready`` low
+next cycle                      slices leave reset and ``job_ready`` rises in the same cycle
+==============================  =============================================================
+
+``job_ready`` first rises at most 270 cycles after the last cycle with ``rst_n`` low.
+Egress requests before that cycle get no response and are not counted, and the state of every port during reset is given in the interface specification (section Ports during reset and initialisation).
+The reset is timed as data in both modes, with the west budget and its hold check, and no exception names it.
+``scan_en`` must be low throughout functional operation, reset included.
+
+Scan
+----
+
+Each level has eight chains, and the top's chains contain the slices'.
+Top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of slices 0, 1, 2 and 3, in that order, and then through the top's own segment to ``scan_out[k]``.
+Slice 0's ``scan_in`` thus keeps the net that the RTL gives it, because the sign-off command compares a hardened block's inputs and takes only ports as rewired by scan.
+The sign-off configuration lists ``scan_in`` into ``u_slice0/scan_in`` as a static crossing in ``func``, where no flop selects it.
+
+Shift runs with ``scan_en`` high and ``clk`` at 10 ns.
+The chains are stitched by location after a first placement, and the clock gates take ``scan_en`` on their test enable, so every gate is open in ``shift``.
+ASAP7's scan flop has only an inverted output, so a chain may invert.
+
+========  ====================  ==========  ======  ========
+chain     slice segments        top's own   length  inverts
+========  ====================  ==========  ======  ========
+0, 1      4 x 781               530         3,654   no
+2         4 x 781               531         3,655   yes
+3, 4      4 x 781               530         3,654   no
+5         4 x 781               531         3,655   yes
+6         4 x 781               530         3,654   no
+7         4 x 782               531         3,659   yes
+========  ====================  ==========  ======  ========
+
+The lengths are traced by ``scripts/scan_chains.py`` from the routed netlists of commit ``b01678e``'s flow, and ``make scan-shift`` shifts a pattern through all sixteen chains of the two levels.
+The slice holds 6,249 scan flops and the top 4,243 of its own, 29,239 in all.
+A full load takes 3,659 shift cycles, 36.6 us at 10 ns.
+
+``scan_en`` fans out to every scan flop and clock gate through a buffer tree of its own.
+Both modes hold it constant by case analysis, so no mode times a change of ``scan_en``, and the capture cycles of a test have no at-speed constraint.
+
+Estimates
+---------
+
+The kit ships one typical timing view for each macro, ``fakeram7_256x256`` (the table, 16 at the top) and ``fakeregfile_128x64`` (the queues, 8 in each slice), and no usable simulation model.
+The items below rest on those views or on our own models, so their figures are estimates.
+
+* Setup and hold of every path into or out of a macro, at both levels and in flat timing, with the 10% derate in place of corner views. This includes the table's address and merge paths, the queue banks' write and read paths, and the whole-design slack.
+* The macros' early clock taps, sized from the view's 50 ps hold, and the time that they leave the address and read paths.
+* Power and IR drop, which count each macro by its view's power plus the figure in the limits files (3 mW a queue macro, 8 mW a table macro), and therefore the split of the IR shares.
+* Simulation and scan shift through the macros, which use our own models with the LEF's pins (``sim/fakeram7_256x256.v``, ``sim/fakeregfile_128x64.v``).
 
 Status
 ------
 
-The early sign-off check (constraints with ideal clocks) passes its ``sdc``, ``constrained`` and ``exceptions`` items in both modes on the synthesized netlists of both levels and on the placed slice with its scan chains stitched.
-At the top it was run with the slice as a black box, and once with a first slice view written at SS alone.
-With that view every path into and out of the slices was constrained, but a slice timed by the same view at every corner counts as typical-only and would need a 10% derate, so the top needs a view of the slice for each corner.
-Slack, the port budgets against a built tree and the flat run across both levels have not been run.
+Both levels are routed to GDS and have had whole sign-off runs, which ended in SIGNOFF OPEN (run records "Whole sign-off runs of the clean slice" and "First whole sign-off runs of the top").
+The open items that bear on integration are the egress timing at both levels, which the second budget set addresses, and the top's IR drop with the slices' current spread over their supply pins.
