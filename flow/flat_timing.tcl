@@ -149,6 +149,13 @@ write_messages sdc $text
 puts $report "sdc $::env(SDC)"
 set period [get_property [get_clocks clk] period]
 puts $report "period_ps $period"
+set channel [open $::env(SDC)]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty -setup ([\d.]+)} $sdc_text -> setup_uncertainty]} {
+  error "$::env(SDC) sets no setup uncertainty"
+}
+puts $report "setup_uncertainty_ps $setup_uncertainty"
 
 # ANNOTATION
 # A driver without parasitics counts only where its net has a load.
@@ -373,7 +380,9 @@ foreach slice $slices {
           set required [lindex [pin_times report_required $load] 0]
           set reached [lindex [pin_times report_arrival $load] 0]
           if {$launched eq "" || $required eq "" || $reached eq ""} continue
-          set used [expr {$period + $mean - $required + $reached - $launched}]
+          # The slice's own check charges the clock uncertainty against its
+          # whole output path, so the time used outside leaves it out.
+          set used [expr {$period + $mean - $required + $reached - $launched - $setup_uncertainty}]
           if {$setup_used eq "" || $used > $setup_used} {
             set setup_used $used
           }

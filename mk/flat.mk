@@ -9,6 +9,7 @@ PYTHON ?= python3
 # Both routed levels are read where the flow left them and never rebuilt
 # from here, so the target only checks that their files exist.
 FLAT_OUT ?= $(BUILD)/flat
+FLAT_PENDING ?= signoff/pending
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_LEVELS := slice top
@@ -61,7 +62,7 @@ flat-timing:
 	$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -j $(FLAT_JOBS) flat-sessions || status=1; \
 	echo "extraction and sessions: $$(( $$(date +%s) - start )) s"; \
 	$(PYTHON) scripts/flat_budget.py $(addprefix --extraction ,$(FLAT_EXTRACTIONS)) --tsv $(FLAT_OUT)/ports.tsv \
-	  --summary $(FLAT_OUT)/summary.txt $(FLAT_REPORTS) || status=1; \
+	  --summary $(FLAT_OUT)/summary.txt --pending $(FLAT_PENDING) $(FLAT_REPORTS) || status=1; \
 	exit $$status
 
 # Under five minutes in all, so it runs in CI after the routed flow.

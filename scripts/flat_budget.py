@@ -30,6 +30,7 @@ LINE_FORMS = [
     ("sdc_count", re.compile(r"sdc_count (\S+) (\d+)$")),
     ("sdc", re.compile(r"sdc (\S+)$")),
     ("period", re.compile(rf"period_ps ({NUMBER})$")),
+    ("setup_uncertainty", re.compile(rf"setup_uncertainty_ps ({NUMBER})$")),
     ("dangling", re.compile(r"dangling (\S+)$")),
     ("unannotated", re.compile(r"unannotated (\S+)$")),
     ("partial", re.compile(r"partial (\S+)$")),
@@ -49,7 +50,7 @@ LINE_FORMS = [
                         rf" (-|{NUMBER}) (-|{NUMBER}) (-|{NUMBER}) (-|{NUMBER}) (-|{NUMBER})$")),
     ("end", re.compile(r"end$")),
 ]
-SINGLE = ["design", "mode", "corner", "netlists", "spef", "sdc", "period", "annotation", "setup",
+SINGLE = ["design", "mode", "corner", "netlists", "spef", "sdc", "period", "setup_uncertainty", "annotation", "setup",
           "hold", "setup_worst", "hold_worst", "top_reference", "budget", "port_columns", "end"]
 
 EXTRACTION_FORMS = [
@@ -252,6 +253,43 @@ def summary(facts, path):
     return lines
 
 
+def misses(facts):
+    """What the session leaves open, as (key, text) pairs: negative slack, and
+    ports over their budget share or under the hold allowance."""
+    found = []
+    session = f"{facts['mode'][0]} {facts['corner'][0]}"
+    for check in ("setup", "hold"):
+        wns, _, count = facts[check]
+        if float(wns) < 0:
+            found.append(("flat_slack", f"{session}: {check} WNS {float(wns):+.2f} ps on {count} endpoints"))
+    for slice_name in SLICES:
+        for group in GROUPS:
+            ports = [port for port in facts["ports"] if port["instance"] == slice_name and port["group"] == group]
+            over = [port for port in ports if port["setup_margin_ps"] is not None and port["setup_margin_ps"] < 0]
+            held = [port for port in ports if port["hold_margin_ps"] is not None and port["hold_margin_ps"] < 0]
+            if over:
+                port = worst(over, "setup_margin_ps")
+                found.append(("flat_budget", f"{session}: {slice_name} {group}, {len(over)} port(s) over the budget,"
+                                             f" worst {format_margin(port, 'setup_margin_ps', True)}"))
+            if held:
+                port = worst(held, "hold_margin_ps")
+                found.append(("flat_budget", f"{session}: {slice_name} {group}, {len(held)} port(s) under the hold"
+                                             f" allowance, worst {format_margin(port, 'hold_margin_ps')}"))
+    return found
+
+
+def read_pending(path):
+    """Keys of the rows in the pending list; an absent file has none."""
+    if path is None or not Path(path).exists():
+        return set()
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 def write_tsv(path, sessions):
     columns = ["mode", "corner"] + PORT_COLUMNS + ["state"]
     with open(path, "w") as out:
@@ -272,7 +310,9 @@ def main(argv=None):
     parser.add_argument("--extraction", action="append", default=[], help="an extraction report; may be repeated")
     parser.add_argument("--tsv", help="write every port of every session here")
     parser.add_argument("--summary", help="write the summary here as well")
+    parser.add_argument("--pending", help="pending list whose rows flat_slack and flat_budget keep misses open")
     args = parser.parse_args(argv)
+    pending = read_pending(args.pending)
 
     lines = []
     problems = []
@@ -302,9 +342,17 @@ def main(argv=None):
         lines.extend(summary(facts, path))
     if args.tsv:
         write_tsv(args.tsv, sessions)
+    open_items = 0
+    for facts in sessions:
+        for key, text in misses(facts):
+            if key in pending:
+                lines.append(f"open  {text} (pending as {key})")
+                open_items += 1
+            else:
+                problems.append(f"{text}, and the pending list has no row {key}")
     lines.extend(f"FAIL  {problem}" for problem in problems)
     lines.append(f"flat timing: {len(sessions)} of {len(args.reports)} reports read,"
-                 f" {len(problems)} fault(s)")
+                 f" {len(problems)} fault(s), {open_items} pending")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if args.summary:

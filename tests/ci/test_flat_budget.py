@@ -29,11 +29,19 @@ def edited(tmp_path, old, new, source=GOOD, name="report.txt"):
 
 
 # GOOD REPORTS
+def pending_file(tmp_path, keys):
+    path = tmp_path / "pending"
+    path.write_text("".join(f"{key}   held open here\n" for key in keys))
+    return path
+
+
 def test_good_report_passes(tmp_path, capsys):
     tsv = tmp_path / "ports.tsv"
-    code, out = run([GOOD], capsys, extra=["--tsv", str(tsv)])
+    pending = pending_file(tmp_path, ["flat_slack", "flat_budget"])
+    code, out = run([GOOD], capsys, extra=["--tsv", str(tsv), "--pending", str(pending)])
     assert code == 0, out
     assert "flat timing: 1 of 1 reports read, 0 fault(s)" in out
+    assert "open  func SS: setup WNS -42.66 ps on 132 endpoints (pending as flat_slack)" in out
     assert "u_slice1 registers: 6249, mean 554.9 ps, -43.8 against the top" in out
     assert "setup egr_desc[255] -63.0 (81.9% of 75%)" in out
     assert "failing setup endpoints: 32 from top to u_slice0" in out
@@ -43,10 +51,20 @@ def test_good_report_passes(tmp_path, capsys):
     assert sum(row.endswith("\tunused") for row in rows) == 4
 
 
-def test_budget_misses_do_not_fail(capsys):
-    code, out = run([GOOD], capsys)
-    assert code == 0
+def test_budget_misses_fail_unless_pending(tmp_path, capsys):
+    pending = pending_file(tmp_path, ["flat_slack"])
+    code, out = run([GOOD], capsys, extra=["--pending", str(pending)])
+    assert code == 1
     assert "u_slice1 band_in: 2 ports, 1 over" in out
+    assert "FAIL  func SS: u_slice0 egress_out, 1 port(s) over the budget, worst egr_desc[255] -63.0" in out
+    assert "and the pending list has no row flat_budget" in out
+    assert "flat_slack" not in out.split("FAIL", 1)[1].split("\n")[0]
+
+
+def test_slack_misses_fail_without_pending(capsys):
+    code, out = run([GOOD], capsys)
+    assert code == 1
+    assert "FAIL  func SS: setup WNS -42.66 ps on 132 endpoints, and the pending list has no row flat_slack" in out
 
 
 # REPORTS THAT FAIL
