@@ -26,6 +26,10 @@ foreach corner $corners {
 # the scan paths. Its own paths to the scan flops then stay out of setup,
 # which the shift mode checks at its own period.
 set ::scan_en_free 1
+# The budgets' reference pin is the register nearest the mean clock arrival
+# when the SDC is read. Read before any parasitics, it sat up to 20 ps off the
+# routed mean, so each stage reads the SDC again once its wires are estimated
+# or extracted.
 proc read_constraints {} {
   read_sdc $::env(SDC)
   set_false_path -setup -from [get_ports scan_en]

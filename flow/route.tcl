@@ -15,6 +15,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max > $reports/slack_global_route.txt
 report_worst_slack -min >> $reports/slack_global_route.txt
 global_route -start_incremental
@@ -73,6 +74,7 @@ write_db $::env(OUT)
 
 # REPORTS
 extract_timing_parasitics $platform/rcx_patterns.rules
+read_constraints
 report_design_area > $reports/area.txt
 report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
