@@ -18,6 +18,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers named in early_registers leave the tree the same way, as a group
+# with a branch and lead of its own.
+set early_register_names {}
+foreach {group patterns lead} $early_registers {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+    [$inst findITerm CLK] disconnect
+    dict lappend early_pins $group "$name/CLK"
+    lappend early_register_names $name
+  }
+  dict set clock_leads $group $lead
+}
+
 # A hardened block's pin leads by the block's own insertion delay at SS and
 # a margin for the branch's wire.
 foreach master $block_clock_masters {
@@ -47,6 +61,7 @@ set count 0
 foreach pin [all_registers -clock_pins] {
   set master [get_property [$pin instance] ref_name]
   if {[dict exists $early_clock_pins $master] || [string match ICG* $master]} continue
+  if {[get_full_name [$pin instance]] in $early_register_names} continue
   if {[incr count] % 16 == 0} {
     lappend registers $pin
   }

@@ -22,6 +22,7 @@ proc net_pins {} {
 
 # TIMING
 extract_timing_parasitics $platform/rcx_patterns.rules
+read_constraints
 report_worst_slack -max > $reports/slack_before.txt
 report_worst_slack -min >> $reports/slack_before.txt
 
@@ -72,6 +73,35 @@ if {$eco_port_buffer ne ""} {
 if {$eco_repair} {
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# HOLD BUFFERS
+# Hold repair stops short where it cannot keep its margin, which left a few
+# egress request inputs 5 ps short at FF with 20 ps of setup to spare at SS.
+# Each endpoint still short of hold gets one buffer at its data pin, where its
+# setup slack covers the buffer's delay at SS.
+if {$eco_hold_buffer ne ""} {
+  set count 0
+  with_output_to_variable text {
+    report_checks -scenes FF -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max 0
+  }
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin slack]} continue
+    set target [get_pins -quiet $pin]
+    if {$target eq ""} {
+      puts "eco: port $pin short of hold by $slack ps is left"
+      continue
+    }
+    set setup [get_property $target slack_max]
+    if {$setup < $eco_hold_setup_room} {
+      puts "eco: $pin short of hold by $slack ps, with $setup ps of setup, is left"
+      continue
+    }
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target -buffer_name eco_hold_$count \
+      -net_name eco_hold_net_$count
+    incr count
+  }
+  puts "eco: $count hold buffers"
+}
 detailed_placement
 
 # Wires of every net whose pins changed or moved are taken out, so that the
@@ -113,6 +143,7 @@ write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
 extract_timing_parasitics $platform/rcx_patterns.rules
+read_constraints
 report_design_area > $reports/area.txt
 report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt

@@ -58,10 +58,16 @@ set clock_max_skew 20
 set clock_max_slew 60
 set clock_leaf_size 64
 set clock_buffer_distance 100
-set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set early_clock_pins {fakeregfile_128x64 {rclk wclk}}
 # Macro clock pins lead the registers by this much at SS, about 50 ps at FF.
 set clock_leads {fakeregfile_128x64 100}
+# The egress request registers take their pins straight in, and their hold
+# buffers must fit between the input budget and the hold allowance. Clocked
+# 20 ps early at SS, they need about 25 ps less hold at FF for 20 ps less
+# setup at SS, and stay within the 30 ps that port registers may stray from
+# the mean.
+set early_registers {request {g_bank*.u_bank.request_*} 20}
 set block_clock_masters {}
 set setup_margin 0
 set hold_margin 10
@@ -80,6 +86,10 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 # repair and design repair (slew, capacitance, fanout) run on the routed
 # database.
 set eco_buffers {}
-set eco_repair 0
+set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
+# A buffer for each endpoint that timing repair leaves short of hold, where
+# the endpoint's setup slack at SS is at least this many ps.
+set eco_hold_buffer BUFx2_ASAP7_75t_SL
+set eco_hold_setup_room 17

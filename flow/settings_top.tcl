@@ -18,7 +18,7 @@ set pair_channel 16.0
 set macro_halo 2.0
 set edge_pin_layer M4
 set egress_pin_layer M5
-set egress_buffer BUFx4_ASAP7_75t_L
+set egress_buffer BUFx4_ASAP7_75t_SL
 # Strip along the west and east edges that holds the port registers.
 set edge_register_depth 10.0
 
@@ -52,17 +52,18 @@ set clock_max_skew 20
 set clock_max_slew 60
 set clock_leaf_size 64
 set clock_buffer_distance 100
-set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_pad_buffer BUFx2_ASAP7_75t_SL
 # The slices' clock pins lead the top's registers by the slices' own
 # insertion delay, which their timing view gives.
 set early_clock_pins {fakeram7_256x256 clk mcr_slice clk}
 set clock_leads {fakeram7_256x256 100}
+set early_registers {}
 set block_clock_masters {mcr_slice}
 # The slices' branch is long wire, which slows less than cells at FF, so
 # each slice pin leads by its insertion and this much more. The slices'
 # registers then sit about 10 ps early at SS and under the 20 ps allowance
 # late at FF, where they were 11 and 30 to 35 ps late with none.
-set block_lead_margin 20
+set block_lead_margin 0
 set setup_margin 0
 set hold_margin 10
 
@@ -75,6 +76,10 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 
 # ECO
 set eco_buffers {}
-set eco_repair 0
+set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
+# A buffer for each endpoint that timing repair leaves short of hold, where
+# the endpoint's setup slack at SS is at least this many ps.
+set eco_hold_buffer BUFx2_ASAP7_75t_SL
+set eco_hold_setup_room 17
