@@ -13,24 +13,26 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**.
-Both levels are routed to GDS with no router marker, and each has had a whole sign-off run.
-The slice's ended in SIGNOFF OPEN, with 27 checks passed and only hold open (runs/slice_signoff_second.rst), and the top's in SIGNOFF OPEN, with 26 checks passed and slack, IR and levels open (runs/top_signoff_first.rst).
+Both levels are routed to GDS with no router marker.
+The current flow (commit `c0bd958`) reads the budgets' reference pin after the wires are known, pads both levels' clocks with SLVT buffers, clocks the slice's request registers early and repairs timing on the routed databases (runs/egress_closure.rst).
+On its build the flow reads slack of +0.3/+0.1 ps (slice) and +0.1/+3.9 ps (top), setup at SS over hold at FF, and flat timing -0.4/+2.7 ps.
+The slice's whole sign-off run of that build passed 28 checks and failed only slack, hold -3.9 ps at FF on 9 request inputs; the top has had no whole run of this build, and its last whole run (commit `b01678e`'s build) was SIGNOFF OPEN on slack, IR and levels (runs/top_signoff_first.rst).
 Every known miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
-Layout and sign-off figures come from the build of commit `b01678e`'s flow (the slice's layout is the same as that of `85110ed`), as named in [runs/README.rst](runs/README.rst); paths through the macros rest on their typical-only views and are estimates.
+Rows below name the build their figures come from; paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice: setup +4.2 ps, hold -16.5 ps at FF and -5.4 ps at TT on the egress request inputs (sign-off). Top: setup -10.8 ps at SS, hold -22.3 ps at FF, all on the egress pass-throughs (sign-off) | sign-off, runs/top_signoff_first.rst |
+| clock | 909 ps at SS, hold also at FF | `c0bd958` build: slice setup +0.3 ps, hold -3.9 ps at FF on 9 egress request inputs (sign-off); top +0.1 / +3.9 ps (flow, no whole run) | sign-off, runs/egress_closure.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice first set egress 75%, band side 40% | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | setup -14.7 ps at SS and hold -13.8 ps at FF, both on egress request inputs; every egress input, nearly every egress output and half the band inputs over the first budgets (table in runs/top_slice_lead.rst) | `make flat-timing` |
+| flat timing, four contexts, both corners | every slice port within its budget | `c0bd958` build: setup -0.4 ps at SS on one request input, hold +2.7 ps at FF; egress inputs up to 78.9%, egress outputs 83.0% and band inputs 58.0% of the cycle outside the slice, over the first budgets (75%, 75%, 40%) | `make flat-timing`, runs/egress_closure.rst |
 | slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
 | SLVT share | at most 32% of cells | slice 17.4%, top 10.7% after placement | floorplan check |
-| clock-tree slew | the SDC's 80 ps on clock paths | at most 67.5 ps (slice, SS), 64.2 ps (top, SS) | `make clock-check` |
+| clock-tree slew | the SDC's 80 ps on clock paths | `c0bd958` build: at most 69.9 ps (slice, SS), 62.3 ps (top, SS) | `make clock-check` |
 | static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77%; top 24.6% on VDD and 33.8% on VSS where the check puts each slice's whole current at one node, pending with a `tool:` reason and no own check yet | sign-off `ir`, `make ir-sum` |
 | size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 46,649 routed; top 24,570 placed, 29,208 routed | sign-off `size`, runs/README.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
@@ -48,14 +50,16 @@ Layout and sign-off figures come from the build of commit `b01678e`'s flow (the 
 - Constraints by mode for both levels, with the slice's first budgets.
 - Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels, both SIGNOFF OPEN: the slice on hold alone, the top on the egress timing, IR and the slice's open run.
-- Own checks, each seen to fail on a bad input: flat timing, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
+- Whole sign-off runs at both levels: the slice of the current build fails slack alone (hold at FF), and the top's last run (an earlier build) was SIGNOFF OPEN on the egress timing, IR and the slice's open run.
+- Hand-off views gathered by `make handoff`, which fails on a missing or empty view.
+- Own checks, each seen to fail on a bad input: flat timing (now failing on negative slack and on ports over their budget unless pending), clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
 
 ### Open
 
-- The egress ports at both levels miss setup and hold, and most slice ports are over their first budgets in flat timing. This is the rebudget's work (review items R9 and R11).
-- The top's IR drop: the sign-off check puts each slice's whole current into the top's grid at one node, which reads 24.6% and 33.8%; an own check that spreads the slices' current over their straps, and the split between the levels (R10), are still to come.
-- The hand-off views (LEF, Liberty, netlist, SPEF, SDC) as a make target.
+- Slack: the slice holds 3.9 ps short at FF on 9 request inputs in its sign-off run, and the top has no whole run of the current build. The egress interface has about 1 ps of total room in flat timing, and the slices' clock offset against the top moves by up to 20 ps between builds (runs/egress_closure.rst).
+- The rebudget (review items R9 and R11): flat timing measures the egress and band ports over the first budgets, and the slice's own checks have no room to take those shares, so no second set was made. The slice's insertion is 257 ps at SS against the plan's 150 ps.
+- The top's IR drop: the sign-off check puts each slice's whole current into the top's grid at one node, which reads 24.6% and 33.8%; an own check that spreads the slices' current over their straps, and the split between the levels (R10), have not landed.
+- Release 1.0 and its runs.
 
 ## Building and testing
 
