@@ -67,3 +67,4 @@ Records
 * The top on the clean slice, with a new slice clock lead (runs/top_slice_lead.rst): the slice insertion without its port driver, 20 ps more lead for the branch's wire, port nets that the sign-off netlist can build, and the pass-through misses down to 6.8 ps of setup and 4.2 ps of hold, up to 26.0 and 15.9 ps with the slice's port buffers back, and 15.3 and 13.9 ps on the final build with the new scan chain order.
 * Whole sign-off runs of the clean slice (runs/slice_signoff_second.rst): SIGNOFF OPEN with 27 checks passed and hold open on the egress request inputs, the port buffers that the first of the three runs found missing, and runs/signoff.csv.
 * First whole sign-off runs of the top (runs/top_signoff_first.rst): the slice 0 scan inputs that the chain order left on the chains' tails, the new order, and SIGNOFF OPEN with 26 checks passed and slack, IR and levels open.
+* Closing the egress interface at both levels: the budgets' reference pin read after the wires, SLVT clock pads, early request registers and repair on the routed databases (builds e1 to e5), and the slice's whole sign-off run on that flow.
