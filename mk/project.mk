@@ -37,7 +37,12 @@ signoff-slice: gds-slice abstract-slice
 signoff-top: signoff-slice gds-top
 	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top lanes-check bench-four-state
+signoff: signoff-top ir-top lanes-check bench-four-state
+
+# The own IR check of the top reads the power of the top's whole run.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ir-top: signoff-top
+endif
 
 .DEFAULT_GOAL := $(PROJECT_GOAL)
 endif
