@@ -13,7 +13,7 @@ proc net_pins {} {
     set places {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getOrigin] ,][$inst getOrient]"
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getOrigin] ,][$inst getOrient]:[[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $places]
   }
@@ -34,6 +34,81 @@ dict for {layer adjustment} $routing_adjustments {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+
+# BLOCK CLOCK LEAD
+# The lead that the clock tree stage pads in from placement estimates comes
+# out up to 20 ps apart between builds once routed. The blocks' registers are
+# brought back to eco_block_offset against the top's registers at SS, one pad
+# at a time, in front of the blocks' branch where they are early and in front
+# of the register tree where they are late.
+proc block_offset {scene} {
+  global block_clock_masters early_clock_pins
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend registers $pin
+  }
+  set mean [mean_arrival $registers $scene]
+  set offsets {}
+  foreach master $block_clock_masters {
+    set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+    set insertion [block_insertion $view $scene]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set pin [get_pins "[$inst getName]/[dict get $early_clock_pins $master]"]
+      lappend offsets [expr {[clock_arrival $pin $scene] + $insertion - $mean}]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}
+}
+
+if {$eco_block_offset ne ""} {
+  set count 0
+  set offset [block_offset SS]
+  puts [format "eco: blocks' registers %+.1f ps against the top's at SS, %+.1f at FF" $offset [block_offset FF]]
+  while {abs($offset - $eco_block_offset) > $eco_block_offset_step / 2} {
+    if {$offset < $eco_block_offset} {
+      set load [lindex [lmap master $block_clock_masters { string cat clkroot_$master }] 0]/A
+    } else {
+      set load ""
+      foreach iterm [[$block findNet clk] getITerms] {
+        if {[string match clkpad_registers* [[$iterm getInst] getName]]} {
+          set load [[$iterm getInst] getName]/A
+        }
+      }
+      if {$load eq ""} {
+        error "eco: no register pad hangs on the clock port's net"
+      }
+    }
+    lassign [pin_location [[$block findInst [lindex [split $load /] 0]] findITerm A]] x y
+    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $load] -location [list $x $y] \
+      -buffer_name clkpad_eco_$count -net_name clkpad_eco_$count
+    set_dont_touch [get_cells clkpad_eco_$count]
+    incr count
+    set offset [block_offset SS]
+    if {$count > 6} {
+      error "eco: six pads leave the blocks' registers at [format %+.1f $offset] ps at SS"
+    }
+  }
+  puts [format "eco: %d clock pads, blocks' registers %+.1f ps at SS, %+.1f at FF" $count $offset [block_offset FF]]
+}
+
+# CELL SWAPS
+# Registers named here take another cell of the same footprint. The nets of
+# a swapped cell count as touched, and are routed again.
+foreach {pattern master} $eco_swaps {
+  set swapped 0
+  foreach inst [get_cells $pattern] {
+    replace_cell $inst $master
+    incr swapped
+  }
+  puts "eco: $swapped cells of $pattern swapped to $master"
+  if {!$swapped} {
+    error "eco: no cell matches $pattern"
+  }
+}
 set count 0
 foreach {pin cell} $eco_buffers {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_buffer_$count -net_name eco_net_$count
@@ -77,23 +152,24 @@ if {$eco_repair} {
 # HOLD BUFFERS
 # Hold repair stops short where it cannot keep its margin, which left a few
 # egress request inputs 5 ps short at FF with 20 ps of setup to spare at SS.
-# Each endpoint still short of hold gets one buffer at its data pin, where its
-# setup slack covers the buffer's delay at SS.
+# Each endpoint within eco_hold_target of a hold miss gets one buffer at its
+# data pin, where its setup slack covers the buffer's delay at SS. The target
+# covers the sign-off extraction, which read hold up to 4 ps worse than ours.
 if {$eco_hold_buffer ne ""} {
   set count 0
   with_output_to_variable text {
-    report_checks -scenes FF -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max 0
+    report_checks -scenes FF -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max $eco_hold_target
   }
   foreach line [split $text \n] {
-    if {![regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin slack]} continue
+    if {![regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+) \((VIOLATED|MET)\)} $line -> pin slack]} continue
     set target [get_pins -quiet $pin]
     if {$target eq ""} {
-      puts "eco: port $pin short of hold by $slack ps is left"
+      puts "eco: port $pin at $slack ps of hold is left"
       continue
     }
     set setup [get_property $target slack_max]
     if {$setup < $eco_hold_setup_room} {
-      puts "eco: $pin short of hold by $slack ps, with $setup ps of setup, is left"
+      puts "eco: $pin at $slack ps of hold, with $setup ps of setup, is left"
       continue
     }
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target -buffer_name eco_hold_$count \

@@ -86,10 +86,16 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 # repair and design repair (slew, capacitance, fanout) run on the routed
 # database.
 set eco_buffers {}
+# The egress request registers take SLVT flops, whose setup at SS is 10 ps
+# shorter for 1 ps more hold at FF, which widens their hold buffers' window.
+set eco_swaps {{g_bank*.u_bank.request_*} SDFHx1_ASAP7_75t_SL}
+set eco_block_offset {}
+set eco_block_offset_step 0
 set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
-# A buffer for each endpoint that timing repair leaves short of hold, where
-# the endpoint's setup slack at SS is at least this many ps.
+# A buffer for each endpoint that timing repair leaves within the target of
+# a hold miss, where the endpoint's setup slack at SS is at least the room.
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_room 17
+set eco_hold_target 5

@@ -76,10 +76,16 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 
 # ECO
 set eco_buffers {}
+set eco_swaps {}
+# The slices' registers are brought to this many ps against the top's at SS,
+# by pads of about this size, which leaves them about 8 ps late at FF.
+set eco_block_offset -5
+set eco_block_offset_step 13
 set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
-# A buffer for each endpoint that timing repair leaves short of hold, where
-# the endpoint's setup slack at SS is at least this many ps.
+# A buffer for each endpoint that timing repair leaves within the target of
+# a hold miss, where the endpoint's setup slack at SS is at least the room.
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_room 17
+set eco_hold_target 5
