@@ -38,9 +38,9 @@ global_route -start_incremental
 # BLOCK CLOCK LEAD
 # The lead that the clock tree stage pads in from placement estimates comes
 # out up to 20 ps apart between builds once routed. The blocks' registers are
-# brought back to eco_block_offset against the top's registers at SS, one pad
-# at a time, in front of the blocks' branch where they are early and in front
-# of the register tree where they are late.
+# brought into the window eco_block_offset against the top's registers at SS,
+# one pad at a time, in front of the blocks' branch where they are early and
+# in front of the register tree where they are late.
 proc block_offset {scene} {
   global block_clock_masters early_clock_pins
   set block [ord::get_db_block]
@@ -65,11 +65,12 @@ proc block_offset {scene} {
 }
 
 if {$eco_block_offset ne ""} {
+  lassign $eco_block_offset lowest highest
   set count 0
   set offset [block_offset SS]
   puts [format "eco: blocks' registers %+.1f ps against the top's at SS, %+.1f at FF" $offset [block_offset FF]]
-  while {abs($offset - $eco_block_offset) > $eco_block_offset_step / 2} {
-    if {$offset < $eco_block_offset} {
+  while {$offset < $lowest || $offset > $highest} {
+    if {$offset < $lowest} {
       set load [lindex [lmap master $block_clock_masters { string cat clkroot_$master }] 0]/A
     } else {
       set load ""
@@ -82,10 +83,17 @@ if {$eco_block_offset ne ""} {
         error "eco: no register pad hangs on the clock port's net"
       }
     }
-    lassign [pin_location [[$block findInst [lindex [split $load /] 0]] findITerm A]] x y
+    # The clock tree stage holds its pads and roots, and their nets, with
+    # dont_touch, which insert_buffer honours.
+    set load_inst [$block findInst [lindex [split $load /] 0]]
+    set load_net [[$load_inst findITerm A] getNet]
+    unset_dont_touch [get_cells [$load_inst getName]]
+    unset_dont_touch [get_nets [$load_net getName]]
+    lassign [pin_location [$load_inst findITerm A]] x y
     insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $load] -location [list $x $y] \
       -buffer_name clkpad_eco_$count -net_name clkpad_eco_$count
-    set_dont_touch [get_cells clkpad_eco_$count]
+    set_dont_touch [get_cells [list clkpad_eco_$count [$load_inst getName]]]
+    set_dont_touch [get_nets [list clkpad_eco_$count [$load_net getName]]]
     incr count
     set offset [block_offset SS]
     if {$count > 6} {
@@ -152,10 +160,50 @@ if {$eco_repair} {
 # HOLD BUFFERS
 # Hold repair stops short where it cannot keep its margin, which left a few
 # egress request inputs 5 ps short at FF with 20 ps of setup to spare at SS.
-# Each endpoint within eco_hold_target of a hold miss gets one buffer at its
-# data pin, where its setup slack covers the buffer's delay at SS. The target
-# covers the sign-off extraction, which read hold up to 4 ps worse than ours.
+# Each endpoint within eco_hold_target of a hold miss gets buffers at its
+# data pin, up to eco_hold_limit, while its setup slack covers one more at SS.
+# The target covers the sign-off extraction, which read hold up to 4 ps worse
+# than ours.
+# The data pins of the registers named in eco_hold_chains first have the
+# buffers in front of them moved to SLVT. An SLVT buffer keeps about 0.65 of
+# its SS delay at FF, where an RVT one keeps under 0.5, so such a chain holds
+# at FF with less delay at SS, and the endpoint then takes more SLVT buffers
+# inside its setup.
+proc slvt_chain {pin} {
+  set swapped 0
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} break
+    set pins [get_pins -of_objects $net]
+    if {[llength $pins] != 2} break
+    set driver ""
+    foreach other $pins {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUFx\d+f?_ASAP7_75t)_(R|L|SL)$} [get_property $cell ref_name] -> base vt]} break
+    if {$vt ne "SL"} {
+      replace_cell $cell ${base}_SL
+      incr swapped
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $swapped
+}
+
 if {$eco_hold_buffer ne ""} {
+  set chains 0
+  foreach pattern $eco_hold_chains {
+    foreach pin [get_pins -of_objects [get_cells $pattern]] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        incr chains [slvt_chain $pin]
+      }
+    }
+  }
+  puts "eco: $chains chain buffers moved to SLVT"
   set count 0
   with_output_to_variable text {
     report_checks -scenes FF -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max $eco_hold_target
@@ -167,14 +215,17 @@ if {$eco_hold_buffer ne ""} {
       puts "eco: port $pin at $slack ps of hold is left"
       continue
     }
-    set setup [get_property $target slack_max]
-    if {$setup < $eco_hold_setup_room} {
-      puts "eco: $pin at $slack ps of hold, with $setup ps of setup, is left"
-      continue
+    set added 0
+    while {[get_property $target slack_min] < $eco_hold_target && $added < $eco_hold_limit} {
+      set setup [get_property $target slack_max]
+      if {$setup < $eco_hold_setup_room} break
+      insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target -buffer_name eco_hold_$count \
+        -net_name eco_hold_net_$count
+      incr count
+      incr added
     }
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target -buffer_name eco_hold_$count \
-      -net_name eco_hold_net_$count
-    incr count
+    puts [format "eco: %s from %.2f to %.2f ps of hold with %d buffers, %.2f ps of setup left" $pin $slack \
+      [get_property $target slack_min] $added [get_property $target slack_max]]
   }
   puts "eco: $count hold buffers"
 }

@@ -90,12 +90,14 @@ set eco_buffers {}
 # shorter for 1 ps more hold at FF, which widens their hold buffers' window.
 set eco_swaps {{g_bank*.u_bank.request_*} SDFHx1_ASAP7_75t_SL}
 set eco_block_offset {}
-set eco_block_offset_step 0
 set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
-# A buffer for each endpoint that timing repair leaves within the target of
-# a hold miss, where the endpoint's setup slack at SS is at least the room.
+# Buffers for each endpoint that timing repair leaves within the target of
+# a hold miss, while the endpoint's setup slack at SS is at least the room.
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_room 17
 set eco_hold_target 5
+set eco_hold_limit 4
+# The request registers' input chains go to SLVT first.
+set eco_hold_chains {g_bank*.u_bank.request_*}

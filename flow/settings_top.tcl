@@ -77,15 +77,18 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 # ECO
 set eco_buffers {}
 set eco_swaps {}
-# The slices' registers are brought to this many ps against the top's at SS,
-# by pads of about this size, which leaves them about 8 ps late at FF.
-set eco_block_offset -5
-set eco_block_offset_step 13
+# The slices' registers are brought into this window against the top's at
+# SS, in steps of one SLVT pad (about 13 ps at SS, 8 at FF). The top and flat
+# timing met setup and hold at offsets from -17 to -2 ps at SS (+1 to +9 at
+# FF), and missed setup at +6 to +11.
+set eco_block_offset {-20 -2}
 set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
-# A buffer for each endpoint that timing repair leaves within the target of
-# a hold miss, where the endpoint's setup slack at SS is at least the room.
+# Buffers for each endpoint that timing repair leaves within the target of
+# a hold miss, while the endpoint's setup slack at SS is at least the room.
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_room 17
 set eco_hold_target 5
+set eco_hold_limit 1
+set eco_hold_chains {}
