@@ -164,8 +164,8 @@ if {$eco_repair} {
 # data pin, up to eco_hold_limit, while its setup slack covers one more at SS.
 # The target covers the sign-off extraction, which read hold up to 4 ps worse
 # than ours.
-# The data pins of the registers named in eco_hold_chains first have the
-# buffers in front of them moved to SLVT. An SLVT buffer keeps about 0.65 of
+# The pins named in eco_hold_chains, or the data pins of the registers named
+# there, first have the buffers in front of them moved to SLVT. An SLVT buffer keeps about 0.65 of
 # its SS delay at FF, where an RVT one keeps under 0.5, so such a chain holds
 # at FF with less delay at SS, and the endpoint then takes more SLVT buffers
 # inside its setup.
@@ -197,10 +197,18 @@ proc slvt_chain {pin} {
 if {$eco_hold_buffer ne ""} {
   set chains 0
   foreach pattern $eco_hold_chains {
-    foreach pin [get_pins -of_objects [get_cells $pattern]] {
-      if {[get_property $pin lib_pin_name] eq "D"} {
-        incr chains [slvt_chain $pin]
+    if {[string first / $pattern] >= 0} {
+      set starts [get_pins $pattern]
+    } else {
+      set starts {}
+      foreach pin [get_pins -of_objects [get_cells $pattern]] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+          lappend starts $pin
+        }
       }
+    }
+    foreach pin $starts {
+      incr chains [slvt_chain $pin]
     }
   }
   puts "eco: $chains chain buffers moved to SLVT"

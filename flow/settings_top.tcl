@@ -91,4 +91,5 @@ set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_room 17
 set eco_hold_target 5
 set eco_hold_limit 1
-set eco_hold_chains {}
+# The egress strips between the slices and the ports go to SLVT first.
+set eco_hold_chains {egress_buffer_*/A u_slice*/egr_req_*}
