@@ -1,6 +1,7 @@
 include tools/tools.mk
 
-NUM_THREADS ?= 4
+# The router's results are kept at one thread count, that of CI's flow.
+NUM_THREADS ?= 8
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR NUM_THREADS
