@@ -92,7 +92,10 @@ $(BUILD)/$(1)/cts.sha $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/eco.sha: $(CLOCK_FLO
 # The ECO stage writes the final database, DEF and netlist beside its own.
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/eco.odb
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(GDS_CELLS_$(1))
+# The final files come with the ECO stage's database and have no recipe of
+# their own, which once left an old GDS beside a new DEF: the GDS also waits
+# on the database.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/final.def flow/gds.py $(GDS_CELLS_$(1))
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd gds="$(CELL_GDS) $(GDS_CELLS_$(1))" \
