@@ -380,19 +380,19 @@ Power
 Signals route on M1 to M6 in the slice and M1 to M7 at the top.
 M8 and M9 carry only power.
 
-==============  ==========================================================================================
+==============  =======================================================================================================================================
 level           grid
-==============  ==========================================================================================
+==============  =======================================================================================================================================
 ``mcr_slice``   M1 and M2 rails, M5 and M6 straps, denser M5 over each queue bank, supply pins on its M6 straps
-``mcr_top``     M7 straps, an M8 and M9 mesh, extra straps over the table macros, via stacks onto the slices' M6
-==============  ==========================================================================================
+``mcr_top``     M7 straps, dense M8 and M9 meshes (two VSS straps to one VDD on M8), extra straps over the table macros, via stacks onto the slices' M6
+==============  =======================================================================================================================================
 
 For IR analysis we take 3 mW per queue macro and 8 mW per table macro, both estimates.
 A queue bank puts 3 mW on 281 um2 (about 11 W/mm2 over the macro), which is why its grid is denser.
 The sixteen table macros put 128 mW on the 660 x 84 um macro row (about 2.3 W/mm2).
 A first estimate with one feed point per bump put the top's drop at about 4%, and each queue bank's at about 1.3% inside the slice, both above their shares.
 
-The top is fed from package bumps at 50 um pitch for each rail, with VSS offset 25 um from VDD, about 13 by 6 bumps per rail.
+The top is fed from package bumps at 50 um pitch for each rail, with VSS offset 25 um from VDD, 14 by 7 bumps for VDD and 13 by 7 for VSS.
 Each bump is a 16 um pad, modelled as feed points on the M9 straps under it.
 The drops of the two levels add, so the 3% limit per rail is shared, first as 1.0% inside a slice and 2.0% at the top (7 mV and 14 mV of 0.7 V at the typical corner).
 After the first IR runs at both levels the split is set once from the measured drops, and the sum stays 3%.

@@ -98,3 +98,58 @@ Not checked
 * The short M3 fill pieces of the stacked vias are left out.
 * Current density, which ASAP7 states no limit for.
 * The four-strap grid was not routed, nor checked by the sign-off command's DRC.
+
+Dense top grid
+--------------
+
+The check on the top as built from commit ``881d177``'s flow, with a power run of its own, still read 122.3 mV on VDD and 123.4 mV on VSS.
+We split the worst drop by layer with a second solve (a unit current at the worst node, whose edge currents weigh each resistor's share).
+At slice 3's east corner on VDD, M7 took 49 mV, the slices' M6 pins 38 mV and M8 28 mV, and on VSS M7 57, M6 25, M9 25 and M8 13 mV.
+The 1.6 um M8 and M9 straps every 50 um carry each bump's 20 mA to a single strap a rail, and the M7 straps then spread it over the slice's 42 um.
+VSS had no bump row over the lower slices at all, because the row at y = 6.08 um does not fit on the die.
+
+M8 and M9 carry no signals at the top, so both are now filled about as far as the kit allows:
+
+* Straps of 1.77 um with 1.008 um gaps, under the 2.0 um maximum width of M8 and M9 and the 1.805 um width above which a via needs two cuts, at the 1.0 um spacing of wide wires.
+* M9 runs nine pairs in 50 um, so a strap of the bump's own net lies under the centre of every pad of both rails.
+* M8 runs two VSS straps for each VDD strap, because VSS's outer bump columns stand 40 um from the die's ends and M8 spreads along x.
+* The lowest VDD straps stand at x = 16.08 um (M9) and y = 8.08 um (M8), so the lattice of ``scripts/bumps.py`` places 14 by 7 VDD and 13 by 7 VSS bumps, at the same 50 um pitch, 25 um offset and 16 um pads.
+* M7 straps run at the core pitch (5.4 um a rail). At twice that pitch the slices' M6 pins end up to 7.8 um beyond their last via, where the queue banks draw most, and the check read 19.4 and 22.7 mV.
+
+The routed top of commit ``ae2af7f`` (build ``irgrid2``), with its own power run, reads::
+
+   VDD: worst 12.09 mV (1.727%) at u_slice0 (5.704, 327.937)
+   VDD: top 1.727% and mcr_slice 0.525% (3.67 mV) add to 2.251% of 3%  pass
+   VSS: worst 13.25 mV (1.893%) at u_slice2 (4.424, 13.527)
+   VSS: top 1.893% and mcr_slice 0.504% (3.53 mV) add to 2.397% of 3%  pass
+   ir top: PASS
+
+============================  ========================  ====================
+figure (VDD / VSS)            ``881d177``               ``ae2af7f``
+============================  ========================  ====================
+worst at the slices (mV)      122.3 / 123.4             12.1 / 13.3
+slices' worst, by slice (mV)  66.1-122.3 / 110.4-123.4  7.8-12.1 / 10.6-13.3
+table macro, west end (mV)    14.3 / 27.8               2.1 / 2.9
+table macro, east end (mV)    23.3 / 13.2               1.6 / 2.8
+worst cell (mV)               108.3 / 113.1             8.6 / 9.8
+cells over 2%                 3,912 / 4,561             0 / 0
+mean cell drop (mV)           13.3 / 18.4               1.7 / 1.5
+with the slice's own drop     17.99% / 18.14%           2.25% / 2.40%
+bumps                         91 / 78                   98 / 91
+feed points                   715 / 650                 2,419 / 2,418
+============================  ========================  ====================
+
+Of the 13.3 mV at the VSS worst point, M8 takes 5.9, M9 3.4, the slices' M6 pins 2.0 and M7 1.5 mV.
+
+The detailed route left no marker, and after repair the global route had the same few edges over their adjusted capacity as before (47 edges by 48 tracks, against 48 by 49), all with free tracks.
+The M7 straps now cover 20% of M7 against 10%, which takes 15% of its routing resources, and signals still use 2.7% of what is left.
+At the ECO stage setup at SS moved from +0.06 to +0.11 ps, and hold at FF from +3.87 to +1.03 ps (``egr2_req_port[14]`` into ``u_slice2``).
+The ``[power]`` sources of ``signoff/mcr_top.toml`` were written anew from ``scripts/bumps.py`` on this DEF.
+
+The seventh row of each rail puts the lowest VDD pads 0.08 um from the die's lower edge and the highest VSS pads on its upper edge.
+With 2 um kept clear, VSS keeps only six rows and the check reads 23.4 mV (3.34%) on VSS.
+
+Not checked here:
+
+* The sign-off command's DRC, LVS and IR check on this layout, and whether the package allows pads at the die's edge.
+* The new via arrays on V7 and V8 against the deck's via rules, beyond what the router checks.
