@@ -10,9 +10,10 @@ Chip integration sees only ``mcr_top``.
 The slice abstract matters to whoever builds or times the top, and these notes cover both.
 
 The block has one clock, ``clk``, one synchronous reset, ``rst_n``, and no asynchronous input.
-Every port is registered at the edge, with three exceptions at the top: the egress pass-throughs, which have one buffer and no register, ``rsp_ready`` into the response load enable, and ``rst_n`` into the ``job_ready`` register.
+Every port is registered at the edge, with three exceptions at the top: the egress pass-throughs, which have buffers and no register, ``rsp_ready`` into the response load enable, and ``rst_n`` into the ``job_ready`` register.
 
-Unless a figure names another run, the layout figures below are read from the routed levels of commit ``b01678e``'s flow, whose slice has the same layout as that of ``85110ed``.
+Unless a figure names another run, the layout figures below are read from the routed levels of the build of commit ``14442fc``'s flow.
+Its slice has the same layout as that of commit ``30b1a9f``'s flow.
 
 Views
 -----
@@ -53,7 +54,7 @@ u_slice3    346.032, 5.4     MX           south-east
 ==========  ===============  ===========  ==================================================
 
 The slices of a half are 9.93 um apart.
-The 5.4 um strip between each slice's egress edge and the die edge holds the top's egress port buffers (``BUFx4_ASAP7_75t_L``), one beside each pin.
+The 5.4 um strip between each slice's egress edge and the die edge holds the top's egress port buffers (``BUFx4_ASAP7_75t_SL``), one beside each pin.
 
 The top has 1,634 signal pins and no supply pin (see `Power`_).
 West and east pins stand at a 0.576 um pitch on M4, centred on the band's centre line.
@@ -164,6 +165,7 @@ The corners are chosen by the flow and the sign-off configuration, not by the SD
 The clock tree is held to 80 ps of slew at every corner.
 Sign-off allows 60 ps at clock pins at the typical corner, and slews at SS run about 1.5 times those at TT, so a tree that meets 80 ps at SS passes there.
 Because the SDC sets this limit, the project measures it on the final layout at every pin of the tree.
+On the build of commit ``14442fc``'s flow ``make clock-check`` reads at most 69.8 ps in the slice and 59.9 ps at the top, both at SS.
 
 Clock lead
 ----------
@@ -176,37 +178,46 @@ The clock-tree stage builds the lead as follows.
 
 * The slices' and the table macros' clock pins are taken off ``clk`` before the register tree is built, so that the tree balances the registers alone.
 * Each of the two groups then gets a branch of its own, built by the tree builder from a root buffer beside the clock pin.
-* The slices' lead is their insertion at SS, as the slice's abstract stage measured it without port drivers, plus ``block_lead_margin`` from the top's settings.
-* Pad buffers (``clock_pad_buffer``) delay the register tree behind its root until every branch can lead by its amount, and then delay each branch to its own lead. Arrivals are mean arrivals at SS, and the pads stop within half a buffer's delay of the aim.
+* The slices' lead is their insertion at SS, as the slice's abstract stage measured it without port drivers, plus ``block_lead_margin`` from the top's settings, which is 0.
+* Pad buffers (``clock_pad_buffer``, ``BUFx2_ASAP7_75t_SL``) delay the register tree behind its root until every branch can lead by its amount, and then delay each branch to its own lead. Arrivals are mean arrivals at SS, and the pads stop within half a buffer's delay of the aim.
 * The pads and branch roots are marked dont_touch, so that timing repair keeps them.
 
 The offset is made of cells, so that it follows the slice's cells from SS to FF.
-The slice branch also carries about 280 um of wire, which slows less than cells at FF, and each picosecond of lead at SS gained only about 0.65 ps at FF (run record "Clock tree and first route of the top").
-The lead margin pays for that wire.
+The pads are SLVT like the slice's own tree, because LVT pads slowed more from FF to SS and left the slices' registers 13 ps late at FF even with 20 ps of margin (run record "Closing the egress interface at both levels").
 What is left at FF is carried as the hold allowance on every slice input (see `Slice budgets`_).
 
-The table gives the lead as built and measured on the final build (run record "The top on the clean slice, with a new slice clock lead", commit ``b01678e``'s flow).
-The slice's insertion comes from its abstract stage, the arrivals from ``make flat-timing`` with both levels' extracted wires, and the last but one row from the top's own clock report.
+The pads are sized from placement estimates, and the routed lead comes out up to 20 ps apart between builds.
+On the build of commit ``14442fc``'s flow the clock-tree stage left the slices' registers 0.4 to 0.7 ps late at SS, and after routing they were 15 to 18 ps early.
+The top's ECO stage therefore measures the slices' register offset again on the extracted routed database, as the mean over the four slices of the pin's arrival plus the slice's insertion less the top's mean register arrival.
+If the offset at SS lies outside the window ``eco_block_offset`` (-20 to -2 ps), the stage pads it back one SLVT buffer at a time (about 13 ps at SS and 8 ps at FF), in front of the slice branch where the slices are early and in front of the register tree where they are late.
+The window covers the offsets at which top and flat timing met setup and hold on earlier builds.
+On that build the stage measured -16.4 ps at SS and -2.8 ps at FF, and added no pad.
+
+The table gives the lead as built and measured on the same build.
+The slice's insertion comes from its abstract stage, the pin lead from the top's ECO clock report, and the flat rows from ``make flat-timing`` with both levels' extracted wires.
 
 ====================================================  ==============  ==============
 figure                                                SS (ps)         FF (ps)
 ====================================================  ==============  ==============
-slice insertion, abstract stage, no port driver       241.6           153.7
-lead margin, ``block_lead_margin``                    20
-lead aimed at each slice pin                          261.6
-pad cell ``BUFx2_ASAP7_75t_L``, ``clock_pad_buffer``
-slice insertion under the top, flat                   247.6           157.2
-top registers, mean arrival, flat                     577.7           353.1
-slice registers late against the top's, flat          -27 to -21      12.7 to 13.7
-the same, the top's clock report                      -34 to -27      8.8 to 9.8
+slice insertion, abstract stage, no port driver       257.2           161.5
+lead margin, ``block_lead_margin``                    0
+lead aimed at each slice pin                          257.2
+slice pin lead, routed                                271.8 to 275.4  163.1 to 165.2
+slice insertion under the top, flat                   262.2           164.3
+top registers, mean arrival, flat                     561.7           362.3
+slice registers late against the top's, flat          -12.9 to -9.3   -0.5 to +1.5
+the same, the top's ECO stage                         -18.2 to -14.6  -3.7 to -1.6
+the same, ``make clock-check``                        -5.7 to -2.1    +1.8 to +3.8
 hold allowance on slice inputs                                        20
 ====================================================  ==============  ==============
 
 A negative figure means that the slices' registers see the clock first.
-The slices' registers are early at SS, which the egress strip's setup pays, and late at FF within the allowance, although some egress request inputs still hold short of it in flat timing (see `Against the first set`_).
-The spread between builds is about 12 ps at SS, as the same record shows.
+The three offset rows differ in the slice insertion that they add to the pin's arrival.
+The ECO stage takes the abstract stage's figure, the clock check the slice's own clock check with its port driver (269.7 ps at SS), and flat timing reads the slices' registers themselves.
+In flat timing the slices' registers are 9 to 13 ps early at SS, which the egress strip's setup pays, and within 1.5 ps of the top's at FF, well inside the allowance.
 
 The table macros' clock pins are led by 100 ps at SS in the same way (``clock_leads``), to cover the macros' 50 ps hold, as derived in the design plan (section Macro clock tap).
+As routed they lead by 122.5 to 124.6 ps at SS and 77.0 to 78.9 ps at FF (``make clock-check``).
 
 Constraint set
 --------------
@@ -227,12 +238,12 @@ An SDC sources its neighbours from its own folder, so it must be read where it s
 The port files also source the sign-off command's own procedures for port delays, so synthesis and timing must run where that command is installed.
 All times are in ps and all loads in fF.
 
-The second budget set will go into ``mcr_slice_budget_second.tcl``, with the same names, and ``mcr_slice_ports.tcl`` will source it in place of the first.
-The first set stays in the repository.
+``mcr_slice_ports.tcl`` sources the first budget set, which is the only one (see `Second budget set`_).
 
 Port delays count from the mean clock arrival at the level's own registers.
 Before the clock tree that is the clock's ideal edge.
 After the tree the flow sets ``clock_tree_built`` to 1 and reads the SDC again, and the delays then count from the register whose arrival lies nearest the mean at every corner (a ``-reference_pin``).
+The route and ECO stages read it once more after their wires are estimated or extracted, because a reference picked before any parasitics sat up to 20 ps off the routed mean.
 The same files serve both readings, and the clocks are propagated in the second.
 
 Three Tcl variables change how the files read.
@@ -275,7 +286,7 @@ Slice budgets
 -------------
 
 The slice budgets belong to the project.
-They are set once before the first hardening, measured in flat timing of both routed levels, and set a second time by the rebudget.
+They were set once before the first hardening and measured in flat timing of both routed levels, and the rebudget that was to set them a second time was not made.
 
 First budget set
 ~~~~~~~~~~~~~~~~
@@ -296,7 +307,7 @@ The band inputs are ``rst_n``, ``job_valid``, ``job_map``, ``job_desc``, the ``r
 
 In ``shift`` the same fractions apply to the 10 ns period, which gives the scan ports 4 ns each way.
 
-An egress signal crosses the top's strip between the top pin and the slice pin, through one port buffer.
+An egress signal crosses the top's strip between the top pin and the slice pin, through a port buffer and the hold buffers that repair adds.
 The top pin has 65%, so the strip gets the difference between the slice's budget and 65%.
 
 ================================================  ===============  ===============
@@ -321,36 +332,97 @@ The slice gets the larger share because its band-side inputs fan out to the job 
 The ``-min`` of -20 ps on every input is the hold allowance.
 Part of the slice's tree is wire, which does not speed up at FF while the top's cell-built lead does, so the slice's registers may capture after the top's.
 The plan estimated 18 ps, and we carry 20 ps.
-The egress inputs take the same allowance, because their data also comes from the top's side of the offset and passes only one buffer there.
+The egress inputs take the same allowance, because their data also comes from the top's side of the offset and passes only a port buffer and at most one hold buffer there.
 Outputs need none, since a late slice clock moves their data away from the top's hold edge.
 
 Against the first set
 ~~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the final build (``make flat-timing`` on commit ``b01678e``'s flow, run record "The top on the clean slice, with a new slice clock lead") measures the share of the period that each slice port spends outside the slice, counted from the mean clock at that slice's registers.
+Flat timing of the build of commit ``14442fc``'s flow (``make flat-timing``) measures the share of the period that each slice port spends outside the slice, counted from the mean clock at that slice's registers.
 The table gives the range over the four instances of the worst port in each group, in ``func``.
 
 ===============  ======  ==================  ===================  ============================
 group            budget  share at SS         worst margin at SS   hold at FF, above allowance
 ===============  ======  ==================  ===================  ============================
-egress inputs    75%     81.0% to 81.6%      -60.2 ps             -2.6 to -1.7 ps
-egress outputs   75%     84.4% to 85.0%      -90.8 ps
-band inputs      40%     54.8% to 61.1%      -191.8 ps            +34.0 ps or more
-band outputs     40%     27.7% to 47.0%      -63.8 ps
+egress inputs    75%     76.4% to 77.1%      -19.0 ps             +7.7 to +10.0 ps
+egress outputs   75%     80.2% to 80.8%      -52.5 ps
+band inputs      40%     53.7% to 58.1%      -164.9 ps            +44.4 ps or more
+band outputs     40%     32.1% to 48.2%      -74.7 ps
 ===============  ======  ==================  ===================  ============================
 
-Each group is over for a reason of its own, which the second set has to answer.
+* The egress inputs are over mostly because the slices' registers run 9 to 13 ps early at SS against the top's (see `Clock lead`_), which the strip pays.
+* The egress outputs are over because the top's repair puts one to four hold buffers behind each port buffer for hold at FF, which cost setup at SS.
+* 59 to 73 of the 140 band inputs of each slice are over, the worst on ``job_map``. Their slice side is a pin register, so the excess is time that the top's side takes.
+* Of the band outputs only three of ``u_slice1`` are over, the worst ``job_credit``.
+* Of the scan ports, ``scan_out[5]`` of ``u_slice3`` is over in ``func`` (43.9%), and the eight ``scan_in`` of ``u_slice0`` in ``shift`` (49.9%), since they come from the top's own ``scan_in`` ports, whose budget is already 45%.
 
-* The egress inputs are over because the slices' registers run early at SS against the top's (see `Clock lead`_), which the strip pays.
-* The egress outputs are over because the top pads every one of them with hold buffers for FF as it leaves its slice, and pays for it at SS.
-* About half of the band inputs (``job_map``) are over. Their slice side is a pin register, so the excess is time that the top's side takes, and they still pass flat setup.
-* Of the band outputs only ``job_credit`` of ``u_slice1`` is over.
-* At FF, 7 to 10 egress request inputs of each slice change up to 2.6 ps earlier than the allowance.
+Flat slack is nonetheless positive in all four contexts.
+
+=========  ===============  ==============
+context    setup (ps)       hold (ps)
+=========  ===============  ==============
+func, SS   +0.76            +31.62
+func, FF   +110.23          +12.78
+shift, SS  +3,182.61        +31.62
+shift, FF  +3,292.08        +12.78
+=========  ===============  ==============
+
+The worst setup path is ``egr1_req_valid[0]`` into ``u_slice1``'s request register, and the worst hold path a scan link inside ``u_slice0``.
 
 Second budget set
 ~~~~~~~~~~~~~~~~~
 
-The second set is derived in the design plan, in its section on the rebudget (section Slice budgets).
+No second set was made, and the first set stays in force.
+A second set would have to give the top's side what flat timing measures outside the slice, up to 77.1% of the cycle on the egress inputs and 80.8% on the egress outputs against 75%, and 58.1% on the band inputs against 40%.
+The slice's own checks leave under 1 ps on the egress inputs and about 10 ps on the egress outputs to give, against the 19 and 53 ps that such a set would take from them.
+The misses stay open under ``flat_budget`` in the pending list.
+
+Egress timing on the routed levels
+----------------------------------
+
+Both levels close the egress interface on their routed databases.
+The ECO stage extracts the wires, reads the constraints again and repairs setup and hold, and then takes the steps below before it routes the nets that changed.
+The cells that these steps add or swap are all SLVT, because an SLVT buffer keeps about 0.65 of its SS delay at FF where an RVT one keeps under half, so an SLVT chain meets hold at FF with less delay at SS.
+
+=====  ===============================================================  ================================
+level  step                                                             build of ``14442fc``'s flow
+=====  ===============================================================  ================================
+slice  the egress request registers become ``SDFHx1_ASAP7_75t_SL``,     32 registers
+       with 10 ps less setup at SS for 1 ps more hold at FF
+slice  every buffer in front of their data pins becomes SLVT            65 buffers
+slice  each endpoint within 5 ps of a hold miss takes up to four        30 buffers on 25 request inputs
+       ``BUFx2_ASAP7_75t_SL`` at its data pin, while its setup at SS
+       stays at 17 ps or more
+top    every buffer between a slice's egress pins and the top's ports   1,482 buffers
+       becomes SLVT
+top    each endpoint within 5 ps of a hold miss takes one such buffer   none
+top    the slices' register offset is checked against its window        -16.4 ps at SS, no pad
+       (see `Clock lead`_)
+=====  ===============================================================  ================================
+
+The request registers also hang on a clock branch of their own in the slice, padded to lead the other registers by 20 ps at SS (``early_registers``), and the top's egress port buffers are SLVT from the floorplan on.
+
+=============================  ===============  ==============
+result                         setup at SS      hold at FF
+=============================  ===============  ==============
+slice, ECO stage               +0.47 ps         +5.34 ps
+slice, whole sign-off run      +0.44 ps         +2.1 ps
+top, ECO stage                 +0.81 ps         +14.26 ps
+flat timing, ``func``          +0.76 ps         +12.78 ps
+=============================  ===============  ==============
+
+The slice's whole sign-off run, on the same layout from commit ``30b1a9f``'s flow, ended in SIGNOFF PASS with hold at +12.2 ps at TT, an IR drop of 0.53% and 84.36 mW.
+The top's whole sign-off run of this build is recorded in runs/egress_chains.rst.
+
+The SLVT share of the cells, without taps and fill, may be at most 32% at each level (design plan, section Sign-off and own checks).
+The floorplan check measures it after placement only, so the top's final share is close to the limit with no check holding it there.
+
+=====  ================================  ================================
+level  after placement                   final netlist
+=====  ================================  ================================
+slice  17.4% (7,434 of 42,841 cells)     24.1% (11,404 of 47,324 cells)
+top    18.7% (4,458 of 23,873 cells)     29.6% (8,992 of 30,385 cells)
+=====  ================================  ================================
 
 Drivers and loads
 -----------------
@@ -405,18 +477,23 @@ M5     vertical    straps 0.12, spacing 0.072, pitch 5.4,       the same, at pit
                    at pitch 1.08 over each queue macro          none over the slices
 M6     horizontal  straps 0.288, spacing 0.096, pitch 5.4,      the same in the band, none over the slices
                    the supply pins
-M7     vertical                                                 straps 0.544, spacing 0.544, pitch 10.8, across the
+M7     vertical                                                 straps 0.544, spacing 0.544, pitch 5.4, across the
                                                                 whole die, with vias onto the slices' M6
-M8     horizontal                                               straps 1.6, pitch 50, VDD at y = 31.08 + 50k,
-                                                                VSS 25 um lower (7 each)
-M9     vertical                                                 straps 1.6, pitch 50, VDD at x = 31.08 + 50k (13),
-                                                                VSS 25 um to the left (14)
+M8     horizontal                                               straps 1.77, spacing 1.008, VDD at y = 8.08 + 8.334k,
+                                                                two VSS straps 2.778 and 5.556 um below each
+M9     vertical                                                 straps 1.77, spacing 1.008, pitch 5.556, VDD at
+                                                                x = 16.08 + 5.556k, VSS 2.778 um to the left
 =====  ==========  ===========================================  ======================================================
 
 The slice's supply pins are its eight VDD and eight VSS straps on M6, 0.288 um wide and running from x = 1.08 to 333.882 um.
 In R0 their centre lines are at y = 1.977 + 5.4k um for VDD and 1.593 + 5.4k um for VSS (k = 0 to 7).
 The top reaches them from every M7 strap that crosses the slice, with the cuts at a 0.078 um pitch.
 The macros' denser M5 straps carry their estimated power (3 mW a queue macro on 281 um2, 8 mW a table macro).
+
+M8 and M9 carry no signal at the top, so they are filled about as far as the kit allows.
+Their straps stay under 1.805 um, above which a via needs two cuts.
+M9 repeats nine times in 50 um, so a strap of the bump's own rail runs under the centre of every pad.
+M8 has two VSS straps for each VDD strap, because VSS's outer bump columns stand 40 um from the die's ends and M8 spreads their current along x.
 
 The top has no supply pin in its DEF.
 Its supply is meant to enter through package bumps onto its M9 straps, as the bump model below assumes.
@@ -425,21 +502,23 @@ Bump feed
 ~~~~~~~~~
 
 ``scripts/bumps.py`` writes the feed points of the top's sign-off configuration from the routed top's DEF.
-Each rail has bumps at a 50 um pitch on the crossings of its own M8 and M9 straps, with VSS offset 25 um from VDD in both directions.
+The bump array takes its origin from the lowest VDD straps of M9 (x) and M8 (y).
+Each rail has bumps at a 50 um pitch, with VSS offset 25 um from VDD in both directions.
 A bump is a 16 um pad, and it is kept only where the pad lies inside the die.
-It is fed at points 2 um apart along the M9 strap under its pad, nine points where the strap crosses the whole pad and five where the strap ends under it.
+It is fed at points 2 um apart along every M9 strap of its rail under the pad.
 
-====  =====  =====  ===========  ================================
+====  =====  =====  ===========  ====================================
 rail  bumps  array  feed points  sites (um)
-====  =====  =====  ===========  ================================
-VDD   91     13x7   715          x and y = 31.08 + 50k
-VSS   78     13x6   650          x and y = 56.08 + 50k
-====  =====  =====  ===========  ================================
+====  =====  =====  ===========  ====================================
+VDD   98     14x7   2,419        x = 16.08 + 50k, y = 8.08 + 50k
+VSS   91     13x7   2,418        x = 41.08 + 50k, y = 33.08 + 50k
+====  =====  =====  ===========  ====================================
 
-The VSS column and row at 6.08 um and the VDD column at 681.08 um would put their pads across the die's edge, so they have no bump.
+The lowest VDD pads stand 0.08 um above the die's lower edge and the highest VSS pads reach its upper edge, so the package must allow pads at the die's edge.
+With 2 um kept clear, VSS keeps only six rows, and the top's own IR check then reads 3.34% on VSS (run record "Own IR check of the top", section Dense top grid).
 The IR figures below hold only for this feed, and a package that feeds the block otherwise must be analysed again.
-The counts are those of the run record "First IR drop at both levels" (commit ``3c9a7eb``'s flow), and the script gives the same on the final build.
-It must be run again whenever the die or the grid changes.
+The counts are those of commit ``ae2af7f``'s routed top, whose power grid the build of commit ``14442fc``'s flow repeats.
+The script must be run again whenever the die or the grid changes.
 
 IR drop
 ~~~~~~~
@@ -450,15 +529,18 @@ The split is set once from the measured drops, and a new split changes both leve
 =========  ======  ==========  ================================================================
 level      share   at 0.7 V    measured
 =========  ======  ==========  ================================================================
-slice      1.0%    7 mV        0.77% (5.4 mV), whole sign-off run of ``85110ed``'s slice
-top        2.0%    14 mV       24.6% VDD and 33.8% VSS in the sign-off check, which puts each
-                               slice's current into the grid at one node (commit ``b01678e``)
-sum        3.0%    21 mV       not yet measured with the slices' current spread over their pins
+slice      1.0%    7 mV        0.53% VDD (3.7 mV) and 0.51% VSS (3.5 mV), the slice's whole
+                               sign-off run
+top        2.0%    14 mV       1.73% VDD (12.1 mV) and 1.89% VSS (13.3 mV), ``make ir-top`` on
+                               commit ``ae2af7f``'s build
+sum        3.0%    21 mV       2.25% VDD and 2.40% VSS, the same check with the slice's drop
 =========  ======  ==========  ================================================================
 
-The slice figure is from the run record "Whole sign-off runs of the clean slice" and the top's from "First whole sign-off runs of the top".
-The first IR run also found the table macros at the band's two ends at 19.3 mV (VDD) and 20.1 mV (VSS), beyond the last bump column of their rail (commit ``3c9a7eb``'s flow).
-Both levels take their power from the bench's ``workload`` run at TT (84.4 mW a slice and 526.1 mW for the block), which rests on the macros' estimates (see `Estimates`_).
+The sign-off command's IR check at the top puts each slice's whole current into the grid at a single node, which reads far over the share and does not stand for the layout.
+``make ir-top`` stands in for it (run record "Own IR check of the top", section Dense top grid).
+It spreads each slice's current over the slice's M6 supply pins as the slice's own run fed them, and fails over 2.0% at the top or 3.0% with the slice's drop.
+On the same build no cell of the top drops more than 2%, and the table macros at the band's ends drop under 3 mV.
+Both levels take their power from the bench's ``workload`` run at TT (84.36 mW a slice in its whole sign-off run, and 526.1 mW for the block in the own check of commit ``ae2af7f``'s build), which rests on the macros' estimates (see `Estimates`_).
 
 Blockages and routing layers
 ----------------------------
@@ -530,7 +612,7 @@ chain     slice segments        top's own   length  inverts
 7         4 x 782               531         3,659   yes
 ========  ====================  ==========  ======  ========
 
-The lengths are traced by ``scripts/scan_chains.py`` from the routed netlists of commit ``b01678e``'s flow, and ``make scan-shift`` shifts a pattern through all sixteen chains of the two levels.
+The lengths are traced by ``scripts/scan_chains.py`` from the routed netlists of the build of commit ``14442fc``'s flow, and ``make scan-shift`` shifts a pattern through all sixteen chains of the two levels.
 The slice holds 6,249 scan flops and the top 4,243 of its own, 29,239 in all.
 A full load takes 3,659 shift cycles, 36.6 us at 10 ns.
 
@@ -551,5 +633,11 @@ The items below rest on those views or on our own models, so their figures are e
 Status
 ------
 
-Both levels are routed to GDS and have had whole sign-off runs, which ended in SIGNOFF OPEN (run records "Whole sign-off runs of the clean slice" and "First whole sign-off runs of the top").
-The open items that bear on integration are the egress timing at both levels, which the second budget set addresses, and the top's IR drop with the slices' current spread over their supply pins.
+Both levels of the build of commit ``14442fc``'s flow are routed to GDS.
+The slice's whole sign-off run on its layout ended in SIGNOFF PASS, and the top's run is recorded beside it (see `Egress timing on the routed levels`_).
+
+The open items that bear on integration are these.
+
+* Flat timing measures the egress ports, about half the band inputs and some scan ports over the first budgets, which stay in force (see `Second budget set`_). Flat slack is positive at both corners in both modes.
+* The sign-off command's IR check at the top loads each slice at one node, and the own check stands in for it. Its figure is that of commit ``ae2af7f``'s build.
+* The bump array needs pads at the die's edge (see `Bump feed`_).
