@@ -55,6 +55,16 @@ proc report_lines {kind text} {
   return $count
 }
 
+# PARASITICS
+# The wires come before the constraints, since the port budgets count from
+# the register nearest the mean clock arrival as the constraints find it.
+source $platform/setRC.tcl
+if {$routed} {
+  extract_timing_parasitics $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS
 if {$routed} {
   set ::clock_tree_built 1
@@ -73,12 +83,6 @@ foreach line [split $text "\n"] {
   }
 }
 puts $report "sdc_messages $count"
-source $platform/setRC.tcl
-if {$routed} {
-  extract_timing_parasitics $platform/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
 
 # UNCONSTRAINED ENDPOINTS
 sta::redirect_string_begin
