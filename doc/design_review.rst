@@ -7,7 +7,7 @@ The plan was then fixed.
 Findings R1 to R12 come from that review.
 D1 to D3 come from a second review of the fixed plan, and D4 and D5 were found while the interface specification was written.
 
-The status column gives the state at the commit of this table.
+The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
 D6 was found by the router's estimate after the first six-lane placement.
 
@@ -92,7 +92,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The count is pipelined, because its latency is free.
        Each bank group registers partial counts, and the final sum is registered at the east edge.
      - placed timing at SS on the count path
-     - met after routing: every setup miss of the routed top is on the egress pass-throughs (runs/top_slice_lead.rst)
+     - met after routing: the top's whole sign-off run of the build of commit ``14442fc``'s flow passes setup at SS (runs/egress_chains.rst)
    * - R9
      - The egress strip gets 45 ps.
        At 65% at the top pin and 70% at the slice pin, the top's port buffer, up to 10 um of wire and the clock offset between the slice's registers and the top's mean arrival share about 45 ps.
@@ -100,7 +100,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's first egress budget is 75% in and out, which gives the strip 91 ps and leaves the slice 200 ps.
      - flat timing of every egress port in the four instances at SS and FF
-     - open: flat timing of the routed levels (``make flat-timing``, commit ``b01678e``'s flow) has the egress request inputs using 81% of the period outside the slice against 75% and the egress outputs 85%, with setup misses of up to 14.7 ps at SS; the rebudget is next
+     - open: flat timing of the build of commit ``14442fc``'s flow meets setup (+0.8 ps at SS) and hold (+12.8 ps at FF) in all four instances, with the strip's buffers moved to SLVT, but the egress inputs use up to 77.1% of the period outside the slice and the outputs 80.8%, against 75%; the slice's own checks leave under 1 ps and about 10 ps to give, so no second budget set was made (runs/egress_chains.rst)
    * - R10
      - The IR split cannot close as planned.
        Sixteen table macros at 8 mW put about 2.3 W/mm2 on the macro row, and with one feed point per bump the top alone was estimated at about 4% of drop against its 2.0%.
@@ -110,7 +110,7 @@ D6 was found by the router's estimate after the first six-lane placement.
        Extra straps run over the table macros and a denser M5 grid over each queue bank.
        The split between the levels is set once from the first IR runs, with the sum kept at 3%.
      - sign-off's IR check at both levels at the first full pass, with the project's sum of the two
-     - open: the slice drops 0.54% of its 1.0%; the top's drop is far over its 2.0% where the check puts each slice's current into the top's grid (runs/ir_first.rst), so the split is not yet set
+     - fixed in the project's own check: the slice drops 0.53% of its 1.0%, and with M7 straps at the core pitch, dense M8 and M9 meshes and seven bump rows a rail the top drops 1.73% on VDD and 1.89% on VSS with each slice's current spread over its pins (``make ir-top``, runs/ir_top_own.rst); the split stays 1.0% and 2.0%; the sign-off command's IR check puts each slice's current at one node and stays pending
    * - R11
      - Clock compensation holds at one corner only.
        With about 300 ps of slice insertion and about 230 ps of trunk to slice 1, the top pads its registers to about 530 ps.
@@ -119,7 +119,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
      - flat hold at FF in the four instances
-     - partly fixed: the slice's tree is about 245 ps, longer than planned, and the top leads each slice pin by 20 ps more than its insertion for the wire of its branch; in the final build the slices' registers are 12.7 to 13.7 ps late at FF and 21 to 27 ps early at SS, and flat hold at FF misses by up to 13.8 ps on 112 egress request inputs and on no ``job_map`` input (runs/top_slice_lead.rst)
+     - partly fixed: the slice's tree is 262 ps at SS, longer than planned; the top's pads are SLVT like the slices' trees, and its ECO stage keeps the slices' registers between -20 and -2 ps of the top's at SS; in the build of commit ``14442fc``'s flow they are 9.3 to 12.9 ps early at SS and within 1.5 ps at FF, and flat hold at FF passes by 12.8 ps (runs/egress_chains.rst)
    * - R12
      - The size ceiling does not protect the machine.
        The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).

@@ -153,3 +153,16 @@ Not checked here:
 
 * The sign-off command's DRC, LVS and IR check on this layout, and whether the package allows pads at the die's edge.
 * The new via arrays on V7 and V8 against the deck's via rules, beyond what the router checks.
+
+On the build of commit ``14442fc``'s flow
+-----------------------------------------
+
+The top of commit ``14442fc``'s flow (build ``e10``, the dense grid with the ECO stage's SLVT strips) has the same power wiring, and was checked with the power of its own whole sign-off run and the slice's whole run of the same build::
+
+   VDD: worst 12.09 mV (1.727%) at u_slice0 (5.704, 327.937)
+   VDD: top 1.727% and mcr_slice 0.533% (3.73 mV) add to 2.260% of 3%  pass
+   VSS: worst 13.26 mV (1.894%) at u_slice2 (4.424, 13.527)
+   VSS: top 1.894% and mcr_slice 0.506% (3.54 mV) add to 2.400% of 3%  pass
+   ir top: PASS
+
+No cell of the 30,385 drops more than 2%, and the table macros drop 1.6 to 2.9 mV.
