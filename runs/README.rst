@@ -37,6 +37,8 @@ Top on the clean slice         top    6      place  +48.7     0          +29.3  
 Top on the clean slice         top    6      route  -26.0     -18,701.5  -15.9  --        0      4,098       32,177  --
 Top on the clean slice         top    6      place  +70.3     0          +31.0  0         --     3,856       24,570  3.3%
 Top on the clean slice         top    6      route  -15.3     -449.2     -13.9  --        0      3,855       29,208  --
+SLVT input chains              slice  6      route  +0.5      0          +5.3   --        0      6,364       47,324  65%
+SLVT input chains              top    6      route  +0.8      0          +14.3  --        0      3,969       30,385  --
 =============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
@@ -49,7 +51,7 @@ The first slice route stopped before it wrote any timing, at the filler step.
 The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
 runs/signoff.csv is generated: the sign-off command writes each level's main figures there with ``--record``, and later whole runs compare their figures with it.
-The rows now come from the slice's second whole run and the top's second (runs/slice_signoff_second.rst, runs/top_signoff_first.rst).
+The rows now come from the whole runs of both levels on the build of commit ``14442fc``'s flow (runs/egress_chains.rst).
 
 Records
 -------
@@ -68,3 +70,4 @@ Records
 * Whole sign-off runs of the clean slice (runs/slice_signoff_second.rst): SIGNOFF OPEN with 27 checks passed and hold open on the egress request inputs, the port buffers that the first of the three runs found missing, and runs/signoff.csv.
 * First whole sign-off runs of the top (runs/top_signoff_first.rst): the slice 0 scan inputs that the chain order left on the chains' tails, the new order, and SIGNOFF OPEN with 26 checks passed and slack, IR and levels open.
 * Closing the egress interface at both levels: the budgets' reference pin read after the wires, SLVT clock pads, early request registers and repair on the routed databases (builds e1 to e5), and the slice's whole sign-off run on that flow.
+* SLVT input chains, the slice's sign-off and the top on the dense grid (runs/egress_chains.rst): SLVT request registers and input chains with per-endpoint hold buffers in the slice, SLVT egress strips and a clock-lead window at the top, the slice at SIGNOFF PASS, and the top SIGNOFF OPEN on the tool's lumped IR check alone.

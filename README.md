@@ -12,29 +12,31 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 
 ## Status
 
-The design is **not signed off**.
-Both levels are routed to GDS with no router marker.
-The current flow (commit `c0bd958`) reads the budgets' reference pin after the wires are known, pads both levels' clocks with SLVT buffers, clocks the slice's request registers early and repairs timing on the routed databases (runs/egress_closure.rst).
-On its build the flow reads slack of +0.3/+0.1 ps (slice) and +0.1/+3.9 ps (top), setup at SS over hold at FF, and flat timing -0.4/+2.7 ps.
-The slice's whole sign-off run of that build passed 28 checks and failed only slack, hold -3.9 ps at FF on 9 request inputs; the top has had no whole run of this build, and its last whole run (commit `b01678e`'s build) was SIGNOFF OPEN on slack, IR and levels (runs/top_signoff_first.rst).
+The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
+The figures below come from the build of commit `14442fc`'s flow, which a clean checkout rebuilds exactly (same DEF at both levels), and from the whole sign-off runs of that build (runs/egress_chains.rst).
+
+- `mcr_slice`: SIGNOFF PASS, 28 checks passed. Setup +0.4 ps at SS, hold +2.1 ps at FF, IR drop 0.53%.
+- `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +4.6 ps at SS, hold +6.5 ps at FF, DRC, LVS and levels pass. The IR check puts each slice's whole current at one node and reads 5.77% and 6.27%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
+- Flat timing of both levels passes setup (+0.8 ps at SS) and hold (+12.8 ps at FF) in all four slice contexts, but measures the egress and band ports over the slice's first budgets, and no second budget set was made.
+
 Every known miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
-Rows below name the build their figures come from; paths through the macros rest on their typical-only views and are estimates.
+Paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | `c0bd958` build: slice setup +0.3 ps, hold -3.9 ps at FF on 9 egress request inputs (sign-off); top +0.1 / +3.9 ps (flow, no whole run) | sign-off, runs/egress_closure.rst |
+| clock | 909 ps at SS, hold also at FF | slice +0.4 / +2.1 ps, top +4.6 / +6.5 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/egress_chains.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice first set egress 75%, band side 40% | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | `c0bd958` build: setup -0.4 ps at SS on one request input, hold +2.7 ps at FF; egress inputs up to 78.9%, egress outputs 83.0% and band inputs 58.0% of the cycle outside the slice, over the first budgets (75%, 75%, 40%) | `make flat-timing`, runs/egress_closure.rst |
+| flat timing, four contexts, both corners | every slice port within its budget | slack +0.8 ps at SS and +12.8 ps at FF; egress inputs use up to 77.1%, egress outputs 80.8% and band inputs 58.1% of the cycle outside the slice, over the first budgets (75%, 75%, 40%) | `make flat-timing`, runs/egress_chains.rst |
 | slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | slice 17.4%, top 10.7% after placement | floorplan check |
-| clock-tree slew | the SDC's 80 ps on clock paths | `c0bd958` build: at most 69.9 ps (slice, SS), 62.3 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77%; top 24.6% on VDD and 33.8% on VSS where the check puts each slice's whole current at one node, pending with a `tool:` reason and no own check yet | sign-off `ir`, `make ir-sum` |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 46,649 routed; top 24,570 placed, 29,208 routed | sign-off `size`, runs/README.rst |
+| SLVT share | at most 32% of cells | after placement: slice 17.4%, top 18.7%; routed: slice 24.1%, top 29.6% | floorplan check; routed figures counted from the netlists (runs/egress_chains.rst) |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 69.8 ps (slice, SS), 59.9 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.53%; top 1.73% on VDD and 1.89% on VSS, 2.26% and 2.40% with the slice's drop (own check); the sign-off check reads 5.77% and 6.27% with each slice's current at one node, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 47,324 routed; top 14,951 synthesized, 30,385 routed | sign-off `size`, runs/README.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
 | equivalence | routed netlist equal to the RTL | both levels proved, with `scan_en` held at 0 | `make equiv-slice equiv-top`, sign-off `equiv` |
@@ -50,16 +52,19 @@ Rows below name the build their figures come from; paths through the macros rest
 - Constraints by mode for both levels, with the slice's first budgets.
 - Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels: the slice of the current build fails slack alone (hold at FF), and the top's last run (an earlier build) was SIGNOFF OPEN on the egress timing, IR and the slice's open run.
+- Whole sign-off runs at both levels on the build of commit `14442fc`'s flow: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's lumped IR check alone.
+- Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst).
+- The top's grid: M7 straps at the core pitch, dense M8 and M9 meshes and seven bump rows a rail, within the top's 2.0% in the own IR check, which fails on a bad input in CI's tests.
 - Hand-off views gathered by `make handoff`, which fails on a missing or empty view.
-- Own checks, each seen to fail on a bad input: flat timing (now failing on negative slack and on ports over their budget unless pending), clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
+- Own checks, each seen to fail on a bad input: flat timing (failing on negative slack and on ports over their budget unless pending), the top's IR drop, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
 
 ### Open
 
-- Slack: the slice holds 3.9 ps short at FF on 9 request inputs in its sign-off run, and the top has no whole run of the current build. The egress interface has about 1 ps of total room in flat timing, and the slices' clock offset against the top moves by up to 20 ps between builds (runs/egress_closure.rst).
-- The rebudget (review items R9 and R11): flat timing measures the egress and band ports over the first budgets, and the slice's own checks have no room to take those shares, so no second set was made. The slice's insertion is 257 ps at SS against the plan's 150 ps.
-- The top's IR drop: the sign-off check puts each slice's whole current into the top's grid at one node, which reads 24.6% and 33.8%; an own check that spreads the slices' current over their straps, and the split between the levels (R10), have not landed.
-- Release 1.0 and its runs.
+- The top's sign-off IR check puts each slice's whole current at one node at its centre (5.77% and 6.27%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it.
+- The rebudget (review items R9 and R11): flat timing measures the egress and band ports over the first budgets, while the slice's own checks leave under 1 ps (egress inputs) and about 10 ps (egress outputs) to give, so no second set was made (`flat_budget` in the pending list). The slice's insertion is 262 ps at SS against the plan's 150 ps.
+- Little margin: the slice's hold is 2.1 ps in its sign-off run and the top's setup 4.6 ps, and the top's routed SLVT share is 29.6% of the 32% allowed, which only the placed design is checked against.
+- The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
+- Release 1.0.
 
 ## Building and testing
 
@@ -68,7 +73,7 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone took 20 minutes.
-Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make ir-sum`, and `make signoff` for whole sign-off runs.
+Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make ir-sum`, `make ir-top`, and `make signoff` for whole sign-off runs.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
 Tools the project needs:
