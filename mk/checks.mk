@@ -58,10 +58,25 @@ endef
 $(eval $(call FACT_RULES,slice))
 $(eval $(call FACT_RULES,top))
 
+define ROUTED_FACT_RULES
+.PHONY: facts-routed-$(1)
+facts-routed-$(1):
+	@mkdir -p $$(BUILD)/$(1)/checks
+	@test -f $$(BUILD)/$(1)/final.odb || { echo "no routed database $$(BUILD)/$(1)/final.odb"; exit 1; }
+	LEVEL=$(1) DESIGN=$$(DESIGN_$(1)) IN=$$(BUILD)/$(1)/final.odb OUT=$$(BUILD)/$(1)/checks/routed.json \
+	MACRO_LEFS="$$(MACRO_LEFS_$(1))" \
+	$$(LAYOUT) flow/dump_floorplan.tcl > $$(BUILD)/$(1)/checks/dump_routed.log 2>&1 \
+	  || { tail -20 $$(BUILD)/$(1)/checks/dump_routed.log; exit 1; }
+endef
+
+$(eval $(call ROUTED_FACT_RULES,slice))
+$(eval $(call ROUTED_FACT_RULES,top))
+
 .PHONY: floorplan-check
-floorplan-check: facts-slice facts-top
+floorplan-check: facts-slice facts-top facts-routed-slice facts-routed-top
 	$(PYTHON) scripts/check_floorplan.py --slice $(BUILD)/slice/checks/floorplan.json \
-	  --top $(BUILD)/top/checks/floorplan.json
+	  --top $(BUILD)/top/checks/floorplan.json --slice-routed $(BUILD)/slice/checks/routed.json \
+	  --top-routed $(BUILD)/top/checks/routed.json
 
 # Included early, this file leaves the default goal to the main makefile.
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -67,7 +67,7 @@ The flat run counts it from the registers themselves, and reads -12.9 to -9.3 ps
 ``make clock-check`` passes on ``e10`` with the worst clock slew at 69.8 ps in the slice and 59.9 ps at the top (80 ps limit).
 
 The SLVT share of the final netlists, without fill and taps, is 24.1% in the slice (11,404 of 47,324 cells) and 29.6% at the top (8,992 of 30,385), against 32%.
-The floorplan check measures it after placement only, at 17.4% and 18.7%, so the top's final share is close to the limit and no check holds it there.
+The floorplan check measured it after placement only, at 17.4% and 18.7%, so it now also reads the routed levels and fails either over 32%.
 
 The slice's sign-off runs
 -------------------------

@@ -504,9 +504,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", help="fact file of the slice")
     parser.add_argument("--top", help="fact file of the top")
+    parser.add_argument("--slice-routed", help="fact file of the routed slice, for its SLVT share")
+    parser.add_argument("--top-routed", help="fact file of the routed top, for its SLVT share")
     args = parser.parse_args(argv)
-    if not args.slice and not args.top:
-        parser.error("give --slice, --top or both")
+    if not (args.slice or args.top or args.slice_routed or args.top_routed):
+        parser.error("give at least one fact file")
 
     report = Report()
     levels = []
@@ -533,6 +535,12 @@ def main(argv=None):
             ("SLVT share", slvt_share),
             ("scan chains", top_scan),
         ]))
+    # Repair, hold buffers and the ECO stage's SLVT chains come after
+    # placement, so the share is held on the routed levels too.
+    if args.slice_routed:
+        levels.append(("slice routed", args.slice_routed, [("SLVT share", slvt_share)]))
+    if args.top_routed:
+        levels.append(("top routed", args.top_routed, [("SLVT share", slvt_share)]))
     for level, path, rules in levels:
         try:
             facts = load(path)

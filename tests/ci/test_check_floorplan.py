@@ -261,6 +261,19 @@ def test_doctored_top_fails(tmp_path, capsys, doctor, rule):
     assert f"FAIL  top {rule}:" in out
 
 
+# ROUTED LEVELS
+@pytest.mark.parametrize("level", ["slice", "top"])
+def test_routed_share_passes_and_fails(tmp_path, capsys, level):
+    data = copy.deepcopy(facts(level))
+    path = tmp_path / f"{level}_routed.json"
+    path.write_text(json.dumps(data))
+    assert check_floorplan.main([f"--{level}-routed", str(path)]) == 0
+    slvt_over_share(data)
+    path.write_text(json.dumps(data))
+    assert check_floorplan.main([f"--{level}-routed", str(path)]) == 1
+    assert f"FAIL  {level} routed SLVT share:" in capsys.readouterr().out
+
+
 # UNREADABLE FACTS
 def test_missing_fact_file_fails(tmp_path, capsys):
     assert check_floorplan.main(["--slice", str(tmp_path / "absent.json")]) == 1

@@ -33,7 +33,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 | slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | after placement: slice 17.4%, top 18.7%; routed: slice 24.1%, top 29.6% | floorplan check; routed figures counted from the netlists (runs/egress_chains.rst) |
+| SLVT share | at most 32% of cells | after placement: slice 17.4%, top 18.7%; routed: slice 24.1%, top 29.6% | floorplan check, on the placed and the routed levels |
 | clock-tree slew | the SDC's 80 ps on clock paths | at most 69.8 ps (slice, SS), 59.9 ps (top, SS) | `make clock-check` |
 | static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.53%; top 1.73% on VDD and 1.89% on VSS, 2.26% and 2.40% with the slice's drop (own check); the sign-off check reads 5.77% and 6.27% with each slice's current at one node, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
 | size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 47,324 routed; top 14,951 synthesized, 30,385 routed | sign-off `size`, runs/README.rst |
@@ -62,7 +62,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 - The top's sign-off IR check puts each slice's whole current at one node at its centre (5.77% and 6.27%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it.
 - The rebudget (review items R9 and R11): flat timing measures the egress and band ports over the first budgets, while the slice's own checks leave under 1 ps (egress inputs) and about 10 ps (egress outputs) to give, so no second set was made (`flat_budget` in the pending list). The slice's insertion is 262 ps at SS against the plan's 150 ps.
-- Little margin: the slice's hold is 2.1 ps in its sign-off run and the top's setup 4.6 ps, and the top's routed SLVT share is 29.6% of the 32% allowed, which only the placed design is checked against.
+- Little margin: the slice's hold is 2.1 ps in its sign-off run and the top's setup 4.6 ps, and the top's routed SLVT share is 29.6% of the 32% allowed.
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 - Release 1.0.
 
