@@ -424,21 +424,22 @@ slice registers late by       0         18
 FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
-The routed levels gave these figures (runs/top_slice_lead.rst, flat timing of commit ``b01678e``'s flow):
+The routed levels gave these figures (flat timing of the build of commit ``14442fc``'s flow, runs/egress_chains.rst):
 
 ==================================  ==============  ==============
 measured                            SS (ps)         FF (ps)
 ==================================  ==============  ==============
-slice insertion, without a driver   241.6           153.7
-slice insertion under the top       247.6           157.2
-top registers (mean)                577.7           353.1
-slice registers late by             -27 to -21      12.7 to 13.7
+slice insertion, without a driver   262.2           164.3
+slice clock pin under the top       286.6 to 290.2  197.5 to 199.5
+top registers (mean)                561.7           362.3
+slice registers late by             -12.9 to -9.3   -0.5 to +1.5
 ==================================  ==============  ==============
 
-The slice's tree has 56 clock gates in front of most registers, so it is longer than the estimate.
-The top's slice branch is mostly wire, which slows less than cells at FF, and a lead of the slice's insertion alone left the slices' registers 30 to 35 ps late at FF.
-The top therefore leads each slice pin by the slice's insertion, as the slice's abstract stage measures it without a port driver, and 20 ps more.
-This puts the residue at FF within the 20 ps allowance, and the slices' registers are then early at SS, which the egress strip's setup pays until the rebudget.
+The slice's tree has 56 clock gates in front of most registers, and five SLVT pads that let the macros' branch lead it, so it is longer than the estimate.
+No designed spine was built.
+The top builds its lead from SLVT pads, like the slices' trees, with no margin, so the offset tracks between the corners to within about 12 ps.
+Routing moves the offset by up to 20 ps between builds, and the top's ECO stage pads it back where it falls outside -20 to -2 ps at SS.
+The slices' registers are then a little early at SS, which the egress inputs' setup pays, and about level at FF, where the band-side hold allowance is left unused.
 
 The macros' clock pins hang on the register tree and are tapped early, as derived under Memories.
 
