@@ -71,3 +71,4 @@ Records
 * First whole sign-off runs of the top (runs/top_signoff_first.rst): the slice 0 scan inputs that the chain order left on the chains' tails, the new order, and SIGNOFF OPEN with 26 checks passed and slack, IR and levels open.
 * Closing the egress interface at both levels: the budgets' reference pin read after the wires, SLVT clock pads, early request registers and repair on the routed databases (builds e1 to e5), and the slice's whole sign-off run on that flow.
 * SLVT input chains, the slice's sign-off and the top on the dense grid (runs/egress_chains.rst): SLVT request registers and input chains with per-endpoint hold buffers in the slice, SLVT egress strips and a clock-lead window at the top, the slice at SIGNOFF PASS, and the top SIGNOFF OPEN on the tool's lumped IR check alone.
+* Release 1.0 (runs/release_1_0.rst): the release runs of the build of commit ``14442fc``'s flow, SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the command's lumped IR check alone, with the project's own checks on the same build.
