@@ -64,6 +64,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 - The rebudget (review items R9 and R11): flat timing measures the egress and band ports over the first budgets, while the slice's own checks leave under 1 ps (egress inputs) and about 10 ps (egress outputs) to give, so no second set was made (`flat_budget` in the pending list). The slice's insertion is 262 ps at SS against the plan's 150 ps.
 - Little margin: the slice's hold is 2.1 ps in its sign-off run and the top's setup 4.6 ps, and the top's routed SLVT share is 29.6% of the 32% allowed.
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
+
 ## Release 1.0
 
 Release 1.0 is the build of commit `14442fc`'s flow, with its release runs made on commit `46de8e2` (runs/release_1_0.rst).
