@@ -47,8 +47,23 @@ equivalence                 PASS at both levels in the CI run and in sign-off
 
 ``make handoff-collect`` gathered 27 views (742 MB) with their manifest from this build, after ``make handoff-extract`` extracted the TT parasitics.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` then ran from a clean clone of commit ``6c26c97`` (build folder empty, 8 threads, ``SIGNOFF_JOBS=8``) in 69 minutes.
+It rebuilt both levels to the same DEFs as above and gave the same verdicts::
+
+   SIGNOFF PASS mcr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mcr_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   ir top: PASS
+   lanes 2: PASS
+   lanes 3: PASS
+   clocks: 12 passed, 0 failed
+
+The bench's twelve runs passed in the four-state simulator.
+``lock`` did not apply there, because the clone has no locked limits beside it, and it passed in the release runs.
+
 Not done
 --------
 
-* ``make signoff`` was not run as one command from a clean checkout. Its parts were run on the build above, whose layout a clean checkout reproduces.
 * The top is not signed off while the command's IR check stands as it is.
