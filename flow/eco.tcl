@@ -157,6 +157,129 @@ if {$eco_repair} {
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
+# HOLD BUFFER TRIM
+# Hold repair before the detailed route pads against estimated wires and a
+# clock lead that the routed database no longer has. At the top this left
+# every egress output 31 to 40 ps over its hold at FF behind four buffers,
+# which cost about 75 ps at SS. On the strips that end at the pins or ports
+# named in eco_trim_chains (a name with / is a pin, else a port), the
+# repair's buffers (hold*) are taken out one a round from each strip, nearest
+# the endpoint first, while the endpoint's hold slack at FF, less the
+# buffer's own early delay there and eco_trim_step for the wire, stays at or
+# above eco_trim_target.
+proc early_delay {inst scene} {
+  set times {}
+  foreach pin {A Y} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $inst/$pin]]
+    if {![regexp {\(clk \^\) r ([-\d.]+):[-\d.]+ f ([-\d.]+):[-\d.]+} $text -> rise fall]} {
+      error "eco: no early arrival at $inst/$pin in $scene"
+    }
+    lappend times $rise $fall
+  }
+  lassign $times a_rise a_fall y_rise y_fall
+  expr {max($y_rise - $a_rise, $y_fall - $a_fall)}
+}
+proc hold_slacks {endpoints scene} {
+  set slacks [dict create]
+  with_output_to_variable text {
+    report_checks -scenes $scene -path_delay min -to $endpoints -group_path_count [expr {2 * [llength $endpoints]}] \
+      -endpoint_path_count 1 -format end
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+) \((VIOLATED|MET)\)} $line -> name slack]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+# The repair's buffers on the single-fanout chain that drives an endpoint,
+# nearest the endpoint first. The walk passes other buffers, such as the
+# port buffers, and stops at a port, a block pin, a gate or a fanout.
+proc strip_hold_buffers {endpoint} {
+  set block [ord::get_db_block]
+  if {[string first / $endpoint] >= 0} {
+    set net [[$block findITerm $endpoint] getNet]
+  } else {
+    set net [[$block findBTerm $endpoint] getNet]
+  }
+  set found {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] + [llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[string match hold* [$inst getName]] && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0} {
+      lappend found [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+if {[llength $eco_trim_chains]} {
+  set endpoints {}
+  foreach pattern $eco_trim_chains {
+    if {[string first / $pattern] >= 0} {
+      set matched [get_pins $pattern]
+    } else {
+      set matched [get_ports $pattern]
+    }
+    if {![llength $matched]} {
+      error "eco: no pin or port matches $pattern"
+    }
+    foreach object $matched {
+      lappend endpoints [get_full_name $object]
+    }
+  }
+  set trimmed 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set slacks [hold_slacks $endpoints FF]
+    set names {}
+    foreach endpoint $endpoints {
+      if {![dict exists $slacks $endpoint]} {
+        error "eco: no hold path at FF ends at $endpoint"
+      }
+      set chain [strip_hold_buffers $endpoint]
+      if {![llength $chain]} continue
+      set name [lindex $chain 0]
+      if {[dict get $slacks $endpoint] - [early_delay $name FF] - $eco_trim_step < $eco_trim_target} continue
+      lappend names $name
+    }
+    if {![llength $names]} break
+    # remove_buffers leaves a buffer between a block pin and a port, so each
+    # one's loads are moved onto its input net by hand.
+    foreach name $names {
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        # The port buffers are held with dont_touch, which is lifted for
+        # the reconnection alone.
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in_net
+        $load setDoNotTouch $held
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+    incr trimmed [llength $names]
+    puts "eco: trim round $round took out [llength $names] hold buffers"
+  }
+  set slacks [dict values [hold_slacks $endpoints FF]]
+  puts [format "eco: %d hold buffers trimmed on %d strips, hold at FF now %.2f to %.2f ps" $trimmed \
+    [llength $endpoints] [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks]]
+}
+
 # HOLD BUFFERS
 # Hold repair stops short where it cannot keep its margin, which left a few
 # egress request inputs 5 ps short at FF with 20 ps of setup to spare at SS.

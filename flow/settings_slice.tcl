@@ -101,3 +101,4 @@ set eco_hold_target 5
 set eco_hold_limit 4
 # The request registers' input chains go to SLVT first.
 set eco_hold_chains {g_bank*.u_bank.request_*}
+set eco_trim_chains {}

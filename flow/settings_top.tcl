@@ -93,3 +93,10 @@ set eco_hold_target 5
 set eco_hold_limit 1
 # The egress strips between the slices and the ports go to SLVT first.
 set eco_hold_chains {egress_buffer_*/A u_slice*/egr_req_*}
+# The egress strips' hold buffers that the routed database no longer needs
+# are taken out while 8 ps of hold at FF stay, twice the 4 ps by which
+# sign-off's extraction read hold worse than ours, and 2 ps are kept for the
+# wire that a removed buffer leaves its driver.
+set eco_trim_chains {egr*_desc* egr*_nonempty* u_slice*/egr_req_*}
+set eco_trim_target 8
+set eco_trim_step 2
