@@ -14,12 +14,15 @@ FLOW_COMMON := flow/load.tcl flow/edge_registers.tcl $(LAYOUT_HOOKS)
 # LEVELS
 DESIGN_slice := mcr_slice
 SDC_slice ?= constraints/mcr_slice_func.sdc
+# Synthesis maps the slice against its first port budgets (the file says why).
+SYNTH_SDC_slice ?= constraints/synth_mcr_slice.sdc
 MACRO_LEFS_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIBS_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 BLACKBOXES_slice :=
 
 DESIGN_top := mcr_top
 SDC_top ?= constraints/mcr_top_func.sdc
+SYNTH_SDC_top ?= $(SDC_top)
 MACRO_LEFS_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/slice/mcr_slice.lef
 MACRO_LIBS_top := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(BUILD)/slice/mcr_slice_ss.lib
 BLACKBOXES_top := mcr_slice
@@ -48,12 +51,12 @@ endef
 
 # SYNTHESIS
 define SYNTH_RULES
-$(BUILD)/$(1)/synth.sha: $(RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(DESIGN_$(1))_*) FORCE
+$(BUILD)/$(1)/synth.sha: $(RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(DESIGN_$(1))_*) $(SYNTH_SDC_$(1)) FORCE
 	$$(update_hash)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports/synth
-	SYNTH_TOP=$(DESIGN_$(1)) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_TOP=$(DESIGN_$(1)) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC_$(1)) \
 	SYNTH_OUT=$(BUILD)/$(1)/reports/synth SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" SYNTH_MACRO_LEFS="$(filter $(PLATFORM_DIR)/%,$(MACRO_LEFS_$(1)))" \
 	$(SYNTHESIZE) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }

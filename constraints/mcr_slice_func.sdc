@@ -1,4 +1,5 @@
 set constraints_dir [file dirname [info script]]
+set mode func
 
 # CLOCK
 set period 909

@@ -1,5 +1,10 @@
 # BUDGET SET
-source [file join $constraints_dir mcr_slice_budget_first.tcl]
+source [file join $constraints_dir mcr_slice_budget_second.tcl]
+# Synthesis reads the first set in place of it (synth_mcr_slice.sdc).
+if {[info exists synth_budget_set]} {
+    array unset budget
+    source [file join $constraints_dir mcr_slice_budget_$synth_budget_set.tcl]
+}
 
 # DRIVERS AND LOADS
 # Timing views are written with port_drivers set to 0, because the clock
@@ -23,12 +28,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # BAND EDGE
-set band_inputs [get_ports {rst_n job_valid job_map* job_desc* reg_valid reg_write reg_addr* reg_wdata* scan_en scan_in*}]
-set band_outputs [get_ports {job_credit reg_rvalid reg_rdata* scan_out*}]
+set band_inputs [get_ports {rst_n job_valid job_map* job_desc* reg_valid reg_write reg_addr* reg_wdata*}]
+set band_outputs [get_ports {job_credit reg_rvalid reg_rdata*}]
 set_input_delay {*}$outside -max [expr {$budget(band_input) * $period}] $band_inputs
 set_input_delay {*}$outside -min $budget(input_hold_ps) $band_inputs
 set_output_delay {*}$outside -max [expr {$budget(band_output) * $period}] $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
+
+# SCAN PORTS
+# The scan ports enter and leave on the band edge. A set without budgets of
+# their own gives them the band's. The RTL joins scan_in to scan_out by a
+# wire until the chains are stitched, so in func, where scan_in reaches no
+# flop, its budget and scan_out's must leave that path the cycle.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set scan_input_share [expr {[info exists budget(scan_input_$mode)] ? $budget(scan_input_$mode) : $budget(band_input)}]
+set scan_output_share [expr {[info exists budget(scan_output)] ? $budget(scan_output) : $budget(band_output)}]
+set_input_delay {*}$outside -max [expr {$scan_input_share * $period}] $scan_inputs
+set_input_delay {*}$outside -min $budget(input_hold_ps) $scan_inputs
+set_output_delay {*}$outside -max [expr {$scan_output_share * $period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # EGRESS EDGE
 set egress_inputs [get_ports {egr_req_valid* egr_req_port*}]

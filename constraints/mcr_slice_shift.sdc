@@ -1,4 +1,5 @@
 set constraints_dir [file dirname [info script]]
+set mode shift
 
 # CLOCK
 set period 10000

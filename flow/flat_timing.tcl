@@ -354,7 +354,14 @@ foreach slice $slices {
     set direction [get_property $port direction]
     set group [port_group $pin $direction]
     set edge [expr {[string match egress_* $group] ? "egress" : "band"}]
-    set share $budget(${edge}_$direction)
+    # Scan ports have budgets of their own in a set that gives them, the
+    # input's by mode; otherwise the band's.
+    if {$group eq "scan"} {
+      set key [expr {$direction eq "input" ? "scan_input_$::env(MODE)" : "scan_output"}]
+      set share [expr {[info exists budget($key)] ? $budget($key) : $budget(band_$direction)}]
+    } else {
+      set share $budget(${edge}_$direction)
+    }
     set cells [port_cells $slice $pin $direction]
     set setup_used ""
     set hold_used ""

@@ -24,11 +24,34 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
-# Slice budgets before rebudget, as constraints/mcr_slice_budget_first.tcl sets them
+# The slice's second budgets, as constraints/mcr_slice_budget_second.tcl sets them
 [[timing.port]]
 name = "egr_*"
 input_pct = [0, 75]
-output_pct = [0, 75]
+output_pct = [0, 77]
+
+[[timing.port]]
+name = "job_*"
+input_pct = [0, 60]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "reg_*"
+input_pct = [0, 60]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 46]
 
 [[timing.port]]
 name = "*"
