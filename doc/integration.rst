@@ -228,7 +228,9 @@ file                                   contents
 ``mcr_slice_func.sdc``                 slice clock, derates and mode for ``func``
 ``mcr_slice_shift.sdc``                slice clock, derates and mode for ``shift``
 ``mcr_slice_ports.tcl``                slice drivers, loads and port delays, for both modes
-``mcr_slice_budget_first.tcl``         the slice's first budget set
+``mcr_slice_budget_first.tcl``         the slice's first budget set, which synthesis reads
+``mcr_slice_budget_second.tcl``        the slice's second budget set, which every other reader takes
+``synth_mcr_slice.sdc``                the slice's ``func`` constraints with the first budget set, for synthesis
 ``mcr_top_func.sdc``                   top clock, derates, mode and scan exceptions for ``func``
 ``mcr_top_shift.sdc``                  top clock, derates and mode for ``shift``
 ``mcr_top_ports.tcl``                  top drivers, loads and port delays, for both modes
@@ -238,7 +240,7 @@ An SDC sources its neighbours from its own folder, so it must be read where it s
 The port files also source the sign-off command's own procedures for port delays, so synthesis and timing must run where that command is installed.
 All times are in ps and all loads in fF.
 
-``mcr_slice_ports.tcl`` sources the first budget set, which is the only one (see `Second budget set`_).
+``mcr_slice_ports.tcl`` sources the second budget set, unless ``synth_budget_set`` names another, as ``synth_mcr_slice.sdc`` does for synthesis (see `Second budget set`_).
 
 Port delays count from the mean clock arrival at the level's own registers.
 Before the clock tree that is the clock's ideal edge.
@@ -286,7 +288,7 @@ Slice budgets
 -------------
 
 The slice budgets belong to the project.
-They were set once before the first hardening and measured in flat timing of both routed levels, and the rebudget that was to set them a second time was not made.
+They were set once before the first hardening, measured in flat timing of both routed levels, and set a second time from that measure; both levels were then hardened again.
 
 First budget set
 ~~~~~~~~~~~~~~~~
@@ -372,10 +374,28 @@ The worst setup path is ``egr1_req_valid[0]`` into ``u_slice1``'s request regist
 Second budget set
 ~~~~~~~~~~~~~~~~~
 
-No second set was made, and the first set stays in force.
-A second set would have to give the top's side what flat timing measures outside the slice, up to 77.1% of the cycle on the egress inputs and 80.8% on the egress outputs against 75%, and 58.1% on the band inputs against 40%.
-The slice's own checks leave under 1 ps on the egress inputs and about 10 ps on the egress outputs to give, against the 19 and 53 ps that such a set would take from them.
-The misses stay open under ``flat_budget`` in the pending list.
+The second set is kept in ``mcr_slice_budget_second.tcl``, and set from flat timing of the build of commit ``fa8f1d7``'s flow, whose top has its egress strips trimmed (runs/rebudget.rst; the plan's section Slice budgets has the shares by instance and corner).
+
+================  ======  ================  ======  ==========================================================
+ports             edge    ``-max``          -min    reason
+================  ======  ================  ======  ==========================================================
+egress inputs     egress  75% (682 ps)      -20 ps  measured 74.5% outside; the slice has 5 ps more to give
+egress outputs    egress  77% (700 ps)      0       measured 76.5%
+band inputs       band    60% (545 ps)      -20 ps  measured 58.1%, the job map from the table's registers
+band outputs      band    50% (455 ps)      0       measured 48.2%, ``job_credit``
+scan inputs       band    40% func, 55%     -20 ps  measured 49.9% in ``shift``, where alone they reach a flop
+                          shift
+scan outputs      band    46% (418 ps)      0       measured 43.9%
+================  ======  ================  ======  ==========================================================
+
+In ``func`` the scan inputs keep 40% because the RTL joins ``scan_in`` to ``scan_out`` by a wire until the chains are stitched.
+Synthesis reads the first set (``synth_mcr_slice.sdc``): with the second it made a netlist whose global route overflowed beside the queue macros, while the first set's netlist closed against the second set in the layout stages.
+The sign-off configuration of the slice holds the SDC to the second set's shares.
+
+On the rehardened levels of commit ``8b3c968`` flat timing finds every band and scan port within the second set, the egress request inputs of each slice up to 75.6% (west) and 76.6% (east) against 75%, and two egress outputs of ``u_slice2`` at 77.1% against 77%.
+The east slices' registers run 6.2 ps early at SS, and the earliest change at an egress input at FF stands 19.9 ps before the slice's mean clock, at the allowance.
+These misses stay open under ``flat_budget`` in the pending list.
+The same build timed against the first set fails on 17 groups of ports.
 
 Egress timing on the routed levels
 ----------------------------------

@@ -499,6 +499,30 @@ We harden the slice against these budgets, time both levels flat with extracted 
 Flat timing must then show every slice port within its budget in all four instances at SS and FF, with one constraint set.
 The first set is kept when the second is added.
 
+The second set was set once from flat timing of the build of commit ``fa8f1d7``'s flow, whose top has its egress strips trimmed of the hold buffers that the routed database no longer needed (runs/rebudget.rst).
+The table gives, for each group, the largest share of the cycle used outside the slice at any of its pins, in ``u_slice0`` to ``u_slice3``, in ``func`` (the scan inputs in ``shift``, where alone they reach a flop), and the second budget with its margin over the largest.
+The scan outputs of slices 0 to 2 feed the next slice's scan input, which no flop takes in ``func``, so only ``u_slice3``'s are timed there.
+
+==============  ======  ===========================  ===========================  ========  ============
+group           first   measured at SS, slices 0-3   measured at FF, slices 0-3   second    margin
+==============  ======  ===========================  ===========================  ========  ============
+egress inputs   75%     74.2, 74.5, 74.1, 74.4%      69.8, 69.7, 69.8, 69.6%      75%       0.5% (4 ps)
+egress outputs  75%     76.4, 75.0, 76.5, 75.2%      72.3, 71.8, 72.3, 71.9%      77%       0.5% (5 ps)
+band inputs     40%     58.1, 54.2, 54.5, 53.7%      31.3, 29.1, 28.5, 27.8%      60%       1.9% (17 ps)
+band outputs    40%     35.4, 48.2, 32.1, 33.0%      19.3, 27.8, 18.1, 20.7%      50%       1.8% (16 ps)
+scan inputs     40%     49.9, 7.9, 9.2, 7.5%         47.3, 3.9, 4.7, 3.8%         55%       5.1% (510 ps)
+scan outputs    40%     u_slice3 43.9%               u_slice3 27.9%               46%       2.1% (19 ps)
+==============  ======  ===========================  ===========================  ========  ============
+
+The hold allowance stays at 20 ps: the earliest change measured at a slice input came 12.2 ps before the slice's mean clock at FF, on an egress request input.
+The top's egress ports have 65%, so of the 35% left the strip takes 10% and the slice 25% on the inputs, and 12% and 23% on the outputs.
+The band inputs needed the most: the job map and descriptors come from the table's registers in the middle of the band, not from a register beside the slice, and reach the farthest slice pins through up to 280 um of wire.
+In ``func`` the scan inputs keep 40%, since the RTL joins ``scan_in`` to ``scan_out`` by a wire until the chains are stitched, and that wire must fit the cycle with ``scan_out``'s 46%.
+Synthesis keeps the first set; with the second it gave a netlist whose global route overflowed beside the queue macros (runs/rebudget.rst).
+
+On the rehardened levels (commit ``8b3c968``) flat timing finds the band and scan ports within the second set, the egress request inputs up to 76.6% against 75% (14.5 ps over, in the two east slices) and two egress outputs of ``u_slice2`` at 77.1% against 77%.
+These stay open under ``flat_budget``; the slice's own check leaves 5 ps on its egress inputs, and the earliest input change at FF already stands at the hold allowance.
+
 Paths that set the period
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
