@@ -92,7 +92,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The count is pipelined, because its latency is free.
        Each bank group registers partial counts, and the final sum is registered at the east edge.
      - placed timing at SS on the count path
-     - met after routing: the top's whole sign-off run of the build of commit ``14442fc``'s flow passes setup at SS (runs/egress_chains.rst)
+     - met after routing: the top's whole sign-off run of the build of commit ``8b3c968``'s flow passes setup at SS by 17.1 ps (runs/rebudget.rst)
    * - R9
      - The egress strip gets 45 ps.
        At 65% at the top pin and 70% at the slice pin, the top's port buffer, up to 10 um of wire and the clock offset between the slice's registers and the top's mean arrival share about 45 ps.
@@ -100,7 +100,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's first egress budget is 75% in and out, which gives the strip 91 ps and leaves the slice 200 ps.
      - flat timing of every egress port in the four instances at SS and FF
-     - open: flat timing of the build of commit ``14442fc``'s flow meets setup (+0.8 ps at SS) and hold (+12.8 ps at FF) in all four instances, with the strip's buffers moved to SLVT, but the egress inputs use up to 77.1% of the period outside the slice and the outputs 80.8%, against 75%; the slice's own checks leave under 1 ps and about 10 ps to give, so no second budget set was made (runs/egress_chains.rst)
+     - partly fixed: the top's ECO stage takes out the strips' hold buffers that the routed top no longer needs (2,970 on the build of commit ``fa8f1d7``'s flow), and the second budget set gives the egress outputs 77%, so the strip has 12%; on the rehardened build of commit ``8b3c968``'s flow flat timing passes (+11.7 ps at SS, +10.5 ps at FF), the egress outputs use at most 77.1% and the egress inputs up to 76.6% against 75%, which stays open under ``flat_budget`` (runs/rebudget.rst)
    * - R10
      - The IR split cannot close as planned.
        Sixteen table macros at 8 mW put about 2.3 W/mm2 on the macro row, and with one feed point per bump the top alone was estimated at about 4% of drop against its 2.0%.
@@ -119,7 +119,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
      - flat hold at FF in the four instances
-     - partly fixed: the slice's tree is 262 ps at SS, longer than planned; the top's pads are SLVT like the slices' trees, and its ECO stage keeps the slices' registers between -20 and -2 ps of the top's at SS; in the build of commit ``14442fc``'s flow they are 9.3 to 12.9 ps early at SS and within 1.5 ps at FF, and flat hold at FF passes by 12.8 ps (runs/egress_chains.rst)
+     - partly fixed: the slice's tree is 248 ps at SS on the build of commit ``8b3c968``'s flow, longer than planned; the top's pads are SLVT like the slices' trees, and its ECO stage keeps the slices' registers between -20 and -2 ps of the top's at SS on their mean; they run 6.4 ps early to 2.8 ps late at SS and 7.0 to 10.8 ps late at FF, and flat hold at FF passes by 10.5 ps; a branch hung on the register trunk and a branch laid out by hand did not shorten the path that the levels do not share (runs/rebudget.rst)
    * - R12
      - The size ceiling does not protect the machine.
        The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).

@@ -393,7 +393,7 @@ Synthesis reads the first set (``synth_mcr_slice.sdc``): with the second it made
 The sign-off configuration of the slice holds the SDC to the second set's shares.
 
 On the rehardened levels of commit ``8b3c968`` flat timing finds every band and scan port within the second set, the egress request inputs of each slice up to 75.6% (west) and 76.6% (east) against 75%, and two egress outputs of ``u_slice2`` at 77.1% against 77%.
-The east slices' registers run 6.2 ps early at SS, and the earliest change at an egress input at FF stands 19.9 ps before the slice's mean clock, at the allowance.
+The east slices' registers run 6.2 to 6.4 ps early at SS, and the earliest change at an egress input at FF stands 19.9 ps before the slice's mean clock, at the allowance.
 These misses stay open under ``flat_budget`` in the pending list.
 The same build timed against the first set fails on 17 groups of ports.
 

@@ -96,32 +96,32 @@ register-port outputs (50%)        +90.05 ps
 ``scan_out`` (46%)                 +78.19 ps
 =================================  ============
 
-===========================================  =============  ==============
-build                                        ``fa8f1d7``    ``8b3c968``
-===========================================  =============  ==============
-slice, flow's own setup / hold (ps)          +0.5 / +5.3    +4.95 / +4.91
-top, flow's own setup / hold (ps)            +16.46 / +10.14 +11.87 / +10.43
-flat, setup at SS / hold at FF (ps)          +16.46 / +10.25 +11.72 / +10.45
-slice insertion at SS / FF (ps)              262.2 / 164.3  248.0 / 156.1
-slices' registers against the top's, SS      -12.9 to -9.3  -6.2 to +2.8
-slices' registers against the top's, FF      -0.5 to +1.5   +7.1 to +10.8
-===========================================  =============  ==============
+=========================================  =================  =================
+build                                      ``fa8f1d7``        ``8b3c968``
+=========================================  =================  =================
+slice, flow's own setup / hold (ps)        +0.5 / +5.3        +4.95 / +4.91
+top, flow's own setup / hold (ps)          +16.46 / +10.14    +11.87 / +10.43
+flat, setup at SS / hold at FF (ps)        +16.46 / +10.25    +11.72 / +10.45
+slice insertion at SS / FF (ps)            262.2 / 164.3      248.0 / 156.1
+slices' registers against the top's, SS    -12.9 to -9.3      -6.4 to +2.8
+slices' registers against the top's, FF    -0.5 to +1.5       +7.0 to +10.8
+=========================================  =================  =================
 
 Flat timing against the second set (``make flat-timing``) finds every band and scan port within its budget, and these over:
 
-====================  =========================================  ======================
-group                 ports over, worst                          pending
-====================  =========================================  ======================
-egress inputs         17 to 19 a slice, ``u_slice3/egr_req_port[15]`` 76.6% (-14.5 ps)   ``flat_budget``
-egress outputs        2 of ``u_slice2``, 77.1% (-1.1 ps)         ``flat_budget``
-====================  =========================================  ======================
+================  ==================================================================  =================
+group             ports over, worst                                                   pending
+================  ==================================================================  =================
+egress inputs     17 to 19 a slice, ``u_slice3/egr_req_port[15]`` 76.6% (-14.5 ps)    ``flat_budget``
+egress outputs    2 of ``u_slice2``, 77.1% (-1.1 ps)                                  ``flat_budget``
+================  ==================================================================  =================
 
 Against the first set the same build fails in 17 places (``FLAT_BUDGET=constraints/mcr_slice_budget_first.tcl`` with a pending list without ``flat_budget``: egress outputs up to 77.1%, band inputs 58.2%, ``job_credit`` 46.6%, ``scan_out[3]`` 44.1%, and ``scan_in`` 50.6% in shift), which is the check seen failing on the first budgets.
 
 Why the egress inputs stay over
 -------------------------------
 
-The east slices' registers run 6.2 ps early at SS and 7.1 ps late at FF against the top's, and the west slices' 2.4 to 2.8 ps late and 10.2 to 10.8 ps late.
+The east slices' registers run 6.2 to 6.4 ps early at SS and 7.0 to 7.1 ps late at FF against the top's, and the west slices' 2.4 to 2.8 ps late and 10.2 to 10.8 ps late.
 An input pays the early offset in setup at SS and the late one in hold at FF.
 The earliest change at a slice's egress input at FF already stands 19.9 ps before the slice's mean clock (``u_slice2/egr_req_port[0]``), 0.1 ps inside the 20 ps allowance, so the strip's remaining hold buffer (31 ps at SS on ``egr3_req_port[15]``) cannot go, and the slice has 5 ps of its own to give.
 Both offsets come from the clock structure (class 1): 5% of variation on about 550 ps of clock path that the two levels do not share, and a swing of about 13 ps between SS and FF, since the slices' branch at the top and the slice's own tree hold more wire than the top's cell-built pads.
@@ -134,6 +134,41 @@ Attempts that did not close it
 3. The slices' clock branch hung on the end of the register tree's trunk (``clkbuf_4_0_0_clk`` at 262, 126 um), with the registers behind a tap buffer of their own, so that both levels share the trunk: the tree builder's branch from there took about 296 ps to the slice pins, against 290 ps from the clock port, and the registers were padded to 663 ps at SS against 562 ps; the path that the levels do not share stayed at about 553 ps. Taken out.
 4. A branch to the four slice pins laid out by hand in place of the tree builder's (an H from a root beside the clock port, a north and a south leg along the band's logic rows at y = 250 and 90 um, clear of the macro row, then west and east to the pins' columns and on to each pin, BUFx16f every 60 um, 33 buffers), tried at the clock tree stage of the rehardened top. The four slices came within 1.4 ps of each other, but the pins' mean arrival at SS was 398 ps against the builder's 362 ps, and the slices' registers still ran 9 to 10 ps early at SS and 6 to 7 ps late at FF, the same swing of 16 ps between corners. With a buffer every 30 um (63 buffers) the pins came at 559 ps and the legs drifted 17 ps apart after legalization. Taken out: a cell every few tens of microns costs as much as the wire it replaces, and the swing stays.
 5. The egress output budget at 77.5%: the rehardened slice ended at +1.0 ps setup and +2.0 ps hold, the top at -1.5 ps, and flat timing at -1.77 ps setup with ``scan_out`` over. Taken out; the set stays at 77%.
+
+Whole sign-off runs of the rehardened build
+-------------------------------------------
+
+Both levels of commit ``8b3c968``'s flow had whole runs of the sign-off command (version 1.6d), the slice first, each with ``--record``, which rewrote runs/signoff.csv:
+
+==============================  ====================  ====================
+figure                          ``mcr_slice``         ``mcr_top``
+==============================  ====================  ====================
+verdict                         SIGNOFF PASS          SIGNOFF OPEN (``ir``)
+checks passed                   28                    28
+setup at SS (ps)                +2.4                  +17.1
+hold at FF (ps)                 +2.8                  +4.8
+power at TT (mW)                84.5                  527.0
+IR drop, sign-off check         0.58%                 5.78% / 6.29%, pending
+routed cells (without taps)     47,454                26,723
+cell area (um2)                 6,380                 3,650
+run time                        27 minutes            89 minutes
+==============================  ====================  ====================
+
+From the slice's run::
+
+   SIGNOFF PASS mcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From the top's run::
+
+   OPEN  ir           0 of 2 items passed, 1314 s
+           fail drop/VDD: 5.7846 % (at most 2), 40.5 mV at u_slice3 (513.513, 26.643) [open: tool: ...]
+           fail drop/VSS: 6.2864 % (at most 2), 44 mV at u_slice3 (513.513, 27.027) [open: tool: ...]
+   SIGNOFF OPEN mcr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make ir-top`` on the same build and the top's power run reads 1.728% on VDD and 1.892% on VSS, and 2.304% and 2.433% with the slice's own drop, against 2% and 3%.
+CI's rehearsal from a clean clone of commit ``cf31ba9`` passed its 15 steps in 18 minutes and rebuilt both DEFs of the build exactly (slice ``2510c7bac145...``, top ``9145cb365ebf...``), with the clock check at most 70.5 ps of slew and the routed SLVT shares at 23.5% (slice) and 24.5% (top).
+
+The layout pictures runs/img/slice_final.png and runs/img/top_final.png are of this build.
 
 The IR check tried again
 ------------------------
