@@ -424,22 +424,23 @@ slice registers late by       0         18
 FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
-The routed levels gave these figures (flat timing of the build of commit ``14442fc``'s flow, runs/egress_chains.rst):
+The routed levels gave these figures (flat timing of the build of commit ``8b3c968``'s flow, runs/rebudget.rst):
 
 ==================================  ==============  ==============
 measured                            SS (ps)         FF (ps)
 ==================================  ==============  ==============
-slice insertion, without a driver   262.2           164.3
-slice clock pin under the top       286.6 to 290.2  197.5 to 199.5
-top registers (mean)                561.7           362.3
-slice registers late by             -12.9 to -9.3   -0.5 to +1.5
+slice insertion, without a driver   248.0           156.1
+slice clock pin under the top       293.6 to 302.8  205.5 to 209.4
+top registers (mean)                548.0           354.6
+slice registers late by             -6.4 to +2.8    +7.0 to +10.8
 ==================================  ==============  ==============
 
 The slice's tree has 56 clock gates in front of most registers, and five SLVT pads that let the macros' branch lead it, so it is longer than the estimate.
 No designed spine was built.
 The top builds its lead from SLVT pads, like the slices' trees, with no margin, so the offset tracks between the corners to within about 12 ps.
 Routing moves the offset by up to 20 ps between builds, and the top's ECO stage pads it back where it falls outside -20 to -2 ps at SS.
-The slices' registers are then a little early at SS, which the egress inputs' setup pays, and about level at FF, where the band-side hold allowance is left unused.
+The slices' registers are then up to 6.4 ps early at SS, which the egress inputs' setup pays, and 7 to 11 ps late at FF, inside the 20 ps hold allowance.
+A branch hung on the register tree's trunk and a branch to the slice pins laid out by hand were tried at the top and did not shorten the clock path that the two levels do not share (runs/rebudget.rst).
 
 The macros' clock pins hang on the register tree and are tapped early, as derived under Memories.
 
