@@ -2,7 +2,7 @@
 # Register arrivals at each corner, and how far each macro's (and at the
 # top each block's) clock pin leads their mean.
 proc write_clock_report {path} {
-  global corners early_clock_pins block_clock_masters
+  global corners early_clock_pins block_clock_masters block_clock_pins
   set block [ord::get_db_block]
   set out [open $path w]
   set registers {}
@@ -45,7 +45,7 @@ proc write_clock_report {path} {
       set line "offset [$inst getName]"
       foreach scene $corners {
         set insertion [block_insertion $view $scene]
-        set arrival [clock_arrival [get_pins "[$inst getName]/[dict get $early_clock_pins $master]"] $scene]
+        set arrival [clock_arrival [get_pins "[$inst getName]/[dict get $block_clock_pins $master]"] $scene]
         append line [format " %s insertion %.1f late %.1f" $scene $insertion \
           [expr {$arrival + $insertion - [dict get $means $scene]}]]
       }

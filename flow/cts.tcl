@@ -32,11 +32,24 @@ foreach {group patterns lead} $early_registers {
   dict set clock_leads $group $lead
 }
 
-# A hardened block's pin leads by the block's own insertion delay at SS and
-# a margin for the branch's wire.
+# BLOCK CLOCK PINS
+# A hardened block's clock pin stays on the register tree, which counts the
+# block's insertion delay from its timing view and leads the pin by it. The
+# pin hangs behind a few pads, which the tree counts in too, so that the ECO
+# stage can take one out or add one to move each block's registers against
+# the top's.
 foreach master $block_clock_masters {
-  set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
-  dict set clock_leads $master [expr {[block_insertion $view] + $block_lead_margin}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set pin [$inst findITerm [dict get $block_clock_pins $master]]
+    lassign [pin_location $pin] x y
+    for {set count 0} {$count < $block_clock_pads} {incr count} {
+      insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] \
+        -location [list $x $y] -buffer_name clkpad_[$inst getName]_$count -net_name clkpad_[$inst getName]_$count
+      set pad [[[$pin getNet] getFirstOutput] getInst]
+      set_dont_touch [get_cells [$pad getName]]
+    }
+  }
 }
 
 # REGISTER TREE

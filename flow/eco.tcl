@@ -35,14 +35,14 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-# BLOCK CLOCK LEAD
-# The lead that the clock tree stage pads in from placement estimates comes
-# out up to 20 ps apart between builds once routed. The blocks' registers are
-# brought into the window eco_block_offset against the top's registers at SS,
-# one pad at a time, in front of the blocks' branch where they are early and
-# in front of the register tree where they are late.
-proc block_offset {scene} {
-  global block_clock_masters early_clock_pins
+# BLOCK CLOCK OFFSET
+# The offset that the tree gives each block from placement estimates comes
+# out up to 20 ps off, and different for each block, once routed. Each
+# block's registers are brought into the window eco_block_offset against the
+# top's registers at SS by the pad that drives its clock pin: sized up, or
+# taken out once at the strongest, where they are late, and sized down, or a
+# new one put in, where they are early.
+proc register_clock_pins {} {
   set block [ord::get_db_block]
   set registers {}
   foreach pin [all_registers -clock_pins] {
@@ -50,57 +50,71 @@ proc block_offset {scene} {
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
     lappend registers $pin
   }
-  set mean [mean_arrival $registers $scene]
-  set offsets {}
-  foreach master $block_clock_masters {
-    set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
-    set insertion [block_insertion $view $scene]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master} continue
-      set pin [get_pins "[$inst getName]/[dict get $early_clock_pins $master]"]
-      lappend offsets [expr {[clock_arrival $pin $scene] + $insertion - $mean}]
-    }
-  }
-  expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}
+  return $registers
+}
+proc block_offset {inst registers scene} {
+  global block_clock_pins
+  set master [[$inst getMaster] getName]
+  set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+  set pin [get_pins "[$inst getName]/[dict get $block_clock_pins $master]"]
+  expr {[clock_arrival $pin $scene] + [block_insertion $view $scene] - [mean_arrival $registers $scene]}
 }
 
 if {$eco_block_offset ne ""} {
   lassign $eco_block_offset lowest highest
+  set registers [register_clock_pins]
   set count 0
-  set offset [block_offset SS]
-  puts [format "eco: blocks' registers %+.1f ps against the top's at SS, %+.1f at FF" $offset [block_offset FF]]
-  while {$offset < $lowest || $offset > $highest} {
-    if {$offset < $lowest} {
-      set load [lindex [lmap master $block_clock_masters { string cat clkroot_$master }] 0]/A
-    } else {
-      set load ""
-      foreach iterm [[$block findNet clk] getITerms] {
-        if {[string match clkpad_registers* [[$iterm getInst] getName]]} {
-          set load [[$iterm getInst] getName]/A
-        }
+  set blocks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_clock_masters} { set inst } else continue
+  }]
+  foreach inst $blocks {
+    set master [[$inst getMaster] getName]
+    set pin [$inst findITerm [dict get $block_clock_pins $master]]
+    set offset [block_offset $inst $registers SS]
+    set start $offset
+    set steps 0
+    while {$offset < $lowest || $offset > $highest} {
+      set pad [[[$pin getNet] getFirstOutput] getInst]
+      set size -1
+      if {[string match clkpad_* [$pad getName]]} {
+        set size [lsearch -exact $block_pad_sizes [[$pad getMaster] getName]]
       }
-      if {$load eq ""} {
-        error "eco: no register pad hangs on the clock port's net"
+      if {$offset > $highest && $size < 0} {
+        error "eco: [$inst getName] has no pad left in front of its clock pin, at [format %+.1f $offset] ps"
+      }
+      if {$offset > $highest && $size == [llength $block_pad_sizes] - 1} {
+        # The strongest pad comes out, and the pin joins the one before it.
+        set in_net [[$pad findITerm A] getNet]
+        set out_net [$pin getNet]
+        $pin disconnect
+        $pin connect $in_net
+        $pad setDoNotTouch 0
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $out_net
+      } elseif {$offset > $highest} {
+        $pad setDoNotTouch 0
+        replace_cell [get_cells [$pad getName]] [lindex $block_pad_sizes [expr {$size + 1}]]
+        $pad setDoNotTouch 1
+      } elseif {$size > 0} {
+        $pad setDoNotTouch 0
+        replace_cell [get_cells [$pad getName]] [lindex $block_pad_sizes [expr {$size - 1}]]
+        $pad setDoNotTouch 1
+      } else {
+        lassign [pin_location $pin] x y
+        insert_buffer -buffer_cell [lindex $block_pad_sizes end] \
+          -load_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] \
+          -location [list $x $y] -buffer_name clkpad_eco_$count -net_name clkpad_eco_$count
+        set_dont_touch [get_cells [[[[$pin getNet] getFirstOutput] getInst] getName]]
+        incr count
+      }
+      set offset [block_offset $inst $registers SS]
+      if {[incr steps] > 16} {
+        error "eco: 16 steps leave [$inst getName]'s registers at [format %+.1f $offset] ps at SS"
       }
     }
-    # The clock tree stage holds its pads and roots, and their nets, with
-    # dont_touch, which insert_buffer honours.
-    set load_inst [$block findInst [lindex [split $load /] 0]]
-    set load_net [[$load_inst findITerm A] getNet]
-    unset_dont_touch [get_cells [$load_inst getName]]
-    unset_dont_touch [get_nets [$load_net getName]]
-    lassign [pin_location [$load_inst findITerm A]] x y
-    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $load] -location [list $x $y] \
-      -buffer_name clkpad_eco_$count -net_name clkpad_eco_$count
-    set_dont_touch [get_cells [list clkpad_eco_$count [$load_inst getName]]]
-    set_dont_touch [get_nets [list clkpad_eco_$count [$load_net getName]]]
-    incr count
-    set offset [block_offset SS]
-    if {$count > 6} {
-      error "eco: six pads leave the blocks' registers at [format %+.1f $offset] ps at SS"
-    }
+    puts [format "eco: %s registers %+.1f ps against the top's at SS, %+.1f after %d steps, %+.1f at FF" \
+      [$inst getName] $start $offset $steps [block_offset $inst $registers FF]]
   }
-  puts [format "eco: %d clock pads, blocks' registers %+.1f ps at SS, %+.1f at FF" $count $offset [block_offset FF]]
 }
 
 # CELL SWAPS
@@ -193,6 +207,38 @@ proc hold_slacks {endpoints scene} {
   return $slacks
 }
 
+# A block's input may change before the block's own mean clock arrival (its
+# pin's arrival and its insertion delay) by the hold allowance of the
+# block's budgets, at SS and at FF. This is the time that the input keeps
+# beyond the allowance once the buffer is out, at the corner where it keeps
+# least.
+if {[info exists eco_block_budget]} {
+  namespace eval block_budget {
+    source $::eco_block_budget
+  }
+}
+proc early_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  if {![regexp {\(clk \^\) r ([-\d.]+):[-\d.]+ f ([-\d.]+):[-\d.]+} $text -> rise fall]} {
+    error "eco: no early arrival at $pin in $scene"
+  }
+  expr {min($rise, $fall)}
+}
+proc allowance_left {endpoint buffer} {
+  global block_clock_pins
+  set allowance [expr {-$block_budget::budget(input_hold_ps)}]
+  set inst [get_cells -of_objects [get_pins $endpoint]]
+  set master [get_property $inst ref_name]
+  set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+  set clock [get_pins "[get_full_name $inst]/[dict get $block_clock_pins $master]"]
+  set left {}
+  foreach scene {SS FF} {
+    set mean [expr {[clock_arrival $clock $scene] + [block_insertion $view $scene]}]
+    lappend left [expr {[early_arrival $endpoint $scene] - [early_delay $buffer $scene] - $::eco_trim_step - $mean + $allowance}]
+  }
+  tcl::mathfunc::min {*}$left
+}
+
 # The repair's buffers on the single-fanout chain that drives an endpoint,
 # nearest the endpoint first. The walk passes other buffers, such as the
 # port buffers, and stops at a port, a block pin, a gate or a fanout.
@@ -249,6 +295,7 @@ if {[llength $eco_trim_chains]} {
       if {![llength $chain]} continue
       set name [lindex $chain 0]
       if {[dict get $slacks $endpoint] - [early_delay $name FF] - $eco_trim_step < $eco_trim_target} continue
+      if {[string first / $endpoint] >= 0 && [allowance_left $endpoint $name] < $eco_trim_allowance_margin} continue
       lappend names $name
     }
     if {![llength $names]} break

@@ -53,17 +53,17 @@ set clock_max_slew 60
 set clock_leaf_size 64
 set clock_buffer_distance 100
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
-# The slices' clock pins lead the top's registers by the slices' own
-# insertion delay, which their timing view gives.
-set early_clock_pins {fakeram7_256x256 clk mcr_slice clk}
+set early_clock_pins {fakeram7_256x256 clk}
 set clock_leads {fakeram7_256x256 100}
 set early_registers {}
+# The slices' clock pins stay on the register tree, which leads them by the
+# slices' insertion delay from their timing view. The trunk that they then
+# share with the top's registers is common to both ends of every path between
+# the levels, so its variation drops out of those paths.
 set block_clock_masters {mcr_slice}
-# The slices' branch is long wire, which slows less than cells at FF, so
-# each slice pin leads by its insertion and this much more. The slices'
-# registers then sit about 10 ps early at SS and under the 20 ps allowance
-# late at FF, where they were 11 and 30 to 35 ps late with none.
-set block_lead_margin 0
+set block_clock_pins {mcr_slice clk}
+# Pads in front of each slice pin, as the ECO stage's range to move it.
+set block_clock_pads 2
 set setup_margin 0
 set hold_margin 10
 
@@ -78,10 +78,15 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 set eco_buffers {}
 set eco_swaps {}
 # The slices' registers are brought into this window against the top's at
-# SS, in steps of one SLVT pad (about 13 ps at SS, 8 at FF). The top and flat
-# timing met setup and hold at offsets from -17 to -2 ps at SS (+1 to +9 at
-# FF), and missed setup at +6 to +11.
-set eco_block_offset {-20 -2}
+# SS. Late slices help the egress inputs' setup, and early ones the hold
+# allowance at SS and the egress outputs' hold at FF. The stage counts the
+# insertion that the slice's abstract measured without a clock driver, which
+# flat timing reads about 6 ps longer in place, so the window sits that much
+# below the offsets that flat timing met all budgets at.
+set eco_block_offset {-6 3}
+# Pad cells for that, weakest first. A pad is sized a step at a time, and
+# the strongest one comes out where the slice must be earlier still.
+set block_pad_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
@@ -100,3 +105,8 @@ set eco_hold_chains {egress_buffer_*/A u_slice*/egr_req_*}
 set eco_trim_chains {egr*_desc* egr*_nonempty* u_slice*/egr_req_*}
 set eco_trim_target 8
 set eco_trim_step 2
+# A hold buffer at a slice input also stays where its removal would leave
+# less than this margin beyond the hold allowance of the slice's budget set,
+# at SS or FF.
+set eco_block_budget constraints/mcr_slice_budget_second.tcl
+set eco_trim_allowance_margin 3
