@@ -165,54 +165,52 @@ The corners are chosen by the flow and the sign-off configuration, not by the SD
 The clock tree is held to 80 ps of slew at every corner.
 Sign-off allows 60 ps at clock pins at the typical corner, and slews at SS run about 1.5 times those at TT, so a tree that meets 80 ps at SS passes there.
 Because the SDC sets this limit, the project measures it on the final layout at every pin of the tree.
-On the build of commit ``14442fc``'s flow ``make clock-check`` reads at most 69.8 ps in the slice and 59.9 ps at the top, both at SS.
+On the build of commit ``1ff4363``'s flow ``make clock-check`` reads at most 70.5 ps in the slice and 55.8 ps at the top, both at SS.
 
 Clock lead
 ----------
 
 ``clk`` enters at the west edge on the band's centre line.
-The top builds three trees from that pin: a balanced tree for its own registers, a branch to the sixteen table macros, and a branch to the four slice clock pins.
+The top builds two trees from that pin: one tree for its own registers and the four slice clock pins, and a branch to the sixteen table macros.
 Each slice pin must see the clock early by the slice's own insertion delay, so that the slice's registers and the top's see it together.
 
 The clock-tree stage builds the lead as follows.
 
-* The slices' and the table macros' clock pins are taken off ``clk`` before the register tree is built, so that the tree balances the registers alone.
-* Each of the two groups then gets a branch of its own, built by the tree builder from a root buffer beside the clock pin.
-* The slices' lead is their insertion at SS, as the slice's abstract stage measured it without port drivers, plus ``block_lead_margin`` from the top's settings, which is 0.
-* Pad buffers (``clock_pad_buffer``, ``BUFx2_ASAP7_75t_SL``) delay the register tree behind its root until every branch can lead by its amount, and then delay each branch to its own lead. Arrivals are mean arrivals at SS, and the pads stop within half a buffer's delay of the aim.
-* The pads and branch roots are marked dont_touch, so that timing repair keeps them.
+* The table macros' clock pins are taken off ``clk`` before the register tree is built, and get a branch of their own, padded to lead the registers by 100 ps at SS.
+* Each slice clock pin stays on ``clk`` behind two pad buffers (``clock_pad_buffer``, ``BUFx2_ASAP7_75t_SL``, ``block_clock_pads`` in the top's settings), marked dont_touch so that the tree builder and timing repair keep them.
+* The tree builder reads the slice's insertion delay from its timing view (the clock tree path of ``mcr_slice_ss.lib``) and counts it, with the pads, into the pin's delay when it balances the tree, so each slice pin leads the top's registers by that much.
 
-The offset is made of cells, so that it follows the slice's cells from SS to FF.
-The pads are SLVT like the slice's own tree, because LVT pads slowed more from FF to SS and left the slices' registers 13 ps late at FF even with 20 ps of margin (run record "Closing the egress interface at both levels").
-What is left at FF is carried as the hold allowance on every slice input (see `Slice budgets`_).
+Below the port the top's registers and the slices share the tree's upper levels, so a register-to-register path between the levels gets that part's variation back.
+The egress ports do not, because their budgets count from a top register as the reference pin.
 
-The pads are sized from placement estimates, and the routed lead comes out up to 20 ps apart between builds.
-On the build of commit ``14442fc``'s flow the clock-tree stage left the slices' registers 0.4 to 0.7 ps late at SS, and after routing they were 15 to 18 ps early.
-The top's ECO stage therefore measures the slices' register offset again on the extracted routed database, as the mean over the four slices of the pin's arrival plus the slice's insertion less the top's mean register arrival.
-If the offset at SS lies outside the window ``eco_block_offset`` (-20 to -2 ps), the stage pads it back one SLVT buffer at a time (about 13 ps at SS and 8 ps at FF), in front of the slice branch where the slices are early and in front of the register tree where they are late.
-The window covers the offsets at which top and flat timing met setup and hold on earlier builds.
-On that build the stage measured -16.4 ps at SS and -2.8 ps at FF, and added no pad.
+The lead comes out up to 26 ps off once routed, and differently for each slice.
+The top's ECO stage measures each slice's offset on the extracted routed database, as the pin's arrival plus the slice's insertion from its abstract stage less the top's mean register arrival.
+Where the offset at SS lies outside the window ``eco_block_offset`` (-6 to +3 ps), the stage works on the pad that drives the pin.
+Where the slice is late it sizes the pad up through ``block_pad_sizes`` (BUFx2 to BUFx12f, SLVT), and takes it out once it is the strongest.
+Where the slice is early it sizes the pad down, and puts in a new BUFx12f once it is the weakest.
+The abstract measures the insertion without a clock driver, about 6 ps shorter than the insertion in place, so flat timing reads the slices about 6 ps later than the stage does.
 
-The table gives the lead as built and measured on the same build.
-The slice's insertion comes from its abstract stage, the pin lead from the top's ECO clock report, and the flat rows from ``make flat-timing`` with both levels' extracted wires.
+The window sits between three limits.
+A late slice gives its egress inputs setup time at SS, while an early one keeps its inputs within the 20 ps hold allowance at SS and gives the egress outputs hold time at FF.
+The strip trim in the same stage also keeps a hold buffer at a slice input where its removal would leave less than 3 ps beyond the hold allowance of the slice's budget set, at SS or FF (``eco_block_budget``, ``eco_trim_allowance_margin``).
+
+The table gives the lead as built and measured on the build of commit ``1ff4363``'s flow.
+The slice's insertion comes from its abstract stage, the offsets at the ECO stage from its log, and the flat rows from ``make flat-timing`` with both levels' extracted wires.
 
 ====================================================  ==============  ==============
 figure                                                SS (ps)         FF (ps)
 ====================================================  ==============  ==============
-slice insertion, abstract stage, no port driver       257.2           161.5
-lead margin, ``block_lead_margin``                    0
-lead aimed at each slice pin                          257.2
-slice pin lead, routed                                271.8 to 275.4  163.1 to 165.2
-slice insertion under the top, flat                   262.2           164.3
-top registers, mean arrival, flat                     561.7           362.3
-slice registers late against the top's, flat          -12.9 to -9.3   -0.5 to +1.5
-the same, the top's ECO stage                         -18.2 to -14.6  -3.7 to -1.6
-the same, ``make clock-check``                        -5.7 to -2.1    +1.8 to +3.8
+slice insertion, abstract stage, no port driver       243.2           153.4
+slice insertion under the top, flat                   248.8 to 250.5  155.6 to 156.3
+slice clock pin, flat                                 335.0 to 339.9  220.4 to 229.5
+top registers, mean arrival, flat                     580.1           385.1
+slice registers late, the top's ECO stage, routed     +16.1 to +21.6
+the same, after the stage's pads                      -2.1 to +2.9    -11.6 to -2.4
+slice registers late against the top's, flat          +3.6 to +10.2   -9.1 to +0.6
 hold allowance on slice inputs                                        20
 ====================================================  ==============  ==============
 
 A negative figure means that the slices' registers see the clock first.
-The three offset rows differ in the slice insertion that they add to the pin's arrival.
 The ECO stage takes the abstract stage's figure, the clock check the slice's own clock check with its port driver (269.7 ps at SS), and flat timing reads the slices' registers themselves.
 In flat timing the slices' registers are 9 to 13 ps early at SS, which the egress strip's setup pays, and within 1.5 ps of the top's at FF, well inside the allowance.
 

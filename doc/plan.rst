@@ -424,23 +424,35 @@ slice registers late by       0         18
 FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
-The routed levels gave these figures (flat timing of the build of commit ``8b3c968``'s flow, runs/rebudget.rst):
+
+The slice's tree has 56 clock gates in front of most registers, and five SLVT pads that let the macros' branch lead it, so it is 248 ps at SS, longer than the estimate.
+No designed spine was built.
+
+The slice pins are sinks of the top's register tree, not of a branch of their own.
+The tree builder reads each slice's insertion delay from its timing view and leads the pin by it, so the upper levels of the tree, from the port down to where a slice pin leaves it, serve the top's registers and the slices alike.
+On a register-to-register path between the levels the timer then counts variation only on the part of the two clock paths that is not shared (30 ps of the 5% came back on ``job_valid`` into slice 1 at SS).
+The egress ports gain nothing from this, because their budgets count from a top register as a reference pin and the timer shares no clock path between that pin and the slice.
+They gain from the offset instead.
+Each slice pin hangs behind two SLVT pads, which the tree counts into the pin's delay.
+Routing moved the offset of each slice by 20 to 26 ps, so the top's ECO stage resizes, takes out or adds the pad that drives each pin until that slice's registers are within -6 to +3 ps of the top's at SS.
+The stage counts the insertion that the slice's abstract measured without a clock driver, which is about 6 ps shorter than the insertion in place.
+The window sits between three limits at SS: late slices help the egress inputs' setup, and early ones help the 20 ps hold allowance at the slice inputs and the egress outputs' hold at FF.
+The routed levels gave these figures (flat timing of the build of commit ``1ff4363``'s flow, runs/clock_tree_shared.rst):
 
 ==================================  ==============  ==============
 measured                            SS (ps)         FF (ps)
 ==================================  ==============  ==============
-slice insertion, without a driver   248.0           156.1
-slice clock pin under the top       293.6 to 302.8  205.5 to 209.4
-top registers (mean)                548.0           354.6
-slice registers late by             -6.4 to +2.8    +7.0 to +10.8
+slice insertion, in place           248.8 to 250.5  155.6 to 156.3
+slice clock pin under the top       335.0 to 339.9  220.4 to 229.5
+top registers (mean)                580.1           385.1
+slice registers late by             +3.6 to +10.2   -9.1 to +0.6
 ==================================  ==============  ==============
 
-The slice's tree has 56 clock gates in front of most registers, and five SLVT pads that let the macros' branch lead it, so it is longer than the estimate.
-No designed spine was built.
-The top builds its lead from SLVT pads, like the slices' trees, with no margin, so the offset tracks between the corners to within about 12 ps.
-Routing moves the offset by up to 20 ps between builds, and the top's ECO stage pads it back where it falls outside -20 to -2 ps at SS.
-The slices' registers are then up to 6.4 ps early at SS, which the egress inputs' setup pays, and 7 to 11 ps late at FF, inside the 20 ps hold allowance.
-A branch hung on the register tree's trunk and a branch to the slice pins laid out by hand were tried at the top and did not shorten the clock path that the two levels do not share (runs/rebudget.rst).
+The slices are now later than the top at SS and earlier at FF, the reverse of the earlier builds, and their offset swings by 10 to 19 ps between the corners.
+A late slice at SS gives its egress inputs setup time, and an early one at FF gives them hold time, which is where the inputs had missed, while the outputs had room for the opposite.
+Earlier builds gave each slice pin a branch of its own from the clock port, padded to lead the registers.
+Those branches shared nothing with the top's tree, so 5% of variation fell on about 550 ps of clock path at each end of a path between the levels, and the egress budgets were not met (runs/rebudget.rst).
+A trunk from the port to the band's centre, with the register tree and both branches starting there, shared about 220 ps but made the slice pins about 70 ps later once routed, and missed the egress inputs by 18 ps (runs/clock_tree_shared.rst).
 
 The macros' clock pins hang on the register tree and are tapped early, as derived under Memories.
 
