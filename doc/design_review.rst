@@ -6,6 +6,7 @@ Concrete cases were worked through it step by step, its budgets were recomputed,
 The plan was then fixed.
 Findings R1 to R12 come from that review.
 D1 to D3 come from a second review of the fixed plan, and D4 and D5 were found while the interface specification was written.
+C1 to C5 come from a review of the changed clock structure (the slice pins on the top's register tree, section Clock of the plan), given the requirements and the plan alone, after the build of commit ``1ff4363``'s flow.
 
 The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
@@ -100,7 +101,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's first egress budget is 75% in and out, which gives the strip 91 ps and leaves the slice 200 ps.
      - flat timing of every egress port in the four instances at SS and FF
-     - partly fixed: the top's ECO stage takes out the strips' hold buffers that the routed top no longer needs (2,970 on the build of commit ``fa8f1d7``'s flow), and the second budget set gives the egress outputs 77%, so the strip has 12%; on the rehardened build of commit ``8b3c968``'s flow flat timing passes (+11.7 ps at SS, +10.5 ps at FF), the egress outputs use at most 77.1% and the egress inputs up to 76.6% against 75%, which stays open under ``flat_budget`` (runs/rebudget.rst)
+     - fixed: the top's ECO stage takes out the strips' hold buffers that the routed top no longer needs, and the second budget set gives the egress outputs 77%, so the strip has 12% (runs/rebudget.rst); with the slice pins on the top's register tree, flat timing of the build of commit ``1ff4363``'s flow puts the egress inputs at most at 74.7% and the outputs at 75.6%, every slice port within the second set (runs/clock_tree_shared.rst)
    * - R10
      - The IR split cannot close as planned.
        Sixteen table macros at 8 mW put about 2.3 W/mm2 on the macro row, and with one feed point per bump the top alone was estimated at about 4% of drop against its 2.0%.
@@ -119,7 +120,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
      - flat hold at FF in the four instances
-     - partly fixed: the slice's tree is 248 ps at SS on the build of commit ``8b3c968``'s flow, longer than planned; the top's pads are SLVT like the slices' trees, and its ECO stage keeps the slices' registers between -20 and -2 ps of the top's at SS on their mean; they run 6.4 ps early to 2.8 ps late at SS and 7.0 to 10.8 ps late at FF, and flat hold at FF passes by 10.5 ps; a branch hung on the register trunk and a branch laid out by hand did not shorten the path that the levels do not share (runs/rebudget.rst)
+     - partly fixed: the slice's tree is 248 ps at SS, longer than planned; the slice pins are now sinks of the top's register tree, which leads each by the slice's insertion from its timing view, and the top's ECO stage sizes the pad at each pin to bring each slice into -6 to +3 ps of the top's at SS; in flat timing of the build of commit ``1ff4363``'s flow the slices run 3.6 to 10.2 ps late at SS and 9.1 ps early to 0.6 ps late at FF, and flat hold at FF passes by 3.2 ps (runs/clock_tree_shared.rst)
    * - R12
      - The size ceiling does not protect the machine.
        The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).
@@ -185,8 +186,48 @@ D6 was found by the router's estimate after the first six-lane placement.
        Each bank's egress pins stay over its own bank, in the banks' order.
      - router's estimate after placement; the floorplan check's rule on egress pins over banks
      - fixed: with routability-driven placement and the banks on a common track pitch, the detailed route ends with no marker (runs/slice_route_clean.rst)
+   * - C1
+     - The shared tree takes no variation off the egress pass-throughs.
+       An egress input's path starts at a top port whose delay counts from a top register as reference pin, and the timer shares no clock path between that pin and the slice, so 5% still falls on about 585 ps of the slice's capture clock, 2 ps more than with the branches of their own.
+     - high
+     - No change to the structure. The egress ports gain from the offset, which the plan now states.
+       Registering the egress signals at the top was not taken up, because it changes the interface's latency after RTL freeze.
+     - flat timing of every egress port in the four instances at SS and FF
+     - passes on the build of commit ``1ff4363``'s flow: egress inputs at most 74.7%, outputs 75.6% (runs/clock_tree_shared.rst); the 76.6% that the case worked from was the earlier build's
+   * - C2
+     - The ECO stage places each slice with an insertion 6 ps short.
+       It adds the abstract's insertion, measured without a clock driver, to the pin's arrival, so the window of -6 to +3 ps at SS is about 0 to +9 ps in place, and no step checks a slice's offset against the window after the stage's last route.
+     - medium
+     - The window is set 6 ps below the offsets at which flat timing met every budget, and the settings say so.
+       The gate is flat timing, which measures the insertion in place and fails on any port over its budget and on any negative slack.
+     - ``make flat-timing`` in CI, after the ECO stage's route
+     - flat timing reads the slices at +3.6 to +10.2 ps at SS and passes with no port over; the offset itself is reported, not judged
+   * - C3
+     - The plan had the direction of the egress outputs' hold backwards.
+       An early slice launches its egress outputs earlier against the top's capture, so it costs them hold at FF, and a late one costs them setup at SS.
+       The offset also moves between corners, since the slice's insertion scales by 0.625 from SS to FF and the top's tree by 0.664.
+     - medium
+     - The plan, the integration notes and the top's settings now give the four limits the right way round.
+       Flat timing times the egress outputs' hold at FF like every other path.
+     - flat hold at FF in the four instances
+     - fixed in the text; the worst flat hold of the build of commit ``1ff4363``'s flow is an egress output of slice 0 at +3.2 ps, where the slice runs 4.8 ps early at FF
+   * - C4
+     - The window takes time from the egress inputs.
+       Pulling a slice from +10.2 ps down to +3 ps, as the flat figures read it, costs its egress inputs up to 7.2 ps of setup at SS, while at FF the slices sit at -9.1 to +0.6 ps and use little of the 20 ps allowance.
+     - medium
+     - No change. A target for each slice from flat slack at both corners was not built.
+     - flat timing of every egress port in the four instances at SS and FF
+     - open as a margin: the egress inputs keep 2.9 to 4.4 ps within 75% on the build of commit ``1ff4363``'s flow
+   * - C5
+     - The window is wider than the budgets' margins.
+       Every egress share moves one for one with a slice's offset, the window spans 9 ps, and the second set, which cannot be set again, was derived on the branches of their own with 4 to 5 ps of margin.
+     - medium
+     - No change to the set. ``flat_budget`` is off the pending list, so a build whose offsets land where a port is over its budget fails flat timing in CI.
+     - ``make flat-timing`` in CI
+     - passes on the build of commit ``1ff4363``'s flow; a later routing that moves an offset is caught there, not prevented
 
 Smaller points were taken into the plan without a row of their own.
+The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow), and whether the two levels' static IR drops move the offset (not analysed).
 ``JOB_CREDITS`` is 12 against a credit round trip of about 10 cycles; the bench's ``quarter`` and ``workload`` runs issue a job every cycle with it.
 Counters are 48 bits, with the high word captured when the low word is read (bench run ``counters``).
 Egress requests during reset get no response (bench run ``reset``).

@@ -191,7 +191,7 @@ Where the slice is early it sizes the pad down, and puts in a new BUFx12f once i
 The abstract measures the insertion without a clock driver, about 6 ps shorter than the insertion in place, so flat timing reads the slices about 6 ps later than the stage does.
 
 The window sits between three limits.
-A late slice gives its egress inputs setup time at SS, while an early one keeps its inputs within the 20 ps hold allowance at SS and gives the egress outputs hold time at FF.
+A late slice gives its egress inputs setup time at SS and its egress outputs hold time at FF, while an early one gives its egress outputs setup time at SS and keeps its inputs within the 20 ps hold allowance at SS.
 The strip trim in the same stage also keeps a hold buffer at a slice input where its removal would leave less than 3 ps beyond the hold allowance of the slice's budget set, at SS or FF (``eco_block_budget``, ``eco_trim_allowance_margin``).
 
 The table gives the lead as built and measured on the build of commit ``1ff4363``'s flow.

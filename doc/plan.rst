@@ -436,7 +436,7 @@ They gain from the offset instead.
 Each slice pin hangs behind two SLVT pads, which the tree counts into the pin's delay.
 Routing moved the offset of each slice by 20 to 26 ps, so the top's ECO stage resizes, takes out or adds the pad that drives each pin until that slice's registers are within -6 to +3 ps of the top's at SS.
 The stage counts the insertion that the slice's abstract measured without a clock driver, which is about 6 ps shorter than the insertion in place.
-The window sits between three limits at SS: late slices help the egress inputs' setup, and early ones help the 20 ps hold allowance at the slice inputs and the egress outputs' hold at FF.
+The window sits between four limits: late slices help the egress inputs' setup at SS and the egress outputs' hold at FF, and early ones help the egress outputs' setup at SS and the 20 ps hold allowance at the slice inputs.
 The routed levels gave these figures (flat timing of the build of commit ``1ff4363``'s flow, runs/clock_tree_shared.rst):
 
 ==================================  ==============  ==============

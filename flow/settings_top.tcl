@@ -78,11 +78,12 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 set eco_buffers {}
 set eco_swaps {}
 # The slices' registers are brought into this window against the top's at
-# SS. Late slices help the egress inputs' setup, and early ones the hold
-# allowance at SS and the egress outputs' hold at FF. The stage counts the
-# insertion that the slice's abstract measured without a clock driver, which
-# flat timing reads about 6 ps longer in place, so the window sits that much
-# below the offsets that flat timing met all budgets at.
+# SS. Late slices help the egress inputs' setup at SS and the egress outputs'
+# hold at FF, and early ones the egress outputs' setup and the inputs' hold
+# allowance at SS. The stage counts the insertion that the slice's abstract
+# measured without a clock driver, which flat timing reads about 6 ps longer
+# in place, so the window sits that much below the offsets that flat timing
+# met all budgets at.
 set eco_block_offset {-6 3}
 # Pad cells for that, weakest first. A pad is sized a step at a time, and
 # the strongest one comes out where the slice must be earlier still.
