@@ -51,6 +51,9 @@ print(f"copied {copied} pin shapes onto their metal")
 # WRITE
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# Without the writer's clock in the headers, a rebuild from the same DEF
+# gives the same file, which a sign-off run of it still matches.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(options_in["out"], save)
 print(f"wrote {options_in['out']}: top cell {top.name}, {len(used)} cells")
