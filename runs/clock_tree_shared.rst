@@ -83,3 +83,27 @@ Not checked here
 
 The slice was not rebuilt, so its own sign-off run of the build of commit ``8b3c968``'s flow stands.
 The offset window was set from this one build; a different routing may put a slice's offset at a different place in it, which the egress inputs' 2.9 ps and the egress outputs' 3.2 ps of hold would have to absorb.
+
+Sign-off runs
+-------------
+
+Both levels of the build of commit ``4fe37a1``'s flow, which differs from commit ``1ff4363``'s only in a GDS written without timestamps, had whole runs of the sign-off command (version 1.6d) on 2026-12-25, on a new machine whose clean build gave the same DEF and GDS at both levels (slice DEF ``2510c7bac145...``, GDS ``dcae47198a59...``; top DEF ``79346899810c...``, GDS ``72b8ffaca3d6...``).
+From the slice's run (``signoff run signoff/mcr_slice.toml -j 4 --record``)::
+
+   figures: ... cell_area_um2=6379.7 ... power_mw=84.524 period_ns=0.909 setup_slack_ns=0.002446 hold_slack_ns=0.002831 ...
+   SIGNOFF PASS mcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From the top's run (``signoff run signoff/mcr_top.toml -j 8 --record``, about 54 minutes)::
+
+   PASS  power        3 of 3 items passed, 420 s
+           note: each mcr_slice counts with the 84.52 mW of its own run
+   OPEN  ir           0 of 2 items passed, 1177 s
+           fail drop/VDD: 5.7846 % (at most 2), 40.5 mV at u_slice3 (513.513, 26.643) [open: tool: ...]
+           fail drop/VSS: 6.287 % (at most 2), 44 mV at u_slice3 (513.513, 27.027) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2602 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=3720.9 ... power_mw=526.96 period_ns=0.909 setup_slack_ns=0.014004 hold_slack_ns=0.013416 ...
+   SIGNOFF OPEN mcr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The IR check reads as on every earlier build, each slice's current fed in at one point a supply pin, so it stays pending with its ``tool:`` reason.
+The project's own check of the top on the same build (``make ir-top``) reads 1.728% on VDD and 1.892% on VSS, 2.303% and 2.433% with the slice's own drop, and passes.

@@ -19,15 +19,15 @@ mcr_top,bench_copy_rate,8
 mcr_top,bench_copy_rate_random,6.751
 mcr_top,bench_cycles,5636
 mcr_top,bench_repeat_rate,8
-mcr_top,cell_area_um2,3650.23
+mcr_top,cell_area_um2,3720.93
 mcr_top,core_area_um2,230407
 mcr_top,die_area_um2,232671
 mcr_top,excepted_endpoints,48
 mcr_top,exceptions,5
-mcr_top,hold_slack_ns,0.004756
+mcr_top,hold_slack_ns,0.013416
 mcr_top,period_ns,0.909
-mcr_top,power_mw,527.021
-mcr_top,setup_slack_ns,0.017146
+mcr_top,power_mw,526.964
+mcr_top,setup_slack_ns,0.014004
 mcr_top,synth_cells,15006
 mcr_top,timed_endpoints,29484
-mcr_top,wire_length_um,873092
+mcr_top,wire_length_um,867693
