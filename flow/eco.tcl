@@ -39,7 +39,7 @@ global_route -start_incremental
 # The offset that the tree gives each block from placement estimates comes
 # out up to 20 ps off, and different for each block, once routed. Each
 # block's registers are brought into the window eco_block_offset against the
-# top's registers at SS by the pad that drives its clock pin: sized up, or
+# top's registers at SS by the pad nearest its clock pin: sized up, or
 # taken out once at the strongest, where they are late, and sized down, or a
 # new one put in, where they are early.
 proc register_clock_pins {} {
@@ -51,6 +51,23 @@ proc register_clock_pins {} {
     lappend registers $pin
   }
   return $registers
+}
+# The pad nearest a block's clock pin: the pin's driver, or the first pad
+# behind tree buffers that drive nothing else, which the tree builder may put
+# between the pads and the pin. NULL where there is none.
+proc block_pad {pin} {
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkpad_* [$driver getName]]} {
+      return $driver
+    }
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set input [$driver findITerm A]
+    if {[llength $loads] != 1 || $input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return NULL
 }
 proc block_offset {inst registers scene} {
   global block_clock_pins
@@ -74,20 +91,23 @@ if {$eco_block_offset ne ""} {
     set start $offset
     set steps 0
     while {$offset < $lowest || $offset > $highest} {
-      set pad [[[$pin getNet] getFirstOutput] getInst]
+      set pad [block_pad $pin]
       set size -1
-      if {[string match clkpad_* [$pad getName]]} {
+      if {$pad ne "NULL"} {
         set size [lsearch -exact $block_pad_sizes [[$pad getMaster] getName]]
       }
       if {$offset > $highest && $size < 0} {
         error "eco: [$inst getName] has no pad left in front of its clock pin, at [format %+.1f $offset] ps"
       }
       if {$offset > $highest && $size == [llength $block_pad_sizes] - 1} {
-        # The strongest pad comes out, and the pin joins the one before it.
+        # The strongest pad comes out, and its loads join the net before it.
         set in_net [[$pad findITerm A] getNet]
-        set out_net [$pin getNet]
-        $pin disconnect
-        $pin connect $in_net
+        set out_net [[$pad findITerm Y] getNet]
+        foreach load [$out_net getITerms] {
+          if {![$load isInputSignal]} continue
+          $load disconnect
+          $load connect $in_net
+        }
         $pad setDoNotTouch 0
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $out_net

@@ -60,8 +60,13 @@ set clock_leaf_size 64
 set clock_buffer_distance 100
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set early_clock_pins {fakeregfile_128x64 {rclk wclk}}
-# Macro clock pins lead the registers by this much at SS, about 50 ps at FF.
-set clock_leads {fakeregfile_128x64 100}
+# Macro clock pins lead the registers by this much at SS, about 15 ps at FF.
+# A lead of 100 ps had the registers padded 66 ps behind the macros' branch,
+# which cannot reach the macros at the slice's ends in much under 170 ps at
+# SS, while the macro inputs held by 28 ps or more at FF. With 30 ps the
+# registers need no pads, and hold repair buffers the macro inputs that the
+# smaller lead leaves short (runs/slice_clock_lead.rst).
+set clock_leads {fakeregfile_128x64 30}
 # The egress request registers take their pins straight in, and their hold
 # buffers must fit between the input budget and the hold allowance. Clocked
 # 20 ps early at SS, they need about 25 ps less hold at FF for 20 ps less
