@@ -120,7 +120,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - high
      - The slice's tree is short (about 150 ps at SS), the top's offset is built from cells so that it tracks, and the residue at FF (about 20 ps) is carried as a hold allowance in the band-side budgets.
      - flat hold at FF in the four instances
-     - partly fixed: the slice's tree is 248 ps at SS, longer than planned; the slice pins are now sinks of the top's register tree, which leads each by the slice's insertion from its timing view, and the top's ECO stage sizes the pad at each pin to bring each slice into -6 to +3 ps of the top's at SS; in flat timing of the build of commit ``1ff4363``'s flow the slices run 3.6 to 10.2 ps late at SS and 9.1 ps early to 0.6 ps late at FF, and flat hold at FF passes by 3.2 ps (runs/clock_tree_shared.rst)
+     - partly fixed: the slice's tree is 180 ps at SS, longer than planned, after its queue macros' lead came down from 100 to 30 ps, which took out 66 ps of pads (runs/slice_clock_lead.rst); the slice pins are sinks of the top's register tree, which leads each by the slice's insertion from its timing view, and the top's ECO stage sizes the pad nearest each pin to bring each slice into -6 to +3 ps of the top's at SS; in flat timing of that build the slices run 0.1 ps early to 4.9 ps late at SS and 6.3 to 10.0 ps early at FF, and flat hold at FF passes by 11.5 ps (3.2 ps on the build of commit ``1ff4363``'s flow, runs/clock_tree_shared.rst)
    * - R12
      - The size ceiling does not protect the machine.
        The ``cells`` ceiling of twice the estimate lets a synthesized slice pass that sign-off on this machine cannot hold (about 110,000 cells in one level).
@@ -193,7 +193,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - No change to the structure. The egress ports gain from the offset, which the plan now states.
        Registering the egress signals at the top was not taken up, because it changes the interface's latency after RTL freeze.
      - flat timing of every egress port in the four instances at SS and FF
-     - passes on the build of commit ``1ff4363``'s flow: egress inputs at most 74.7%, outputs 75.6% (runs/clock_tree_shared.rst); the 76.6% that the case worked from was the earlier build's
+     - passes on the build of commit ``1ff4363``'s flow (egress inputs at most 74.7%, outputs 75.6%, runs/clock_tree_shared.rst) and on the build with the slice's macro lead of 30 ps (74.8% and 74.3%, runs/slice_clock_lead.rst), where 64 ps less of the slice's capture clock carries variation; the 76.6% that the case worked from was the earlier build's
    * - C2
      - The ECO stage places each slice with an insertion 6 ps short.
        It adds the abstract's insertion, measured without a clock driver, to the pin's arrival, so the window of -6 to +3 ps at SS is about 0 to +9 ps in place, and no step checks a slice's offset against the window after the stage's last route.
@@ -201,7 +201,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The window is set 6 ps below the offsets at which flat timing met every budget, and the settings say so.
        The gate is flat timing, which measures the insertion in place and fails on any port over its budget and on any negative slack.
      - ``make flat-timing`` in CI, after the ECO stage's route
-     - flat timing reads the slices at +3.6 to +10.2 ps at SS and passes with no port over; the offset itself is reported, not judged
+     - flat timing reads the slices at +3.6 to +10.2 ps at SS on the build of commit ``1ff4363``'s flow and at -0.1 to +4.9 ps with the slice's macro lead of 30 ps, and passes with no port over on both; the offset itself is reported, not judged
    * - C3
      - The plan had the direction of the egress outputs' hold backwards.
        An early slice launches its egress outputs earlier against the top's capture, so it costs them hold at FF, and a late one costs them setup at SS.
@@ -210,24 +210,24 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The plan, the integration notes and the top's settings now give the four limits the right way round.
        Flat timing times the egress outputs' hold at FF like every other path.
      - flat hold at FF in the four instances
-     - fixed in the text; the worst flat hold of the build of commit ``1ff4363``'s flow is an egress output of slice 0 at +3.2 ps, where the slice runs 4.8 ps early at FF
+     - fixed in the text; the worst flat hold of the build of commit ``1ff4363``'s flow is an egress output of slice 0 at +3.2 ps, where the slice runs 4.8 ps early at FF, and with the slice's macro lead of 30 ps an egress output of slice 2 at +11.5 ps, where the slice runs 10.0 ps early
    * - C4
      - The window takes time from the egress inputs.
        Pulling a slice from +10.2 ps down to +3 ps, as the flat figures read it, costs its egress inputs up to 7.2 ps of setup at SS, while at FF the slices sit at -9.1 to +0.6 ps and use little of the 20 ps allowance.
      - medium
      - No change. A target for each slice from flat slack at both corners was not built.
      - flat timing of every egress port in the four instances at SS and FF
-     - open as a margin: the egress inputs keep 2.9 to 4.4 ps within 75% on the build of commit ``1ff4363``'s flow
+     - open as a margin: the egress inputs keep 2.9 to 4.4 ps within 75% on the build of commit ``1ff4363``'s flow, and 2.3 to 9.0 ps with the slice's macro lead of 30 ps, where the least margin beyond the hold allowance is 2.0 ps
    * - C5
      - The window is wider than the budgets' margins.
        Every egress share moves one for one with a slice's offset, the window spans 9 ps, and the second set, which cannot be set again, was derived on the branches of their own with 4 to 5 ps of margin.
      - medium
      - No change to the set. ``flat_budget`` is off the pending list, so a build whose offsets land where a port is over its budget fails flat timing in CI.
      - ``make flat-timing`` in CI
-     - passes on the build of commit ``1ff4363``'s flow; a later routing that moves an offset is caught there, not prevented
+     - passes on the build of commit ``1ff4363``'s flow and on the build with the slice's macro lead of 30 ps; a later routing that moves an offset is caught there, not prevented
 
 Smaller points were taken into the plan without a row of their own.
-The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow), and whether the two levels' static IR drops move the offset (not analysed).
+The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow and 60.4 ps with the slice's macro lead of 30 ps), and whether the two levels' static IR drops move the offset (not analysed).
 ``JOB_CREDITS`` is 12 against a credit round trip of about 10 cycles; the bench's ``quarter`` and ``workload`` runs issue a job every cycle with it.
 Counters are 48 bits, with the high word captured when the low word is read (bench run ``counters``).
 Egress requests during reset get no response (bench run ``reset``).

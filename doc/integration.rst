@@ -165,7 +165,7 @@ The corners are chosen by the flow and the sign-off configuration, not by the SD
 The clock tree is held to 80 ps of slew at every corner.
 Sign-off allows 60 ps at clock pins at the typical corner, and slews at SS run about 1.5 times those at TT, so a tree that meets 80 ps at SS passes there.
 Because the SDC sets this limit, the project measures it on the final layout at every pin of the tree.
-On the build of commit ``1ff4363``'s flow ``make clock-check`` reads at most 70.5 ps in the slice and 55.8 ps at the top, both at SS.
+On the build with the slice's macro lead of 30 ps (runs/slice_clock_lead.rst) ``make clock-check`` reads at most 65.4 ps in the slice and 60.4 ps at the top, both at SS (70.5 and 55.8 ps on the build of commit ``1ff4363``'s flow).
 
 Clock lead
 ----------
@@ -185,8 +185,8 @@ The egress ports do not, because their budgets count from a top register as the 
 
 The lead comes out up to 26 ps off once routed, and differently for each slice.
 The top's ECO stage measures each slice's offset on the extracted routed database, as the pin's arrival plus the slice's insertion from its abstract stage less the top's mean register arrival.
-Where the offset at SS lies outside the window ``eco_block_offset`` (-6 to +3 ps), the stage works on the pad that drives the pin.
-Where the slice is late it sizes the pad up through ``block_pad_sizes`` (BUFx2 to BUFx12f, SLVT), and takes it out once it is the strongest.
+Where the offset at SS lies outside the window ``eco_block_offset`` (-6 to +3 ps), the stage works on the pad nearest the pin: the pin's driver, or the first pad behind tree buffers that drive only the pin, which the tree builder may put there.
+Where the slice is late it sizes the pad up through ``block_pad_sizes`` (BUFx2 to BUFx12f, SLVT), and takes it out once it is the strongest, joining its loads to the net before it.
 Where the slice is early it sizes the pad down, and puts in a new BUFx12f once it is the weakest.
 The abstract measures the insertion without a clock driver, about 6 ps shorter than the insertion in place, so flat timing reads the slices about 6 ps later than the stage does.
 
@@ -194,28 +194,29 @@ The window sits between three limits.
 A late slice gives its egress inputs setup time at SS and its egress outputs hold time at FF, while an early one gives its egress outputs setup time at SS and keeps its inputs within the 20 ps hold allowance at SS.
 The strip trim in the same stage also keeps a hold buffer at a slice input where its removal would leave less than 3 ps beyond the hold allowance of the slice's budget set, at SS or FF (``eco_block_budget``, ``eco_trim_allowance_margin``).
 
-The table gives the lead as built and measured on the build of commit ``1ff4363``'s flow.
+The table gives the lead as built and measured on the build with the slice's macro lead of 30 ps, and on the build of commit ``1ff4363``'s flow before it.
 The slice's insertion comes from its abstract stage, the offsets at the ECO stage from its log, and the flat rows from ``make flat-timing`` with both levels' extracted wires.
 
-====================================================  ==============  ==============
-figure                                                SS (ps)         FF (ps)
-====================================================  ==============  ==============
-slice insertion, abstract stage, no port driver       243.2           153.4
-slice insertion under the top, flat                   248.8 to 250.5  155.6 to 156.3
-slice clock pin, flat                                 335.0 to 339.9  220.4 to 229.5
-top registers, mean arrival, flat                     580.1           385.1
-slice registers late, the top's ECO stage, routed     +16.1 to +21.6
-the same, after the stage's pads                      -2.1 to +2.9    -11.6 to -2.4
-slice registers late against the top's, flat          +3.6 to +10.2   -9.1 to +0.6
-hold allowance on slice inputs                                        20
-====================================================  ==============  ==============
+====================================================  ==============  ==============  ==============  ==============
+figure                                                SS, lead 30     FF, lead 30     SS, 1ff4363     FF, 1ff4363
+====================================================  ==============  ==============  ==============  ==============
+slice insertion, abstract stage, no port driver       179.6           115.5           243.2           153.4
+slice insertion under the top, flat                   181.9 to 182.0  116.3           248.8 to 250.5  155.6 to 156.3
+slice clock pin, flat                                 333.9 to 338.9  219.4 to 223.1  335.0 to 339.9  220.4 to 229.5
+top registers, mean arrival, flat                     516.0           345.7           580.1           385.1
+slice registers late, the top's ECO stage, routed     -3.1 to +3.1                    +16.1 to +21.6
+the same, after the stage's pads                      -3.1 to +1.9    -11.5 to -7.7   -2.1 to +2.9    -11.6 to -2.4
+slice registers late against the top's, flat          -0.1 to +4.9    -10.0 to -6.3   +3.6 to +10.2   -9.1 to +0.6
+hold allowance on slice inputs                                        20                              20
+====================================================  ==============  ==============  ==============  ==============
 
 A negative figure means that the slices' registers see the clock first.
-The ECO stage takes the abstract stage's figure, the clock check the slice's own clock check with its port driver (269.7 ps at SS), and flat timing reads the slices' registers themselves.
-In flat timing the slices' registers are 9 to 13 ps early at SS, which the egress strip's setup pays, and within 1.5 ps of the top's at FF, well inside the allowance.
+The ECO stage takes the abstract stage's figure, the clock check the slice's own clock check with its port driver (203.8 ps at SS with the lead of 30 ps), and flat timing reads the slices' registers themselves.
+In flat timing of the build with the lead of 30 ps the slices' registers are up to 4.9 ps late at SS and 6.3 to 10.0 ps early at FF, and every egress input stays within the hold allowance, by 2.0 ps at the least, at SS.
 
 The table macros' clock pins are led by 100 ps at SS in the same way (``clock_leads``), to cover the macros' 50 ps hold, as derived in the design plan (section Macro clock tap).
-As routed they lead by 122.5 to 124.6 ps at SS and 77.0 to 78.9 ps at FF (``make clock-check``).
+As routed they lead by 91.2 to 94.1 ps at SS and 69.7 to 71.4 ps at FF (``make clock-check``, the build with the slice's macro lead of 30 ps).
+The slice's queue macros are led by 30 ps at SS (14.5 to 17.1 ps at FF), which their inputs' hold allows once hold repair has buffered the few that it leaves short (design plan, section Macro clock tap).
 
 Constraint set
 --------------
@@ -391,8 +392,8 @@ Synthesis reads the first set (``synth_mcr_slice.sdc``): with the second it made
 The sign-off configuration of the slice holds the SDC to the second set's shares.
 
 On the rehardened levels of commit ``8b3c968`` flat timing finds every band and scan port within the second set, the egress request inputs of each slice up to 75.6% (west) and 76.6% (east) against 75%, and two egress outputs of ``u_slice2`` at 77.1% against 77%.
-The east slices' registers run 6.2 to 6.4 ps early at SS, and the earliest change at an egress input at FF stands 19.9 ps before the slice's mean clock, at the allowance.
-These misses stay open under ``flat_budget`` in the pending list.
+The east slices' registers ran 6.2 to 6.4 ps early at SS, and the earliest change at an egress input at FF stood 19.9 ps before the slice's mean clock, at the allowance.
+The slice pins on the top's register tree closed these misses (commit ``1ff4363``, runs/clock_tree_shared.rst), and on the build with the slice's macro lead of 30 ps every slice port is within the second set: egress inputs at most 74.8%, egress outputs 74.3%, band inputs 57.8%, band outputs 41.0% (runs/slice_clock_lead.rst).
 The same build timed against the first set fails on 17 groups of ports.
 
 Egress timing on the routed levels

@@ -273,6 +273,11 @@ The address paths have about 350 ps of logic, and with 55 ps of setup, 27 ps of 
 The macros' read outputs gain the same time.
 The tap is built in the clock-tree stage.
 
+The routed slice showed that the queue macros need less.
+With the tap at 100 ps at SS (52 to 56 ps at FF) the worst of the slice's 1,152 macro inputs held by 28.1 ps at FF, and only 46 by less than 40 ps, while the tap made the slice's registers wait 66 ps for it (section Clock).
+The slice's tap is therefore 30 ps at SS (14.5 to 17.1 ps at FF), and hold repair buffers the macro inputs that it leaves short: on the routed slice all 1,152 then hold by at least 20 ps at FF, and the routed slice has 332 fewer hold buffers in all than before (runs/slice_clock_lead.rst).
+The top keeps 100 ps for the table macros, whose branch gets pads of its own and never delays the top's registers.
+
 Size
 ----
 
@@ -425,8 +430,10 @@ FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
 
-The slice's tree has 56 clock gates in front of most registers, and five SLVT pads that let the macros' branch lead it, so it is 248 ps at SS, longer than the estimate.
-No designed spine was built.
+The slice's tree has 56 clock gates in front of most registers and seven levels of SLVT buffers, and reaches its registers at 180 ps at SS (138 ps at TT, 116 ps at FF, as the abstract measures it without a clock driver), longer than the estimate.
+Until the build of this section's figures it was 243 ps, because the register tree was padded by 66 ps so that the queue macros could lead it by 100 ps; the macros' branch cannot reach the slice's ends in much under 170 ps at SS, and two branches laid out from cells were no faster (runs/slice_clock_lead.rst).
+The macros' lead in the slice is now 30 ps at SS, as derived under Memories, and the registers get no pads.
+No designed spine was built for the register tree itself.
 
 The slice pins are sinks of the top's register tree, not of a branch of their own.
 The tree builder reads each slice's insertion delay from its timing view and leads the pin by it, so the upper levels of the tree, from the port down to where a slice pin leaves it, serve the top's registers and the slices alike.
@@ -434,22 +441,23 @@ On a register-to-register path between the levels the timer then counts variatio
 The egress ports gain nothing from this, because their budgets count from a top register as a reference pin and the timer shares no clock path between that pin and the slice.
 They gain from the offset instead.
 Each slice pin hangs behind two SLVT pads, which the tree counts into the pin's delay.
-Routing moved the offset of each slice by 20 to 26 ps, so the top's ECO stage resizes, takes out or adds the pad that drives each pin until that slice's registers are within -6 to +3 ps of the top's at SS.
+Routing moves the offset of each slice, by 20 to 26 ps on the build of commit ``1ff4363``'s flow, so the top's ECO stage resizes, takes out or adds the pad nearest each pin until that slice's registers are within -6 to +3 ps of the top's at SS.
 The stage counts the insertion that the slice's abstract measured without a clock driver, which is about 6 ps shorter than the insertion in place.
 The window sits between four limits: late slices help the egress inputs' setup at SS and the egress outputs' hold at FF, and early ones help the egress outputs' setup at SS and the 20 ps hold allowance at the slice inputs.
-The routed levels gave these figures (flat timing of the build of commit ``1ff4363``'s flow, runs/clock_tree_shared.rst):
+The routed levels gave these figures (flat timing; the build of commit ``1ff4363``'s flow in runs/clock_tree_shared.rst, and the build with the slice's smaller macro lead in runs/slice_clock_lead.rst):
 
-==================================  ==============  ==============
-measured                            SS (ps)         FF (ps)
-==================================  ==============  ==============
-slice insertion, in place           248.8 to 250.5  155.6 to 156.3
-slice clock pin under the top       335.0 to 339.9  220.4 to 229.5
-top registers (mean)                580.1           385.1
-slice registers late by             +3.6 to +10.2   -9.1 to +0.6
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============  ==============
+measured                            SS, 1ff4363     FF, 1ff4363     SS, lead 30     FF, lead 30
+==================================  ==============  ==============  ==============  ==============
+slice insertion, in place (ps)      248.8 to 250.5  155.6 to 156.3  181.9 to 182.0  116.3
+slice clock pin under the top (ps)  335.0 to 339.9  220.4 to 229.5  333.9 to 338.9  219.4 to 223.1
+top registers, mean (ps)            580.1           385.1           516.0           345.7
+slice registers late by (ps)        +3.6 to +10.2   -9.1 to +0.6    -0.1 to +4.9    -10.0 to -6.3
+==================================  ==============  ==============  ==============  ==============
 
-The slices are now later than the top at SS and earlier at FF, the reverse of the earlier builds, and their offset swings by 10 to 19 ps between the corners.
+The slices run close to the top at SS and early at FF, and their offset swings by 7 to 15 ps between the corners.
 A late slice at SS gives its egress inputs setup time, and an early one at FF gives them hold time, which is where the inputs had missed, while the outputs had room for the opposite.
+With 64 ps less of slice insertion, the top's tree reaches its own registers 64 ps sooner, and the variation on the clock paths that the levels do not share is smaller: an egress input's window, its setup margin and its margin beyond the hold allowance together, grew by about 6 ps.
 Earlier builds gave each slice pin a branch of its own from the clock port, padded to lead the registers.
 Those branches shared nothing with the top's tree, so 5% of variation fell on about 550 ps of clock path at each end of a path between the levels, and the egress budgets were not met (runs/rebudget.rst).
 A trunk from the port to the band's centre, with the register tree and both branches starting there, shared about 220 ps but made the slice pins about 70 ps later once routed, and missed the egress inputs by 18 ps (runs/clock_tree_shared.rst).

@@ -1,0 +1,115 @@
+Slice clock: the macros' lead and the insertion floor
+=====================================================
+
+This record covers the slice's clock insertion (issue class 1, review item R11): why the slice's tree stood at 243 ps at SS against the plan's 150 ps, two designed branches for the queue macros that did not shorten it, and the smaller macro lead that did.
+The change is the macros' lead in the slice's settings, from 100 ps to 30 ps at SS, with the top's ECO stage taught to find a slice's pad behind a tree buffer.
+The build before is that of commit ``4fe37a1``'s flow (slice DEF SHA-256 ``2510c7bac145...``, top ``79346899810c...``), the build after is that of this record's commit (slice ``9e0aa7a955f8...``, top ``80e0e6f70d71...``).
+A build at four threads and one at eight gave the same DEF at both levels.
+
+Cause
+-----
+
+The clock-tree stage pads the register tree behind its root until the queue macros' branch leads it by the macros' lead, and then pads that branch to the lead exactly (plan, section Macro clock tap).
+On the build before, the stage's log read::
+
+   clock pad registers: 4 buffers, mean arrival 275.8 ps at SS against 282.8
+   clock pad fakeregfile_128x64: 0 buffers, mean arrival 179.4 ps at SS against 175.8
+
+The register tree reached its registers at about 209 ps at SS, driver included, and the four pads added 66 ps so that the macros, which the branch reached at 175 ps, could lead by 100 ps.
+A quarter of the slice's insertion existed only for the lead.
+
+The macros' branch is long for a physical reason.
+The clock pin is at the middle of the band edge (x = 167.5 um, y = 1.35 um) and the macros' clock pins stand at the two ends of the slice, up to 160 um away, at the far edge (y = 38.6 um).
+Each macro clock pin loads its buffer with about 21 fF.
+At SS each SLVT stage costs 20 to 30 ps, and 160 um of M5 (19.3 ohm and 0.17 fF a micron) adds about 65 ps where it is not repeated.
+
+Trials that did not shorten it
+------------------------------
+
+Both were run on the placed slice of commit ``4fe37a1``'s flow, at four threads, and judged after the clock-tree stage; neither was committed.
+
+1. A branch laid out from cells in place of the tree builder's: a BUFx16f root at the clock port, one BUFx16f driver for each side at the middle of that side's four macros, and one BUFx12f next to each macro driving its ``rclk`` and ``wclk``.
+   The macros' pins came at 168.4 to 173.1 ps at SS (the tree builder's six levels: 175.3 to 176.3).
+   The path showed why: the side driver took 93.7 ps, most of it the 157 um of unrepeated wire from the root.
+2. The same branch with two BUFx16f repeaters on each side's long wire.
+   Each repeated stage took 29 to 34 ps, and the pins came at about 175 ps again.
+
+So no branch reaches the macros much under 170 ps at SS, and with a lead of 100 ps the registers cannot come before about 275 ps with the driver, or 243 ps as the abstract measures it.
+
+What the lead is for
+--------------------
+
+The lead exists so that the macros' inputs hold their 50 ps at FF without a buffer each (plan, section Macro clock tap).
+On the routed slice of the build before, with the macros 52.4 to 55.7 ps ahead of the registers at FF, the worst of the 1,152 macro inputs held by 28.1 ps at FF, and only 46 held by less than 40 ps.
+The lead was therefore larger than the macro inputs needed by some 25 ps at FF.
+
+Fix
+---
+
+The macros' lead is 30 ps at SS, under the register tree's own lead over the branch (about 34 ps), so that the registers get no pads and the branch none.
+Hold repair in the clock-tree stage buffers the macro inputs that the smaller lead leaves short, as it does every other endpoint.
+
+The top's tree now leads each slice pin by 64 ps less, so its registers came 64 ps earlier at SS while the slice pins stayed where they were, and its tree builder hung a BUFx16f between the second pad and each slice pin.
+The ECO stage, which sizes the pad in front of a slice pin to bring the slice's registers into -6 to +3 ps of the top's at SS, stopped on slice 2 with no pad in front of the pin.
+It now takes the first pad behind any buffers that drive only the pin, and when it takes a pad out, all of the pad's loads join the net before it.
+From the ECO stage's log::
+
+   eco: u_slice0 registers +1.9 ps against the top's at SS, +1.9 after 0 steps, -10.6 at FF
+   eco: u_slice1 registers -2.1 ps against the top's at SS, -2.1 after 0 steps, -9.2 at FF
+   eco: u_slice2 registers +3.1 ps against the top's at SS, +0.2 after 1 steps, -11.5 at FF
+   eco: u_slice3 registers -3.1 ps against the top's at SS, -3.1 after 0 steps, -7.7 at FF
+   eco: 4294 hold buffers trimmed on 1440 strips, hold at FF now 11.48 to 59.45 ps
+
+Before and after
+----------------
+
+The slice's insertion is the abstract's mean register arrival without a clock driver (reports/abstract); clock lines are ``make clock-check``; flat timing is ``make flat-timing`` against the second budget set.
+
+========================================  =====================  =====================
+figure                                    ``4fe37a1``            this commit
+========================================  =====================  =====================
+slice insertion, SS / TT / FF (ps)        243.2 / 185.0 / 153.4  179.6 / 137.8 / 115.5
+register pads in the slice                4                      0
+macro lead at SS (ps)                     97.4 to 101.5          31.5 to 36.8
+macro lead at FF (ps)                     54.8 to 56.3           14.5 to 17.1
+slice clock skew at SS (ps)               43.9                   32.1
+slice clock slew, worst at SS (ps)        70.5                   65.4
+macro inputs held under 30 ps at FF       5                      102 (none under 20)
+slice cells / hold buffers (routed)       47,462 / 3,676         47,211 / 3,344
+slice ECO stage, setup / hold (ps)        +4.95 / +4.91          +8.73 / +4.74
+top registers, mean at SS / FF (ps)       580.1 / 385.1          516.0 / 345.7
+top clock skew at SS (ps)                 39.3                   31.4
+top clock slew, worst at SS (ps)          55.8                   60.4
+top cells / hold buffers (routed)         26,663 / 2,185         25,835 / 1,504
+top's ECO stage, setup / hold (ps)        +16.80 / +11.08        +19.92 / +10.45
+flat setup at SS / hold at FF (ps)        +16.52 / +3.23         +15.19 / +11.47
+slice insertion in place, SS (ps)         248.8 to 250.5         181.9 to 182.0
+slice insertion in place, FF (ps)         155.6 to 156.3         116.3
+slice clock pins, SS (ps)                 335.0 to 339.9         333.9 to 338.9
+slice clock pins, FF (ps)                 220.4 to 229.5         219.4 to 223.1
+slices late by, SS (ps)                   +3.6 to +10.2          -0.1 to +4.9
+slices late by, FF (ps)                   -9.1 to +0.6           -10.0 to -6.3
+egress inputs, worst share (75%)          74.7%                  74.8%
+egress inputs, setup margin at SS (ps)    2.9 to 4.4             2.3 to 9.0
+egress inputs, hold allowance margin, SS  6.9 to 12.3            2.0 to 7.0
+egress inputs, both margins a port, SS    24.9 to 26.6 (mean)    30.8 to 32.8 (mean)
+egress outputs, worst share (77%)         75.6%                  74.3%
+band inputs, worst share (60%)            58.9%                  57.8%
+band outputs, worst share (50%)           47.0%                  41.0%
+scan outputs, worst share (46%)           42.6%                  42.7%
+ports over the second set                 0                      0
+========================================  =====================  =====================
+
+Cells leave out fillers, decaps and taps.
+The worst flat hold is an egress output, ``egr2_desc[247]`` out of slice 2, at +11.5 ps at FF, where it was +3.2 ps on slice 0 before.
+The egress inputs keep the least setup: 2.3 to 9.0 ps within 75% at SS, against 2.9 to 4.4 ps before.
+Their window, the setup margin and the margin beyond the 20 ps hold allowance of one port added together, grew by about 6 ps on every port (least 24.9 to 30.8 ps), as the shorter clock paths carry less variation.
+How the window splits falls to the strip's hold buffers: the ECO stage's trim now takes out 4,294 of them, down to its guard of 3 ps beyond the allowance by its own measure, so the least hold-allowance margin fell from 6.9 to 2.0 ps in flat timing, on ports whose setup margin rose (``u_slice0/egr_req_port[5]``: 7.9 and 17.3 ps before, 32.8 and 2.0 ps now).
+The ports with the least setup margin have no hold buffer left to take out.
+
+What it did not reach
+---------------------
+
+The slice's insertion is 180 ps at SS, not the plan's 150 ps.
+What is left is the register tree's own depth: seven levels of SLVT buffers under 56 clock gates for 6,249 registers, with a skew bound of 20 ps, along a slice 335 um wide and 42 um high.
+A designed spine for the registers, with the clock gates as its taps, was not built: the tree builder balances gated branches only when it builds them itself, and the macros' branch, not the register tree, had set the insertion until this change.
