@@ -64,6 +64,7 @@ The worst hold in flat timing is now an egress output, ``egr0_desc[157]`` out of
 The egress inputs keep the least setup: 2.9 to 4.4 ps within their 75%.
 The top's clock check passes with at most 55.8 ps of slew at SS.
 A clean build from the committed flow gave the same top DEF (``79346899810c...``) as the trial that first ran it.
+The layout picture runs/img/top_final.png is of this build.
 
 Trials that did not close it
 ----------------------------

@@ -168,7 +168,7 @@ From the top's run::
 ``make ir-top`` on the same build and the top's power run reads 1.728% on VDD and 1.892% on VSS, and 2.304% and 2.433% with the slice's own drop, against 2% and 3%.
 CI's rehearsal from a clean clone of commit ``cf31ba9`` passed its 15 steps in 18 minutes and rebuilt both DEFs of the build exactly (slice ``2510c7bac145...``, top ``9145cb365ebf...``), with the clock check at most 70.5 ps of slew and the routed SLVT shares at 23.5% (slice) and 24.5% (top).
 
-The layout pictures runs/img/slice_final.png and runs/img/top_final.png are of this build.
+The layout picture runs/img/slice_final.png is of this build; runs/img/top_final.png was of it until commit ``516e64b``, which put in the top of commit ``1ff4363``'s flow (runs/clock_tree_shared.rst).
 
 The IR check tried again
 ------------------------

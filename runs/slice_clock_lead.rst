@@ -3,8 +3,8 @@ Slice clock: the macros' lead and the insertion floor
 
 This record covers the slice's clock insertion (issue class 1, review item R11): why the slice's tree stood at 243 ps at SS against the plan's 150 ps, two designed branches for the queue macros that did not shorten it, and the smaller macro lead that did.
 The change is the macros' lead in the slice's settings, from 100 ps to 30 ps at SS, with the top's ECO stage taught to find a slice's pad behind a tree buffer.
-The build before is that of commit ``4fe37a1``'s flow (slice DEF SHA-256 ``2510c7bac145...``, top ``79346899810c...``), the build after is that of this record's commit (slice ``9e0aa7a955f8...``, top ``80e0e6f70d71...``).
-A build at four threads and one at eight gave the same DEF at both levels.
+The build before is that of commit ``4fe37a1``'s flow (slice DEF SHA-256 ``2510c7bac145...``, top ``79346899810c...``), the build after is that of commit ``94fa404``'s flow (slice DEF ``9e0aa7a955f8...``, GDS ``9871f86499da...``; top DEF ``80e0e6f70d71...``, GDS ``1bd1dca917ad...``).
+A build at four threads and one at eight gave the same DEF at both levels, and a rebuild from the committed files the same DEF and GDS.
 
 Cause
 -----
@@ -66,7 +66,7 @@ Before and after
 The slice's insertion is the abstract's mean register arrival without a clock driver (reports/abstract); clock lines are ``make clock-check``; flat timing is ``make flat-timing`` against the second budget set.
 
 ========================================  =====================  =====================
-figure                                    ``4fe37a1``            this commit
+figure                                    ``4fe37a1``            ``94fa404``
 ========================================  =====================  =====================
 slice insertion, SS / TT / FF (ps)        243.2 / 185.0 / 153.4  179.6 / 137.8 / 115.5
 register pads in the slice                4                      0
@@ -113,3 +113,39 @@ What it did not reach
 The slice's insertion is 180 ps at SS, not the plan's 150 ps.
 What is left is the register tree's own depth: seven levels of SLVT buffers under 56 clock gates for 6,249 registers, with a skew bound of 20 ps, along a slice 335 um wide and 42 um high.
 A designed spine for the registers, with the clock gates as its taps, was not built: the tree builder balances gated branches only when it builds them itself, and the macros' branch, not the register tree, had set the insertion until this change.
+
+The pictures are the routed levels of this build.
+
+.. image:: img/slice_final_lead30.png
+
+.. image:: img/top_final_lead30.png
+
+Sign-off runs
+-------------
+
+Both levels of this build had whole runs of the sign-off command (version 1.6d) on 2026-12-25, the slice first, each alone on the machine but for the CI rehearsal beside the top's.
+From the slice's run (``signoff run signoff/mcr_slice.toml -j 4 --record``)::
+
+   PASS  ir           2 of 2 items passed
+   figures: ... cell_area_um2=6350.9 ... power_mw=84.487 period_ns=0.909 setup_slack_ns=0.007745 hold_slack_ns=0.001979 ...
+   SIGNOFF PASS mcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's worst setup is ``egr_req_valid[6]`` into its request register at SS (+7.7 ps, +2.4 ps before) and its worst hold ``egr_req_valid[5]`` at FF (+2.0 ps, +2.8 ps before), so the request inputs' window in the slice grew from 5.2 to 9.7 ps and the smaller share stayed with hold.
+Its IR drop is 0.665% on VDD and 0.554% on VSS against 1.0% (0.575% and 0.541% before), the worst at the leaf buffers of the macros' branch.
+
+From the top's run (``signoff run signoff/mcr_top.toml -j 8 --record``, about 57 minutes)::
+
+   PASS  power        3 of 3 items passed
+           note: each mcr_slice counts with the 84.49 mW of its own run
+   OPEN  ir           0 of 2 items passed, 1281 s
+           fail drop/VDD: 5.782 % (at most 2), 40.5 mV at u_slice3 (513.513, 26.643) [open: tool: ...]
+           fail drop/VSS: 6.2841 % (at most 2), 44 mV at u_slice3 (513.513, 27.027) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2716 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=14940 ... cell_area_um2=3585.6 ... power_mw=526.46 period_ns=0.909 setup_slack_ns=0.017547 hold_slack_ns=0.015597 ...
+   SIGNOFF OPEN mcr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's setup is +17.5 ps at SS and its hold +15.6 ps at FF (+14.0 and +13.4 ps on the build before).
+The IR check reads as on every earlier build, with each slice's current fed in at one point a supply pin, and stays pending with its ``tool:`` reason.
+The project's own check on the same build (``make ir-top``) reads 1.728% on VDD and 1.893% on VSS, and 2.393% and 2.447% with the slice's own drop, and passes.
+A CI rehearsal from a clean clone of commit ``94fa404`` (``.ci/run`` with an empty HOME) passed its 15 steps in 21 minutes, beside the top's sign-off run.

@@ -5,7 +5,7 @@ A job names a 12-bit group and carries a 32-bit buffer descriptor.
 The top level (`mcr_top`) looks the group up in a 4,096 x 256-bit table held in sixteen 256x256 macros, returns the popcount with the descriptor to the buffer manager, and hands each 64-port quarter of the bitmap to one of four hardened slices (`mcr_slice`, instances `u_slice0` to `u_slice3`).
 A slice peels its quarter two copies per lane per cycle and writes every copy into the queue of its port, in eight 1R1W queue macros, from which the egress schedulers pull descriptors port by port.
 
-![Routed top level: four slices above and below the band of sixteen table macros](runs/img/top_final.png)
+![Routed top level: four slices above and below the band of sixteen table macros](runs/img/top_final_lead30.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and derived sizes is [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 Integration notes for the slice abstract and the constraint set are in [doc/integration.rst](doc/integration.rst).
@@ -13,11 +13,12 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
-The figures below come from the build of commit `4fe37a1`'s flow (the slice unchanged since commit `8b3c968`'s, the top's clock of commit `1ff4363`), which a clean checkout on a new machine rebuilt exactly (same DEF and GDS at both levels), and from the whole sign-off runs of that build (runs/clock_tree_shared.rst).
+The figures below come from the build of commit `94fa404`'s flow, whose slice leads its queue macros by 30 ps in place of 100 ps (runs/slice_clock_lead.rst), and from the whole sign-off runs of that build on 2026-12-25; a rebuild from the committed files gave the same DEF and GDS at both levels as the build that the flow's change was judged on.
 
-- `mcr_slice`: SIGNOFF PASS, 28 checks passed. Setup +2.4 ps at SS, hold +2.8 ps at FF, IR drop 0.58%, 84.5 mW.
-- `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +14.0 ps at SS, hold +13.4 ps at FF, DRC, LVS and levels pass, 527.0 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.29%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
-- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+16.5 ps at SS) and hold (+3.2 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 74.7% against 75%, egress outputs 75.6% against 77%.
+- `mcr_slice`: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +2.0 ps at FF, IR drop 0.67% on VDD and 0.55% on VSS, 84.5 mW.
+- `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +17.5 ps at SS, hold +15.6 ps at FF, DRC, LVS and levels pass, 526.5 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.28%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
+- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+15.2 ps at SS) and hold (+11.5 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 74.8% against 75%, egress outputs 74.3% against 77%.
+- The slice's clock insertion is 180 ps at SS (243 ps before the smaller macro lead), and the top's registers see the clock at 516 ps (580 ps before).
 
 Every known miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
@@ -25,18 +26,18 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice +2.4 / +2.8 ps, top +14.0 / +13.4 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/clock_tree_shared.rst |
+| clock | 909 ps at SS, hold also at FF | slice +7.7 / +2.0 ps, top +17.5 / +15.6 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/slice_clock_lead.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice second set egress 75% in and 77% out, band 60% in and 50% out, scan 55% in (shift) and 46% out | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | slack +16.5 ps at SS and +3.2 ps at FF; every port within the second set, egress inputs up to 74.7% against 75% and egress outputs 75.6% against 77% | `make flat-timing`, runs/clock_tree_shared.rst |
+| flat timing, four contexts, both corners | every slice port within its budget | slack +15.2 ps at SS and +11.5 ps at FF; every port within the second set, egress inputs up to 74.8% against 75% and egress outputs 74.3% against 77% | `make flat-timing`, runs/slice_clock_lead.rst |
 | slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | after placement: slice 17.8%, top 17.1%; routed: slice 23.5%, top 24.5% | floorplan check, on the placed and the routed levels |
-| clock-tree slew | the SDC's 80 ps on clock paths | at most 70.5 ps (slice, SS), 55.8 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.58%; top 1.73% on VDD and 1.89% on VSS, 2.30% and 2.43% with the slice's drop (own check); the sign-off check reads 5.78% and 6.29% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 47,454 routed; top 15,006 synthesized, 26,723 routed | sign-off `size`, runs/README.rst |
+| SLVT share | at most 32% of cells | after placement: slice 17.8%, top 18.5%; routed: slice 21.0%, top 22.7% | floorplan check, on the placed and the routed levels |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 65.4 ps (slice, SS), 60.4 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.67% on VDD and 0.55% on VSS; top 1.73% on VDD and 1.89% on VSS, 2.39% and 2.45% with the slice's drop (own check); the sign-off check reads 5.78% and 6.28% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 47,203 placed when routed; top 14,940 synthesized, 25,815 placed when routed | sign-off `size` and `placement`, runs/README.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
 | equivalence | routed netlist equal to the RTL | both levels proved, with `scan_en` held at 0 | `make equiv-slice equiv-top`, sign-off `equiv` |
@@ -52,7 +53,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 - Constraints by mode for both levels, with the slice's first budgets and its second set, made once from flat timing (runs/rebudget.rst); synthesis keeps the first set, since with the second its netlist overflowed in global route.
 - Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels on the build of commit `4fe37a1`'s flow: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
+- Whole sign-off runs at both levels on the build of commit `94fa404`'s flow, as on that of commit `4fe37a1`'s before it: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
 - The rebudget's last misses (`flat_budget`, review items R9 and R11): the slice clock pins on the top's register tree, with pads that the ECO stage sizes to a window on each slice's offset, put every slice port within the second set in all four contexts (runs/clock_tree_shared.rst).
 - Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst); the ECO stage then takes out the strips' hold buffers that the routed top no longer needs, 2,970 of them on the first build it ran on, which lifted the top's setup slack from +0.8 to +16.5 ps (runs/rebudget.rst).
 - The top's grid: M7 straps at the core pitch, dense M8 and M9 meshes and seven bump rows a rail, within the top's 2.0% in the own IR check, which fails on a bad input in CI's tests.
@@ -62,8 +63,8 @@ Paths through the macros rest on their typical-only views and are estimates.
 ### Open
 
 - The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.29%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in a whole run on 2026-12-25, it read the same.
-- The slice's insertion is 248 ps at SS against the plan's 150 ps; no designed slice spine was built, and a branch laid out by hand at the top did not help (runs/rebudget.rst).
-- Little margin: the slice's setup and hold are 2.4 and 2.8 ps in its sign-off run, the egress inputs keep 2.9 to 4.4 ps within their 75% in flat timing, and flat hold at FF is 3.2 ps (an egress output of slice 0).
+- The slice's insertion is 180 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). What is left is the register tree's own seven levels under 56 clock gates, for which no designed spine was built.
+- Little margin: the slice's hold is 2.0 ps at FF in its sign-off run (an egress request input), and in flat timing the egress inputs keep 2.3 to 9.0 ps within their 75% and 2.0 ps at the least beyond the 20 ps hold allowance at SS.
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 
 ## Release 1.0
@@ -80,7 +81,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone of commit `cf31ba9` took 18 minutes.
+It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone of commit `94fa404` took 21 minutes, beside a sign-off run.
 Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make ir-sum`, `make ir-top`, and `make signoff` for whole sign-off runs.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
