@@ -7,6 +7,7 @@ The plan was then fixed.
 Findings R1 to R12 come from that review.
 D1 to D3 come from a second review of the fixed plan, and D4 and D5 were found while the interface specification was written.
 C1 to C5 come from a review of the changed clock structure (the slice pins on the top's register tree, section Clock of the plan), given the requirements and the plan alone, after the build of commit ``1ff4363``'s flow.
+T1 to T6 come from a review of the slice's smaller macro tap (sections Macro clock tap and Clock of the plan), given the requirements and the plan alone, after the build of commit ``94fa404``'s flow, whose figures their status gives.
 
 The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
@@ -225,6 +226,47 @@ D6 was found by the router's estimate after the first six-lane placement.
      - No change to the set. ``flat_budget`` is off the pending list, so a build whose offsets land where a port is over its budget fails flat timing in CI.
      - ``make flat-timing`` in CI
      - passes on the build of commit ``1ff4363``'s flow and on the build with the slice's macro lead of 30 ps; a later routing that moves an offset is caught there, not prevented
+   * - T1
+     - The derivation of the macro tap no longer describes the slice.
+       By the plan's own table a tap of 14.5 to 17.1 ps at FF leaves the shortest queue macro inputs a few picoseconds short of their hold, and the text still says that buffering the inputs would cost thousands of cells.
+       The trade that the slice makes is not stated.
+     - medium
+     - The plan keeps the table and its sizing for the table macros, and says that the slice sets its tap under the lead of its unpadded tree and lets hold repair buffer the inputs left short, trading those buffers for 66 ps of padding on every register.
+     - hold at the macro inputs of the routed slice at SS, TT and FF
+     - fixed in the text; the inputs hold by 20.5 ps at FF after repair, with 117 hold buffers on 51 of the 1,152 inputs (19 on 19 before), and the slice has 332 fewer hold buffers in all (runs/slice_clock_lead.rst)
+   * - T2
+     - Macro hold now rests on repair against a typical-only view.
+       The plan does not say whether the 10% derate reaches the macros' hold check or only their delay arcs, and gives no margin after repair; nor does it say how TT compares.
+     - medium
+     - The plan states that the constraints derate the arcs only, and gives the margins with and without the checks grown by 10%, and at TT.
+     - a timing session of the routed slice per corner, as constrained and with ``set_timing_derate -cell_check 1.10`` on the macros
+     - open: the checks are not derated in the constraints; with them grown by 10% the inputs still hold by 15.5 ps at FF and 41.2 ps at TT, but the trial that put the derate into the constraints changed the synthesized slice and overflowed its global route, and was taken back
+   * - T3
+     - The read data loses the time that the old tap gave it, and hold buffers at the macro inputs cost setup at SS, but the plan gives no slack for either.
+     - low
+     - The plan gives the setup at SS of the read data and of each group of macro inputs.
+     - the same sessions at SS
+     - measured: read data into a register +523.2 ps, the write mask +158.5 ps, the read address +283.5 ps at SS
+   * - T4
+     - The slices' offset against the top moved, and the plan gives no port figures for the new build.
+       The stage's counting of the abstract's insertion, said to be 6 ps short, is now 2.3 ps short.
+     - medium
+     - The record, the plan and the integration notes give the flat figures of every port group for the build, and the abstract's shortfall as measured.
+     - ``make flat-timing`` in the four instances at SS and FF, in both modes
+     - passes: every slice port within the second set (egress inputs 74.8%, outputs 74.3%), flat hold +11.5 ps at FF, and each egress input's window about 6 ps wider; the 76.6% that the case worked from was an older build's, in a paragraph now brought up to date
+   * - T5
+     - The macros' arrival does not add up: registers at 180 ps less a 30 ps tap put the macros near 150 ps, while the plan says the branch cannot reach them much under 170 ps.
+       The skew between each bank's ``rclk`` and ``wclk`` and the stage's aim for the tap are not given.
+     - low
+     - The plan gives both arrivals as the clock-tree stage measures them, with the port's driver (registers 216.7 ps, macros 182.8 ps), against the abstract's 179.6 ps without it, and the ``rclk`` to ``wclk`` skew.
+     - ``make clock-check``, which reports the lead at every macro clock pin
+     - fixed in the text; the lead is 31.5 to 36.8 ps at SS and 14.5 to 17.1 ps at FF, and each bank's two clock pins arrive within 0.4 ps of each other
+   * - T6
+     - The top's 100 ps tap for the table macros is asserted but not shown for the new build, whose registers see the clock 64 ps sooner.
+     - low
+     - The plan gives the routed lead and the table macros' worst input hold.
+     - ``make clock-check`` and a timing session of the routed top at FF
+     - measured: lead 91.2 to 94.1 ps at SS and 69.7 to 71.4 ps at FF, table macro inputs hold by 43.8 ps at FF (38.8 ps with the checks grown)
 
 Smaller points were taken into the plan without a row of their own.
 The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow and 60.4 ps with the slice's macro lead of 30 ps), and whether the two levels' static IR drops move the offset (not analysed).

@@ -188,7 +188,7 @@ The top's ECO stage measures each slice's offset on the extracted routed databas
 Where the offset at SS lies outside the window ``eco_block_offset`` (-6 to +3 ps), the stage works on the pad nearest the pin: the pin's driver, or the first pad behind tree buffers that drive only the pin, which the tree builder may put there.
 Where the slice is late it sizes the pad up through ``block_pad_sizes`` (BUFx2 to BUFx12f, SLVT), and takes it out once it is the strongest, joining its loads to the net before it.
 Where the slice is early it sizes the pad down, and puts in a new BUFx12f once it is the weakest.
-The abstract measures the insertion without a clock driver, about 6 ps shorter than the insertion in place, so flat timing reads the slices about 6 ps later than the stage does.
+The abstract measures the insertion without a clock driver, 2 to 6 ps shorter than the insertion in place (2.3 ps with the slice's macro lead of 30 ps), so flat timing reads the slices that much later than the stage does.
 
 The window sits between three limits.
 A late slice gives its egress inputs setup time at SS and its egress outputs hold time at FF, while an early one gives its egress outputs setup time at SS and keeps its inputs within the 20 ps hold allowance at SS.

@@ -273,10 +273,30 @@ The address paths have about 350 ps of logic, and with 55 ps of setup, 27 ps of 
 The macros' read outputs gain the same time.
 The tap is built in the clock-tree stage.
 
-The routed slice showed that the queue macros need less.
-With the tap at 100 ps at SS (52 to 56 ps at FF) the worst of the slice's 1,152 macro inputs held by 28.1 ps at FF, and only 46 by less than 40 ps, while the tap made the slice's registers wait 66 ps for it (section Clock).
-The slice's tap is therefore 30 ps at SS (14.5 to 17.1 ps at FF), and hold repair buffers the macro inputs that it leaves short: on the routed slice all 1,152 then hold by at least 20 ps at FF, and the routed slice has 332 fewer hold buffers in all than before (runs/slice_clock_lead.rst).
-The top keeps 100 ps for the table macros, whose branch gets pads of its own and never delays the top's registers.
+The table and the sizing above hold for the table macros at the top.
+Their tap is 100 ps at SS (91.2 to 94.1 ps as routed, 69.7 to 71.4 ps at FF), and their inputs hold by at least 43.8 ps at FF.
+
+The slice does not size its tap this way.
+With 100 ps at SS its register tree was padded by 66 ps behind the queue macros' branch (section Clock), while the worst of its 1,152 macro inputs held by 28.1 ps at FF.
+Its tap is therefore set just under the lead that the unpadded tree gives the macros' branch, 30 ps at SS (14.5 to 17.1 ps at FF).
+By the table above this leaves the shortest macro inputs a few picoseconds short at FF, and hold repair buffers them, as it does any other endpoint.
+We trade hold buffers on 51 macro inputs (117 buffers, against 19 on 19 inputs before) for the 66 ps of padding in front of every register, and the routed slice has 332 fewer hold buffers in all (runs/slice_clock_lead.rst).
+
+=========================================  ==========  ==========  ==========
+routed slice, tap of 30 ps                 SS          TT          FF
+=========================================  ==========  ==========  ==========
+worst macro input hold (ps)                +90.5       +46.2       +20.5
+the same, macro checks grown by 10% (ps)   +85.5       +41.2       +15.5
+worst macro input setup (ps)               +158.5
+worst read data into a register (ps)       +523.2
+=========================================  ==========  ==========  ==========
+
+FF bounds TT by about 25 ps, because the macros' one view gives the same hold at every corner while the flops launch later.
+The worst setup into a macro is on the write mask, and the read address keeps 283.5 ps, so no path that sets the period pays for the smaller tap.
+Each bank's ``rclk`` and ``wclk`` arrive within 0.4 ps of each other at SS.
+The constraints derate the macros' delay arcs by 10% but not their setup and hold checks, which the sizing above assumed.
+The second row of the table was timed with the checks derated too.
+Putting that derate into the constraints changed the synthesized slice, whose global route then overflowed, so it was taken back and stays open (runs/slice_clock_lead.rst).
 
 Size
 ----
@@ -431,7 +451,7 @@ The first plan had about 300 ps of slice insertion, which left the slices' regis
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
 
 The slice's tree has 56 clock gates in front of most registers and seven levels of SLVT buffers, and reaches its registers at 180 ps at SS (138 ps at TT, 116 ps at FF, as the abstract measures it without a clock driver), longer than the estimate.
-Until the build of this section's figures it was 243 ps, because the register tree was padded by 66 ps so that the queue macros could lead it by 100 ps; the macros' branch cannot reach the slice's ends in much under 170 ps at SS, and two branches laid out from cells were no faster (runs/slice_clock_lead.rst).
+Until the build of this section's figures it was 243 ps, because the register tree was padded by 66 ps so that the queue macros could lead it by 100 ps. The clock-tree stage, which counts the clock port's driver from the constraints, now reads the macros' branch at 182.8 ps and the registers at 216.7 ps at SS, and two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst).
 The macros' lead in the slice is now 30 ps at SS, as derived under Memories, and the registers get no pads.
 No designed spine was built for the register tree itself.
 
@@ -442,7 +462,7 @@ The egress ports gain nothing from this, because their budgets count from a top 
 They gain from the offset instead.
 Each slice pin hangs behind two SLVT pads, which the tree counts into the pin's delay.
 Routing moves the offset of each slice, by 20 to 26 ps on the build of commit ``1ff4363``'s flow, so the top's ECO stage resizes, takes out or adds the pad nearest each pin until that slice's registers are within -6 to +3 ps of the top's at SS.
-The stage counts the insertion that the slice's abstract measured without a clock driver, which is about 6 ps shorter than the insertion in place.
+The stage counts the insertion that the slice's abstract measured without a clock driver, which is 2 to 6 ps shorter than the insertion in place (179.6 against 181.9 ps at SS with the smaller macro tap).
 The window sits between four limits: late slices help the egress inputs' setup at SS and the egress outputs' hold at FF, and early ones help the egress outputs' setup at SS and the 20 ps hold allowance at the slice inputs.
 The routed levels gave these figures (flat timing; the build of commit ``1ff4363``'s flow in runs/clock_tree_shared.rst, and the build with the slice's smaller macro lead in runs/slice_clock_lead.rst):
 
@@ -541,8 +561,8 @@ The band inputs needed the most: the job map and descriptors come from the table
 In ``func`` the scan inputs keep 40%, since the RTL joins ``scan_in`` to ``scan_out`` by a wire until the chains are stitched, and that wire must fit the cycle with ``scan_out``'s 46%.
 Synthesis keeps the first set; with the second it gave a netlist whose global route overflowed beside the queue macros (runs/rebudget.rst).
 
-On the rehardened levels (commit ``8b3c968``) flat timing finds the band and scan ports within the second set, the egress request inputs up to 76.6% against 75% (14.5 ps over, in the two east slices) and two egress outputs of ``u_slice2`` at 77.1% against 77%.
-These stay open under ``flat_budget``; the slice's own check leaves 5 ps on its egress inputs, and the earliest input change at FF already stands at the hold allowance.
+On the first rehardened levels (commit ``8b3c968``) flat timing found the egress request inputs up to 76.6% against 75% and two egress outputs of ``u_slice2`` at 77.1% against 77%.
+With the slice pins on the top's register tree (commit ``1ff4363``) every slice port is within the second set, and so it stays with the slice's smaller macro tap: egress inputs at most 74.8%, egress outputs 74.3%, band inputs 57.8%, band outputs 41.0% and scan outputs 42.7% (runs/clock_tree_shared.rst, runs/slice_clock_lead.rst).
 
 Paths that set the period
 ~~~~~~~~~~~~~~~~~~~~~~~~~

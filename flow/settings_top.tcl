@@ -81,9 +81,9 @@ set eco_swaps {}
 # SS. Late slices help the egress inputs' setup at SS and the egress outputs'
 # hold at FF, and early ones the egress outputs' setup and the inputs' hold
 # allowance at SS. The stage counts the insertion that the slice's abstract
-# measured without a clock driver, which flat timing reads about 6 ps longer
-# in place, so the window sits that much below the offsets that flat timing
-# met all budgets at.
+# measured without a clock driver, which flat timing reads 2 to 6 ps longer
+# in place, so the window sits about that much below the offsets that flat
+# timing met all budgets at.
 set eco_block_offset {-6 3}
 # Pad cells for that, weakest first. A pad is sized a step at a time, and
 # the strongest one comes out where the slice must be earlier still.

@@ -107,12 +107,42 @@ Their window, the setup margin and the margin beyond the 20 ps hold allowance of
 How the window splits falls to the strip's hold buffers: the ECO stage's trim now takes out 4,294 of them, down to its guard of 3 ps beyond the allowance by its own measure, so the least hold-allowance margin fell from 6.9 to 2.0 ps in flat timing, on ports whose setup margin rose (``u_slice0/egr_req_port[5]``: 7.9 and 17.3 ps before, 32.8 and 2.0 ps now).
 The ports with the least setup margin have no hold buffer left to take out.
 
+Macro inputs with the smaller lead
+----------------------------------
+
+Timed on the routed slice one corner a session, with extracted wires (``func``):
+
+=========================================  ==========  ==========  ==========
+figure                                     SS          TT          FF
+=========================================  ==========  ==========  ==========
+worst macro input hold (ps)                +90.5       +46.2       +20.5
+the same, macro checks grown by 10% (ps)   +85.5       +41.2       +15.5
+worst macro input setup (ps)               +158.5
+worst read data into a register (ps)       +523.2
+=========================================  ==========  ==========  ==========
+
+The worst hold at FF is on ``raddr_in`` and the worst setup on ``wmask_in``.
+Hold buffers in front of macro inputs went from 19 on 19 inputs to 117 on 51.
+At the top, whose table macros keep their lead of 100 ps, the table macro inputs hold by at least 43.8 ps at FF (38.8 ps with the checks grown) and keep 131.2 ps of setup at SS.
+
+The constraints derate the macros' delay arcs by 10% each way but leave their setup and hold checks as the view gives them.
+One trial put ``set_timing_derate -cell_check 1.10`` on both macros into all four constraint files.
+Synthesis then gave a different slice netlist, and its global route failed::
+
+   [WARNING GRT-9012] 22% of the die asks for more than detailed routing can fill, up to 205% near (251.9, 27.4) um.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The trial was taken back, so the checks are not derated in the flow or at sign-off, and the second row above is the only figure for them.
+
 What it did not reach
 ---------------------
 
 The slice's insertion is 180 ps at SS, not the plan's 150 ps.
-What is left is the register tree's own depth: seven levels of SLVT buffers under 56 clock gates for 6,249 registers, with a skew bound of 20 ps, along a slice 335 um wide and 42 um high.
-A designed spine for the registers, with the clock gates as its taps, was not built: the tree builder balances gated branches only when it builds them itself, and the macros' branch, not the register tree, had set the insertion until this change.
+Two limits now meet there.
+The register tree reaches its registers at 216.7 ps at SS in the clock-tree stage, driver included, through seven levels of SLVT buffers under 56 clock gates for 6,249 registers, with a skew bound of 20 ps, along a slice 335 um wide and 42 um high.
+The macros' branch reaches the macros at 182.8 ps, and the 30 ps lead puts the registers no earlier than 212.8 ps, so a shallower register tree alone would be padded back to the same place.
+Reaching 150 ps would take both a macro lead of zero or less, with hold buffers on many more macro inputs, and a register tree about two levels shallower, such as a designed spine with the clock gates as its taps.
+Neither was tried: the tree builder balances gated branches only when it builds them itself, and the rework would need both levels hardened and signed off again.
 
 The pictures are the routed levels of this build.
 
