@@ -13,7 +13,7 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
-The figures below come from the build of commit `94fa404`'s flow, whose slice leads its queue macros by 30 ps in place of 100 ps (runs/slice_clock_lead.rst), and from the whole sign-off runs of that build on 2026-12-25; a rebuild from the committed files gave the same DEF and GDS at both levels as the build that the flow's change was judged on.
+The figures below come from the build of commit `94fa404`'s flow, whose slice leads its queue macros by 30 ps in place of 100 ps (runs/slice_clock_lead.rst), and from the whole sign-off runs of that build on 2026-12-25; rebuilds from the committed files of commits `94fa404` and `de503b7` gave the same DEF and GDS at both levels as the build that the flow's change was judged on.
 
 - `mcr_slice`: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +2.0 ps at FF, IR drop 0.67% on VDD and 0.55% on VSS, 84.5 mW.
 - `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +17.5 ps at SS, hold +15.6 ps at FF, DRC, LVS and levels pass, 526.5 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.28%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
@@ -55,6 +55,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
 - Whole sign-off runs at both levels on the build of commit `94fa404`'s flow, as on that of commit `4fe37a1`'s before it: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
 - The rebudget's last misses (`flat_budget`, review items R9 and R11): the slice clock pins on the top's register tree, with pads that the ECO stage sizes to a window on each slice's offset, put every slice port within the second set in all four contexts (runs/clock_tree_shared.rst).
+- The slice's queue macros lead its registers by 30 ps at SS in place of 100 ps, which took 66 ps of pads out of the slice's tree (insertion 243 to 180 ps at SS) and 64 ps out of the top's, and raised flat hold at FF from +3.2 to +11.5 ps (runs/slice_clock_lead.rst).
 - Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst); the ECO stage then takes out the strips' hold buffers that the routed top no longer needs, 2,970 of them on the first build it ran on, which lifted the top's setup slack from +0.8 to +16.5 ps (runs/rebudget.rst).
 - The top's grid: M7 straps at the core pitch, dense M8 and M9 meshes and seven bump rows a rail, within the top's 2.0% in the own IR check, which fails on a bad input in CI's tests.
 - Hand-off views gathered by `make handoff`, which fails on a missing or empty view.
