@@ -179,3 +179,4 @@ The top's setup is +17.5 ps at SS and its hold +15.6 ps at FF (+14.0 and +13.4 p
 The IR check reads as on every earlier build, with each slice's current fed in at one point a supply pin, and stays pending with its ``tool:`` reason.
 The project's own check on the same build (``make ir-top``) reads 1.728% on VDD and 1.893% on VSS, and 2.393% and 2.447% with the slice's own drop, and passes.
 A CI rehearsal from a clean clone of commit ``94fa404`` (``.ci/run`` with an empty HOME) passed its 15 steps in 21 minutes, beside the top's sign-off run.
+A second one, from a clean clone of commit ``bc76678``, passed its 15 steps in 16 minutes alone and rebuilt the same DEF at both levels.
