@@ -142,7 +142,9 @@ Two limits now meet there.
 The register tree reaches its registers at 216.7 ps at SS in the clock-tree stage, driver included, through seven levels of SLVT buffers under 56 clock gates for 6,249 registers, with a skew bound of 20 ps, along a slice 335 um wide and 42 um high.
 The macros' branch reaches the macros at 182.8 ps, and the 30 ps lead puts the registers no earlier than 212.8 ps, so a shallower register tree alone would be padded back to the same place.
 Reaching 150 ps would take both a macro lead of zero or less, with hold buffers on many more macro inputs, and a register tree about two levels shallower, such as a designed spine with the clock gates as its taps.
-Neither was tried: the tree builder balances gated branches only when it builds them itself, and the rework would need both levels hardened and signed off again.
+A designed spine was not built: the tree builder balances gated branches only when it builds them itself, and the rework would need both levels hardened and signed off again.
+One trial after this change, on the flow of commit ``28ea46e`` and not committed, asked the tree for fewer levels instead, with a lead of 10 ps and a slew aim of 70 ps in place of 60 ps, so that each leaf could drive more registers.
+The tree came out slower, not shallower: the registers at 232.9 ps at SS in the clock-tree stage (216.7 ps before), the macros' branch padded by two buffers to follow, and the abstract's insertion 194.8 ps at SS against 179.6 ps.
 
 The pictures are the routed levels of this build.
 

@@ -64,7 +64,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 ### Open
 
 - The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.29%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in a whole run on 2026-12-25, it read the same.
-- The slice's insertion is 180 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built.
+- The slice's insertion is 180 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built; a trial with a 10 ps lead and a looser slew aim made the tree slower (runs/slice_clock_lead.rst).
 - Little margin: the slice's hold is 2.0 ps at FF in its sign-off run (an egress request input), and in flat timing the egress inputs keep 2.3 to 9.0 ps within their 75% and 2.0 ps at the least beyond the 20 ps hold allowance at SS.
 - The constraints derate the two macros' delay arcs by 10% but not their setup and hold checks. With the checks grown by 10% as well, the macro inputs still hold by 15.5 ps in the slice and 38.8 ps at the top at FF, but putting that derate into the constraints changed the synthesized slice and overflowed its global route, so the flow and sign-off run without it (review item T2, runs/slice_clock_lead.rst).
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
