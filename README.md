@@ -13,7 +13,7 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
-The figures below come from the build of commit `94fa404`'s flow, whose slice leads its queue macros by 30 ps in place of 100 ps (runs/slice_clock_lead.rst), and from the whole sign-off runs of that build on 2026-12-25; rebuilds from the committed files of commits `94fa404` and `de503b7` gave the same DEF and GDS at both levels as the build that the flow's change was judged on.
+The figures below come from the build of commit `94fa404`'s flow, whose slice leads its queue macros by 30 ps in place of 100 ps (runs/slice_clock_lead.rst), and from the whole sign-off runs of that build on 2026-12-25; rebuilds from the committed files of commits `94fa404`, `de503b7` and `bc76678` gave the same DEF at both levels as the build that the flow's change was judged on (the first two also the same GDS).
 
 - `mcr_slice`: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +2.0 ps at FF, IR drop 0.67% on VDD and 0.55% on VSS, 84.5 mW.
 - `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +17.5 ps at SS, hold +15.6 ps at FF, DRC, LVS and levels pass, 526.5 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.28%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
@@ -63,7 +63,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 ### Open
 
-- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.29%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in a whole run on 2026-12-25, it read the same.
+- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.28%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in two whole runs on 2026-12-25, it read the same.
 - The slice's insertion is 180 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built; a trial with a 10 ps lead and a looser slew aim made the tree slower (runs/slice_clock_lead.rst).
 - Little margin: the slice's hold is 2.0 ps at FF in its sign-off run (an egress request input), and in flat timing the egress inputs keep 2.3 to 9.0 ps within their 75% and 2.0 ps at the least beyond the 20 ps hold allowance at SS.
 - The constraints derate the two macros' delay arcs by 10% but not their setup and hold checks. With the checks grown by 10% as well, the macro inputs still hold by 15.5 ps in the slice and 38.8 ps at the top at FF, but putting that derate into the constraints changed the synthesized slice and overflowed its global route, so the flow and sign-off run without it (review item T2, runs/slice_clock_lead.rst).
