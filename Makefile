@@ -22,7 +22,7 @@ BLACKBOXES_slice :=
 
 DESIGN_top := mcr_top
 SDC_top ?= constraints/mcr_top_func.sdc
-SYNTH_SDC_top ?= $(SDC_top)
+SYNTH_SDC_top ?= constraints/synth_mcr_top.sdc
 MACRO_LEFS_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/slice/mcr_slice.lef
 MACRO_LIBS_top := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(BUILD)/slice/mcr_slice_ss.lib
 BLACKBOXES_top := mcr_slice

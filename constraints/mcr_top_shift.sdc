@@ -23,6 +23,15 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
+# Its setup and hold checks grow by the same 10%. Synthesis and placement
+# leave this out, since they time ideal clocks and repair no hold, and the
+# macro inputs keep over 150 ps of setup. With it, synthesis made a slice
+# whose global route overflowed, and placement one that missed setup.
+if {![info exists ::macro_checks_derated] || $::macro_checks_derated} {
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
+}
+
 # MODE
 # Shift mode holds scan_en high, so every flop takes its scan input and
 # every clock gate is open.

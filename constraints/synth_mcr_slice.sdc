@@ -6,4 +6,5 @@
 # the second set, synthesis made a netlist whose global route overflowed
 # near the queue macros (runs/rebudget.rst).
 set synth_budget_set first
+set macro_checks_derated 0
 source [file join [file dirname [info script]] mcr_slice_func.sdc]

@@ -1,3 +1,6 @@
+# Placement times the macros' checks as their view gives them.
+set macro_checks_derated 0
+
 source [file dirname [info script]]/load.tcl
 
 # Routability-driven placement spreads the slice's crossbar, whose eight-pin

@@ -1,3 +1,6 @@
+# Placement times the macros' checks as their view gives them.
+set macro_checks_derated 0
+
 source [file dirname [info script]]/load.tcl
 
 # DESIGN REPAIR
