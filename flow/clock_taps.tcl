@@ -91,3 +91,139 @@ proc block_insertion {view {scene SS}} {
   }
   return $mean
 }
+
+# BLOCK CLOCK OFFSET
+proc register_clock_pins {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend registers $pin
+  }
+  return $registers
+}
+# The pad in front of a clock input (a block's pin or a pad's input): its
+# driver, or the first pad behind tree buffers that drive nothing else, which
+# the tree builder may put between the pads and the pin. NULL where there is
+# none.
+proc block_pad {input} {
+  set net [$input getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkpad_* [$driver getName]]} {
+      return $driver
+    }
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set driver_input [$driver findITerm A]
+    if {[llength $loads] != 1 || $driver_input eq "NULL"} break
+    set net [$driver_input getNet]
+  }
+  return NULL
+}
+proc block_offset {inst registers scene} {
+  global block_clock_pins
+  set master [[$inst getMaster] getName]
+  set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+  set pin [get_pins "[$inst getName]/[dict get $block_clock_pins $master]"]
+  expr {[clock_arrival $pin $scene] + [block_insertion $view $scene] - [mean_arrival $registers $scene]}
+}
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+# Takes a pad out and joins its loads to the net before it; returns the
+# loads' names.
+proc remove_pad {pad} {
+  set in_net [[$pad findITerm A] getNet]
+  set out_net [[$pad findITerm Y] getNet]
+  set loads {}
+  foreach load [$out_net getITerms] {
+    if {![$load isInputSignal]} continue
+    lappend loads [iterm_name $load]
+    $load disconnect
+    $load connect $in_net
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out_net
+  return $loads
+}
+# Puts a new pad of the given cell in front of the named loads.
+proc insert_pad {loads cell} {
+  set block [ord::get_db_block]
+  lassign [split [lindex $loads 0] /] inst_name pin_name
+  lassign [pin_location [[$block findInst $inst_name] findITerm $pin_name]] x y
+  set count 0
+  while {[$block findInst clkpad_offset_$count] ne "NULL"} {
+    incr count
+  }
+  set name clkpad_offset_$count
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name $name -net_name $name
+  set pad [$block findInst $name]
+  if {$pad eq "NULL"} {
+    set pad [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
+    set pad [$pad getInst]
+  }
+  $pad setDoNotTouch 1
+  return $pad
+}
+proc window_distance {offset lowest highest} {
+  expr {abs($offset - ($lowest + $highest) / 2.0)}
+}
+
+# Brings a block's registers into a window against the top's registers at
+# SS by the pads in front of its clock pin, nearest first. Every size of a
+# pad is tried, and taking it out, and the one nearest the window's middle is
+# kept. A pad's delay does not grow steadily with its size, and one step can
+# jump the window, so a pad that leaves the block outside it is kept at its
+# best and the pad behind it is tried next.
+proc move_block_offset {inst registers lowest highest} {
+  global block_clock_pins block_pad_sizes
+  set master [[$inst getMaster] getName]
+  set pin [$inst findITerm [dict get $block_clock_pins $master]]
+  set offset [block_offset $inst $registers SS]
+  set start $offset
+  set input $pin
+  set tried 0
+  while {$offset < $lowest || $offset > $highest} {
+    if {[incr tried] > 4} {
+      error "block offset: 4 pads leave [$inst getName]'s registers at [format %+.1f $offset] ps at SS"
+    }
+    set pad [block_pad $input]
+    if {$pad eq "NULL"} {
+      if {$offset > $highest} {
+        error "block offset: [$inst getName] has no pad left in front of its clock pin, at [format %+.1f $offset] ps"
+      }
+      set pad [insert_pad [list [iterm_name $input]] [lindex $block_pad_sizes 0]]
+    }
+
+    # Each size, then the pad taken out.
+    set best_cell [[$pad getMaster] getName]
+    set best [block_offset $inst $registers SS]
+    set pad_name [$pad getName]
+    $pad setDoNotTouch 0
+    foreach cell $block_pad_sizes {
+      replace_cell [get_cells $pad_name] $cell
+      set trial [block_offset $inst $registers SS]
+      if {[window_distance $trial $lowest $highest] < [window_distance $best $lowest $highest]} {
+        set best $trial
+        set best_cell $cell
+      }
+    }
+    replace_cell [get_cells $pad_name] $best_cell
+    set loads [remove_pad $pad]
+    set trial [block_offset $inst $registers SS]
+    if {[window_distance $trial $lowest $highest] < [window_distance $best $lowest $highest]} {
+      set offset $trial
+      puts [format "block offset: %s pad %s out, %+.1f ps" [$inst getName] $pad_name $offset]
+      continue
+    }
+    set pad [insert_pad $loads $best_cell]
+    set offset [block_offset $inst $registers SS]
+    puts [format "block offset: %s pad %s as %s, %+.1f ps" [$inst getName] [$pad getName] $best_cell $offset]
+    set input [$pad findITerm A]
+  }
+  puts [format "block offset: %s registers %+.1f ps against the top's at SS, %+.1f after %d pads, %+.1f at FF" \
+    [$inst getName] $start $offset $tried [block_offset $inst $registers FF]]
+}

@@ -102,6 +102,22 @@ detailed_placement
 estimate_parasitics -placement
 write_clock_report $reports/clock_branches.txt
 
+# BLOCK CLOCK OFFSET
+# Once routed, the blocks' registers came about 20 ps later against the
+# top's than the tree's estimates put them, on every block, so the tree
+# places them that much early and the ECO stage then sets each one.
+if {$cts_block_offset ne ""} {
+  set top_registers [register_clock_pins]
+  set blocks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_clock_masters} { set inst } else continue
+  }]
+  foreach inst $blocks {
+    move_block_offset $inst $top_registers {*}$cts_block_offset
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 # The constraints are read once more with the tree built, which sets the
 # port budgets against the registers' mean arrival.

@@ -39,101 +39,14 @@ global_route -start_incremental
 # The offset that the tree gives each block from placement estimates comes
 # out up to 20 ps off, and different for each block, once routed. Each
 # block's registers are brought into the window eco_block_offset against the
-# top's registers at SS by the pad nearest its clock pin: sized up, or
-# taken out once at the strongest, where they are late, and sized down, or a
-# new one put in, where they are early.
-proc register_clock_pins {} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach pin [all_registers -clock_pins] {
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    lappend registers $pin
-  }
-  return $registers
-}
-# The pad nearest a block's clock pin: the pin's driver, or the first pad
-# behind tree buffers that drive nothing else, which the tree builder may put
-# between the pads and the pin. NULL where there is none.
-proc block_pad {pin} {
-  set net [$pin getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match clkpad_* [$driver getName]]} {
-      return $driver
-    }
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    set input [$driver findITerm A]
-    if {[llength $loads] != 1 || $input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return NULL
-}
-proc block_offset {inst registers scene} {
-  global block_clock_pins
-  set master [[$inst getMaster] getName]
-  set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
-  set pin [get_pins "[$inst getName]/[dict get $block_clock_pins $master]"]
-  expr {[clock_arrival $pin $scene] + [block_insertion $view $scene] - [mean_arrival $registers $scene]}
-}
-
+# top's registers at SS.
 if {$eco_block_offset ne ""} {
-  lassign $eco_block_offset lowest highest
   set registers [register_clock_pins]
-  set count 0
   set blocks [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $block_clock_masters} { set inst } else continue
   }]
   foreach inst $blocks {
-    set master [[$inst getMaster] getName]
-    set pin [$inst findITerm [dict get $block_clock_pins $master]]
-    set offset [block_offset $inst $registers SS]
-    set start $offset
-    set steps 0
-    while {$offset < $lowest || $offset > $highest} {
-      set pad [block_pad $pin]
-      set size -1
-      if {$pad ne "NULL"} {
-        set size [lsearch -exact $block_pad_sizes [[$pad getMaster] getName]]
-      }
-      if {$offset > $highest && $size < 0} {
-        error "eco: [$inst getName] has no pad left in front of its clock pin, at [format %+.1f $offset] ps"
-      }
-      if {$offset > $highest && $size == [llength $block_pad_sizes] - 1} {
-        # The strongest pad comes out, and its loads join the net before it.
-        set in_net [[$pad findITerm A] getNet]
-        set out_net [[$pad findITerm Y] getNet]
-        foreach load [$out_net getITerms] {
-          if {![$load isInputSignal]} continue
-          $load disconnect
-          $load connect $in_net
-        }
-        $pad setDoNotTouch 0
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $out_net
-      } elseif {$offset > $highest} {
-        $pad setDoNotTouch 0
-        replace_cell [get_cells [$pad getName]] [lindex $block_pad_sizes [expr {$size + 1}]]
-        $pad setDoNotTouch 1
-      } elseif {$size > 0} {
-        $pad setDoNotTouch 0
-        replace_cell [get_cells [$pad getName]] [lindex $block_pad_sizes [expr {$size - 1}]]
-        $pad setDoNotTouch 1
-      } else {
-        lassign [pin_location $pin] x y
-        insert_buffer -buffer_cell [lindex $block_pad_sizes end] \
-          -load_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] \
-          -location [list $x $y] -buffer_name clkpad_eco_$count -net_name clkpad_eco_$count
-        set_dont_touch [get_cells [[[[$pin getNet] getFirstOutput] getInst] getName]]
-        incr count
-      }
-      set offset [block_offset $inst $registers SS]
-      if {[incr steps] > 16} {
-        error "eco: 16 steps leave [$inst getName]'s registers at [format %+.1f $offset] ps at SS"
-      }
-    }
-    puts [format "eco: %s registers %+.1f ps against the top's at SS, %+.1f after %d steps, %+.1f at FF" \
-      [$inst getName] $start $offset $steps [block_offset $inst $registers FF]]
+    move_block_offset $inst $registers {*}$eco_block_offset
   }
 }
 
@@ -427,6 +340,7 @@ if {$eco_hold_buffer ne ""} {
   }
   puts "eco: $count hold buffers"
 }
+
 detailed_placement
 
 # Wires of every net whose pins changed or moved are taken out, so that the

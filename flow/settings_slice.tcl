@@ -76,6 +76,7 @@ set early_registers {request {g_bank*.u_bank.request_*} 20}
 set block_clock_masters {}
 set setup_margin 0
 set hold_margin 10
+set cts_block_offset {}
 
 # ROUTE
 set min_clock_routing_layer M4

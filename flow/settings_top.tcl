@@ -63,7 +63,10 @@ set early_registers {}
 set block_clock_masters {mcr_slice}
 set block_clock_pins {mcr_slice clk}
 # Pads in front of each slice pin, as the ECO stage's range to move it.
-set block_clock_pads 2
+set block_clock_pads 4
+# The blocks' registers against the top's at SS once the tree is built,
+# about 20 ps ahead of the ECO stage's window (runs/check_derate.rst).
+set cts_block_offset {-26 -16}
 set setup_margin 0
 set hold_margin 10
 
@@ -85,9 +88,12 @@ set eco_swaps {}
 # in place, so the window sits about that much below the offsets that flat
 # timing met all budgets at.
 set eco_block_offset {-6 3}
-# Pad cells for that, weakest first. A pad is sized a step at a time, and
-# the strongest one comes out where the slice must be earlier still.
-set block_pad_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Pad cells for that, each of which is tried. The RVT cells add slower
+# steps to the SLVT ones.
+set block_pad_sizes {
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+}
 set eco_repair 1
 set eco_repair_design 1
 set eco_port_buffer BUFx2_ASAP7_75t_R
