@@ -103,9 +103,9 @@ estimate_parasitics -placement
 write_clock_report $reports/clock_branches.txt
 
 # BLOCK CLOCK OFFSET
-# Once routed, the blocks' registers came about 20 ps later against the
-# top's than the tree's estimates put them, on every block, so the tree
-# places them that much early and the ECO stage then sets each one.
+# Once routed, the blocks' registers came 3 to 22 ps later against the
+# top's than the tree's estimates put them, on every block of four builds,
+# so they are placed early here and the ECO stage then sets each one.
 if {$cts_block_offset ne ""} {
   set top_registers [register_clock_pins]
   set blocks [lmap inst [$block getInsts] {

@@ -62,11 +62,14 @@ set early_registers {}
 # the levels, so its variation drops out of those paths.
 set block_clock_masters {mcr_slice}
 set block_clock_pins {mcr_slice clk}
-# Pads in front of each slice pin, as the ECO stage's range to move it.
-set block_clock_pads 4
-# The blocks' registers against the top's at SS once the tree is built,
-# about 20 ps ahead of the ECO stage's window (runs/check_derate.rst).
-set cts_block_offset {-26 -16}
+# Pads in front of each slice pin, as the range to move it. The tree waits
+# for them, so each one delays the top's registers too: with four the
+# registers came 35 ps later than with three.
+set block_clock_pads 3
+# The slices' registers against the top's at SS once the tree is built,
+# below the ECO stage's window by about what routing adds to the offset
+# (runs/check_derate.rst).
+set cts_block_offset {-24 -14}
 set setup_margin 0
 set hold_margin 10
 
