@@ -341,6 +341,141 @@ if {$eco_hold_buffer ne ""} {
   puts "eco: $count hold buffers"
 }
 
+# SLICE PORT BUDGETS
+# The top's checks at a block's pin read only the block's timing view, which
+# leaves the top nearly the whole cycle, while flat timing holds the top's
+# part of each path to the share of the cycle that the block's budgets give
+# it. Each pin that uses more than its share, less its group's margin in
+# eco_budget_margins, gets a path delay limit that makes its slack here the
+# time left in its share, for this repair alone. As in flat timing, the time
+# used counts from the block's mean register clock (its pin's arrival and
+# its insertion delay) and takes in the wire inside the block.
+proc late_time {command pin scene} {
+  with_output_to_variable text [list $command -scene $scene -digits 4 $pin]
+  if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+) f [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+    return ""
+  }
+  set times [lmap time [list $rise $fall] { if {[string is double -strict $time]} { set time } else continue }]
+  if {![llength $times]} {
+    return ""
+  }
+  expr {$command eq "report_required" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}
+}
+# The wire inside the block between each port and its cells, as the block's
+# abstract stage measured it.
+proc block_port_wires {view scene} {
+  set path [file dirname $view]/reports/abstract/port_wires_$scene.txt
+  set channel [open $path]
+  set wires [dict create]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^port (\S+) wire_ps ([-\d.]+)$} $line -> name wire]} {
+      error "eco: $path: unread line '$line'"
+    }
+    dict set wires $name $wire
+  }
+  close $channel
+  if {![dict size $wires]} {
+    error "eco: $path gives no port wires"
+  }
+  return $wires
+}
+proc block_port_share {pin direction} {
+  set budget [namespace eval block_budget { array get budget }]
+  if {[regexp {^scan_} $pin]} {
+    return [list scan [dict get $budget [expr {$direction eq "input" ? "scan_input_func" : "scan_output"}]]]
+  }
+  if {[regexp {^egr_req_} $pin]} {
+    return [list egress_in [dict get $budget egress_input]]
+  }
+  if {[regexp {^egr_(desc|nonempty)} $pin]} {
+    return [list egress_out [dict get $budget egress_output]]
+  }
+  set group [expr {$direction eq "input" ? "band_in" : "band_out"}]
+  return [list $group [dict get $budget [expr {$direction eq "input" ? "band_input" : "band_output"}]]]
+}
+if {[info exists eco_block_budget] && [info exists eco_budget_margins]} {
+  set period [get_property [get_clocks clk] period]
+  set channel [open $::env(SDC)]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp {set_clock_uncertainty -setup ([\d.]+)} $sdc_text -> uncertainty]} {
+    error "eco: no setup uncertainty in $::env(SDC)"
+  }
+  set limits 0
+  set over {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $block_clock_masters} continue
+    set view [lsearch -inline $::env(MACRO_LIBS) *${master}_ss.lib]
+    set clock_pin [dict get $block_clock_pins $master]
+    set mean [expr {[clock_arrival [get_pins "[$inst getName]/$clock_pin"] SS] + [block_insertion $view SS]}]
+    set wires [block_port_wires $view SS]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set name [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || $name eq $clock_pin || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [get_pins "[$inst getName]/$name"]
+      set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
+      # Flat timing leaves the scan inputs untimed in the functional mode.
+      if {$direction eq "input" && [string match scan_* $name]} continue
+      set used ""
+      if {$direction eq "input"} {
+        set arrival [late_time report_arrival $pin SS]
+        if {$arrival ne ""} {
+          set used [expr {$arrival - $mean}]
+        }
+      } else {
+        set launched [late_time report_arrival $pin SS]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+          set load_pin [get_pins [iterm_name $load]]
+          set required [late_time report_required $load_pin SS]
+          set reached [late_time report_arrival $load_pin SS]
+          if {$launched eq "" || $required eq "" || $reached eq ""} continue
+          set load_used [expr {$period + $mean - $required + $reached - $launched - $uncertainty}]
+          if {$used eq "" || $load_used > $used} {
+            set used $load_used
+          }
+        }
+      }
+      if {$used eq ""} continue
+      if {[dict exists $wires $name]} {
+        set used [expr {$used + [dict get $wires $name]}]
+      }
+      lassign [block_port_share $name $direction] group share
+      set margin [dict get $eco_budget_margins $group]
+      set left [expr {$share * $period - $used}]
+      if {$left >= $margin} continue
+      set slack [get_property $pin slack_max]
+      set limit [expr {$period - $slack + $left - $margin}]
+      if {$direction eq "input"} {
+        set_max_delay $limit -to $pin
+      } else {
+        set_max_delay $limit -through $pin
+      }
+      lappend over [list [get_full_name $pin] $direction $left]
+      incr limits
+    }
+  }
+  puts "eco: $limits block pins over their share less its margin"
+  if {$limits} {
+    foreach entry $over {
+      lassign $entry name direction left
+      puts [format "eco: %s %+.1f ps in its share" $name $left]
+    }
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    foreach entry $over {
+      lassign $entry name direction left
+      puts [format "eco: %s %+.1f ps of the limit after repair" $name [get_property [get_pins $name] slack_max]]
+      if {$direction eq "input"} {
+        unset_path_exceptions -setup -to [get_pins $name]
+      } else {
+        unset_path_exceptions -setup -through [get_pins $name]
+      }
+    }
+  }
+}
 detailed_placement
 
 # Wires of every net whose pins changed or moved are taken out, so that the

@@ -120,3 +120,10 @@ set eco_trim_step 2
 # at SS or FF.
 set eco_block_budget constraints/mcr_slice_budget_second.tcl
 set eco_trim_allowance_margin 3
+# Block pins whose top side uses more than its share of the cycle, less
+# the margin of its group, are repaired against that share. Flat timing
+# reads the slices' insertion 2 to 6 ps longer in place than the stage
+# counts it, and the repaired nets are routed after it. The scan outputs'
+# nets run the die's length, where the routed wires came 14 to 25 ps slower
+# than the repair's estimate (runs/check_derate.rst).
+set eco_budget_margins {egress_in 8 egress_out 8 band_in 8 band_out 8 scan 30}
