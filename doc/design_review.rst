@@ -238,9 +238,9 @@ D6 was found by the router's estimate after the first six-lane placement.
      - Macro hold now rests on repair against a typical-only view.
        The plan does not say whether the 10% derate reaches the macros' hold check or only their delay arcs, and gives no margin after repair; nor does it say how TT compares.
      - medium
-     - The plan states that the constraints derate the arcs only, and gives the margins with and without the checks grown by 10%, and at TT.
-     - a timing session of the routed slice per corner, as constrained and with ``set_timing_derate -cell_check 1.10`` on the macros
-     - open: the checks are not derated in the constraints; with them grown by 10% the inputs still hold by 15.5 ps at FF and 41.2 ps at TT, but the trial that put the derate into the constraints changed the synthesized slice and overflowed its global route, and was taken back
+     - The constraints of both levels grow the macros' setup and hold checks by 10% as well, from the clock-tree stage on and at sign-off; synthesis and placement read them as the view gives them. The plan gives the margins at SS, TT and FF.
+     - a timing session of the routed slice per corner with the constraints, and whole sign-off runs of both levels (runs/check_derate.rst)
+     - fixed; on the build of commit ``95a4e24`` the queue macro inputs hold by 20.9 ps at FF and 49.7 ps at TT with the checks grown, and the table macro inputs by 38.4 ps at FF
    * - T3
      - The read data loses the time that the old tap gave it, and hold buffers at the macro inputs cost setup at SS, but the plan gives no slack for either.
      - low

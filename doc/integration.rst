@@ -158,14 +158,15 @@ mode       ``clk``      ``scan_en``                       SDC files
 =========  ===========  ================================  =================
 
 Both modes have 27 ps of setup and 8 ps of hold uncertainty, and derates of 5% early and late on every cell and net.
-The two macros have only a typical view, so their cell delays are derated 10% each way instead (``fakeregfile_128x64`` in the slice, ``fakeram7_256x256`` at the top).
+The two macros have only a typical view, so their cell delays are derated 10% each way instead, and their setup and hold checks grow by 10% (``fakeregfile_128x64`` in the slice, ``fakeram7_256x256`` at the top).
+Synthesis and the two placement stages set ``macro_checks_derated`` to 0 and read the checks as the view gives them; every later stage, flat timing and sign-off read them grown.
 Setup is timed at SS (0.63 V, 100 C) and hold at FF.
 The corners are chosen by the flow and the sign-off configuration, not by the SDC.
 
 The clock tree is held to 80 ps of slew at every corner.
 Sign-off allows 60 ps at clock pins at the typical corner, and slews at SS run about 1.5 times those at TT, so a tree that meets 80 ps at SS passes there.
 Because the SDC sets this limit, the project measures it on the final layout at every pin of the tree.
-On the build with the slice's macro lead of 30 ps (runs/slice_clock_lead.rst) ``make clock-check`` reads at most 65.4 ps in the slice and 60.4 ps at the top, both at SS (70.5 and 55.8 ps on the build of commit ``1ff4363``'s flow).
+On the build of commit ``95a4e24`` (runs/check_derate.rst) ``make clock-check`` reads at most 66.8 ps in the slice and 56.5 ps at the top, both at SS (65.4 and 60.4 ps on the build with the slice's macro lead of 30 ps before it).
 
 Clock lead
 ----------
@@ -177,46 +178,50 @@ Each slice pin must see the clock early by the slice's own insertion delay, so t
 The clock-tree stage builds the lead as follows.
 
 * The table macros' clock pins are taken off ``clk`` before the register tree is built, and get a branch of their own, padded to lead the registers by 100 ps at SS.
-* Each slice clock pin stays on ``clk`` behind two pad buffers (``clock_pad_buffer``, ``BUFx2_ASAP7_75t_SL``, ``block_clock_pads`` in the top's settings), marked dont_touch so that the tree builder and timing repair keep them.
+* Each slice clock pin stays on ``clk`` behind three pad buffers (``clock_pad_buffer``, ``BUFx2_ASAP7_75t_SL``, ``block_clock_pads`` in the top's settings), marked dont_touch so that the tree builder and timing repair keep them.
 * The tree builder reads the slice's insertion delay from its timing view (the clock tree path of ``mcr_slice_ss.lib``) and counts it, with the pads, into the pin's delay when it balances the tree, so each slice pin leads the top's registers by that much.
 
 Below the port the top's registers and the slices share the tree's upper levels, so a register-to-register path between the levels gets that part's variation back.
 The egress ports do not, because their budgets count from a top register as the reference pin.
 
-The lead comes out up to 26 ps off once routed, and differently for each slice.
-The top's ECO stage measures each slice's offset on the extracted routed database, as the pin's arrival plus the slice's insertion from its abstract stage less the top's mean register arrival.
-Where the offset at SS lies outside the window ``eco_block_offset`` (-6 to +3 ps), the stage works on the pad nearest the pin: the pin's driver, or the first pad behind tree buffers that drive only the pin, which the tree builder may put there.
-Where the slice is late it sizes the pad up through ``block_pad_sizes`` (BUFx2 to BUFx12f, SLVT), and takes it out once it is the strongest, joining its loads to the net before it.
-Where the slice is early it sizes the pad down, and puts in a new BUFx12f once it is the weakest.
+* Once the tree is built, the stage brings each slice's registers to -24 to -14 ps against the top's at SS (``cts_block_offset``), by the procedure below.
+
+Routing then makes every slice 3 to 22 ps later against the top's registers than the tree's estimates, differently for each slice (runs/check_derate.rst).
+The top's ECO stage measures each slice's offset on the extracted routed database, as the pin's arrival plus the slice's insertion from its abstract stage less the top's mean register arrival, and brings it into the window ``eco_block_offset`` (-6 to +3 ps at SS).
+Both stages work on the pad nearest the pin first: the pin's driver, or the first pad behind tree buffers that drive only the pin, which the tree builder may put there.
+They try every cell of ``block_pad_sizes`` (BUFx2 to BUFx12f, SLVT and RVT) on it, and taking it out with its loads joined to the net before it, and keep what lands nearest the window's middle.
+Where that is still outside the window they go on to the pad behind it, and where no pad is left and the slice is early they put in a new one.
+A pad's delay does not grow steadily with its size (the x4 and x8 cells are slower than the x3 and x6f), so stepping through the sizes, as the stage did before, could jump the window.
 The abstract measures the insertion without a clock driver, 2 to 6 ps shorter than the insertion in place (2.3 ps with the slice's macro lead of 30 ps), so flat timing reads the slices that much later than the stage does.
 
 The window sits between three limits.
 A late slice gives its egress inputs setup time at SS and its egress outputs hold time at FF, while an early one gives its egress outputs setup time at SS and keeps its inputs within the 20 ps hold allowance at SS.
 The strip trim in the same stage also keeps a hold buffer at a slice input where its removal would leave less than 3 ps beyond the hold allowance of the slice's budget set, at SS or FF (``eco_block_budget``, ``eco_trim_allowance_margin``).
 
-The table gives the lead as built and measured on the build with the slice's macro lead of 30 ps, and on the build of commit ``1ff4363``'s flow before it.
+The table gives the lead as built and measured on the build of commit ``95a4e24``, and on the build with the slice's macro lead of 30 ps before it (commit ``94fa404``'s flow).
 The slice's insertion comes from its abstract stage, the offsets at the ECO stage from its log, and the flat rows from ``make flat-timing`` with both levels' extracted wires.
 
 ====================================================  ==============  ==============  ==============  ==============
-figure                                                SS, lead 30     FF, lead 30     SS, 1ff4363     FF, 1ff4363
+figure                                                SS, 95a4e24     FF, 95a4e24     SS, lead 30     FF, lead 30
 ====================================================  ==============  ==============  ==============  ==============
-slice insertion, abstract stage, no port driver       179.6           115.5           243.2           153.4
-slice insertion under the top, flat                   181.9 to 182.0  116.3           248.8 to 250.5  155.6 to 156.3
-slice clock pin, flat                                 333.9 to 338.9  219.4 to 223.1  335.0 to 339.9  220.4 to 229.5
-top registers, mean arrival, flat                     516.0           345.7           580.1           385.1
-slice registers late, the top's ECO stage, routed     -3.1 to +3.1                    +16.1 to +21.6
-the same, after the stage's pads                      -3.1 to +1.9    -11.5 to -7.7   -2.1 to +2.9    -11.6 to -2.4
-slice registers late against the top's, flat          -0.1 to +4.9    -10.0 to -6.3   +3.6 to +10.2   -9.1 to +0.6
+slice insertion, abstract stage, no port driver       181.5           116.9           179.6           115.5
+slice insertion under the top, flat                   183.8           117.7           181.9 to 182.0  116.3
+slice clock pin, flat                                 336.5 to 337.4  223.0 to 227.2  333.9 to 338.9  219.4 to 223.1
+top registers, mean arrival, flat                     519.2           342.7           516.0           345.7
+slice registers late, the clock-tree stage            -17.8 to -14.1                  -21.1 to -19.1
+slice registers late, the top's ECO stage, routed     -11.5 to -7.4                   -3.1 to +3.1
+the same, after the stage's pads                      -1.8 to -1.2    -3.6 to +0.7    -3.1 to +1.9    -11.5 to -7.7
+slice registers late against the top's, flat          +1.0 to +2.0    -2.0 to +2.2    -0.1 to +4.9    -10.0 to -6.3
 hold allowance on slice inputs                                        20                              20
 ====================================================  ==============  ==============  ==============  ==============
 
 A negative figure means that the slices' registers see the clock first.
-The ECO stage takes the abstract stage's figure, the clock check the slice's own clock check with its port driver (203.8 ps at SS with the lead of 30 ps), and flat timing reads the slices' registers themselves.
-In flat timing of the build with the lead of 30 ps the slices' registers are up to 4.9 ps late at SS and 6.3 to 10.0 ps early at FF, and every egress input stays within the hold allowance, by 2.0 ps at the least, at SS.
+The ECO stage takes the abstract stage's figure, the clock check the slice's own clock check with its port driver (205.6 ps at SS on the build of commit ``95a4e24``), and flat timing reads the slices' registers themselves.
+In flat timing of the build of commit ``95a4e24`` the slices' registers are within 2.2 ps of the top's at both corners, and every egress input stays within the hold allowance, by 6.0 ps at the least.
 
 The table macros' clock pins are led by 100 ps at SS in the same way (``clock_leads``), to cover the macros' 50 ps hold, as derived in the design plan (section Macro clock tap).
-As routed they lead by 91.2 to 94.1 ps at SS and 69.7 to 71.4 ps at FF (``make clock-check``, the build with the slice's macro lead of 30 ps).
-The slice's queue macros are led by 30 ps at SS (14.5 to 17.1 ps at FF), which their inputs' hold allows once hold repair has buffered the few that it leaves short (design plan, section Macro clock tap).
+As routed they lead by 98.4 to 100.3 ps at SS and 68.7 to 70.4 ps at FF (``make clock-check``, the build of commit ``95a4e24``).
+The slice's queue macros are led by 30 ps at SS (34.7 to 40.9 ps at SS and 17.3 to 20.3 ps at FF in the slice's own clock check, with its port driver), which their inputs' hold allows once hold repair has buffered the few that it leaves short (design plan, section Macro clock tap).
 
 Constraint set
 --------------
@@ -395,6 +400,12 @@ On the rehardened levels of commit ``8b3c968`` flat timing finds every band and 
 The east slices' registers ran 6.2 to 6.4 ps early at SS, and the earliest change at an egress input at FF stood 19.9 ps before the slice's mean clock, at the allowance.
 The slice pins on the top's register tree closed these misses (commit ``1ff4363``, runs/clock_tree_shared.rst), and on the build with the slice's macro lead of 30 ps every slice port is within the second set: egress inputs at most 74.8%, egress outputs 74.3%, band inputs 57.8%, band outputs 41.0% (runs/slice_clock_lead.rst).
 The same build timed against the first set fails on 17 groups of ports.
+
+The top's own checks at a slice pin read only the slice's timing view, which leaves the top almost the whole cycle, so the top's repair does not see the slice budgets.
+On the build with the macro checks derated, flat timing then found ``job_map[20]`` at 61.8% of 60% and the scan outputs of ``u_slice3`` at 53.8% of 46%, on paths that the top's checks met with 175 to 194 ps to spare.
+The top's ECO stage now measures, at each slice pin in ``func`` at SS, the time used outside the slice as flat timing counts it, with the wire inside the slice that the abstract stage writes for each port (``reports/abstract/port_wires_SS.txt``).
+Each pin within its group's margin of its share (``eco_budget_margins``: 8 ps, and 30 ps for the scan outputs, whose nets run the die's length) gets a ``set_max_delay`` for one setup repair, which is then taken off again, so neither the database nor the constraints carry it.
+On the build of commit ``95a4e24`` 27 pins got one, and flat timing finds every port within the second set: egress inputs at most 73.8% (10.6 ps to spare, and 6.0 ps beyond the hold allowance), egress outputs 73.2%, band inputs 58.6%, band outputs 41.8% and scan outputs 44.9% (runs/check_derate.rst).
 
 Egress timing on the routed levels
 ----------------------------------

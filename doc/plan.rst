@@ -274,7 +274,7 @@ The macros' read outputs gain the same time.
 The tap is built in the clock-tree stage.
 
 The table and the sizing above hold for the table macros at the top.
-Their tap is 100 ps at SS (91.2 to 94.1 ps as routed, 69.7 to 71.4 ps at FF), and their inputs hold by at least 43.8 ps at FF.
+Their tap is 100 ps at SS (98.4 to 100.3 ps as routed, 68.7 to 70.4 ps at FF), and with their checks derated their inputs hold by at least 38.4 ps at FF and keep 128.5 ps of setup at SS, on the build of commit ``95a4e24``.
 
 The slice does not size its tap this way.
 With 100 ps at SS its register tree was padded by 66 ps behind the queue macros' branch (section Clock), while the worst of its 1,152 macro inputs held by 28.1 ps at FF.
@@ -285,18 +285,16 @@ We trade hold buffers on 51 macro inputs (117 buffers, against 19 on 19 inputs b
 =========================================  ==========  ==========  ==========
 routed slice, tap of 30 ps                 SS          TT          FF
 =========================================  ==========  ==========  ==========
-worst macro input hold (ps)                +90.5       +46.2       +20.5
-the same, macro checks grown by 10% (ps)   +85.5       +41.2       +15.5
-worst macro input setup (ps)               +158.5
-worst read data into a register (ps)       +523.2
+worst macro input hold (ps)                +97.6       +49.7       +20.9
+worst macro input setup (ps)               +185.9
+worst read data into a register (ps)       +524.6
 =========================================  ==========  ==========  ==========
 
+The figures are those of the build of commit ``95a4e24``, with the macros' setup and hold checks grown by 10% as the constraints now set them (runs/check_derate.rst).
 FF bounds TT by about 25 ps, because the macros' one view gives the same hold at every corner while the flops launch later.
-The worst setup into a macro is on the write mask, and the read address keeps 283.5 ps, so no path that sets the period pays for the smaller tap.
-Each bank's ``rclk`` and ``wclk`` arrive within 0.4 ps of each other at SS.
-The constraints derate the macros' delay arcs by 10% but not their setup and hold checks, which the sizing above assumed.
-The second row of the table was timed with the checks derated too.
-Putting that derate into the constraints changed the synthesized slice, whose global route then overflowed, so it was taken back and stays open (runs/slice_clock_lead.rst).
+Each bank's ``rclk`` and ``wclk`` arrive within 1.6 ps of each other at SS.
+The constraints derate the macros' delay arcs and their checks by 10%.
+Synthesis and the two placement stages read the checks as the view gives them, since the macro inputs keep over 150 ps of setup and those stages repair no hold, and with the derate synthesis made a slice whose global route overflowed and placement one that missed setup.
 
 Size
 ----
@@ -450,7 +448,7 @@ FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
 
-The slice's tree has 56 clock gates in front of most registers and seven levels of SLVT buffers, and reaches its registers at 180 ps at SS (138 ps at TT, 116 ps at FF, as the abstract measures it without a clock driver), longer than the estimate.
+The slice's tree has 56 clock gates in front of most registers and seven levels of SLVT buffers, and reaches its registers at 181.5 ps at SS (139.4 ps at TT, 116.9 ps at FF, as the abstract measures it without a clock driver, on the build of commit ``95a4e24``), longer than the estimate.
 Until the build of this section's figures it was 243 ps, because the register tree was padded by 66 ps so that the queue macros could lead it by 100 ps. The clock-tree stage, which counts the clock port's driver from the constraints, now reads the macros' branch at 182.8 ps and the registers at 216.7 ps at SS, and two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst).
 The macros' lead in the slice is now 30 ps at SS, as derived under Memories, and the registers get no pads.
 No designed spine was built for the register tree itself.
@@ -460,22 +458,26 @@ The tree builder reads each slice's insertion delay from its timing view and lea
 On a register-to-register path between the levels the timer then counts variation only on the part of the two clock paths that is not shared (30 ps of the 5% came back on ``job_valid`` into slice 1 at SS).
 The egress ports gain nothing from this, because their budgets count from a top register as a reference pin and the timer shares no clock path between that pin and the slice.
 They gain from the offset instead.
-Each slice pin hangs behind two SLVT pads, which the tree counts into the pin's delay.
-Routing moves the offset of each slice, by 20 to 26 ps on the build of commit ``1ff4363``'s flow, so the top's ECO stage resizes, takes out or adds the pad nearest each pin until that slice's registers are within -6 to +3 ps of the top's at SS.
-The stage counts the insertion that the slice's abstract measured without a clock driver, which is 2 to 6 ps shorter than the insertion in place (179.6 against 181.9 ps at SS with the smaller macro tap).
+Each slice pin hangs behind three SLVT pads, which the tree counts into the pin's delay.
+Routing made every slice 3 to 22 ps later against the top's registers than the tree's estimates, on four builds (runs/check_derate.rst).
+The clock-tree stage therefore sets each slice at -24 to -14 ps against the top's registers at SS, and the top's ECO stage sets it within -6 to +3 ps on the routed database.
+Both try every size of the pad nearest the pin, and taking it out, keep what lands nearest the window's middle, and go on to the pad behind where that is not enough.
+Each pad also delays the top's registers, since the tree waits for it: with four pads they came 35 ps later than with three.
+The stages count the insertion that the slice's abstract measured without a clock driver, which is 2 to 6 ps shorter than the insertion in place (181.5 against 183.8 ps at SS on the build of commit ``95a4e24``).
 The window sits between four limits: late slices help the egress inputs' setup at SS and the egress outputs' hold at FF, and early ones help the egress outputs' setup at SS and the 20 ps hold allowance at the slice inputs.
-The routed levels gave these figures (flat timing; the build of commit ``1ff4363``'s flow in runs/clock_tree_shared.rst, and the build with the slice's smaller macro lead in runs/slice_clock_lead.rst):
+The routed levels gave these figures (flat timing; the build with the slice's smaller macro lead in runs/slice_clock_lead.rst, and the build of commit ``95a4e24``, with three pads set at the tree, in runs/check_derate.rst):
 
 ==================================  ==============  ==============  ==============  ==============
-measured                            SS, 1ff4363     FF, 1ff4363     SS, lead 30     FF, lead 30
+measured                            SS, lead 30     FF, lead 30     SS, 95a4e24     FF, 95a4e24
 ==================================  ==============  ==============  ==============  ==============
-slice insertion, in place (ps)      248.8 to 250.5  155.6 to 156.3  181.9 to 182.0  116.3
-slice clock pin under the top (ps)  335.0 to 339.9  220.4 to 229.5  333.9 to 338.9  219.4 to 223.1
-top registers, mean (ps)            580.1           385.1           516.0           345.7
-slice registers late by (ps)        +3.6 to +10.2   -9.1 to +0.6    -0.1 to +4.9    -10.0 to -6.3
+slice insertion, in place (ps)      181.9 to 182.0  116.3           183.8           117.7
+slice clock pin under the top (ps)  333.9 to 338.9  219.4 to 223.1  336.5 to 337.4  223.0 to 227.2
+top registers, mean (ps)            516.0           345.7           519.2           342.7
+slice registers late by (ps)        -0.1 to +4.9    -10.0 to -6.3   +1.0 to +2.0    -2.0 to +2.2
 ==================================  ==============  ==============  ==============  ==============
 
-The slices run close to the top at SS and early at FF, and their offset swings by 7 to 15 ps between the corners.
+The build of commit ``1ff4363``'s flow, before the smaller macro lead, had the top's registers at 580.1 ps at SS and the slices +3.6 to +10.2 ps late (runs/clock_tree_shared.rst).
+The slices now run within 2.2 ps of the top at both corners, where the offset used to swing by 7 to 15 ps between them.
 A late slice at SS gives its egress inputs setup time, and an early one at FF gives them hold time, which is where the inputs had missed, while the outputs had room for the opposite.
 With 64 ps less of slice insertion, the top's tree reaches its own registers 64 ps sooner, and the variation on the clock paths that the levels do not share is smaller: an egress input's window, its setup margin and its margin beyond the hold allowance together, grew by about 6 ps.
 Earlier builds gave each slice pin a branch of its own from the clock port, padded to lead the registers.

@@ -13,12 +13,12 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
-The figures below come from the build of commit `94fa404`'s flow, whose slice leads its queue macros by 30 ps in place of 100 ps (runs/slice_clock_lead.rst), and from the whole sign-off runs of that build on 2026-12-25; rebuilds from the committed files of commits `94fa404`, `de503b7` and `bc76678` gave the same DEF at both levels as the build that the flow's change was judged on (the first two also the same GDS).
+The figures below come from the build of commit `95a4e24`, whose constraints grow the macros' setup and hold checks by 10% and whose top's ECO stage repairs the slice pins over their budget share (runs/check_derate.rst), and from the whole sign-off runs of that build on 2026-12-25. Builds at four and at eight threads gave the same DEF at both levels.
 
-- `mcr_slice`: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +2.0 ps at FF, IR drop 0.67% on VDD and 0.55% on VSS, 84.5 mW.
-- `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +17.5 ps at SS, hold +15.6 ps at FF, DRC, LVS and levels pass, 526.5 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.28%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
-- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+15.2 ps at SS) and hold (+11.5 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 74.8% against 75%, egress outputs 74.3% against 77%.
-- The slice's clock insertion is 180 ps at SS (243 ps before the smaller macro lead), and the top's registers see the clock at 516 ps (580 ps before).
+- `mcr_slice`: SIGNOFF PASS, 29 checks passed. Setup +8.4 ps at SS, hold +1.7 ps at FF, IR drop 0.61% on VDD and 0.54% on VSS, 84.5 mW.
+- `mcr_top`: SIGNOFF OPEN, 29 checks passed and `ir` open. Setup +21.2 ps at SS, hold +11.8 ps at FF, DRC, LVS and levels pass, 526.6 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.29%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
+- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+15.7 ps at SS) and hold (+12.2 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 73.8% against 75%, egress outputs 73.2% against 77%.
+- The slice's clock insertion is 182 ps at SS (243 ps before the smaller macro lead), and the top's registers see the clock at 519 ps (580 ps before it).
 
 Every known miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
@@ -26,18 +26,18 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice +7.7 / +2.0 ps, top +17.5 / +15.6 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/slice_clock_lead.rst |
+| clock | 909 ps at SS, hold also at FF | slice +8.4 / +1.7 ps, top +21.2 / +11.8 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/check_derate.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice second set egress 75% in and 77% out, band 60% in and 50% out, scan 55% in (shift) and 46% out | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | slack +15.2 ps at SS and +11.5 ps at FF; every port within the second set, egress inputs up to 74.8% against 75% and egress outputs 74.3% against 77% | `make flat-timing`, runs/slice_clock_lead.rst |
+| flat timing, four contexts, both corners | every slice port within its budget | slack +15.7 ps at SS and +12.2 ps at FF; every port within the second set, egress inputs up to 73.8% against 75% and egress outputs 73.2% against 77% | `make flat-timing`, runs/check_derate.rst |
 | slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | after placement: slice 17.8%, top 18.5%; routed: slice 21.0%, top 22.7% | floorplan check, on the placed and the routed levels |
-| clock-tree slew | the SDC's 80 ps on clock paths | at most 65.4 ps (slice, SS), 60.4 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.67% on VDD and 0.55% on VSS; top 1.73% on VDD and 1.89% on VSS, 2.39% and 2.45% with the slice's drop (own check); the sign-off check reads 5.78% and 6.28% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 47,203 placed when routed; top 14,940 synthesized, 25,815 placed when routed | sign-off `size` and `placement`, runs/README.rst |
+| SLVT share | at most 32% of cells | after placement: slice 17.8%, top 16.7%; routed: slice 21.1%, top 22.7% | floorplan check, on the placed and the routed levels |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 66.8 ps (slice, SS), 56.5 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.61% on VDD and 0.54% on VSS; top 1.73% on VDD and 1.89% on VSS, 2.34% and 2.43% with the slice's drop (own check); the sign-off check reads 5.78% and 6.29% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 46,995 placed when routed; top 14,907 synthesized, 26,098 placed when routed | sign-off `size` and `placement`, runs/README.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
 | equivalence | routed netlist equal to the RTL | both levels proved, with `scan_en` held at 0 | `make equiv-slice equiv-top`, sign-off `equiv` |
@@ -53,7 +53,9 @@ Paths through the macros rest on their typical-only views and are estimates.
 - Constraints by mode for both levels, with the slice's first budgets and its second set, made once from flat timing (runs/rebudget.rst); synthesis keeps the first set, since with the second its netlist overflowed in global route.
 - Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels on the build of commit `94fa404`'s flow, as on that of commit `4fe37a1`'s before it: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
+- Whole sign-off runs at both levels on the build of commit `95a4e24`, as on those of commits `94fa404`'s and `4fe37a1`'s flows before it: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
+- The macros' setup and hold checks carry the 10% derate of their typical-only views at both levels, from the clock tree on and at sign-off (review item T2, runs/check_derate.rst).
+- The top's ECO stage repairs each slice pin whose top side uses more than its share of the slice budgets, as flat timing counts it, and sets each slice's clock offset by trying every pad size, after the clock-tree stage has set it early by what routing adds (runs/check_derate.rst).
 - The rebudget's last misses (`flat_budget`, review items R9 and R11): the slice clock pins on the top's register tree, with pads that the ECO stage sizes to a window on each slice's offset, put every slice port within the second set in all four contexts (runs/clock_tree_shared.rst).
 - The slice's queue macros lead its registers by 30 ps at SS in place of 100 ps, which took 66 ps of pads out of the slice's tree (insertion 243 to 180 ps at SS) and 64 ps out of the top's, and raised flat hold at FF from +3.2 to +11.5 ps (runs/slice_clock_lead.rst).
 - Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst); the ECO stage then takes out the strips' hold buffers that the routed top no longer needs, 2,970 of them on the first build it ran on, which lifted the top's setup slack from +0.8 to +16.5 ps (runs/rebudget.rst).
@@ -63,10 +65,10 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 ### Open
 
-- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.28%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in two whole runs on 2026-12-25, it read the same.
-- The slice's insertion is 180 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built; a trial with a 10 ps lead and a looser slew aim made the tree slower (runs/slice_clock_lead.rst).
-- Little margin: the slice's hold is 2.0 ps at FF in its sign-off run (an egress request input), and in flat timing the egress inputs keep 2.3 to 9.0 ps within their 75% and 2.0 ps at the least beyond the 20 ps hold allowance at SS.
-- The constraints derate the two macros' delay arcs by 10% but not their setup and hold checks. With the checks grown by 10% as well, the macro inputs still hold by 15.5 ps in the slice and 38.8 ps at the top at FF, but putting that derate into the constraints changed the synthesized slice and overflowed its global route, so the flow and sign-off run without it (review item T2, runs/slice_clock_lead.rst).
+- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.28%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in two whole runs on 2026-12-25, and in a third on the build of commit `95a4e24`, it read the same.
+- The slice's insertion is 182 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built; a trial with a 10 ps lead and a looser slew aim made the tree slower (runs/slice_clock_lead.rst), and one with SLVT clock gates four times as strong left the registers at 218.4 ps in the clock-tree stage, against 216.7 ps (runs/check_derate.rst).
+- Little margin: the slice's hold is 1.7 ps at FF in its sign-off run (an egress request input, whose setup at SS is 8.4 ps), and in flat timing the egress inputs keep 10.6 ps within their 75% and 6.0 ps beyond the 20 ps hold allowance at the least.
+- The top's clock skew at SS is 46.2 ps in the clock check, against 31.4 ps on the build before, from 459 registers beside `u_slice3` that see the clock about 30 ps early; flat timing and sign-off meet it, but the branch was not traced further (runs/check_derate.rst).
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 
 ## Release 1.0
