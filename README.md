@@ -5,7 +5,7 @@ A job names a 12-bit group and carries a 32-bit buffer descriptor.
 The top level (`mcr_top`) looks the group up in a 4,096 x 256-bit table held in sixteen 256x256 macros, returns the popcount with the descriptor to the buffer manager, and hands each 64-port quarter of the bitmap to one of four hardened slices (`mcr_slice`, instances `u_slice0` to `u_slice3`).
 A slice peels its quarter two copies per lane per cycle and writes every copy into the queue of its port, in eight 1R1W queue macros, from which the egress schedulers pull descriptors port by port.
 
-![Routed top level: four slices above and below the band of sixteen table macros](runs/img/top_final_lead30.png)
+![Routed top level: four slices above and below the band of sixteen table macros](runs/img/top_final_checks.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and derived sizes is [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 Integration notes for the slice abstract and the constraint set are in [doc/integration.rst](doc/integration.rst).
