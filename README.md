@@ -85,7 +85,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone of commit `bc76678` took 16 minutes, and rebuilt both levels with the same DEF as the signed-off build.
+It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone of commit `659d8d2` passed all 15 steps in 20 minutes, and rebuilt both levels with the same DEF as the signed-off build.
 Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make ir-sum`, `make ir-top`, and `make signoff` for whole sign-off runs.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
