@@ -60,7 +60,7 @@ The egress strip trim row is the top of commit ``fa8f1d7``'s flow on the unchang
 The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
 runs/signoff.csv is generated: the sign-off command writes each level's main figures there with ``--record``, and later whole runs compare their figures with it.
-The rows now come from the whole runs of both levels on the build of commit ``94fa404``'s flow, on 2026-12-25 (runs/slice_clock_lead.rst).
+The rows now come from the whole runs of both levels on the build of commit ``95a4e24``, on 2026-12-25 (runs/check_derate.rst); the runs with ``--record`` gave the same figures as the first runs on that build.
 
 Records
 -------
