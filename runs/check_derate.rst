@@ -132,7 +132,7 @@ power, slice / top (mW)                             84.5 / 526.5            84.5
 slice IR drop, VDD / VSS                            0.67% / 0.55%           0.61% / 0.54%
 =================================================  ======================  ======================
 
-The slice's hold at FF is 0.3 ps thinner, on the same egress request input (``egr_req_valid[5]``), whose setup at SS is 8.4 ps; the slice's ECO stage adds hold buffers only where 17 ps of setup stay.
+The slice's hold at FF is 0.3 ps thinner, on the same egress request input (``egr_req_valid[5]``); the slice's ECO stage adds hold buffers only where 17 ps of setup stay, and the egress request inputs keep 8.4 ps of setup at SS at the least.
 The project's own checks pass on the build after: the routed gates, the early sign-off of both placed levels, the floorplan and scan rules, the clock check, flat timing, the scan shift, equivalence of both levels and the IR check with its sum.
 
 The pictures of the routed levels of the build after are runs/img/slice_final_checks.png and runs/img/top_final_checks.png.

@@ -65,9 +65,9 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 ### Open
 
-- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.28%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in two whole runs on 2026-12-25, and in a third on the build of commit `95a4e24`, it read the same.
+- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.29%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in two whole runs on 2026-12-25, and in a third on the build of commit `95a4e24`, it read the same.
 - The slice's insertion is 182 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built; a trial with a 10 ps lead and a looser slew aim made the tree slower (runs/slice_clock_lead.rst), and one with SLVT clock gates four times as strong left the registers at 218.4 ps in the clock-tree stage, against 216.7 ps (runs/check_derate.rst).
-- Little margin: the slice's hold is 1.7 ps at FF in its sign-off run (an egress request input, whose setup at SS is 8.4 ps), and in flat timing the egress inputs keep 10.6 ps within their 75% and 6.0 ps beyond the 20 ps hold allowance at the least.
+- Little margin: the slice's hold is 1.7 ps at FF in its sign-off run (an egress request input; the worst setup, 8.4 ps at SS, is on another one), and in flat timing the egress inputs keep 10.6 ps within their 75% and 6.0 ps beyond the 20 ps hold allowance at the least.
 - The top's clock skew at SS is 46.2 ps in the clock check, against 31.4 ps on the build before, from 459 registers beside `u_slice3` that see the clock about 30 ps early; flat timing and sign-off meet it, but the branch was not traced further (runs/check_derate.rst).
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 
