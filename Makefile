@@ -84,13 +84,23 @@ $(eval $(call STAGE_RULES,$(1),floorplan,$(BUILD)/$(1)/synth.v))
 $(eval $(call STAGE_RULES,$(1),tap,$(BUILD)/$(1)/floorplan.odb))
 $(eval $(call STAGE_RULES,$(1),pdn,$(BUILD)/$(1)/tap.odb))
 $(eval $(call STAGE_RULES,$(1),scan_swap,$(BUILD)/$(1)/pdn.odb))
-$(eval $(call STAGE_RULES,$(1),global_place,$(BUILD)/$(1)/scan_swap.odb))
+$(eval $(call STAGE_RULES,$(1),spares,$(BUILD)/$(1)/scan_swap.odb))
+$(eval $(call STAGE_RULES,$(1),global_place,$(BUILD)/$(1)/spares.odb))
 $(eval $(call STAGE_RULES,$(1),scan_stitch,$(BUILD)/$(1)/global_place.odb))
 $(eval $(call STAGE_RULES,$(1),place,$(BUILD)/$(1)/scan_stitch.odb))
 $(eval $(call STAGE_RULES,$(1),cts,$(BUILD)/$(1)/place.odb))
 $(eval $(call STAGE_RULES,$(1),route,$(BUILD)/$(1)/cts.odb))
 $(eval $(call STAGE_RULES,$(1),eco,$(BUILD)/$(1)/route.odb))
 $(BUILD)/$(1)/cts.sha $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/eco.sha: $(CLOCK_FLOW)
+
+# The spares stage reads the sites that a trial placement of its own input
+# finds for the units' clusters.
+$(BUILD)/$(1)/spares.sha: flow/spares_$(1).txt flow/spare_sites.tcl
+$(BUILD)/$(1)/spares_sites.txt: $(BUILD)/$(1)/spares.sha
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) IN=$(BUILD)/$(1)/scan_swap.odb OUT=$$@ SDC=$(SDC_$(1)) \
+	REPORTS=$(BUILD)/$(1)/reports/spares MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	$(LAYOUT) flow/spare_sites.tcl > $(BUILD)/$(1)/logs/spare_sites.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/spare_sites.log; exit 1; }
+$(BUILD)/$(1)/spares.odb: $(BUILD)/$(1)/spares_sites.txt
 
 # The ECO stage writes the final database, DEF and netlist beside its own.
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/eco.odb

@@ -40,6 +40,30 @@ set bank_strap_pitch 1.08
 set min_routing_layer M2
 set max_routing_layer M6
 
+# SPARES
+# Clusters for changes in metal alone, fixed before global placement. Every
+# name starts with the prefix, so that later stages and checks can find them.
+set spare_prefix spare_
+set spare_vt R
+set spare_clock clk
+set spare_cells {
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  inv INVx1 2
+  inv_strong INVx3 1
+  buf BUFx2 1
+  buf_strong BUFx4 1
+  xor2 XOR2x1 1
+  mux AO22x1 1
+  flop SDFHx1 2
+}
+# Grid step in x and y, and the clear distance kept from unit clusters, in um.
+set spare_grid {30 13 18}
+# How far from its site, in um, a cluster may stand.
+set spare_reach 20
+
 # PLACEMENT
 set place_density 0.68
 set place_routability 1
@@ -94,7 +118,14 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 set eco_buffers {}
 # The egress request registers take SLVT flops, whose setup at SS is 10 ps
 # shorter for 1 ps more hold at FF, which widens their hold buffers' window.
-set eco_swaps {{g_bank*.u_bank.request_*} SDFHx1_ASAP7_75t_SL}
+# The egress output registers take SLVT x2 flops: with the spares in the
+# register tree, the strips' leaves came 27 ps after the mean and the outputs
+# missed their 23% by up to 7.7 ps with the LVT x1 flops.
+set eco_swaps {
+  {g_bank*.u_bank.request_*} SDFHx1_ASAP7_75t_SL
+  {g_bank*.u_bank.egr_nonempty*} SDFHx2_ASAP7_75t_SL
+  {g_bank*.u_bank.egr_desc_valid*} SDFHx2_ASAP7_75t_SL
+}
 set eco_block_offset {}
 set eco_repair 1
 set eco_repair_design 1

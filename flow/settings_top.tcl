@@ -34,6 +34,30 @@ set table_strap_pitch 1.08
 set min_routing_layer M2
 set max_routing_layer M7
 
+# SPARES
+# Clusters for changes in metal alone, fixed before global placement. Every
+# name starts with the prefix, so that later stages and checks can find them.
+set spare_prefix spare_
+set spare_vt R
+set spare_clock clk
+set spare_cells {
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  inv INVx1 2
+  inv_strong INVx3 1
+  buf BUFx2 1
+  buf_strong BUFx4 1
+  xor2 XOR2x1 1
+  mux AO22x1 1
+  flop SDFHx1 2
+}
+# Grid step in x and y, and the clear distance kept from unit clusters, in um.
+set spare_grid {120 112 40}
+# How far from its site, in um, a cluster may stand.
+set spare_reach 20
+
 # PLACEMENT
 set place_density 0.55
 set place_routability 0
