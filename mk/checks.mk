@@ -78,6 +78,17 @@ floorplan-check: facts-slice facts-top facts-routed-slice facts-routed-top
 	  --top $(BUILD)/top/checks/floorplan.json --slice-routed $(BUILD)/slice/checks/routed.json \
 	  --top-routed $(BUILD)/top/checks/routed.json
 
+# SPARE CELLS
+# Each routed level's spares by kind and unit, and the distance from each
+# unit's registers to the nearest spare of each kind.
+.PHONY: spare-table
+spare-table:
+	@mkdir -p $(BUILD)/spares
+	@status=0; for level in slice top; do \
+	  $(PYTHON) scripts/spare_table.py $(BUILD)/$$level/final.def --units flow/spares_$$level.txt \
+	    --lef $(CELL_LEFS) --out $(BUILD)/spares/$$level.txt || status=1; \
+	done; exit $$status
+
 # Included early, this file leaves the default goal to the main makefile.
 .DEFAULT_GOAL := $(CHECKS_GOAL)
 

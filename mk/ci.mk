@@ -21,7 +21,7 @@ CI_THREADS ?= 8
 # the top's, as the slice's design file says, so the slice takes lock and
 # design alone.
 CI_STEPS ?= signoff-top signoff-slice tests flow gate-slice gate-top \
-  early-slice early-top floorplan-check clock-check scan-shift equiv-slice equiv-top
+  early-slice early-top floorplan-check spare-table clock-check scan-shift equiv-slice equiv-top
 
 .PHONY: ci ci-signoff-top ci-signoff-slice ci-tests ci-flow
 ci:
@@ -59,11 +59,12 @@ ci-gate-top: gate-top
 ci-early-slice: early-slice
 ci-early-top: early-top
 ci-floorplan-check: floorplan-check
+ci-spare-table: spare-table
 ci-clock-check: clock-check
 ci-scan-shift: scan-shift
 ci-equiv-slice: equiv-slice
 ci-equiv-top: equiv-top
-.PHONY: ci-gate-slice ci-gate-top ci-early-slice ci-early-top ci-floorplan-check ci-clock-check ci-scan-shift \
+.PHONY: ci-gate-slice ci-gate-top ci-early-slice ci-early-top ci-floorplan-check ci-spare-table ci-clock-check ci-scan-shift \
   ci-equiv-slice ci-equiv-top
 
 # Included early, this file leaves the default goal to the main makefile.
