@@ -4,11 +4,11 @@ IR_GOAL := $(.DEFAULT_GOAL)
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
-SIGNOFF_LOCK ?= /var/cache/mcr-build/signoff.lock
+SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 IR_THREADS ?= 4
 
 # IR SUM
-# Both runs take the machine's sign-off lock, so that they never overlap
+# Both runs take the build folder's sign-off lock, so that they never overlap
 # another sign-off run. A failed run still lets the other run and the sum
 # report, and fails the target at the end.
 .PHONY: ir-sum
