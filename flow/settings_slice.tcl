@@ -59,6 +59,10 @@ set spare_cells {
   mux AO22x1 1
   flop SDFHx1 2
 }
+# The lanes' peel loop and the crossbar's grants set the period and are
+# mostly SLVT, where an RVT gate costs about 16 ps more at SS.
+set spare_fast_units {lane* xbar}
+set spare_fast_vt SL
 # Grid step in x and y, and the clear distance kept from unit clusters, in um.
 set spare_grid {30 13 18}
 # How far from its site, in um, a cluster may stand.

@@ -53,6 +53,8 @@ set spare_cells {
   mux AO22x1 1
   flop SDFHx1 2
 }
+set spare_fast_units {}
+set spare_fast_vt SL
 # Grid step in x and y, and the clear distance kept from unit clusters, in um.
 set spare_grid {120 112 40}
 # How far from its site, in um, a cluster may stand.

@@ -65,22 +65,30 @@ proc row_gaps {row taken} {
 }
 
 # CLUSTERS
-# Each cluster stands in one row, on the free span nearest its site.
-set masters {}
-set width 0
-foreach {label cell count} $spare_cells {
-  set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
-  if {$master eq "NULL"} {
-    error "no spare master ${cell}_ASAP7_75t_$spare_vt"
+# Each cluster stands in one row, on the free span nearest its site. The
+# units named in spare_fast_units sit on paths that set the period, and get
+# their gates in the faster flavour; flops and ties stay in the common one,
+# which has the same footprints.
+proc cluster_masters {gate_vt} {
+  global db spare_cells spare_vt
+  set masters {}
+  foreach {label cell count} $spare_cells {
+    set vt [expr {[string match SDF* $cell] ? $spare_vt : $gate_vt}]
+    set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      error "no spare master ${cell}_ASAP7_75t_$vt"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend masters ${label}_$index $master
+    }
   }
-  for {set index 0} {$index < $count} {incr index} {
-    lappend masters ${label}_$index $master
-    incr width [$master getWidth]
+  foreach label {tiehi tielo} cell {TIEHIx1 TIELOx1} {
+    lappend masters $label [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
   }
+  return $masters
 }
-foreach label {tiehi tielo} cell {TIEHIx1 TIELOx1} {
-  set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
-  lappend masters $label $master
+set width 0
+foreach {label master} [cluster_masters $spare_vt] {
   incr width [$master getWidth]
 }
 
@@ -120,6 +128,13 @@ foreach target $targets {
   set orient [$row getOrient]
 
   set prefix ${spare_prefix}${cluster}
+  set gate_vt $spare_vt
+  foreach pattern $spare_fast_units {
+    if {[string match ${pattern}_* $cluster]} {
+      set gate_vt $spare_fast_vt
+    }
+  }
+  set masters [cluster_masters $gate_vt]
   # A net named as an instance makes the parasitics' node names ambiguous.
   set high_net [odb::dbNet_create $block ${prefix}__high]
   set low_net [odb::dbNet_create $block ${prefix}__low]
