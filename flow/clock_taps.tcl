@@ -132,7 +132,8 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 # Takes a pad out and joins its loads to the net before it; returns the
-# loads' names.
+# loads' names. A load may be the next pad, which is held with dont_touch
+# and is let go only while it is moved.
 proc remove_pad {pad} {
   set in_net [[$pad findITerm A] getNet]
   set out_net [[$pad findITerm Y] getNet]
@@ -140,8 +141,11 @@ proc remove_pad {pad} {
   foreach load [$out_net getITerms] {
     if {![$load isInputSignal]} continue
     lappend loads [iterm_name $load]
+    set held [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
     $load disconnect
     $load connect $in_net
+    [$load getInst] setDoNotTouch $held
   }
   $pad setDoNotTouch 0
   odb::dbInst_destroy $pad
@@ -158,8 +162,19 @@ proc insert_pad {loads cell} {
     incr count
   }
   set name clkpad_offset_$count
+  set held {}
+  foreach load $loads {
+    set load_inst [$block findInst [lindex [split $load /] 0]]
+    if {[$load_inst isDoNotTouch]} {
+      lappend held $load_inst
+      $load_inst setDoNotTouch 0
+    }
+  }
   insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
     -buffer_name $name -net_name $name
+  foreach load_inst $held {
+    $load_inst setDoNotTouch 1
+  }
   set pad [$block findInst $name]
   if {$pad eq "NULL"} {
     set pad [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
