@@ -175,8 +175,14 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/draw.tcl
 	IN=$(BUILD)/$*/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" RESOLUTION=$(RESOLUTION_$*) \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw_final.log 2>&1
 
+# Each spare cluster of a routed level, marked and named.
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/draw_spares.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/draw_spares.py -rd def=$(BUILD)/$*/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)" -rd prefix=spare_ -rd out=$@ -rd width=3000 \
+	  > $(BUILD)/$*/logs/draw_spares.log 2>&1 || { tail -20 $(BUILD)/$*/logs/draw_spares.log; exit 1; }
+
 # TARGETS
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top pictures
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top pictures spare-pictures
 .PHONY: cts-slice route-slice gds-slice eco-slice cts-top route-top gds-top eco-top route
 synth-slice: $(BUILD)/slice/synth.v
 floorplan-slice: $(BUILD)/slice/pdn.odb
@@ -195,6 +201,7 @@ gds-top: $(BUILD)/top/final.gds
 eco-top: $(BUILD)/top/eco.odb
 route: route-slice route-top
 pictures: $(BUILD)/slice/place.png $(BUILD)/top/place.png
+spare-pictures: $(BUILD)/slice/spares.png $(BUILD)/top/spares.png
 include mk/ci.mk
 include mk/project.mk
 include mk/flat.mk
