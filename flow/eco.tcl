@@ -50,6 +50,51 @@ if {$eco_block_offset ne ""} {
   }
 }
 
+# CLOCK SLEW
+# The tree is balanced on estimated wire, and a long leg of a routed tree
+# net can bring the slew at a buffer's input over the clock limit (106 ps
+# behind a job FIFO entry's clock gate in one slice). Each buffer input over
+# eco_clock_slew at SS gets a repeater halfway along the leg.
+set clock_nets [list [[$block findBTerm clk] getNet]]
+set legs {}
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+  set net [lindex $clock_nets $index]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+    set name [iterm_name $iterm]
+    if {![string match ICG* [[$inst getMaster] getName]] && [get_property [get_pins $name] slew_max] > $eco_clock_slew} {
+      lappend legs $iterm
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend clock_nets [$output getNet]
+      }
+    }
+  }
+}
+set count 0
+foreach iterm $legs {
+  set name [iterm_name $iterm]
+  set slew [get_property [get_pins $name] slew_max]
+  lassign [pin_location $iterm] x y
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [pin_location $driver] driver_x driver_y
+  } else {
+    set box [[lindex [[lindex [[$iterm getNet] getBTerms] 0] getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  insert_buffer -buffer_cell $eco_clock_repeater -load_pins [get_pins $name] \
+    -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+    -buffer_name eco_clock_repeater_$count -net_name eco_clock_net_$count
+  puts [format "eco: clock repeater before %s, slew %.1f ps at SS" $name $slew]
+  incr count
+}
+
 # CELL SWAPS
 # Registers named here take another cell of the same footprint. The nets of
 # a swapped cell count as touched, and are routed again.

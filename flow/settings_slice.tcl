@@ -116,6 +116,10 @@ set route_extra_seconds 900
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
+# Clock tree inputs over this slew at SS get a repeater; the constraints'
+# limit on clock paths is 80 ps.
+set eco_clock_slew 70
+set eco_clock_repeater BUFx6f_ASAP7_75t_SL
 # Pins that get a buffer of the given cell ahead of them, and whether timing
 # repair and design repair (slew, capacitance, fanout) run on the routed
 # database.
