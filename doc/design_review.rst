@@ -8,6 +8,8 @@ Findings R1 to R12 come from that review.
 D1 to D3 come from a second review of the fixed plan, and D4 and D5 were found while the interface specification was written.
 C1 to C5 come from a review of the changed clock structure (the slice pins on the top's register tree, section Clock of the plan), given the requirements and the plan alone, after the build of commit ``1ff4363``'s flow.
 T1 to T6 come from a review of the slice's smaller macro tap (sections Macro clock tap and Clock of the plan), given the requirements and the plan alone, after the build of commit ``94fa404``'s flow, whose figures their status gives.
+T7 and T8 are corrections found at closure on the build of commit ``95a4e24``.
+S1 to S7 come from a review of the spare cells (section Spare cells of the plan), given the requirements and the plan alone, on the first build with spares, and their status gives the build of release 1.1.
 
 The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
@@ -267,6 +269,63 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The plan gives the routed lead and the table macros' worst input hold.
      - ``make clock-check`` and a timing session of the routed top at FF
      - measured: lead 91.2 to 94.1 ps at SS and 69.7 to 71.4 ps at FF, table macro inputs hold by 43.8 ps at FF (38.8 ps with the checks grown)
+   * - T7
+     - The plan gives 150 ps of slice insertion at SS (102 ps at FF), and four attempts on the builds up to commit ``95a4e24`` ended at 182 ps.
+       The clock table no longer describes the layout that the top's offset is built for.
+     - low
+     - The clock table gives the measured insertion in place of the estimate, and the plan names what holds it: the queue macros' branch with its 30 ps lead, and seven levels of the register tree under 56 clock gates.
+       This corrects a planned figure, not a target.
+     - the abstract stage's clock report at each corner, ``make clock-check``
+     - fixed in the text; 177.4 ps at SS and 115.1 ps at FF on the build of release 1.1 (181.5 and 116.9 ps on the build of commit ``95a4e24``)
+   * - T8
+     - The top's register skew at SS rose from 31.4 to 46.2 ps on the build of commit ``95a4e24``, from 404 registers above ``u_slice3`` that see the clock 24 ps before the mean.
+     - low
+     - Traced: the tree is balanced on the placement's M5 estimate of clock wire, the routed wire is faster by 0.168 ps an um of clock path, and that branch detours to the slice's pads.
+       Estimating on M6 or M7, or padding early branches in the ECO stage, took the skew to 20 to 32 ps for 13 to 19 ps of the top's setup slack, so the skew stands, recorded in the plan.
+     - ``make clock-check``, flat timing and sign-off at both corners
+     - recorded; 21.1 ps at SS on the build of release 1.1 (47.8 ps on a build with the first spares), met by flat timing and sign-off
+   * - S1
+     - A change repeated over every slot entry or port, such as one more term in each of a lane's 22 dependency-mask bits, needs 132 gates in the slice, more than the 80 logic cells of all ten clusters in its middle.
+     - high
+     - The plan states that such a change is not one for metal alone; the clusters serve changes of a few gates.
+     - none; a limit of the method
+     - fixed in the text
+   * - S2
+     - An RVT spare gate on the peel loop or the crossbar's grants, which set the period and are mostly SLVT, costs about 16 ps more at SS than an SLVT one (``NAND2x1``, 49.5 against 33.4 ps).
+     - high
+     - The clusters by the six lanes and the crossbar have SLVT gates; flops and ties stay RVT, with the same footprints.
+     - ``make spare-table`` and the routed netlist
+     - fixed; 8 clusters, 104 SLVT gates in the slice
+   * - S3
+     - The egress request clusters could take the rows of the request pin registers, whose input window keeps a few ps.
+     - medium
+     - Clusters keep clear of the register strips' regions, so they stand below the strips, and flat timing judges the release in all four contexts.
+     - ``make flat-timing``, sign-off ``timing``
+     - see the release's figures in runs/spares.rst
+   * - S4
+     - The top's west end, with the ingress, issue and response logic and the readies, has only the decoder's cluster; the nearest grid clusters are about 213 um from the west pins.
+     - medium
+     - The ingress and issue logic and the response FIFO get a cluster each.
+     - ``make spare-table``
+     - fixed; 24 clusters at the top
+   * - S5
+     - Nothing shows that the clusters end near their units after the final placement, and the register strips' regions are not defined.
+     - low
+     - The spare table gives the distance from each unit's registers to the nearest spare of each kind on the routed DEF, and the plan defines the strips.
+     - ``make spare-table`` in CI
+     - fixed; tables in runs/
+   * - S6
+     - The flops have only QN, a used flop's output also drives the next scan input, a change cannot add hold buffers, and the flops are not dont_touch.
+     - low
+     - The plan states the inverted storage, the stitch, the hold check before a change, and that the flops keep their masters (no timed path starts at them in the functional mode).
+     - the routed netlists
+     - fixed in the text; every spare flop keeps ``SDFHx1_ASAP7_75t_R``
+   * - S7
+     - The slice's utilization with the spares, the tie loads (15 pins on ``TIELOx1``, not about a dozen) and the reason for cells that serve no function now are not given.
+     - low
+     - The plan gives the utilization with the spares, the tie loads and the reason for the spares.
+     - floorplan check
+     - fixed in the text; 61.6% with the spares against 62% +-3 points
 
 Smaller points were taken into the plan without a row of their own.
 The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow and 60.4 ps with the slice's macro lead of 30 ps), and whether the two levels' static IR drops move the offset (not analysed).

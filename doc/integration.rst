@@ -634,20 +634,53 @@ ASAP7's scan flop has only an inverted output, so a chain may invert.
 ========  ====================  ==========  ======  ========
 chain     slice segments        top's own   length  inverts
 ========  ====================  ==========  ======  ========
-0, 1      4 x 781               530         3,654   no
-2         4 x 781               531         3,655   yes
-3, 4      4 x 781               530         3,654   no
-5         4 x 781               531         3,655   yes
-6         4 x 781               530         3,654   no
-7         4 x 782               531         3,659   yes
+0, 1      4 x 790               536         3,696   no
+2         4 x 791               537         3,701   yes
+3, 4      4 x 790               536         3,696   no
+5         4 x 791               537         3,701   yes
+6         4 x 790               536         3,696   no
+7         4 x 791               537         3,701   yes
 ========  ====================  ==========  ======  ========
 
-The lengths are traced by ``scripts/scan_chains.py`` from the routed netlists of the build of commit ``14442fc``'s flow, and ``make scan-shift`` shifts a pattern through all sixteen chains of the two levels.
-The slice holds 6,249 scan flops and the top 4,243 of its own, 29,239 in all.
-A full load takes 3,659 shift cycles, 36.6 us at 10 ns.
+The lengths are traced by ``scripts/scan_chains.py`` from the routed netlists of the build of release 1.1, and ``make scan-shift`` shifts a pattern through all sixteen chains of the two levels.
+The slice holds 6,323 scan flops, 74 of them spares, and the top 4,291 of its own, 48 of them spares, 29,583 in all.
+A full load takes 3,701 shift cycles, 37.0 us at 10 ns.
 
 ``scan_en`` fans out to every scan flop and clock gate through a buffer tree of its own.
 Both modes hold it constant by case analysis, so no mode times a change of ``scan_en``, and the capture cycles of a test have no at-speed constraint.
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry clusters of spare cells for changes in metal alone.
+The plan's section Spare cells gives what a cluster holds and why, and where the clusters stand.
+
+=============  ========  =====  ========  ===================================================================
+level          clusters  cells  area um2  where
+=============  ========  =====  ========  ===================================================================
+``mcr_slice``  37        629    75.5      decoder and registers, issue and dispatch (2), each peel lane, crossbar (2), each bank's pointers and counts, each egress request path, and a grid of 10
+``mcr_top``    24        408    49.0      decoder, register block, ingress and issue, response FIFO, table control (4), popcount and copy count (2), band pipeline (4), and a grid of 10
+=============  ========  =====  ========  ===================================================================
+
+Each cluster holds two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, two ``INVx1``, an ``INVx3``, a ``BUFx2``, a ``BUFx4``, an ``XOR2x1``, an ``AO22x1``, two ``SDFHx1`` and a ``TIEHIx1`` and ``TIELOx1``, side by side in one row.
+They are RVT, but for the gates of the clusters by the slice's peel lanes and crossbar, which are SLVT.
+Instances are named ``spare_<unit>_<n>__<cell>`` (``spare_lane3_0__nand2_1``), and the tie nets ``spare_<unit>_<n>__high`` and ``__low``.
+The slice's spares appear in every slice instance under the instance's name.
+``runs/spare_table_slice.txt`` and ``runs/spare_table_top.txt`` list every cluster's unit and the distance from each unit's registers to the nearest spare of each kind, as ``make spare-table`` writes them from the routed DEF.
+
+The gates' inputs are tied and their outputs open.
+The flops are clocked from the level's register tree, their D is tied low, and they sit in the scan chains, whose lengths under `Scan`_ include them.
+
+A change on the spares is a script on the routed database of the release, run as an ECO stage of its own:
+
+#. Pick the nearest spares of the kinds needed, by unit (``spare_bank3_*``).
+#. Take each used input off its tie net and onto the signal, and move the loads of a changed net onto the spare's output. A flop needs only its D and its output's loads; its clock, scan enable and chain stay as they are.
+#. Destroy the wires of every net whose pins changed, route them incrementally and detail-route. No cell is added, moved or resized, and the fill stays.
+#. Run sign-off with the same limits and a ``[frozen]`` table that keeps the base layers, ports, pins, outline and clock tree, and compare the netlist with the changed RTL.
+
+Signals route on M2 to M6 in the slice and M2 to M7 at the top, so a change may touch V1 and M2 to M6 (slice) or M2 to M7 (top) with their vias.
+It never touches M1, which carries the cells' pins and the rails, or V0 and the base layers, and M8 and M9 carry only power.
+A spare has the delay of an x1 RVT gate, and the egress and band ports of the slice keep little margin (see `Egress timing on the routed levels`_), so a change on those paths needs a timing run before it is committed.
 
 Estimates
 ---------
@@ -663,11 +696,11 @@ The items below rest on those views or on our own models, so their figures are e
 Status
 ------
 
-Both levels of the build of commit ``14442fc``'s flow are routed to GDS.
-The slice's whole sign-off run on its layout ended in SIGNOFF PASS, and the top's run is recorded beside it (see `Egress timing on the routed levels`_).
+Both levels of release 1.1, the build of commit ``2559b70``'s flow, are routed to GDS with their spare cells.
+The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_1.rst).
 
 The open items that bear on integration are these.
 
-* Flat timing measures the egress ports, about half the band inputs and some scan ports over the first budgets, which stay in force (see `Second budget set`_). Flat slack is positive at both corners in both modes.
-* The sign-off command's IR check at the top loads each slice at one node, and the own check stands in for it. Its figure is that of commit ``ae2af7f``'s build.
+* The sign-off command's IR check at the top loads each slice at one node, and the own check stands in for it (``make ir-top``).
+* Flat timing meets every slice port within the second budget set at both corners, and the egress inputs keep 8.2 ps of setup and 3.6 ps beyond the hold allowance at the least (see `Second budget set`_).
 * The bump array needs pads at the die's edge (see `Bump feed`_).

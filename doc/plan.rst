@@ -397,6 +397,97 @@ slice, egress edge         ``egr_*``, the 45 pins of lane ``b`` above bank ``b``
 slice, band edge (middle)  ``clk``, ``rst_n``, ``job_*``, ``reg_*``, ``scan_*``
 =========================  ==================================================================================
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a change found after the base layers are fixed can be made in metal alone.
+The changes that a block like this one gets late are small: a valid, ready or enable gated by one more term, a compare or decode that takes one more bit or one less, an inverted polarity, one or two more register bits (a pipeline stage, a sticky flag), and a data bit muxed from another source.
+One cluster holds the cells for about one such change.
+A change that repeats over every slot entry or every port, such as one more term in each of a lane's 22 dependency-mask bits, needs more gates than all the clusters near it hold, and is not a change for metal alone.
+
+================  =====  ===================================================
+cell              count  use
+================  =====  ===================================================
+``NAND2x1``       2      gating a valid, ready or enable; decode terms
+``NOR2x1``        2      the same on active-low terms
+``AOI21x1``       1      a gate and an OR in one stage
+``OAI21x1``       1      the dual
+``INVx1``         2      a polarity
+``INVx3``         1      a polarity on a longer net
+``BUFx2``         1      a new load on an existing net
+``BUFx4``         1      a longer wire
+``XOR2x1``        1      a compare bit, or a polarity under control
+``AO22x1``        1      a 2:1 mux on a data bit, with an ``INVx1`` on its select
+``SDFHx1``        2      one or two register bits
+``TIEHIx1``       1      holds the inputs; a constant one for a change
+``TIELOx1``       1      holds the inputs; a constant zero for a change
+================  =====  ===================================================
+
+A cluster is 17 cells in one row 7.56 um long (2.04 um2).
+They are RVT, the level's most common flavour, except the gates of the clusters by the slice's peel lanes and crossbar, which are SLVT.
+The peel loop and the crossbar's grants set the period and are mostly SLVT, and an RVT ``NAND2x1`` there would cost about 16 ps more at SS.
+The same footprints serve all flavours, so the choice moves nothing.
+The flow bars fractional drives, so the gates are x1 at the least.
+The inputs of the NAND, AOI, inverters and buffers sit on the cluster's ``TIEHIx1`` (12 pins) and the others on its ``TIELOx1`` (15 pins), and every output is open.
+
+The flops are clocked and scanned like every other flop.
+Each one's clock pin is a leaf of the level's ungated register tree, its D is tied low, its scan enable is on ``scan_en``, and the chain stitching takes it by location like the rest.
+A change that uses a flop then rewires its D and its output's loads only, and touches neither the tree nor a chain.
+A clock pin left on a tie would join a leaf net only when used, which changes that leaf's delay after the tree was balanced, and a flop outside the chains would give the change a register that the test patterns cannot reach.
+The cost is a clock pin per flop on the tree now (about 0.6 fF each) and a longer chain.
+``SDFHx1`` has only an inverted output, so a register bit is stored inverted, with its D driven by the complement of the next value, and its QN then gives the value.
+A used flop's QN also drives the next flop's scan input, a stitch of a few um since chains are stitched by location.
+A change cannot add hold buffers beyond the cluster's two, so a new register on a short path needs its hold checked before it is committed.
+
+Sites
+~~~~~
+
+The clusters stand where the units whose logic a late change is most likely to touch are placed, and a thinner grid covers the rest.
+A trial of the level's global placement, run on the database before the spares, shows where each unit's registers settle.
+Each unit's registers, found by name, are cut into as many groups as the unit has clusters along their longer spread, and a cluster goes to each group's median.
+The grid is laid about the core's centre, and leaves out points away from the rows or near a unit's cluster.
+Each cluster takes the free span nearest its site, in one row, clear of taps, macros, fixed buffers and the register strips' regions (the slice's egress strips under its pins, and the top's west and east port register strips).
+So the clusters of the egress request paths stand just below the strips that hold the request registers, and the pin registers keep their rows.
+
+=========================================  ==================================================================  ========
+unit                                       registers                                                           clusters
+=========================================  ==================================================================  ========
+slice decoder and register block           ``u_regs``                                                          1
+slice issue and dispatch                   ``u_job_fifo``, ``u_dispatch``, the job port registers              2
+each peel lane                             ``g_lane[i]``                                                       1 each
+crossbar                                   ``u_xbar``                                                          2
+each queue bank, pointers and counts       head, tail, count, reservations, port room and staging state        1 each
+each egress request path                   ``g_bank[b].u_bank.request_*``                                      1 each
+slice grid                                 30 x 13 um steps, 18 um clear of the units' clusters                the rest
+top decoder                                ``u_decoder``                                                       1
+top register block                         ``u_top_regs``                                                      1
+ingress and issue                          ``u_ingress``, ``u_issue``                                          1
+response FIFO                              ``u_rsp_fifo``                                                      1
+table control                              the group row, select and merge registers, ``init_row``             4
+popcount and copy count                    ``u_copy_count``, the groups' partial counts                        2
+band pipeline                              the slice port registers, ``desc_pipe_q``                           4
+top grid                                   120 x 112 um steps, 40 um clear of the units' clusters              the rest
+=========================================  ==================================================================  ========
+
+The unit tables are flow/spares_slice.txt and flow/spares_top.txt, which the flow and ``make spare-table`` both read.
+
+The spares are placed before global placement, with status FIRM, and every name starts with ``spare_`` followed by the unit, the cluster's number and the cell (``spare_bank3_0__nor2_1``).
+Placement, timing repair and the ECO stage leave them alone: the gates and the tie nets are marked dont_touch, and the tie cells are not the LVT ties that placement's tie repair splits.
+The flops are not marked, because the tree builder must connect their clock pins; with a tied D and the chain held by ``scan_en`` in the functional mode, they start no timed path there, and every one keeps its master in the routed netlists of release 1.1.
+The slice's utilization counts them, 61.6% over the rows after placement with them, against 60.9% on the build of commit ``95a4e24``.
+A later frozen check names them with ``spare_*``.
+
+The counts follow from the units and the grid, and come to about 1.2% of each level's cell area (flow/spares_slice.txt and flow/spares_top.txt; release 1.1 build).
+
+=============  ========  =====  ========
+level          clusters  cells  area um2
+=============  ========  =====  ========
+``mcr_slice``  37        629    75.5
+``mcr_top``    24        408    49.0
+=============  ========  =====  ========
+
+In the slice 27 clusters stand by units and 10 on the grid, at the top 14 and 10.
+
 Power
 -----
 
@@ -429,29 +520,33 @@ A trunk of about 340 um runs to the band's centre, and from there a balanced tre
 Each slice pin is at the middle of the slice's band edge, at x = 167.5 or 512.5 um and 105 um from the band's centre line.
 All four are therefore the same distance (about 278 um) from the centre of the band.
 
-The slice's own tree is short, an M5 and M6 spine across the flat slice, about 150 ps at SS.
+The slice's own tree was planned short, an M5 and M6 spine across the flat slice, at about 150 ps at SS.
 The top's tree reaches each slice pin early by the slice's insertion delay, so that the slice's registers and the top's registers see the clock together.
 The offset is built from cells, not wire, so that it tracks between SS and FF.
 The wire part of the slice's tree does not speed up at FF (ASAP7 has one RC set), and what is left there is carried in the slice's band-side budgets as a hold allowance.
 
-============================  ========  ========
-estimate                      SS (ps)   FF (ps)
-============================  ========  ========
-slice tree, cells             110       62
-slice tree, wire              40        40
-slice insertion               150       102
-top's offset, cells           150       84
-slice registers late by       0         18
-============================  ========  ========
+The table gives the figures as the build of release 1.1 measures them: the slice's insertion from its abstract, without a clock driver, the top's offset as the lead of the slice pins over the top's registers in the clock check, and the slices' lateness from flat timing.
 
-FF cells are taken at 0.56 of their SS delay.
+============================  ============  ============
+figure                        SS (ps)       FF (ps)
+============================  ============  ============
+slice insertion               177.4         115.1
+top's offset, cells           177.1..179.6  114.4..117.2
+slice registers late by       +0.9..+3.4    -0.6..+2.2
+============================  ============  ============
+
+The plan's first estimate was 150 ps of insertion at SS and 102 ps at FF (110 ps of cells and 40 ps of wire at SS), with the slices' registers 0 ps late at SS and 18 ps at FF, where FF cells are taken at 0.56 of their SS delay.
 The first plan had about 300 ps of slice insertion, which left the slices' registers 20 to 48 ps late at FF, different for each instance.
 The short tree leaves about 20 ps, which is the first hold allowance on the band-side inputs.
 
-The slice's tree has 56 clock gates in front of most registers and seven levels of SLVT buffers, and reaches its registers at 181.5 ps at SS (139.4 ps at TT, 116.9 ps at FF, as the abstract measures it without a clock driver, on the build of commit ``95a4e24``), longer than the estimate.
-Until the build of this section's figures it was 243 ps, because the register tree was padded by 66 ps so that the queue macros could lead it by 100 ps. The clock-tree stage, which counts the clock port's driver from the constraints, now reads the macros' branch at 182.8 ps and the registers at 216.7 ps at SS, and two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst).
-The macros' lead in the slice is now 30 ps at SS, as derived under Memories, and the registers get no pads.
-No designed spine was built for the register tree itself.
+Four attempts on the builds up to commit ``95a4e24`` ended at 182 ps (181.5 ps at SS, 116.9 ps at FF): two branches to the queue macros laid out from cells, a 10 ps macro lead with a looser slew aim, and SLVT clock gates four times as strong (runs/slice_clock_lead.rst, runs/check_derate.rst).
+Two things hold it there.
+The queue macros' branch cannot reach the macros at the slice's ends in much under 170 ps at SS, and must still lead the registers by 30 ps, as derived under Memories.
+The register tree has seven levels of SLVT buffers under 56 clock gates, and the clock-tree stage, which counts the clock port's driver from the constraints, reads the macros' branch at 182.8 ps and the registers at 216.7 ps at SS on the build of commit ``95a4e24``.
+150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built.
+The build of release 1.1, whose spares add 74 flops to the register tree and move its leaves, reads 177.4 ps at SS, 136.7 ps at TT and 115.1 ps at FF.
+The slice's insertion is a planned figure, not a target of the specification, so the correction moves no limit.
+Until the macro lead came down from 100 to 30 ps the insertion was 243 ps, because the register tree was padded by 66 ps so that the queue macros could lead it by 100 ps (runs/slice_clock_lead.rst).
 
 The slice pins are sinks of the top's register tree, not of a branch of their own.
 The tree builder reads each slice's insertion delay from its timing view and leads the pin by it, so the upper levels of the tree, from the port down to where a slice pin leaves it, serve the top's registers and the slices alike.
@@ -485,6 +580,14 @@ Those branches shared nothing with the top's tree, so 5% of variation fell on ab
 A trunk from the port to the band's centre, with the register tree and both branches starting there, shared about 220 ps but made the slice pins about 70 ps later once routed, and missed the egress inputs by 18 ps (runs/clock_tree_shared.rst).
 
 The macros' clock pins hang on the register tree and are tapped early, as derived under Memories.
+
+The top's registers spread by 21.1 ps at SS on the build of release 1.1, and by 46.2 ps on the build of commit ``95a4e24`` (31.4 ps before it).
+The tree builder balances the tree on the placement's estimate of clock wire, which takes M5's resistance, and the routed wire is faster.
+On the build of commit ``95a4e24`` every register came 69.6 ps earlier than the estimate, 0.168 ps sooner for each um of clock path (correlation 0.95), so registers at the ends of longer clock paths come early.
+There, 404 registers above ``u_slice3`` hung on the leaf that also feeds that slice's pads, on a branch 134 um longer than the mean register's, and came 24 ps before the mean; without them the spread was 30.6 ps.
+How far the spread grows depends on where the long branches fall, so it moves from build to build: a build with the first spares read 47.8 ps, with 1,110 registers of the band's northern half near 450 ps and 1,780 in its southern middle near 485 ps.
+Two fixes were tried on the build of commit ``95a4e24``: estimating clock wire on M6 or M7 took the spread to 25.9 and 20.4 ps, and pads before the early branches in the ECO stage took it to 31.8 ps.
+Each cost the top 13 to 19 ps of setup slack at the ECO stage (+1.4, +6.6 and +6.0 ps against +20.1 ps), so none was taken: the clock check measures the spread on every build, and flat timing and sign-off meet it at both corners, since the port budgets count from the registers' mean.
 
 Timing
 ------
