@@ -46,8 +46,12 @@ handoff-extract:
 	@rm -rf $(HANDOFF_EXTRACT)
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) $(HANDOFF_EXTRACTIONS)
 
+# The manifest names the commit of the checkout, marked dirty if it has
+# changes.
+HANDOFF_SOURCE ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
 handoff-collect:
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT) $(addprefix --extraction ,$(HANDOFF_EXTRACTION_REPORTS)) \
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT) --source "$(HANDOFF_SOURCE)" $(addprefix --extraction ,$(HANDOFF_EXTRACTION_REPORTS)) \
 	  $(HANDOFF_VIEWS)
 
 # Flat timing reads the final databases without asking for them, so here it

@@ -77,6 +77,7 @@ def main(argv=None):
     parser.add_argument("--manifest", default="MANIFEST", help="manifest name in the hand-off folder")
     parser.add_argument("--extraction", action="append", default=[], type=Path,
                         help="extraction report of a SPEF view; may be repeated")
+    parser.add_argument("--source", default="unknown", help="the commit that the views were built from")
     parser.add_argument("views", nargs="+", type=parse_view, metavar="DEST=SOURCE[+SOURCE]")
     args = parser.parse_args(argv)
 
@@ -131,7 +132,7 @@ def main(argv=None):
     for dest in sorted(dests):
         path = args.out / dest
         rows.append(f"{dest}\t{path.stat().st_size}\t{sha256(path)}")
-    manifest.write_text("file\tbytes\tsha256\n" + "\n".join(rows) + "\n")
+    manifest.write_text(f"# source {args.source}\nfile\tbytes\tsha256\n" + "\n".join(rows) + "\n")
     total = sum((args.out / dest).stat().st_size for dest in dests)
     print(f"PASS  hand-off: {len(dests)} views, {total} bytes in {args.out}, manifest {manifest}")
     return 0
