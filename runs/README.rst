@@ -47,6 +47,9 @@ Smaller macro lead             slice  6      route  +8.7      0          +4.7   
 Smaller macro lead             top    6      route  +19.9     0          +10.5  --        0      3,586       25,815  --
 Macro checks derated           slice  6      route  +6.2      0          +4.3   --        0      6,346       46,995  65%
 Macro checks derated           top    6      route  +20.1     0          +11.5  --        0      3,609       26,098  --
+Spare cells                    slice  6      route  -7.7      -22.9      +5.3   --        0      --          --      --
+Spare cells                    slice  6      route  +1.7      0          +5.5   --        0      6,429       48,019  65%
+Spare cells                    top    6      route  +15.4     0          +11.9  --        0      3,760       26,784  --
 =============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
@@ -56,11 +59,11 @@ At the top, 75 to 248 gcell edges pass the router's adjusted capacity, all with 
 The utilization of the top is over the rows that the slices and macros leave, most of which the band's spare area holds.
 Routed rows count cells without fill and taps, and the routed top's timing is from the gate, one corner a session, where the other routed rows are from the stage's own report with SS and FF loaded together.
 The first slice route stopped before it wrote any timing, at the filler step.
-The egress strip trim row is the top of commit ``fa8f1d7``'s flow on the unchanged slice, with its cells counted from the routed netlist; the second budget set rows are the rehardened levels of commit ``8b3c968``'s flow, the row of the slices on the top's tree the top of commit ``4fe37a1``'s flow on the same slice, the smaller macro lead rows both levels of commit ``94fa404``'s flow, and the macro checks derated rows both levels of commit ``95a4e24``, each with timing from the ECO stage's own report and area and cells from the whole sign-off runs.
+The egress strip trim row is the top of commit ``fa8f1d7``'s flow on the unchanged slice, with its cells counted from the routed netlist; the second budget set rows are the rehardened levels of commit ``8b3c968``'s flow, the row of the slices on the top's tree the top of commit ``4fe37a1``'s flow on the same slice, the smaller macro lead rows both levels of commit ``94fa404``'s flow, the macro checks derated rows both levels of commit ``95a4e24``, and the spare cells rows the first slice with spares and both levels of release 1.1 (commit ``2559b70``'s flow), each with timing from the ECO stage's own report and area and cells from the whole sign-off runs.
 The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
 runs/signoff.csv is generated: the sign-off command writes each level's main figures there with ``--record``, and later whole runs compare their figures with it.
-The rows now come from the whole runs of both levels on the build of commit ``95a4e24``, on 2026-12-25 (runs/check_derate.rst); the runs with ``--record`` gave the same figures as the first runs on that build.
+The rows now come from the whole runs of both levels with ``--record`` on the build of release 1.1 (commit ``2559b70``'s flow), on 2026-12-25 (runs/spares.rst).
 
 Records
 -------
@@ -85,3 +88,5 @@ Records
 * Slice clock pins on the top's register tree (runs/clock_tree_shared.rst): the pads at each slice pin that the ECO stage sizes to a window on the slice's offset, the guard in the strip trim, every slice port within the second set in flat timing, and the two trials before it.
 * The slice's macro lead and its insertion floor (runs/slice_clock_lead.rst): the register pads that the queue macros' 100 ps lead put in the slice's tree, two designed branches to the macros that were no faster, the lead at 30 ps, the slice's insertion from 243 to 180 ps at SS, and whole sign-off runs of both levels on that build.
 * Macro checks derated, and the top's flow on the slice budgets (runs/check_derate.rst): the macros' setup and hold checks grown by 10% from the clock tree on, the slices' clock offsets set at the tree and by a search over pad sizes in the ECO stage, the ECO stage's repair of slice pins over their budget share, and whole sign-off runs of both levels on that build.
+* Spare cells at both levels (runs/spares.rst): the spares stage and its trial placement, the egress outputs that the spares' clock tree left 7.7 ps short, the tie nets' names, the review's SLVT clusters, the pad held in front of a pad, the clock repeater, and the cost against release 1.0 and the build of commit ``95a4e24``.
+* Release 1.1 (runs/release_1_1.rst): ``make signoff`` from a clean checkout of the release commit, the release runs of both levels, and the hand-off views.

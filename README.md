@@ -13,12 +13,14 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
-The figures below come from the build of commit `95a4e24`, whose constraints grow the macros' setup and hold checks by 10% and whose top's ECO stage repairs the slice pins over their budget share (runs/check_derate.rst), and from the whole sign-off runs of that build on 2026-12-25. Builds at four and at eight threads gave the same DEF at both levels.
+Release 1.1 adds spare cells to both levels for changes in metal alone (section Releases).
+The figures below come from the build of commit `2559b70`'s flow, which release 1.1 carries, from its whole sign-off runs and from the project's own checks on it (runs/spares.rst, runs/release_1_1.rst).
 
-- `mcr_slice`: SIGNOFF PASS, 29 checks passed. Setup +8.4 ps at SS, hold +1.7 ps at FF, IR drop 0.61% on VDD and 0.54% on VSS, 84.5 mW.
-- `mcr_top`: SIGNOFF OPEN, 29 checks passed and `ir` open. Setup +21.2 ps at SS, hold +11.8 ps at FF, DRC, LVS and levels pass, 526.6 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.78% and 6.29%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
-- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+15.7 ps at SS) and hold (+12.2 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 73.8% against 75%, egress outputs 73.2% against 77%.
-- The slice's clock insertion is 182 ps at SS (243 ps before the smaller macro lead), and the top's registers see the clock at 519 ps (580 ps before it).
+- `mcr_slice`: SIGNOFF PASS, 28 checks passed and `record` written. Setup +5.1 ps at SS, hold +2.3 ps at FF, IR drop 0.62% on VDD and 0.55% on VSS, 84.3 mW.
+- `mcr_top`: SIGNOFF OPEN, 28 checks passed, `ir` open and `record` written. Setup +15.3 ps at SS, hold +12.1 ps at FF, DRC, LVS and levels pass, 526.4 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.77% and 6.27%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
+- Spare cells: 37 clusters of 17 cells in each slice (629 cells, 75.5 um2) and 24 at the top (408 cells, 49.0 um2), by the units that late changes touch and on a grid over the rest (doc/plan.rst, section Spare cells; doc/integration.rst, section Spare cells).
+- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+8.4 ps at SS) and hold (+10.9 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 74.1% against 75%, egress outputs 73.2% against 77%.
+- The slice's clock insertion is 177.4 ps at SS, the plan's corrected figure, and the top's registers see the clock at 540.0 ps with 21.1 ps of skew.
 
 Every known miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit `37943c6` (doc/plan.rst, section RTL freeze).
@@ -26,22 +28,23 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice +8.4 / +1.7 ps, top +21.2 / +11.8 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/check_derate.rst |
+| clock | 909 ps at SS, hold also at FF | slice +5.1 / +2.3 ps, top +15.3 / +12.1 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/release_1_1.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice second set egress 75% in and 77% out, band 60% in and 50% out, scan 55% in (shift) and 46% out | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | slack +15.7 ps at SS and +12.2 ps at FF; every port within the second set, egress inputs up to 73.8% against 75% and egress outputs 73.2% against 77% | `make flat-timing`, runs/check_derate.rst |
-| slice utilization | 62% | 60.9% over the rows after placement | floorplan check |
+| flat timing, four contexts, both corners | every slice port within its budget | slack +8.4 ps at SS and +10.9 ps at FF; every port within the second set, egress inputs up to 74.1% against 75% and egress outputs 73.2% against 77% | `make flat-timing`, runs/spares.rst |
+| slice utilization | 62% | 61.6% over the rows after placement, spares included | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | after placement: slice 17.8%, top 16.7%; routed: slice 21.1%, top 22.7% | floorplan check, on the placed and the routed levels |
-| clock-tree slew | the SDC's 80 ps on clock paths | at most 66.8 ps (slice, SS), 56.5 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.61% on VDD and 0.54% on VSS; top 1.73% on VDD and 1.89% on VSS, 2.34% and 2.43% with the slice's drop (own check); the sign-off check reads 5.78% and 6.29% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 46,995 placed when routed; top 14,907 synthesized, 26,098 placed when routed | sign-off `size` and `placement`, runs/README.rst |
+| SLVT share | at most 32% of cells | after placement: slice 15.5%, top 19.0%; routed: slice 21.1%, top 26.2% | floorplan check, on the placed and the routed levels |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 70.3 ps (slice, SS), 60.0 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.62% on VDD and 0.55% on VSS; top 1.73% on VDD and 1.89% on VSS, 2.34% and 2.44% with the slice's drop (own check); the sign-off check reads 5.77% and 6.27% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top`, `make ir-sum` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,540 synthesized, 48,019 placed when routed; top 14,900 synthesized, 26,784 placed when routed | sign-off `size` and `placement`, runs/README.rst |
+| spare cells | about 1% to 2% of each level's cell area | slice 75.5 um2 (1.2%), top 49.0 um2 (1.3%); every kind in every unit's region and on the grid | `make spare-table`, runs/spare_table_slice.txt, runs/spare_table_top.txt |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
 | equivalence | routed netlist equal to the RTL | both levels proved, with `scan_en` held at 0 | `make equiv-slice equiv-top`, sign-off `equiv` |
-| scan | 8 chains a level, top chain k through slices 0 to 3 | all 16 chains shift a pattern and both flushes in simulation of the routed netlists | `make scan-shift` |
+| scan | 8 chains a level, top chain k through slices 0 to 3 | all 16 chains shift a pattern and both flushes in simulation of the routed netlists, spare flops included | `make scan-shift` |
 
 `LANES` is 6, the top of its range, because the placed slice is far under the 67,000-cell estimate at every lane count (runs/slice_lanes.rst).
 
@@ -51,33 +54,55 @@ Paths through the macros rest on their typical-only views and are estimates.
 - Self-checking bench from the specification: twelve runs, passing in both simulators and replayed by the reference model; mutants answered with better tests where a test can see them, and the rest explained in the plan.
 - Murphi models of per-port order and of the job credits (`make model`, outside CI), with broken variants that fail.
 - Constraints by mode for both levels, with the slice's first budgets and its second set, made once from flat timing (runs/rebudget.rst); synthesis keeps the first set, since with the second its netlist overflowed in global route.
-- Both levels synthesized, floorplanned, power grid, taps, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 9 minutes on 8 threads.
+- Both levels synthesized, floorplanned, power grid, taps, spare cells, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 10 minutes on 8 threads.
+- Spare cells at both levels, placed before global placement by the units that late changes touch, found from a trial placement, and on a grid over the rest; a spare table shows every kind in every region and the distance from each unit's registers to the nearest spare of each kind, and fails on a layout without spares (runs/spares.rst).
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels on the build of commit `95a4e24`, as on those of commits `94fa404`'s and `4fe37a1`'s flows before it: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
+- Whole sign-off runs at both levels on the build of release 1.1, as on the builds of commits `95a4e24`, `94fa404`'s and `4fe37a1`'s flows before it: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
+- The plan's slice insertion is corrected to the measured figure, with what holds it (design review T7), and the top's clock skew is traced to the tree's estimate of clock wire and recorded with the fixes tried (T8).
 - The macros' setup and hold checks carry the 10% derate of their typical-only views at both levels, from the clock tree on and at sign-off (review item T2, runs/check_derate.rst).
-- The top's ECO stage repairs each slice pin whose top side uses more than its share of the slice budgets, as flat timing counts it, and sets each slice's clock offset by trying every pad size, after the clock-tree stage has set it early by what routing adds (runs/check_derate.rst).
+- The top's ECO stage repairs each slice pin whose top side uses more than its share of the slice budgets, as flat timing counts it, and sets each slice's clock offset by trying every pad size, after the clock-tree stage has set it early by what routing adds (runs/check_derate.rst); both stages keep a pad held while the pad before it is tried.
+- The ECO stage puts a repeater halfway along a routed clock leg whose buffer input is over 70 ps at SS, and swaps the slice's egress request and output registers to SLVT flops (runs/spares.rst).
 - The rebudget's last misses (`flat_budget`, review items R9 and R11): the slice clock pins on the top's register tree, with pads that the ECO stage sizes to a window on each slice's offset, put every slice port within the second set in all four contexts (runs/clock_tree_shared.rst).
-- The slice's queue macros lead its registers by 30 ps at SS in place of 100 ps, which took 66 ps of pads out of the slice's tree (insertion 243 to 180 ps at SS) and 64 ps out of the top's, and raised flat hold at FF from +3.2 to +11.5 ps (runs/slice_clock_lead.rst).
-- Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst); the ECO stage then takes out the strips' hold buffers that the routed top no longer needs, 2,970 of them on the first build it ran on, which lifted the top's setup slack from +0.8 to +16.5 ps (runs/rebudget.rst).
+- The slice's queue macros lead its registers by 30 ps at SS in place of 100 ps, which took 66 ps of pads out of the slice's tree and 64 ps out of the top's (runs/slice_clock_lead.rst).
+- Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst); the ECO stage then takes out the strips' hold buffers that the routed top no longer needs (runs/rebudget.rst).
 - The top's grid: M7 straps at the core pitch, dense M8 and M9 meshes and seven bump rows a rail, within the top's 2.0% in the own IR check, which fails on a bad input in CI's tests.
 - Hand-off views gathered by `make handoff`, which fails on a missing or empty view.
-- Own checks, each seen to fail on a bad input: flat timing (failing on negative slack and on ports over their budget unless pending), the top's IR drop, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, and the four-state reset check.
+- Own checks, each seen to fail on a bad input: flat timing (failing on negative slack and on ports over their budget unless pending), the top's IR drop, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, the spare table, and the four-state reset check.
 
 ### Open
 
-- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.78% and 6.29%), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in two whole runs on 2026-12-25, and in a third on the build of commit `95a4e24`, it read the same.
-- The slice's insertion is 182 ps at SS against the plan's 150 ps. The queue macros' lead had set it at 243 ps until it came down from 100 to 30 ps; two branches to the macros laid out from cells were no faster than the tree builder's (runs/slice_clock_lead.rst). The macros' branch (about 183 ps at SS) with the 30 ps lead and the register tree's seven levels under 56 clock gates (about 217 ps) now both sit at that figure, so 150 ps would need a lead of zero or less and a register tree about two levels shallower, such as a designed spine, which was not built; a trial with a 10 ps lead and a looser slew aim made the tree slower (runs/slice_clock_lead.rst), and one with SLVT clock gates four times as strong left the registers at 218.4 ps in the clock-tree stage, against 216.7 ps (runs/check_derate.rst).
-- Little margin: the slice's hold is 1.7 ps at FF in its sign-off run (an egress request input; the worst setup, 8.4 ps at SS, is on another one), and in flat timing the egress inputs keep 10.6 ps within their 75% and 6.0 ps beyond the 20 ps hold allowance at the least.
-- The top's clock skew at SS is 46.2 ps in the clock check, against 31.4 ps on the build before, from 459 registers beside `u_slice3` that see the clock about 30 ps early; flat timing and sign-off meet it, but the branch was not traced further (runs/check_derate.rst).
+- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.77% and 6.27% on the build of release 1.1), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it. Tried again with the command's version 1.6d in the release 1.1 runs on 2026-12-25, it read the same as before.
+- Little margin: the slice's hold is +2.3 ps at FF and its setup +5.1 ps at SS in its sign-off run, and in flat timing the egress inputs keep 8.2 ps within their 75% and 3.6 ps beyond the 20 ps hold allowance at the least.
+- The top's clock skew moves from build to build with where the long branches of its tree fall, because the tree is balanced on an estimate of clock wire that routing beats by about 0.17 ps an um of path (21.1 ps at SS on the build of release 1.1, 46.2 ps on that of commit `95a4e24`); fixes that estimate the wire on M6 or M7 or pad early branches cost the top 13 to 19 ps of setup slack and were not taken (doc/plan.rst, section Clock).
+- No metal-only change has been made on the spares yet; a change repeated over every slot entry or port needs more gates than the clusters hold (design review S1).
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the build of commit `14442fc`'s flow, with its release runs made on commit `46de8e2` (runs/release_1_0.rst).
-`mcr_slice` is at SIGNOFF PASS in its release run.
-`mcr_top` fails its release run on the sign-off command's IR check alone, the pending `tool:` row above, and is **not signed off**; it goes out from this routed database.
-`make handoff` rebuilds every view from a clean checkout (section Hand-off views), and `make signoff` rebuilds both levels and runs the sign-off command and the project's own checks.
-The builds after release 1.0 have had whole sign-off runs but no release run.
+| release | commit | `mcr_slice` | `mcr_top` |
+|---|---|---|---|
+| 1.0 | flow of `14442fc`, release runs on `46de8e2` | SIGNOFF PASS, 29 passed | fails its release run on the sign-off command's IR check alone (SIGNOFF OPEN in a plain run); **not signed off** |
+| 1.1 | the flow of `2559b70`; release runs on the commit that adds runs/release_1_1.rst | SIGNOFF PASS in its recording run (28 passed, `record` written) | SIGNOFF OPEN on the sign-off command's IR check alone in its recording run; **not signed off** |
+
+Release 1.1 adds spare cells for changes in metal alone and changes nothing in the function.
+Between the two releases the constraints derate the macros' checks, the slice's macro lead came down from 100 to 30 ps, the slice pins hang on the top's register tree, and the ECO stages gained the offset window, the port budget repair, the clock repeaters and the SLVT egress registers.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| slice setup / hold | +0.4 / +2.1 ps | +5.1 / +2.3 ps |
+| top setup / hold | +4.6 / +6.5 ps | +15.3 / +12.1 ps |
+| slice cells placed, cell area | 47,324, 6,363.6 um2 | 48,019, 6,429.4 um2 |
+| top cells placed, cell area | 30,385, 3,968.8 um2 | 26,784, 3,759.9 um2 |
+| slice utilization | 60.9% | 61.6% |
+| slice power, leakage at TT | 84.4 mW, 1.19 mW | 84.3 mW, 1.18 mW |
+| top power, leakage at TT | 526.5 mW, 2.22 mW | 526.4 mW, 2.19 mW |
+| spare cells | none | 629 a slice, 408 at the top |
+| slice insertion at SS | 243 ps | 177.4 ps |
+| own IR check, top | 1.73% / 1.89% | 1.73% / 1.89% |
+
+To rebuild release 1.0, check out commit `14442fc` and run `make gds-slice abstract-slice gds-top` with an empty build folder; it gives the released DEFs (SHA-256 `2ddb9d5c902c...` for the slice and `8f0b5c05e591...` for the top), as a rebuild at four threads on 2026-12-25 did (the release was built at eight).
+Its sign-off configuration and pending list are those of commit `46de8e2`.
+`make handoff` on either commit gathers that release's views.
 
 ## Building and testing
 
@@ -85,8 +110,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone of commit `659d8d2` passed all 15 steps in 20 minutes, and rebuilt both levels with the same DEF as the signed-off build.
-Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make ir-sum`, `make ir-top`, and `make signoff` for whole sign-off runs.
+It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation, equivalence, and flat timing. A run from a clean clone of commit `3398af8` passed all 16 steps in 20 minutes, and rebuilt both levels with the same DEF as the build of release 1.1.
+Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make spare-table`, `make spare-pictures`, `make ir-sum`, `make ir-top`, and `make signoff` for whole sign-off runs.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
 Tools the project needs:
@@ -100,7 +125,7 @@ Tools the project needs:
 
 `make handoff` builds both levels to GDS, the slice's abstract and timing views and flat timing, extracts each level's parasitics at TT beside the flat run's SS and FF, and gathers the views into `build/handoff`.
 `make handoff-collect` does the gathering alone and never rebuilds a level.
-A `MANIFEST` there lists every file with its size and SHA-256.
+A `MANIFEST` there names the commit of the checkout (marked dirty if it has changes) and lists every file with its size and SHA-256.
 
 | folder | contents |
 |---|---|
