@@ -477,7 +477,7 @@ The flops are not marked, because the tree builder must connect their clock pins
 The slice's utilization counts them, 61.6% over the rows after placement with them, against 60.9% on the build of commit ``95a4e24``.
 A later frozen check names them with ``spare_*``.
 
-The counts follow from the units and the grid, and come to about 1.2% of each level's cell area (flow/spares_slice.txt and flow/spares_top.txt; release 1.1 build).
+The counts follow from the units and the grid, and come to 1.2% of the slice's cell area and 1.3% of the top's on the build of release 1.1.
 
 =============  ========  =====  ========
 level          clusters  cells  area um2

@@ -14,10 +14,10 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
 Release 1.1 adds spare cells to both levels for changes in metal alone (section Releases).
-The figures below come from the build of commit `2559b70`'s flow, which release 1.1 carries, from its whole sign-off runs and from the project's own checks on it (runs/spares.rst, runs/release_1_1.rst).
+The figures below come from release 1.1, commit `d3b3bee` with the flow of commit `2559b70`: from `make signoff` on a clean checkout of that commit, its release runs, and the project's own checks on the same build (runs/spares.rst, runs/release_1_1.rst).
 
-- `mcr_slice`: SIGNOFF PASS, 28 checks passed and `record` written. Setup +5.1 ps at SS, hold +2.3 ps at FF, IR drop 0.62% on VDD and 0.55% on VSS, 84.3 mW.
-- `mcr_top`: SIGNOFF OPEN, 28 checks passed, `ir` open and `record` written. Setup +15.3 ps at SS, hold +12.1 ps at FF, DRC, LVS and levels pass, 526.4 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.77% and 6.27%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
+- `mcr_slice`: SIGNOFF PASS, 28 checks passed (`lock` passes in the project's checkout). Setup +5.1 ps at SS, hold +2.3 ps at FF, IR drop 0.62% on VDD and 0.55% on VSS, 84.3 mW.
+- `mcr_top`: SIGNOFF OPEN, 28 checks passed and `ir` open. Setup +15.3 ps at SS, hold +12.1 ps at FF, DRC, LVS and levels pass, 526.4 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.77% and 6.27%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS (`make ir-top`, runs/ir_top_own.rst).
 - Spare cells: 37 clusters of 17 cells in each slice (629 cells, 75.5 um2) and 24 at the top (408 cells, 49.0 um2), by the units that late changes touch and on a grid over the rest (doc/plan.rst, section Spare cells; doc/integration.rst, section Spare cells).
 - The slice is hardened against its second budget set. Flat timing of both levels passes setup (+8.4 ps at SS) and hold (+10.9 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 74.1% against 75%, egress outputs 73.2% against 77%.
 - The slice's clock insertion is 177.4 ps at SS, the plan's corrected figure, and the top's registers see the clock at 540.0 ps with 21.1 ps of skew.
@@ -82,7 +82,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 | release | commit | `mcr_slice` | `mcr_top` |
 |---|---|---|---|
 | 1.0 | flow of `14442fc`, release runs on `46de8e2` | SIGNOFF PASS, 29 passed | fails its release run on the sign-off command's IR check alone (SIGNOFF OPEN in a plain run); **not signed off** |
-| 1.1 | the flow of `2559b70`; release runs on the commit that adds runs/release_1_1.rst | SIGNOFF PASS in its recording run (28 passed, `record` written) | SIGNOFF OPEN on the sign-off command's IR check alone in its recording run; **not signed off** |
+| 1.1 | `d3b3bee` (the flow of `2559b70`) | SIGNOFF PASS, 28 passed, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff`; fails its release run on that check alone (28 passed); **not signed off** |
 
 Release 1.1 adds spare cells for changes in metal alone and changes nothing in the function.
 Between the two releases the constraints derate the macros' checks, the slice's macro lead came down from 100 to 30 ps, the slice pins hang on the top's register tree, and the ECO stages gained the offset window, the port budget repair, the clock repeaters and the SLVT egress registers.
