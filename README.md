@@ -5,7 +5,7 @@ A job names a 12-bit group and carries a 32-bit buffer descriptor.
 The top level (`mcr_top`) looks the group up in a 4,096 x 256-bit table held in sixteen 256x256 macros, returns the popcount with the descriptor to the buffer manager, and hands each 64-port quarter of the bitmap to one of four hardened slices (`mcr_slice`, instances `u_slice0` to `u_slice3`).
 A slice peels its quarter two copies per lane per cycle and writes every copy into the queue of its port, in eight 1R1W queue macros, from which the egress schedulers pull descriptors port by port.
 
-![Routed top level: four slices above and below the band of sixteen table macros](runs/img/top_final_checks.png)
+![Routed top level of release 1.1: four slices above and below the band of sixteen table macros](runs/img/top_final_1_1.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and derived sizes is [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 Integration notes for the slice abstract and the constraint set are in [doc/integration.rst](doc/integration.rst).
@@ -97,7 +97,7 @@ Between the two releases the constraints derate the macros' checks, the slice's 
 | slice power, leakage at TT | 84.4 mW, 1.19 mW | 84.3 mW, 1.18 mW |
 | top power, leakage at TT | 526.5 mW, 2.22 mW | 526.4 mW, 2.19 mW |
 | spare cells | none | 629 a slice, 408 at the top |
-| slice insertion at SS | 243 ps | 177.4 ps |
+| slice insertion at SS (abstract) | 257.2 ps | 177.4 ps |
 | own IR check, top | 1.73% / 1.89% | 1.73% / 1.89% |
 
 To rebuild release 1.0, check out commit `14442fc` and run `make gds-slice abstract-slice gds-top` with an empty build folder; it gives the released DEFs (SHA-256 `2ddb9d5c902c...` for the slice and `8f0b5c05e591...` for the top), as a rebuild at four threads on 2026-12-25 did (the release was built at eight).
