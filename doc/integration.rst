@@ -680,7 +680,7 @@ A change on the spares is a script on the routed database of the release, run as
 
 Signals route on M2 to M6 in the slice and M2 to M7 at the top, so a change may touch V1 and M2 to M6 (slice) or M2 to M7 (top) with their vias.
 It never touches M1, which carries the cells' pins and the rails, or V0 and the base layers, and M8 and M9 carry only power.
-A spare has the delay of an x1 RVT gate, and the egress and band ports of the slice keep little margin (see `Egress timing on the routed levels`_), so a change on those paths needs a timing run before it is committed.
+A spare has the delay of an x1 gate, and the egress and band ports of the slice keep little margin (see `Egress timing on the routed levels`_), so a change on those paths needs a timing run before it is committed.
 
 Estimates
 ---------
