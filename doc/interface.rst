@@ -88,8 +88,10 @@ other   unknown         1      none; the packet is dropped and counted
 ======  ==============  =====  ===============================================
 
 Data beat ``k`` of a table write (``k`` = 0 to 3) carries bits ``64k+63`` down to ``64k`` of the row.
-Target 0 is the top and target ``s+1`` is slice ``s``.
-A register read of target 5 to 7, or of an address that is not in the maps below, returns 0, and a register write there has no effect.
+Target 0 is the top and target ``s+1`` is slice ``s``, and targets 5 to 7 map nowhere.
+A register read of target 5 to 7, or of an address that is not in the maps below, returns 0.
+A register write to an unmapped address of target 0 to 4 has no effect.
+A register write to target 5 to 7 changes no register and is dropped as described in `Framing`_.
 
 Framing
 ~~~~~~~
@@ -101,7 +103,8 @@ The decoder takes the beats in arrival order.
   It adds 1 to ``DROP_PKTS`` and the number of its beats so far, first beat included, to ``DROP_BEATS``.
 * A beat with ``job_sop`` low is a data beat of the table write in progress, if there is one.
   Otherwise it is dropped and adds 1 to ``DROP_BEATS``.
-* An unknown opcode adds 1 to ``DROP_PKTS`` and 1 to ``DROP_BEATS``.
+* An unknown opcode, or a register write to target 5 to 7, adds 1 to ``DROP_PKTS`` and 1 to ``DROP_BEATS``.
+  When it cuts a table write, both packets are counted.
 * After reset the decoder has no packet in progress, so it drops every beat until the first beat with ``job_sop`` high.
 
 So a packet cut by a reset of the sender, a lost first beat, a short table write and a table write with extra beats never turn data into commands.
@@ -208,14 +211,15 @@ Reading the low word returns bits 31:0 and captures bits 47:32 into that counter
 Reading the high word returns the holding register in bits 15:0, with bits 31:16 zero.
 Writing any value to the low word clears the counter and its holding register.
 An event that coincides with the clear is lost.
-Writes to other addresses have no effect.
+Writes to other addresses of targets 0 to 4 have no effect.
+Bits that a register's entry below does not name read as 0.
 
 Top registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  =================  ====  ====================================================
+=======  =================  ====  =======================================================
 address  name               kind  content
-=======  =================  ====  ====================================================
+=======  =================  ====  =======================================================
 0x00     ``JOBS_LO``        ctr   jobs issued to the slices, bits 31:0
 0x01     ``JOBS_HI``        ctr   captured bits 47:32
 0x02     ``COPIES_LO``      ctr   sum of all ``cnt_count`` values sent, bits 31:0
@@ -224,25 +228,32 @@ address  name               kind  content
 0x05     ``DROP_BEATS_HI``  ctr   captured bits 47:32
 0x06     ``DROP_PKTS_LO``   ctr   packets dropped by the decoder, bits 31:0
 0x07     ``DROP_PKTS_HI``   ctr   captured bits 47:32
-0x08     ``CONFIG``         ro    7:0 ``LANES``, 15:8 ``JOB_CREDITS``
+0x08     ``CONFIG``         ro    7:0 ``LANES``, 15:8 ``JOB_CREDITS``, 31:24 ``REVISION``
 0x09     ``CREDITS``        ro    bits ``4s+3`` to ``4s``: free credits of slice ``s``
-=======  =================  ====  ====================================================
+=======  =================  ====  =======================================================
 
 Slice registers (target s+1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-========  =============  ====  =============================================================
+========  =============  ====  =================================================================================
 address   name           kind  content
-========  =============  ====  =============================================================
+========  =============  ====  =================================================================================
 0x00      ``COPIES_LO``  ctr   copies written into the slice's queues, bits 31:0
 0x01      ``COPIES_HI``  ctr   captured bits 47:32
 0x02      ``PULLS_LO``   ctr   descriptors delivered on the egress ports, bits 31:0
 0x03      ``PULLS_HI``   ctr   captured bits 47:32
 0x04      ``EMPTY_LO``   ctr   egress requests that found an empty queue, bits 31:0
 0x05      ``EMPTY_HI``   ctr   captured bits 47:32
-0x08      ``CONFIG``     ro    7:0 ``LANES``, 15:8 ``JOB_CREDITS``, 23:16 ``EGRESS_LATENCY``
+0x08      ``CONFIG``     ro    7:0 ``LANES``, 15:8 ``JOB_CREDITS``, 23:16 ``EGRESS_LATENCY``, 31:24 ``REVISION``
 0x40 + p  ``OCC[p]``     ro    5:0 descriptors in the queue of local port ``p`` (0 to 32)
-========  =============  ====  =============================================================
+========  =============  ====  =================================================================================
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+``REVISION`` in ``CONFIG`` gives the revision of its own level's layout.
+It is 0 at both levels in releases 1.0 and 1.1, and 1 at both levels in release 1.2.
+Each later release made in metal alone raises it by one at every level whose layout the release changes.
 
 Register accesses and jobs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,23 +266,26 @@ Then ``CREDITS`` shows ``JOB_CREDITS`` for every slice, and for every slice ``CO
 Requests that meet
 ------------------
 
-====================================================  ===============================================================
-case                                                  outcome
-====================================================  ===============================================================
-two requests for one port in consecutive cycles       served in order; with one descriptor queued the second is empty
-request for an empty queue                            ``egr_desc_valid`` low at the normal latency, ``EMPTY`` + 1
-request for a port whose copy is being written        empty or served, order free; the flag rule above still holds
-read and write of one queue-macro row in one cycle    not visible: a request never reads the entry being written
-table write, then a job, read or write of that group  the later packet sees the new row
-table read or job, then a table write of that group   the earlier packet sees the old row
-register read or clear, and jobs still in flight      order free (see `Register accesses and jobs`_)
-counter clear and an event in the same cycle          the clear wins, the event is lost
-``rsp_ready`` low                                     responses wait; packets behind a read that cannot issue wait
-copy for a full port                                  the copy waits in its slice; nothing is dropped
-copies of one port from several jobs                  enter and leave the queue in job order
-first beat with ``job_sop`` during a table write      the table write is discarded, the new packet is decoded
-egress request during reset or initialisation         no response, no change, not counted
-====================================================  ===============================================================
+======================================================  ===============================================================
+case                                                    outcome
+======================================================  ===============================================================
+two requests for one port in consecutive cycles         served in order; with one descriptor queued the second is empty
+request for an empty queue                              ``egr_desc_valid`` low at the normal latency, ``EMPTY`` + 1
+request for a port whose copy is being written          empty or served, order free; the flag rule above still holds
+read and write of one queue-macro row in one cycle      not visible: a request never reads the entry being written
+table write, then a job, read or write of that group    the later packet sees the new row
+table read or job, then a table write of that group     the earlier packet sees the old row
+register read or clear, and jobs still in flight        order free (see `Register accesses and jobs`_)
+counter clear and an event in the same cycle            the clear wins, the event is lost
+``rsp_ready`` low                                       responses wait; packets behind a read that cannot issue wait
+copy for a full port                                    the copy waits in its slice; nothing is dropped
+copies of one port from several jobs                    enter and leave the queue in job order
+first beat with ``job_sop`` during a table write        the table write is discarded, the new packet is decoded
+register write to target 5 to 7                         dropped and counted as an unknown opcode, no register changes
+register write to target 5 to 7 during a table write    both packets dropped and counted, ``DROP_PKTS`` + 2
+register write to an unmapped address of target 0 to 4  no effect, not counted
+egress request during reset or initialisation           no response, no change, not counted
+======================================================  ===============================================================
 
 Stalls
 ------
@@ -375,3 +389,11 @@ In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz.
 There are eight chains.
 Chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of slices 0, 1, 2 and 3, then through the top's own scan flops, to ``scan_out[k]``.
 ``scan_en`` must be low in functional operation.
+
+Revisions
+---------
+
+Release 1.2 is made in metal alone on the layouts of release 1.1 and changes two rules.
+
+* A register write to target 5 to 7 is dropped and counted as an unknown opcode, where it had no effect before.
+* ``CONFIG`` shows the layout revision in bits 31:24 at both levels (see `Layout revision`_), where it showed 0 before.

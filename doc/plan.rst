@@ -685,9 +685,16 @@ The find logic is a small part of the slice, and we expect the SLVT share to sta
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``37943c6`` (``LANES`` = 6), the last commit that changed ``rtl/``.
+The RTL of releases 1.0 and 1.1 is frozen at commit ``37943c6`` (``LANES`` = 6).
 The runs of the first full pass, which took both levels to GDS and through whole sign-off runs, called for no RTL change, and the fixes they needed were in the floorplan, the flow and the constraints.
-A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+A later RTL change needs a reason from a report, a review, a failing test or a revision of the specification, named in its commit.
+
+Release 1.2 changes the RTL for a revision of the interface specification, and is made in metal alone on the layouts of release 1.1.
+
+* A register write to target 5 to 7 is dropped and counted as an unknown opcode.
+  The decoder adds one term to its drop count, and the write still passes the issue register, where no target takes it.
+* ``CONFIG`` shows the layout revision in bits 31:24 at both levels.
+  Each level's read select takes it from ``TOP_REVISION`` or ``SLICE_REVISION`` in the package, both 1.
 
 Verification
 ------------
