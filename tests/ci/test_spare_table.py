@@ -55,12 +55,77 @@ def others():
             f"    - U12 NAND2xp5_ASAP7_75t_R {place(5, 5)}"]
 
 
-def write_def(tmp_path, components, units_line="UNITS DISTANCE MICRONS 2000 ;", count=None):
+# SPARE WIRING
+# As the spares stage leaves it: the NAND, AOI, inverter and buffer inputs on
+# the cluster's high tie, the rest on its low tie, outputs open, and the flops
+# on the clock, scan_en and one chain from scan_in to scan_out.
+HIGH_KINDS = {"nand2", "aoi21", "inv_weak", "inv_strong", "buf_weak", "buf_strong"}
+
+
+def wiring(components):
+    nets = {"clk_leaf_0": [], "scan_en": []}
+    driver, links = ("PIN", "scan_in"), 0
+    for line in components:
+        fields = line.split()
+        if fields[:1] != ["-"]:
+            continue
+        name, master = fields[1], fields[2]
+        match, kind = spare_table.SPARE_NAME.match(name), spare_table.kind_of(master)
+        if not (match and kind):
+            continue
+        cluster = f"spare_{match['unit']}_{match['index']}__"
+        high, low = nets.setdefault(cluster + "high", []), nets.setdefault(cluster + "low", [])
+        if kind == "tie_high":
+            high.append((name, "H"))
+        elif kind == "tie_low":
+            low.append((name, "L"))
+        elif kind == "scan_flop":
+            low.append((name, "D"))
+            nets["clk_leaf_0"].append((name, "CLK"))
+            nets["scan_en"].append((name, "SE"))
+            nets[f"scan_chain0_{links}"] = [driver, (name, "SI")]
+            driver, links = (name, "QN"), links + 1
+        else:
+            tie = high if kind in HIGH_KINDS else low
+            tie += [(name, pin) for pin in spare_table.INPUTS[kind]]
+    nets[f"scan_chain0_{links}"] = [driver, ("PIN", "scan_out")]
+    return {name: pins for name, pins in nets.items() if pins}
+
+
+def move(nets, component, pin, net):
+    """Takes a pin off its net and puts it on another, made if new; net None leaves the pin open."""
+    for pins in nets.values():
+        if (component, pin) in pins:
+            pins.remove((component, pin))
+    if net is not None:
+        nets.setdefault(net, []).append((component, pin))
+    return nets
+
+
+def net_lines(nets):
+    lines = []
+    for name, pins in nets.items():
+        groups = [f"( {component} {pin} )" for component, pin in pins]
+        lines.append(f"    - {name} " + " ".join(groups[:4]))
+        lines += ["      " + " ".join(groups[start:start + 4]) for start in range(4, len(groups), 4)]
+        lines.append("      + USE SIGNAL ;")
+    return lines
+
+
+def write_def(tmp_path, components, units_line="UNITS DISTANCE MICRONS 2000 ;", count=None, nets=None,
+              net_count=None):
     statements = sum(1 for line in components if line.lstrip().startswith("-"))
+    if nets is None:
+        nets = wiring(components)
+    if isinstance(nets, dict):
+        nets = net_lines(nets)
+    net_statements = sum(1 for line in nets if line.lstrip().startswith("-"))
     text = "\n".join(["VERSION 5.8 ;", "DESIGN mcr_slice ;", units_line,
                       "DIEAREA ( 0 0 ) ( 600000 600000 ) ;",
                       f"COMPONENTS {statements if count is None else count} ;"]
-                     + components + ["END COMPONENTS", "NETS 0 ;", "END NETS", "END DESIGN"]) + "\n"
+                     + components + ["END COMPONENTS",
+                                     f"NETS {net_statements if net_count is None else net_count} ;"]
+                     + nets + ["END NETS", "END DESIGN"]) + "\n"
     path = tmp_path / "final.def"
     path.write_text(text)
     return path
@@ -161,7 +226,10 @@ def test_region_missing_one_kind_fails(tmp_path, capsys):
     components += cluster("beta", 1, 100, 50, [kind for kind in spare_table.KINDS if kind != "tie_low"])
     code, out, err = run(tmp_path, capsys, components)
     assert code == 1
-    assert err.strip().splitlines() == ["error: region beta has no spare of kind tie_low"]
+    assert sorted(err.strip().splitlines()) == [
+        "error: region beta has no spare of kind tie_low",
+        "error: tie net spare_beta_0__low holds inputs of its cluster but not its tie cell",
+        "error: tie net spare_beta_1__low holds inputs of its cluster but not its tie cell"]
     assert row(out, "beta")[-2:] == ["0", "24"]
 
 
@@ -311,6 +379,199 @@ def test_missing_def_fails(tmp_path, capsys):
     code = spare_table.main([str(tmp_path / "absent.def"), "--units", str(write_units(tmp_path))])
     assert code == 1
     assert "cannot read the DEF" in capsys.readouterr().err
+
+
+# SPARE USE
+def listed(out):
+    return [line for line in out.splitlines() if line.startswith("spare_")]
+
+
+def test_unchanged_wiring_has_no_used_spare(tmp_path, capsys):
+    code, out, err = run(tmp_path, capsys, complete())
+    assert code == 0, err
+    assert "Used spare cells: 0 of 52" in out
+    assert listed(out) == []
+    assert row(out, "total", "Used spare cells by region") == ["total"] + ["0"] * 14
+    assert sum(line.startswith("rule: ") for line in out.splitlines()) == len(spare_table.RULES)
+
+
+def test_used_gate_is_listed_and_counted(tmp_path, capsys):
+    nets = wiring(complete())
+    nets["u_beta.count_next"] = [("U12", "Y")]
+    move(nets, "spare_beta_0__nand2_0", "A", "u_beta.count_next")
+    move(nets, "spare_beta_0__nand2_0", "Y", "eco_count_enable")
+    move(nets, "u_beta.count\\[0\\]$_DFF_P_", "D", "eco_count_enable")
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert "Used spare cells: 1 of 52" in out
+    assert len(listed(out)) == 1
+    assert listed(out)[0].split()[:2] == ["spare_beta_0__nand2_0", "nand2"]
+    assert "output loaded, input off the ties" in listed(out)[0]
+    assert listed(out)[0].endswith("A=u_beta.count_next B=spare_beta_0__high Y=eco_count_enable")
+    used = "Used spare cells by region"
+    assert row(out, "beta", used) == ["beta", "1"] + ["0"] * 12 + ["1"]
+    assert row(out, "total", used) == ["total", "1"] + ["0"] * 12 + ["1"]
+    used_table = out.split(used)[1].split("Distance")[0]
+    assert [line.split()[0] for line in used_table.splitlines()[3:] if line] == ["beta", "total"]
+    assert row(out, "beta") == ["beta", "2", "2"] + ["2"] * 13 + ["26"]
+
+
+def test_gate_with_loaded_output_alone_is_used(tmp_path, capsys):
+    nets = move(wiring(complete()), "spare_grid_0__xor2_0", "Y", "U12_b")
+    nets["U12_b"].append(("U12", "B"))
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert [line.split()[:4] for line in listed(out)] == [["spare_grid_0__xor2_0", "xor2", "output", "loaded"]]
+    assert row(out, "grid", "Used spare cells by region")[-1] == "1"
+
+
+def test_distance_skips_used_spare(tmp_path, capsys):
+    # The alpha cluster's NAND2 carries the label tie_low_0, so the kind is the master's.
+    nets = move(wiring(complete()), "spare_alpha_0__tie_low_0", "B", "u_alpha.enable")
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert listed(out)[0].split()[:2] == ["spare_alpha_0__tie_low_0", "nand2"]
+    assert "nearest unused spare" in out
+    alpha = row(out, "alpha", "Distance in um")
+    assert alpha[2 + spare_table.KINDS.index("nand2")] == "79.0/90.0"
+    assert alpha[2 + spare_table.KINDS.index("nor2")] == "10.0/30.0"
+    assert row(out, "alpha")[3 + spare_table.KINDS.index("nand2")] == "1"
+
+
+def test_every_spare_of_a_kind_used_leaves_no_distance(tmp_path, capsys):
+    nets = wiring(complete())
+    for name in ("spare_alpha_0__tie_low_0", "spare_beta_0__nand2_0", "spare_beta_1__nand2_0",
+                 "spare_grid_0__nand2_0"):
+        move(nets, name, "A", "u_alpha.enable")
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert "Used spare cells: 4 of 52" in out
+    assert row(out, "alpha", "Distance in um")[2 + spare_table.KINDS.index("nand2")] == "--"
+    assert "every spare of kind nand2 is used" in out
+
+
+def test_flop_used_by_its_d(tmp_path, capsys):
+    nets = move(wiring(complete()), "spare_beta_1__scan_flop_0", "D", "u_beta.sticky_next")
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert [line.split()[:2] for line in listed(out)] == [["spare_beta_1__scan_flop_0", "scan_flop"]]
+    assert "D off the low tie" in listed(out)[0]
+    assert row(out, "beta", "Used spare cells by region")[1 + spare_table.KINDS.index("scan_flop")] == "1"
+
+
+def scan_path_through_repeaters(nets, flop):
+    """Puts a hold buffer and an inverter pair between a flop's QN and the next scan input."""
+    link = next(name for name, pins in nets.items() if (flop, "QN") in pins)
+    follower = next(pin for pin in nets[link] if pin != (flop, "QN"))
+    nets[link] = [(flop, "QN"), ("hold7", "A")]
+    nets["net_hold7"] = [("hold7", "Y"), ("rebuffer8", "A")]
+    nets["net_rebuffer8"] = [("rebuffer8", "Y"), ("rebuffer9", "A")]
+    nets["net_rebuffer9"] = [("rebuffer9", "Y"), follower]
+    return nets
+
+
+REPEATERS = [f"    - hold7 BUFx2_ASAP7_75t_R {place(30, 30)}", f"    - rebuffer8 INVx1_ASAP7_75t_R {place(32, 30)}",
+             f"    - rebuffer9 INVx1_ASAP7_75t_R {place(34, 30)}"]
+
+
+def test_flop_on_scan_path_through_repeaters_is_unused(tmp_path, capsys):
+    components = complete() + REPEATERS
+    nets = scan_path_through_repeaters(wiring(components), "spare_beta_0__scan_flop_0")
+    code, out, err = run(tmp_path, capsys, components, nets=nets)
+    assert code == 0, err
+    assert "Used spare cells: 0 of 52" in out
+
+
+def test_flop_used_by_a_load_past_its_repeaters(tmp_path, capsys):
+    components = complete() + REPEATERS
+    nets = scan_path_through_repeaters(wiring(components), "spare_beta_0__scan_flop_0")
+    nets["net_rebuffer8"].append(("U12", "A"))
+    code, out, err = run(tmp_path, capsys, components, nets=nets)
+    assert code == 0, err
+    assert [line.split()[:2] for line in listed(out)] == [["spare_beta_0__scan_flop_0", "scan_flop"]]
+    assert "QN drives U12 A" in listed(out)[0]
+
+
+def test_tie_used_by_a_load_outside_its_cluster(tmp_path, capsys):
+    nets = wiring(complete())
+    nets["spare_beta_0__high"].append(("U12", "A"))
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert [line.split()[:2] for line in listed(out)] == [["spare_beta_0__tie_high_0", "tie_high"]]
+    assert "tie net reaches U12" in listed(out)[0]
+
+
+# UNREAD WIRING
+def test_gate_input_on_no_net_fails_once(tmp_path, capsys):
+    nets = move(wiring(complete()), "spare_beta_0__nor2_0", "B", None)
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 1
+    assert err.strip().splitlines() == ["error: spare gate spare_beta_0__nor2_0 has input B on no net"]
+    assert out.splitlines()[-1] == "spare table: FAIL, 1 faults"
+
+
+def test_flop_clock_on_no_net_fails(tmp_path, capsys):
+    nets = move(wiring(complete()), "spare_grid_0__scan_flop_0", "CLK", None)
+    code, _, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 1
+    assert "spare flop spare_grid_0__scan_flop_0 has CLK on no net" in err
+
+
+def test_pin_without_rule_fails(tmp_path, capsys):
+    nets = wiring(complete())
+    nets["spare_beta_0__high"].append(("spare_beta_0__nand2_0", "C"))
+    code, _, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 1
+    assert "spare spare_beta_0__nand2_0 has pin C on net spare_beta_0__high, which the rules of kind nand2" in err
+
+
+def test_pin_on_two_nets_fails(tmp_path, capsys):
+    nets = wiring(complete())
+    nets["u_alpha.enable"] = [("spare_beta_0__inv_weak_0", "A")]
+    code, _, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 1
+    assert "pin A of spare_beta_0__inv_weak_0 is on nets" in err
+
+
+def test_tie_net_without_its_tie_fails(tmp_path, capsys):
+    nets = move(wiring(complete()), "spare_beta_1__tie_high_0", "H", "u_beta.force")
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 1
+    assert "tie net spare_beta_1__high holds inputs of its cluster but not its tie cell" in err
+    assert "output off its tie net" in listed(out)[0]
+
+
+# NET PARSING
+def test_routed_net_over_several_lines_parses(tmp_path, capsys):
+    nets = net_lines(move(wiring(complete()), "spare_beta_0__nand2_0", "Y", None))
+    nets += ["    - eco_count_enable ( spare_beta_0__nand2_0 Y )",
+             "      ( u_beta.count\\[0\\]$_DFF_P_ D + SYNTHESIZED ) + USE SIGNAL",
+             f"      + ROUTED M2 ( {100 * DBU} {10 * DBU} ) ( * {44 * DBU} )",
+             f"      NEW M3 ( {100 * DBU} {44 * DBU} ) ( {90 * DBU} * ) ;"]
+    code, out, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 0, err
+    assert listed(out)[0].split()[:4] == ["spare_beta_0__nand2_0", "nand2", "output", "loaded"]
+
+
+def test_unparsed_net_fails(tmp_path, capsys):
+    nets = net_lines(wiring(complete())) + ["    - u_alpha.enable ( U12 Y ( spare_beta_0__nand2_0 A ) ;"]
+    code, _, err = run(tmp_path, capsys, complete(), nets=nets)
+    assert code == 1
+    assert err.strip().splitlines()[0].endswith("cannot parse net 'u_alpha.enable'")
+
+
+def test_wrong_net_count_fails(tmp_path, capsys):
+    code, _, err = run(tmp_path, capsys, complete(), net_count=3)
+    assert code == 1
+    assert f"NETS declares 3 nets, the section holds {len(wiring(complete()))}" in err
+
+
+def test_def_without_nets_fails(tmp_path, capsys):
+    path = write_def(tmp_path, complete())
+    path.write_text(path.read_text().replace("NETS", "SPECIALNETS"))
+    code = spare_table.main([str(path), "--units", str(write_units(tmp_path))])
+    assert code == 1
+    assert "has no NETS section, so the use of the spares cannot be read" in capsys.readouterr().err
 
 
 # NEAREST SEARCH
