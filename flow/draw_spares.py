@@ -1,11 +1,25 @@
 import re
+import sys
+from pathlib import Path
 
 import pya
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
+import spare_table  # noqa: E402
+
 # Run as: klayout -zz -r flow/draw_spares.py -rd def=D -rd lefs="..." -rd prefix=spare_ -rd out=PNG -rd width=PIXELS
 # Draws the die, the macros, the placed cells and each spare cluster, grown
-# so that it shows, with its name.
+# so that it shows, with its name, and each used spare in a colour of its own.
 options_in = {name: globals()[name] for name in ("def", "lefs", "prefix", "out", "width")}
+
+
+# The layout tool ends a script that raises SystemExit with status 0, so a fault prints and exits by hand.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.stdout.flush()
+    sys.stderr.flush()
+    sys.exit(1)
+
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -30,6 +44,8 @@ cell_layer = layout.layer(3, 0)
 unit_layer = layout.layer(4, 0)
 grid_layer = layout.layer(5, 0)
 text_layer = layout.layer(6, 0)
+used_layer = layout.layer(7, 0)
+used_text_layer = layout.layer(8, 0)
 top.shapes(die_layer).insert(top_source.bbox())
 
 # MACROS AND CELLS
@@ -54,7 +70,7 @@ with open(options_in["def"]) as text:
             point = (round(int(x) / scale), round(int(y) / scale))
             clusters.setdefault((unit, index), []).append(point)
 if not clusters:
-    raise SystemExit(f"no instance named {options_in['prefix']}* in {options_in['def']}")
+    fail(f"error: no instance named {options_in['prefix']}* in {options_in['def']}")
 
 grow = round(1.5 / layout.dbu)
 height = round(0.27 / layout.dbu)
@@ -67,9 +83,36 @@ for (unit, index), points in sorted(clusters.items()):
     label = pya.Text(f"{unit}_{index}", pya.Trans(pya.Point(left, bottom + height + 2 * grow)))
     top.shapes(text_layer).insert(label)
 
+# USED SPARES
+# The table's rules decide which spares are used, and a spare whose wiring
+# they cannot read stops the picture rather than be drawn as free.
+try:
+    _, _, components, nets, def_faults = spare_table.read_def(options_in["def"])
+except spare_table.SpareError as error:
+    fail(f"error: {error}")
+used, use_faults = spare_table.spare_use(components, nets)
+if def_faults or use_faults:
+    fail("\n".join(f"error: {fault}" for fault in def_faults + use_faults))
+masters = {name: master for name, master, _ in components}
+labels = {}
+for name, _, location, _, _ in used:
+    if location is None:
+        fail(f"error: used spare {name} is not placed")
+    cell = source.cell(masters[name])
+    if cell is None:
+        fail(f"error: used spare {name} has master {masters[name]}, which the LEFs do not hold")
+    corner = pya.Point(round(location[0] / scale), round(location[1] / scale))
+    box = pya.Box(corner, corner + pya.Vector(cell.bbox().width(), cell.bbox().height()))
+    top.shapes(used_layer).insert(box.enlarged(grow // 2, grow // 2))
+    cluster = name.split("__")[0]
+    labels[cluster] = labels.get(cluster, 0) + 1
+    label = pya.Text(name, pya.Trans(pya.Point(box.left, box.bottom - (1 + 2 * labels[cluster]) * grow)))
+    top.shapes(used_text_layer).insert(label)
+
 view = pya.LayoutView()
 view.show_layout(layout, False)
-layers = ((1, 0x808080, 1), (2, 0x4060c0, 0), (3, 0xd0d0d0, 0), (4, 0xff2020, 0), (5, 0xff9900, 0), (6, 0x000000, 0))
+layers = ((1, 0x808080, 1), (2, 0x4060c0, 0), (3, 0xd0d0d0, 0), (4, 0xff2020, 0), (5, 0xff9900, 0), (6, 0x000000, 0),
+          (7, 0x00a040, 0), (8, 0x00a040, 0))
 for layer, color, pattern_index in layers:
     props = pya.LayerPropertiesNode()
     props.source = f"{layer}/0"
@@ -86,4 +129,4 @@ box = layout.top_cell().bbox()
 width = int(options_in["width"])
 image_height = max(60, int(width * box.height() / box.width()))
 view.save_image(options_in["out"], width, image_height)
-print(f"drew {len(clusters)} spare clusters into {options_in['out']}")
+print(f"drew {len(clusters)} spare clusters and {len(used)} used spares into {options_in['out']}")
