@@ -21,7 +21,7 @@ class              holds
 
 ``Replicator.beat(sop, data)`` takes one accepted beat.
 The decoder turns beats into packets (``Job``, ``TableWrite``, ``TableRead``, ``RegisterWrite``, ``RegisterRead``) and drop counts, and the top carries the packets out at once, in stream order.
-A register write to target 5 to 7 becomes no packet and is counted as a drop, as an unknown opcode is.
+In release 1.2, whose model comes with its RTL as a patch in ``eco/``, a register write to target 5 to 7 becomes no packet and is counted as a drop, as an unknown opcode is.
 A job appends its count to the owed counts and one copy of its descriptor to every port whose row bit is set, in all four slices.
 A copy for a port that already holds ``QUEUE_DEPTH`` descriptors waits in the slice and enters the queue when the port is pulled, so ``COPIES`` counts copies written and ``OCC`` never exceeds ``QUEUE_DEPTH``.
 ``take_count``, ``take_response``, ``head`` and ``pull`` give what the block owes, and ``idle`` marks the point at which no job is in flight.
@@ -87,5 +87,5 @@ The replay checker takes a log file, or reads standard input::
 
 It prints each mismatch (the first 20 in full), a summary of what was checked, and exits with 1 on any mismatch.
 ``--lanes`` must match the ``LANES`` of the design under test, since both ``CONFIG`` registers show it.
-Both ``CONFIG`` registers are also expected to show the layout revision of release 1.2 (``TOP_REVISION`` and ``SLICE_REVISION``), so a log of an earlier release fails on them.
+The model of release 1.2 also expects both ``CONFIG`` registers to show the layout revision (``TOP_REVISION`` and ``SLICE_REVISION``), so a log of an earlier release fails on them there.
 The hand-written logs in ``tests/cases`` include one that passes and three that must fail: a descriptor swapped between two jobs of one port, a wrong count and an unparsed line.

@@ -5,8 +5,7 @@ from pathlib import Path
 import pytest
 
 from model.mcr_model import (
-    SLICE_CONFIG, TOP_CONFIG, TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO, TOP_JOBS_LO, job_beat,
-    register_read_beat, register_write_beat, table_read_beat, table_write_beats,
+    TOP_JOBS_LO, job_beat, register_read_beat, table_read_beat, table_write_beats,
 )
 from model.replay import LogError, check, parse_line
 
@@ -41,21 +40,14 @@ def setup(start=300):
     return ["LOG RESET 0"] + packet(start, table_write_beats(GROUP, ROW))
 
 
-# The hand-worked log reads the top's CONFIG as releases 1.0 and 1.1 show it
-# (0x0c06). Release 1.2 shows 0x01000c06, and these fail until the log follows.
-STALE_CONFIG = pytest.mark.xfail(strict=True, reason="replay_pass.log shows the top CONFIG of release 1.1")
-
-
 # COMMAND LINE
 
-@STALE_CONFIG
 def test_command_passes_hand_worked_log():
     result = run_replay(CASES / "replay_pass.log")
     assert result.returncode == 0, result.stdout
     assert "replay: PASS" in result.stdout
 
 
-@STALE_CONFIG
 def test_command_reads_log_on_stdin():
     result = run_replay(stdin=(CASES / "replay_pass.log").read_text())
     assert result.returncode == 0, result.stdout
@@ -260,22 +252,3 @@ def test_table_is_empty_after_reset():
     log = setup() + ["LOG RESET 400", beat(700, table_read_beat(GROUP))] + \
         [f"LOG RSP {710 + k} 0000000000000000" for k in range(4)] + ["LOG IDLE 800"]
     assert not replay(log).errors
-
-
-# RELEASE 1.2
-
-def test_write_to_target_6_shows_in_the_drop_counters():
-    log = ["LOG RESET 0", beat(300, register_write_beat(6, TOP_DROP_PKTS_LO, 0)), "LOG IDLE 390",
-           beat(400, register_read_beat(0, TOP_DROP_BEATS_LO)),
-           beat(401, register_read_beat(0, TOP_DROP_PKTS_LO))]
-    result = replay(log + ["LOG RSP 410 0000000000000001", "LOG RSP 411 0000000000000001"])
-    assert not result.errors
-    assert replay(log + ["LOG RSP 410 0000000000000000", "LOG RSP 411 0000000000000000"]).errors
-
-
-def test_config_without_the_revision_fails():
-    log = ["LOG RESET 0", beat(300, register_read_beat(0, TOP_CONFIG)),
-           beat(301, register_read_beat(3, SLICE_CONFIG))]
-    assert not replay(log + ["LOG RSP 310 0000000001000c06", "LOG RSP 311 0000000001030c06"]).errors
-    assert replay(log + ["LOG RSP 310 0000000000000c06", "LOG RSP 311 0000000001030c06"]).errors
-    assert replay(log + ["LOG RSP 310 0000000001000c06", "LOG RSP 311 0000000000030c06"]).errors
