@@ -175,8 +175,9 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/draw.tcl
 	IN=$(BUILD)/$*/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" RESOLUTION=$(RESOLUTION_$*) \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/draw.tcl > $(BUILD)/$*/logs/draw_final.log 2>&1
 
-# Each spare cluster of a routed level, marked and named.
-$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/draw_spares.py
+# Each spare cluster of a routed level, marked and named, and the used spares
+# as the spare table finds them.
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/draw_spares.py scripts/spare_table.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/draw_spares.py -rd def=$(BUILD)/$*/final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)" -rd prefix=spare_ -rd out=$@ -rd width=3000 \
 	  > $(BUILD)/$*/logs/draw_spares.log 2>&1 || { tail -20 $(BUILD)/$*/logs/draw_spares.log; exit 1; }
@@ -209,3 +210,4 @@ include mk/scan.mk
 include mk/clock.mk
 include mk/ir.mk
 include mk/handoff.mk
+include mk/eco.mk
