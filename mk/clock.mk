@@ -43,11 +43,6 @@ clock-check:
 
 # Sign-off waits for both final databases and fails on a clock pin over the
 # limit.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-clock-check: gds-slice gds-top
-endif
-signoff: clock-check
-
 .DEFAULT_GOAL := $(CLOCK_GOAL)
 
 endif

@@ -54,15 +54,12 @@ handoff-collect:
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT) --source "$(HANDOFF_SOURCE)" $(addprefix --extraction ,$(HANDOFF_EXTRACTION_REPORTS)) \
 	  $(HANDOFF_VIEWS)
 
-# Flat timing reads the final databases without asking for them, so here it
-# waits for the levels.
-ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-flat-timing: gds-slice abstract-slice gds-top
-endif
-
-handoff: gds-slice abstract-slice gds-top flat-timing
-	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-extract
-	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-collect
+# The hand-off is release 1.2's. The same rules read the changed layouts in
+# their own build folder, where flat timing runs first.
+handoff: eco-layout
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) BUILD=$(ECO_BUILD) flat-timing
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) BUILD=$(ECO_BUILD) handoff-extract
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) BUILD=$(ECO_BUILD) handoff-collect
 
 # SEEN TO FAIL
 # The collect step runs on a tree of stand-ins for every file that it reads

@@ -30,6 +30,7 @@ model:
 # SIGN-OFF
 # One whole run at a time: a slice run needs most of the machine's memory.
 # The slice goes first, because the top's levels check reads its verdict.
+# These targets sign off the frozen layouts of release 1.1.
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: gds-slice abstract-slice
 	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS)
@@ -37,11 +38,12 @@ signoff-slice: gds-slice abstract-slice
 signoff-top: signoff-slice gds-top
 	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top ir-top lanes-check bench-four-state
+# The release is 1.2: both changed levels, then the own checks on them.
+signoff: eco-signoff-top eco-ir-top eco-lanes-check eco-bench-four-state eco-clock-check
 
 # The own IR check of the top reads the power of the top's whole run.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-ir-top: signoff-top
+eco-ir-top: eco-signoff-top
 endif
 
 .DEFAULT_GOAL := $(PROJECT_GOAL)
