@@ -679,8 +679,25 @@ A change on the spares is a script on the routed database of the release, run as
 #. Run sign-off with the same limits and a ``[frozen]`` table that keeps the base layers, ports, pins, outline and clock tree, and compare the netlist with the changed RTL.
 
 Signals route on M2 to M6 in the slice and M2 to M7 at the top, so a change may touch V1 and M2 to M6 (slice) or M2 to M7 (top) with their vias.
-It never touches M1, which carries the cells' pins and the rails, or V0 and the base layers, and M8 and M9 carry only power.
+It draws no M1 wire and leaves V0 and the base layers alone, but each pin that it rewires takes a new V1 cut, whose enclosure lies on M1.
+M8 and M9 carry only power.
 A spare has the delay of an x1 gate, and the egress and band ports of the slice keep little margin (see `Egress timing on the routed levels`_), so a change on those paths needs a timing run before it is committed.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one revision of the specification, made in metal alone on both levels (the plan's sections RTL freeze and Spare cells).
+A register write to targets 5 to 7 is now counted as a dropped packet and beat, and ``CONFIG`` carries the layout revision in bits 31:24, which reads 1 at the top and in every slice, and 0 in releases 1.0 and 1.1.
+Software can tell the releases apart by that field alone.
+
+For chip integration:
+
+* The ports, the die and core outlines, the pins and the slice's abstract LEF are those of release 1.1; the LEF is byte for byte the same.
+* The placement, fill and clock tree of both levels are unchanged, so the clock lead, the insertion and the scan chains stand as before.
+* The slice's GDS, routed netlist and timing views at SS, TT and FF change, since the slice has new wiring and eight spares in use; the top's GDS and netlist change with their nine spares and take the new slice.
+* The constraint set and budgets do not change.
+
+Every view comes from ``make handoff`` on the release 1.2 commit.
 
 Estimates
 ---------

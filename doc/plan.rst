@@ -488,6 +488,44 @@ level          clusters  cells  area um2
 
 In the slice 27 clusters stand by units and 10 on the grid, at the top 14 and 10.
 
+Changes in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A change in metal alone starts from the released level's routed database, rebuilt by the flow from the frozen sources, and is a stage of its own, one script a level in ``eco/``.
+Before it runs, the rebuilt DEFs must match the release's SHA-256, listed in ``eco/``.
+The script finds the registers it changes by name and the logic around them by query, takes the nearest unused spares of the kinds it needs from the unit's cluster outward, and rewires them.
+No cell is added, removed, moved or resized, and fill stays in place.
+Only the nets whose pins change lose their wires, and the router joins them again incrementally.
+The RTL, bench and model of the change are a patch in ``eco/``, applied to a copy of the sources, and the changed RTL is synthesised there as the netlist that equivalence compares with.
+
+A change keeps the base layers, the placement, the pins and outline, the ports and the clock tree's cells and sinks.
+It keeps the layers that carry no signal of the level: M7 to M9 over the slice, where the top routes, and M8 and M9 at the top, which carry only power.
+Cells' pins are on M1, so every pin that a change rewires takes a new V1 cut, whose M1 enclosure counts as a change of M1, although no M1 wire is drawn.
+The changed nets are routed on the signal layers.
+With the spare pins brought up to M2 in the base layout, a later change could keep M1 too.
+
+==========================  ====================================================================
+rule                        what a change may do
+==========================  ====================================================================
+cells                       none added, removed, moved or resized; spares and ties rewired only
+nets                        new nets between spares, and existing nets gaining or losing pins
+wires                       only the changed nets, routed again on M2 and up
+kept                        base layers, fill, placement, pins, outline, ports, clock tree cells
+kept layers                 M7 to M9 in the slice, M8 and M9 at the top
+==========================  ====================================================================
+
+Release 1.2 is such a change at both levels, for the revision described in section RTL freeze.
+
+* Slice: bit 24 of the register port's read data register also rises for a read of ``CONFIG``.
+  Eight spares of the register block's cluster decode address 0x08 from the address register's inverted outputs and OR the decode into the register's D.
+* Top: the drop counts decode the known opcodes in an OR gate that serves them alone.
+  Its register-write term is masked there by the target above 4, from the issue register's target D, with three spares of the decoder's cluster.
+  The issue register still takes the write, which no target decodes.
+* Top: bit 24 of the response records' write data also rises for a top read of ``CONFIG``.
+  Six spares of the register block's cluster decode the read and address 8 and OR it into the one net that the four records' data gates share.
+
+The new paths have at least 176.5 ps of setup slack at SS and 67.7 ps of hold slack at FF in the slice, and 72.0 ps and 90.7 ps at the top, by the stage's own timing, and neither level's worst slack moves by more than 0.01 ps.
+
 Power
 -----
 
