@@ -45,8 +45,10 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.sha
 # SYNTHESIS OF THE REVISED RTL
 # The netlists that equivalence compares the changed layouts with. The top
 # reads the slice's views of release 1.1, whose pins are those of 1.2.
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
 define ECO_SYNTH_RULES
-$(ECO_BUILD)/$(1)/synth.sha: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk $(SYNTH_SDC_$(1)) FORCE
+$(ECO_BUILD)/$(1)/synth.sha: $$(ECO_RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC_$(1)) FORCE
 	$$(update_hash)
 
 $(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/$(1)/synth.sha $(filter $(BUILD)/%,$(MACRO_LIBS_$(1)))
@@ -162,6 +164,16 @@ eco-lanes-check: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && tests/lanes/run.sh
 eco-model-tests: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/model
+
+# TARGETED MUTANTS
+# Each mutant of the RTL lines that the patch changes runs in a fresh
+# patched copy, and the bench must fail on every one.
+ECO_MUTANTS := eco/mutants_1_2.txt
+ECO_MUTANT_RUNS ?= test=basic test=framing test=counters test=random,seed=1
+.PHONY: eco-mutants
+eco-mutants:
+	$(PYTHON) scripts/eco_mutants.py --patch $(ECO_PATCH) --mutants $(ECO_MUTANTS) --copy "$(ECO_COPY)" \
+	  --work $(ECO_BUILD)/mutants $(ECO_MUTANT_RUNS)
 
 # SIGN-OFF
 # One whole run at a time. The slice goes first, since the top's levels
