@@ -123,9 +123,13 @@ def make_copy(root, paths, patch, destination):
             shutil.copy2(source, destination / path)
         else:
             raise ListError(f"no {path} to copy from {root}")
+
+    # Forward only and without fuzz: a tree that already holds the patch, or
+    # has drifted from it, fails here rather than being turned back or bent.
+    command = ["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-s", "-d",
+               str(destination)]
     with open(patch) as stream:
-        applied = subprocess.run(["patch", "-p1", "--batch", "--fuzz=0", "--no-backup-if-mismatch", "-s", "-d", str(destination)],
-                                 stdin=stream, capture_output=True, text=True)
+        applied = subprocess.run(command, stdin=stream, capture_output=True, text=True)
     if applied.returncode != 0:
         raise ListError(f"{patch} does not apply: {(applied.stdout + applied.stderr).strip()}")
 

@@ -1,3 +1,4 @@
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -229,12 +230,37 @@ def test_bench_time_out_is_no_verdict(tmp_path):
     assert "bench gave no verdict in 1.0 s" in result.stdout
 
 
+def test_tree_that_already_holds_the_patch_fails(tmp_path):
+    root = tree(tmp_path, KILLED)
+    with open(tmp_path / "revision.patch") as stream:
+        subprocess.run(["patch", "-p1", "-s", "-d", str(root)], stdin=stream, check=True)
+    result = run(tmp_path)
+    assert result.returncode == 1
+    assert "does not apply" in result.stdout
+
+
 # RELEASE 1.2 LIST
 
+def frozen_copy(destination):
+    paths = ["rtl", "tb", "model", "tests"]
+    for path in paths:
+        shutil.copytree(ROOT / path, destination / path, ignore=shutil.ignore_patterns("build", "__pycache__"))
+    patch = str(ROOT / "eco" / "revision_1_2.patch")
+
+    # A patched copy of the project holds release 1.2's sources, so the patch
+    # is taken back out of it first.
+    forward = subprocess.run(["patch", "-p1", "--dry-run", "--batch", "--forward", "-s", "-d", str(destination),
+                              "-i", patch], capture_output=True, text=True)
+    if forward.returncode != 0:
+        subprocess.run(["patch", "-p1", "-R", "--batch", "-s", "-d", str(destination), "-i", patch], check=True)
+    return " ".join(paths)
+
+
 def test_release_list_matches_the_patched_rtl(tmp_path):
+    paths = frozen_copy(tmp_path / "frozen")
     result = subprocess.run(
-        [sys.executable, str(SCRIPT), "--root", str(ROOT), "--patch", str(ROOT / "eco" / "revision_1_2.patch"),
-         "--mutants", str(ROOT / "eco" / "mutants_1_2.txt"), "--copy", "rtl tb model tests", "--work", str(tmp_path / "work"),
-         "--list-only", "test=basic"], capture_output=True, text=True, timeout=60)
+        [sys.executable, str(SCRIPT), "--root", str(tmp_path / "frozen"), "--patch",
+         str(ROOT / "eco" / "revision_1_2.patch"), "--mutants", str(ROOT / "eco" / "mutants_1_2.txt"), "--copy", paths,
+         "--work", str(tmp_path / "work"), "--list-only", "test=basic"], capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stdout
     assert result.stdout.startswith("list: ")
