@@ -1,6 +1,7 @@
 Release 1.2: the revision of the specification in the RTL, the bench, the
-reference model and its tests. make applies it to a copy of the frozen
-sources (mk/eco.mk); the layouts take it in metal alone (eco/metal_*.tcl).
+reference model and its tests, the replay logs and the unit benches. make
+applies it to a copy of the frozen sources (mk/eco.mk); the layouts take it
+in metal alone (eco/metal_*.tcl).
 
 diff --git a/model/mcr_model.py b/model/mcr_model.py
 index 6ae2f79..5d774c5 100644
@@ -270,6 +271,58 @@ index fe0d697..f915175 100644
      // a clear in traffic, then one at rest
      egr_mode = E_RANDOM;
      /*verilator unroll_disable*/ for (int i = 0; i < 60; i++)
+diff --git a/tests/cases/replay_pass.log b/tests/cases/replay_pass.log
+index 97be491..2a03716 100644
+--- a/tests/cases/replay_pass.log
++++ b/tests/cases/replay_pass.log
+@@ -39,7 +39,7 @@ LOG RSP 447 0000000000000000
+ LOG RSP 448 0000000000000100
+ LOG RSP 449 0000000000000000
+ LOG RSP 450 0000000000000000
+-LOG RSP 451 0000000000000c06
++LOG RSP 451 0000000001000c06
+ LOG RSP 452 000000000000cccc
+ LOG IDLE 500
+ bench: run done
+diff --git a/tests/cases/replay_swapped_desc.log b/tests/cases/replay_swapped_desc.log
+index 971d30f..29dcd09 100644
+--- a/tests/cases/replay_swapped_desc.log
++++ b/tests/cases/replay_swapped_desc.log
+@@ -39,7 +39,7 @@ LOG RSP 447 0000000000000000
+ LOG RSP 448 0000000000000100
+ LOG RSP 449 0000000000000000
+ LOG RSP 450 0000000000000000
+-LOG RSP 451 0000000000000c06
++LOG RSP 451 0000000001000c06
+ LOG RSP 452 000000000000cccc
+ LOG IDLE 500
+ bench: run done
+diff --git a/tests/cases/replay_unparsed.log b/tests/cases/replay_unparsed.log
+index 0e79d16..819a78c 100644
+--- a/tests/cases/replay_unparsed.log
++++ b/tests/cases/replay_unparsed.log
+@@ -39,7 +39,7 @@ LOG RSP 447 0000000000000000
+ LOG RSP 448 0000000000000100
+ LOG RSP 449 0000000000000000
+ LOG RSP 450 0000000000000000
+-LOG RSP 451 0000000000000c06
++LOG RSP 451 0000000001000c06
+ LOG RSP 452 000000000000cccc
+ LOG IDLE 500
+ bench: run done
+diff --git a/tests/cases/replay_wrong_count.log b/tests/cases/replay_wrong_count.log
+index 75b5d7d..adb8c64 100644
+--- a/tests/cases/replay_wrong_count.log
++++ b/tests/cases/replay_wrong_count.log
+@@ -39,7 +39,7 @@ LOG RSP 447 0000000000000000
+ LOG RSP 448 0000000000000100
+ LOG RSP 449 0000000000000000
+ LOG RSP 450 0000000000000000
+-LOG RSP 451 0000000000000c06
++LOG RSP 451 0000000001000c06
+ LOG RSP 452 000000000000cccc
+ LOG IDLE 500
+ bench: run done
 diff --git a/tests/model/test_model_framing.py b/tests/model/test_model_framing.py
 index 4350790..6adcd27 100644
 --- a/tests/model/test_model_framing.py
@@ -433,7 +486,7 @@ index f69e194..1d08b4f 100644
  
  def test_credits_at_idle_show_job_credits_for_every_slice():
 diff --git a/tests/model/test_model_replay.py b/tests/model/test_model_replay.py
-index ede9ebb..86f2e60 100644
+index ede9ebb..6fd5c08 100644
 --- a/tests/model/test_model_replay.py
 +++ b/tests/model/test_model_replay.py
 @@ -5,7 +5,8 @@ from pathlib import Path
@@ -446,29 +499,47 @@ index ede9ebb..86f2e60 100644
  )
  from model.replay import LogError, check, parse_line
  
-@@ -40,14 +41,21 @@ def setup(start=300):
-     return ["LOG RESET 0"] + packet(start, table_write_beats(GROUP, ROW))
+@@ -53,16 +54,32 @@ def test_command_reads_log_on_stdin():
+     assert result.returncode == 0, result.stdout
  
  
-+# The hand-worked log reads the top's CONFIG as releases 1.0 and 1.1 show it
-+# (0x0c06). Release 1.2 shows 0x01000c06, and these fail until the log follows.
-+STALE_CONFIG = pytest.mark.xfail(strict=True, reason="replay_pass.log shows the top CONFIG of release 1.1")
+-@pytest.mark.parametrize("case", [
+-    "replay_swapped_desc.log",
+-    "replay_wrong_count.log",
+-    "replay_unparsed.log",
++# The unparsed line loses a descriptor, so the one after it and the port's
++# occupancy fail too.
++@pytest.mark.parametrize("case, mismatches", [
++    ("replay_swapped_desc.log", ["line 13 (cycle 330): descriptor 2222bbbb on slice 0 port 3 out of order"]),
++    ("replay_wrong_count.log", ["line 12 (cycle 313): count 4 desc 2222bbbb, expected count 3"]),
++    ("replay_unparsed.log", ["line 16: unparsed LOG DESC line",
++                             "line 17 (cycle 333): descriptor 2222bbbb on slice 3 port 8 out of order",
++                             "line 41 (cycle 450): response beat 0000000000000000 for slice 3 OCC[8]"]),
+ ])
+-def test_command_exits_nonzero_on_bad_log(case):
++def test_command_exits_nonzero_on_bad_log_for_its_own_fault_alone(case, mismatches):
+     result = run_replay(CASES / case)
+     assert result.returncode != 0
+-    assert "MISMATCH" in result.stdout
+-    assert "replay: FAIL" in result.stdout
++    found = [line for line in result.stdout.splitlines() if line.startswith("MISMATCH")]
++    assert len(found) == len(mismatches), result.stdout
++    for line, expected in zip(found, mismatches):
++        assert line.startswith("MISMATCH " + expected), result.stdout
++    assert f"replay: FAIL ({len(mismatches)} mismatches)" in result.stdout
 +
 +
- # COMMAND LINE
++def test_bad_logs_differ_from_the_passing_log_at_their_fault_alone():
++    passing = (CASES / "replay_pass.log").read_text().splitlines()
++    for case, lines in [("replay_swapped_desc.log", {13, 15}), ("replay_wrong_count.log", {12}),
++                        ("replay_unparsed.log", {16})]:
++        bad = (CASES / case).read_text().splitlines()
++        assert len(bad) == len(passing)
++        assert {k + 1 for k, (a, b) in enumerate(zip(passing, bad)) if a != b} == lines, case
  
-+@STALE_CONFIG
- def test_command_passes_hand_worked_log():
-     result = run_replay(CASES / "replay_pass.log")
-     assert result.returncode == 0, result.stdout
-     assert "replay: PASS" in result.stdout
  
- 
-+@STALE_CONFIG
- def test_command_reads_log_on_stdin():
-     result = run_replay(stdin=(CASES / "replay_pass.log").read_text())
-     assert result.returncode == 0, result.stdout
-@@ -252,3 +260,22 @@ def test_table_is_empty_after_reset():
+ def test_command_exits_nonzero_on_log_without_log_lines():
+@@ -252,3 +269,22 @@ def test_table_is_empty_after_reset():
      log = setup() + ["LOG RESET 400", beat(700, table_read_beat(GROUP))] + \
          [f"LOG RSP {710 + k} 0000000000000000" for k in range(4)] + ["LOG IDLE 800"]
      assert not replay(log).errors
@@ -491,3 +562,115 @@ index ede9ebb..86f2e60 100644
 +    assert not replay(log + ["LOG RSP 310 0000000001000c06", "LOG RSP 311 0000000001030c06"]).errors
 +    assert replay(log + ["LOG RSP 310 0000000000000c06", "LOG RSP 311 0000000001030c06"]).errors
 +    assert replay(log + ["LOG RSP 310 0000000001000c06", "LOG RSP 311 0000000000030c06"]).errors
+diff --git a/tests/unit/Makefile b/tests/unit/Makefile
+index 881f1cf..f03dd14 100644
+--- a/tests/unit/Makefile
++++ b/tests/unit/Makefile
+@@ -2,17 +2,29 @@ BUILD ?= build/top_rtl/unit
+ SEED ?= 1
+ PACKETS ?= 5000
+ TOP_RTL = $(filter rtl/% sim/%,$(shell cat tests/unit/files.f))
++SLICE_BUILD ?= build/slice_rtl/unit
++SLICE_SOURCES = $(filter rtl/% sim/% tests/%,$(shell cat tests/unit/mcr_slice_unit.f))
+ 
+-.PHONY: lint run
++.PHONY: lint run run-slice
+ 
+ # the package also holds the slice's constants
+ lint:
+ 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module mcr_top $(TOP_RTL) tests/unit/stub/mcr_slice.sv
+ 
+ $(BUILD)/unit_sim: $(shell cat tests/unit/files.f)
++	@mkdir -p $(BUILD)
+ 	verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module mcr_top_unit_tb \
+ 	  -Wno-fatal -Wno-lint -Wno-style -f tests/unit/files.f --Mdir $(BUILD) -o unit_sim
+ 
+ run: $(BUILD)/unit_sim
+ 	$(BUILD)/unit_sim +packets=$(PACKETS) +verilator+seed+$(SEED) | tee $(BUILD)/run_$(SEED).log
+ 	grep -q "UNIT PASS" $(BUILD)/run_$(SEED).log
++
++$(SLICE_BUILD)/slice_sim: $(SLICE_SOURCES) tests/unit/mcr_slice_unit.f
++	@mkdir -p $(SLICE_BUILD)
++	verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module mcr_slice_unit_tb \
++	  -Wno-fatal -Wno-lint -Wno-style -f tests/unit/mcr_slice_unit.f --Mdir $(SLICE_BUILD) -o slice_sim
++
++run-slice: $(SLICE_BUILD)/slice_sim
++	$(SLICE_BUILD)/slice_sim +verilator+seed+$(SEED) | tee $(SLICE_BUILD)/run_$(SEED).log
++	grep -qx PASS $(SLICE_BUILD)/run_$(SEED).log
+diff --git a/tests/unit/mcr_slice_unit_tb.sv b/tests/unit/mcr_slice_unit_tb.sv
+index ff3cdd7..c7b66b0 100644
+--- a/tests/unit/mcr_slice_unit_tb.sv
++++ b/tests/unit/mcr_slice_unit_tb.sv
+@@ -8,6 +8,7 @@ module mcr_slice_unit_tb;
+   localparam int RATE_WINDOW = 2000;
+   localparam int DRAIN_LIMIT = 20000;
+   localparam int RATE_TARGET = LANES >= 5 ? 8 : (LANES < 4 ? 2 * LANES : 0);   // none set for 4
++  localparam logic [7:0] LAYOUT_REVISION = 8'd1;
+ 
+   // DUT
+   logic         clk = 1'b0;
+@@ -274,7 +275,8 @@ module mcr_slice_unit_tb;
+       end
+       PHASE_REGISTERS: begin
+         if (phase_cycle == 200) begin
+-          check(read_data[SLICE_CONFIG] == {8'd0, 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)}, "CONFIG");
++          check(read_data[SLICE_CONFIG] == {LAYOUT_REVISION, 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)},
++                $sformatf("CONFIG %h", read_data[SLICE_CONFIG]));
+           check({read_data[SLICE_COPIES_HI][15:0], read_data[SLICE_COPIES_LO]} == 48'(copies_sent), $sformatf("COPIES %0d, sent %0d", read_data[SLICE_COPIES_LO], copies_sent));
+           check({read_data[SLICE_PULLS_HI][15:0], read_data[SLICE_PULLS_LO]} == 48'(pulls_seen), $sformatf("PULLS %0d, seen %0d", read_data[SLICE_PULLS_LO], pulls_seen));
+           check({read_data[SLICE_EMPTY_HI][15:0], read_data[SLICE_EMPTY_LO]} == 48'(empties_seen), $sformatf("EMPTY %0d, seen %0d", read_data[SLICE_EMPTY_LO], empties_seen));
+diff --git a/tests/unit/mcr_top_unit_tb.sv b/tests/unit/mcr_top_unit_tb.sv
+index 74f10aa..9c77b00 100644
+--- a/tests/unit/mcr_top_unit_tb.sv
++++ b/tests/unit/mcr_top_unit_tb.sv
+@@ -7,6 +7,8 @@ module mcr_top_unit_tb;
+   localparam bit [3:0] OP_REG_WRITE = 4'h4;
+   localparam bit [3:0] OP_REG_READ = 4'h5;
+   localparam int READY_CYCLES = 260;      // last cycle of rst_n low to job_ready
++  localparam bit [2:0] TARGET_LAST = 3'd4;
++  localparam bit [7:0] TOP_REVISION = 8'd1;
+ 
+   // DUT
+   logic         clk = 1'b0;
+@@ -113,6 +115,11 @@ module mcr_top_unit_tb;
+   endfunction
+ 
+   function automatic void model_register(bit write, bit [2:0] target, bit [7:0] address);
++    if (write && target > TARGET_LAST) begin
++      drop_packets++;
++      drop_beats++;
++      return;
++    end
+     if (target >= 1 && target <= 4)
+       slice_accesses[target - 1]++;
+     if (!write) begin
+@@ -129,7 +136,7 @@ module mcr_top_unit_tb;
+       else if (address <= 8'h03)
+         expect_word(exact_counters, address[0] ? 32'h0 : (address[1] ? copies_sent[31:0] : jobs_sent[31:0]));
+       else if (address == 8'h08)
+-        expect_word(1, {16'h0, 8'd12, 8'd5});
++        expect_word(1, {TOP_REVISION, 8'h0, 8'd12, 8'd6});
+       else if (address == 8'h09)
+         expect_word(exact_counters, 32'hcccc);
+       else
+@@ -430,6 +437,20 @@ module mcr_top_unit_tb;
+     drain();
+     check_quiet_counters();
+ 
++    // writes of every target, alone and cutting a table write at each point
++    for (int target = 0; target < 8; target++) begin
++      for (int cut = 0; cut < 5; cut++) begin
++        if (cut < 4)
++          send_table_write(12'h2a0 + 12'(target), cut);
++        send(1, {OP_REG_WRITE, 1'b0, 3'(target), target == 0 ? 8'h08 : 8'(4 + 2 * (cut % 2)), 48'($urandom)});
++        send(1, {OP_TABLE_READ, 48'h0, 12'h2a0 + 12'(target)});
++        send(1, {OP_REG_READ, 4'h0, 8'h04, 48'h0});
++        send(1, {OP_REG_READ, 4'h0, 8'h06, 48'h0});
++      end
++    end
++    drain();
++    check_quiet_counters();
++
+     // random traffic, then the counters when quiet
+     for (int packet = 0; packet < packets; packet++)
+       send_random_packet();
