@@ -748,11 +748,13 @@ Testbench
 The self-checking top-level testbench is written from the specification alone.
 It checks per-port order and content, counts, responses, flags with their lag, and the egress latency.
 Its runs are selected by ``+test=NAME``.
+The bench of release 1.2 is the frozen one as the release's patch (``eco/revision_1_2.patch``) changes it, and the table gives its runs.
 
 ================  ========================================================================================
 run               case
 ================  ========================================================================================
-``basic``         table writes and reads, jobs, counts, egress delivery, register reads at idle
+``basic``         table writes and reads, jobs, counts, egress delivery, register reads at idle, and
+                  ``CONFIG`` of every target with jobs in flight, its revision included
 ``workload``      a job every cycle to all 256 ports and every lane pulled every cycle, prints
                   ``FIGURE copy_rate`` and ``FIGURE copy_rate_random``, and gives the activity for power
 ``quarter``       groups confined to one quarter, with every credit counter back to ``JOB_CREDITS`` at idle
@@ -760,12 +762,15 @@ run               case
 ``rsp_stall``     ``rsp_ready`` random and held low for long stretches
 ``flags``         ``egr_nonempty`` against the flag rules, empty pulls and ``EMPTY``
 ``framing``       reset within a table write, a missing first beat, short and long table writes,
-                  ``job_sop`` at every beat position of a table write, unknown opcodes
+                  ``job_sop`` at every beat position of a table write, unknown opcodes, and a
+                  register write of every target cutting a table write after 0 to 3 data beats
 ``port_hold``     one port held unpulled until the job stream stalls, then released
 ``reset``         reset of minimum length in mid-traffic from a random start state, the ports during
                   reset and initialisation, and an access in the first cycle after it
 ``repeat_group``  one group with one port in each bank, repeated every cycle, at least 8 copies per cycle
-``counters``      48-bit reads, clears, unmapped addresses and targets, writes with no effect
+``counters``      48-bit reads, clears, unmapped addresses and targets, writes that change no
+                  register, the drops of writes to targets 5 to 7, and every address of every target
+                  written after fresh events, then every register read back
 ``random``        a random mix of all packets, pull patterns and ``rsp_ready``
 ================  ========================================================================================
 
