@@ -16,7 +16,7 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/revision_1_2.patch
 ECO_BASE := eco/release_1_1.sha256
-ECO_COPY := rtl tb model tests sim designs design.json
+ECO_COPY := rtl tb model tests sim designs design.json tools
 ECO_RTL = $(ECO_SRC)/rtl/mcr_pkg.sv $(filter-out %/mcr_pkg.sv,$(patsubst %,$(ECO_SRC)/%,$(sort $(wildcard rtl/*.sv))))
 ECO_SIGNOFF := $(ECO_BUILD)/signoff
 
