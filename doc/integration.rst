@@ -713,8 +713,8 @@ The items below rest on those views or on our own models, so their figures are e
 Status
 ------
 
-Both levels of release 1.1, the build of commit ``2559b70``'s flow, are routed to GDS with their spare cells.
-The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_1.rst).
+Both levels of release 1.2, release 1.1's layouts changed in metal alone, are routed to GDS with eight spares in use in each slice and nine at the top.
+The slice's whole sign-off run ended in SIGNOFF PASS with ``frozen`` passing, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_2.rst).
 
 The open items that bear on integration are these.
 

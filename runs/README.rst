@@ -90,3 +90,4 @@ Records
 * Macro checks derated, and the top's flow on the slice budgets (runs/check_derate.rst): the macros' setup and hold checks grown by 10% from the clock tree on, the slices' clock offsets set at the tree and by a search over pad sizes in the ECO stage, the ECO stage's repair of slice pins over their budget share, and whole sign-off runs of both levels on that build.
 * Spare cells at both levels (runs/spares.rst): the spares stage and its trial placement, the egress outputs that the spares' clock tree left 7.7 ps short, the tie nets' names, the review's SLVT clusters, the pad held in front of a pad, the clock repeater, and the cost against release 1.0 and the build of commit ``95a4e24``.
 * Release 1.1 (runs/release_1_1.rst): ``make signoff`` from a clean checkout of the release commit, the release runs of both levels, and the hand-off views.
+* Release 1.2 (runs/release_1_2.rst): the revision of the specification made in metal alone on release 1.1's layouts, with the base check, the change's record and timing at each level, the frozen and whole sign-off runs, the own checks and the targeted mutants.
