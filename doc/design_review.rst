@@ -10,6 +10,7 @@ C1 to C5 come from a review of the changed clock structure (the slice pins on th
 T1 to T6 come from a review of the slice's smaller macro tap (sections Macro clock tap and Clock of the plan), given the requirements and the plan alone, after the build of commit ``94fa404``'s flow, whose figures their status gives.
 T7 and T8 are corrections found at closure on the build of commit ``95a4e24``.
 S1 to S7 come from a review of the spare cells (section Spare cells of the plan), given the requirements and the plan alone, on the first build with spares, and their status gives the build of release 1.1.
+M1 to M4 were found while making release 1.2's change in metal alone, and their status gives the build of release 1.2.
 
 The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
@@ -326,6 +327,30 @@ D6 was found by the router's estimate after the first six-lane placement.
      - The plan gives the utilization with the spares, the tie loads and the reason for the spares.
      - floorplan check
      - fixed in the text; 61.6% with the spares against 62% +-3 points
+   * - M1
+     - A metal-only change cannot keep M1 as ``frozen`` counts it: every pin that it rewires takes a new V1 cut, whose enclosure lies on M1, and the spares' output pins have no via yet.
+     - medium
+     - M1 is left out of the kept layers, and the plan says why; no M1 wire is drawn. A new base layout could bring the spare pins up to M2.
+     - sign-off ``frozen``, and a trial with M1 listed
+     - recorded; M7 to M9 kept in the slice, M8 and M9 at the top
+   * - M2
+     - The top's drop change finds its point by the netlist's structure, an OR gate that serves the drop counts alone and shares the register-write term with the issue register's D gate, which another synthesis may not give.
+     - medium
+     - The script stops unless exactly one such gate is found, and equivalence with the revised RTL proves the result at both levels.
+     - ``make eco-equiv``, sign-off ``equiv`` and ``rtl``
+     - recorded; holds on release 1.1's netlist
+   * - M3
+     - Adding one to the drop counts at their registers' D needs three XORs, and the decoder's cluster has one: the first form of the change took a second cluster 91 um away and missed setup by 344 ps at SS.
+     - high
+     - The change masks the decode's register-write term instead, with three spares of the decoder's cluster, on a path with time to spare.
+     - the change's own timing at SS and FF, sign-off ``slack``
+     - fixed; the new paths keep 72.0 ps of setup and 90.7 ps of hold
+   * - M4
+     - The sign-off command's mutant draw put none of its 50 mutants on the changed lines.
+     - medium
+     - A list of 21 mutants of exactly those lines runs the bench in a patched copy for each, and fails on a survivor.
+     - ``make eco-mutants``, outside CI
+     - fixed; 21 of 21 killed
 
 Smaller points were taken into the plan without a row of their own.
 The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow and 60.4 ps with the slice's macro lead of 30 ps), and whether the two levels' static IR drops move the offset (not analysed).

@@ -137,7 +137,7 @@ Tools the project needs:
 ## Hand-off views
 
 `make handoff` builds release 1.2's layouts with the slice's abstract and timing views, runs flat timing on them, extracts each level's parasitics at TT beside the flat run's SS and FF, and gathers the views into `build/eco/handoff`.
-`make handoff-collect` does the gathering alone and never rebuilds a level.
+`make handoff-collect BUILD=build/eco` does the gathering alone and never rebuilds a level.
 A `MANIFEST` there names the commit of the checkout (marked dirty if it has changes) and lists every file with its size and SHA-256.
 
 | folder | contents |
