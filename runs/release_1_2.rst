@@ -107,7 +107,7 @@ Whole runs on a build of the change with the release's DEFs (slice ``a3413f9f5e4
 level       setup at SS     hold at FF      cell area       cells       power at TT     IR drop           nets rerouted
 ==========  ==============  ==============  ==============  ==========  ==============  ================  ==============
 mcr_slice   +5.1 ps         +2.3 ps         6,429.4 um2     48,019      84.3 mW         0.62% / 0.55%     23
-mcr_top     +15.3 ps   +12.1 ps    3,759.9 um2   26,784      526.4 mW   open (tool:)      24
+mcr_top     +15.3 ps        +12.1 ps        3,759.9 um2     26,784      526.4 mW        open (tool:)      24
 ==========  ==============  ==============  ==============  ==========  ==============  ================  ==============
 
 Each figure equals release 1.1's to the digit shown, the nets rerouted aside.
