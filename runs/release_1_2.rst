@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 makes one revision of the specification (doc/interface.rst, section Revisions) in metal alone on the layouts of release 1.1, at both levels, and is released on the commit that adds this record.
+Release 1.2 makes one revision of the specification (doc/interface.rst, section Revisions) in metal alone on the layouts of release 1.1, at both levels, and is released on commit ``cf92c6b``, the commit that added this record.
 A register write to targets 5 to 7 is now dropped and counted as an unknown opcode is, and ``CONFIG`` bits 31:24 give the layout revision, 1 at the top and in every slice.
 The revised RTL, bench, model and model tests are the patch ``eco/revision_1_2.patch``, which make applies to a copy of the frozen sources in ``build/eco/src``.
 
@@ -113,6 +113,45 @@ mcr_top     +15.3 ps        +12.1 ps        3,759.9 um2     26,784      526.4 mW
 Each figure equals release 1.1's to the digit shown, the nets rerouted aside.
 ``record`` passed at both levels against runs/signoff.csv as release 1.1 left it.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran from a clean clone of commit ``cf92c6b`` (build folder and home folder empty, 8 threads, ``SIGNOFF_JOBS=8``) in 61 minutes.
+It rebuilt release 1.1's layouts, passed the base check on their DEFs, made the change and gave the same changed DEFs as above (slice ``a3413f9f5e49...``, top ``4952ed237a61...``; GDS ``5011baf2b04c...`` and ``e6980f329086...``)::
+
+   PASS  slice: build/slice/final.def is the base (a6510c54ceff)
+   PASS  top: build/top/final.def is the base (7a138af0f3bb)
+   SIGNOFF PASS mcr_slice: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mcr_top (not signed off): 29 passed; open: ir; not applicable: lock, antenna, rebuilt, faults
+   ir top: PASS
+   lanes 2: PASS
+   lanes 3: PASS
+   clocks: 12 passed, 0 failed
+
+``frozen``, ``equiv``, ``rtl``, ``levels`` and ``record`` passed at both levels, and the top's DRC took 2,468 s.
+``lock`` has nothing to compare in a clone outside the project's folder; ``signoff lock`` in the project's checkout passes on the same commit.
+The four-state reset check ran all twelve runs of the patched bench and passed.
+
+Release runs
+------------
+
+``signoff run --release`` ran on the same clean checkout, each level into a folder of its own (``build/release/mcr_slice``, ``build/release/mcr_top``)::
+
+   SIGNOFF PASS mcr_slice: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   FAIL  ir           0 of 2 items passed, 1205 s
+        fail drop/VDD: 5.7721 % (at most 2), 40.4 mV at u_slice3 (513.513, 26.643) [open: tool: ...]
+        fail drop/VSS: 6.2737 % (at most 2), 43.9 mV at u_slice3 (513.513, 27.027) [open: tool: ...]
+   SIGNOFF FAIL mcr_top (not signed off): 29 passed; failed: ir; not applicable: lock, antenna, rebuilt, faults
+
+The slice's release run took 15 minutes and the top's 41, where DRC was the last check to end, at 2,425 s. Both passed ``frozen`` and ``record``.
+The top fails its release run on the pending ``tool:`` row alone, as releases 1.0 and 1.1 did, and goes out from this routed database **not signed off**.
+
+Hand-off views
+--------------
+
+``make handoff`` on the same clean checkout ran flat timing on the changed layouts (slack +8.4 ps at SS and +10.9 ps at FF, every port within the second set), extracted both levels at TT and gathered 28 views, 724 MB, into ``build/eco/handoff``.
+Its manifest begins ``# source cf92c6b044e0``.
+
 Own checks on the same build
 ----------------------------
 
@@ -136,4 +175,4 @@ The runs ``framing``, ``counters`` and ``random`` catch every drop mutant, and a
 The sign-off command's own draw of 30 and 20 mutants put none on the changed lines.
 
 The spare table and pictures mark the used spares (runs/spare_table_slice_1_2.txt, runs/spare_table_top_1_2.txt, runs/img/slice_spares_1_2.png, runs/img/top_spares_1_2.png), and runs/img/top_final_1_2.png and runs/img/slice_final_1_2.png are the routed levels.
-The flat timing, clock check, floorplan check, spare table, scan shift and equivalence figures are from CI's run on a clean clone of commit ``6196eed`` (15 steps in 19 minutes), and the lanes and four-state figures from the same clone at commit ``5bb9e89``; its changed layouts have the release's DEFs. ``make eco-ir-top`` ran on the build of the whole runs, and ``make eco-mutants`` on commit ``d75cc22``'s list, which the release keeps.
+The flat timing, clock check, floorplan check, spare table, scan shift and equivalence figures are from CI's run on a clean clone of commit ``6196eed`` (15 steps in 19 minutes), and the lanes and four-state figures from the same clone at commit ``5bb9e89``; its changed layouts have the release's DEFs. CI's run on a clean clone of commit ``b3b8ab1``, which differs from the release commit in documents alone, passed its 15 steps in 19 minutes with the same DEFs, and ``make signoff`` and ``make handoff`` on the release commit repeated the lanes, four-state, clock, IR and flat timing figures. ``make eco-ir-top`` ran on the build of the whole runs, and ``make eco-mutants`` on commit ``d75cc22``'s list, which the release keeps.

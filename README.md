@@ -14,7 +14,7 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 
 The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
 Release 1.2 is release 1.1 with a revision of the specification made in metal alone at both levels: a register write to targets 5 to 7 is dropped and counted, and `CONFIG` shows the layout revision (section Releases).
-The figures below come from the build of release 1.2's layouts (slice DEF SHA-256 `a3413f9f5e49...`, top `4952ed237a61...`): whole sign-off runs of both levels and the project's own checks on it, and CI's run on a clean clone of commit `6196eed` (runs/release_1_2.rst). Release 1.2 is the commit that adds that record; `make signoff` from a clean checkout of it, its release runs and its hand-off are recorded there.
+The figures below come from release 1.2, commit `cf92c6b`: from `make signoff` on a clean checkout of that commit, its release runs, its hand-off, and the project's own checks on the same layouts (slice DEF SHA-256 `a3413f9f5e49...`, top `4952ed237a61...`; runs/release_1_2.rst).
 
 - `mcr_slice`: SIGNOFF PASS, 29 checks passed, `frozen` among them (`lock` passes in the project's checkout). Setup +5.1 ps at SS, hold +2.3 ps at FF, IR drop 0.62% on VDD and 0.55% on VSS, 84.3 mW, as in release 1.1.
 - `mcr_top`: SIGNOFF OPEN, 29 checks passed and `ir` open. Setup +15.3 ps at SS, hold +12.1 ps at FF, DRC, LVS, `frozen` and levels pass, 526.4 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.77% and 6.27%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS, 2.34% and 2.44% with the slice's drop (`make eco-ir-top`, runs/ir_top_own.rst).
@@ -90,7 +90,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 |---|---|---|---|
 | 1.0 | flow of `14442fc`, release runs on `46de8e2` | SIGNOFF PASS, 29 passed | fails its release run on the sign-off command's IR check alone (SIGNOFF OPEN in a plain run); **not signed off** |
 | 1.1 | `d3b3bee` (the flow of `2559b70`) | SIGNOFF PASS, 28 passed, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff`; fails its release run on that check alone (28 passed); **not signed off** |
-| 1.2 | the commit that adds runs/release_1_2.rst | SIGNOFF PASS, 29 passed, `frozen` among them | SIGNOFF OPEN on the sign-off command's IR check alone (29 passed); **not signed off** |
+| 1.2 | `cf92c6b` | SIGNOFF PASS, 29 passed, `frozen` among them, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (29 passed, `frozen` among them); fails its release run on that check alone (29 passed); **not signed off** |
 
 Release 1.1 adds spare cells for changes in metal alone and changes nothing in the function.
 Release 1.2 makes the revision of the specification that doc/interface.rst names in its section Revisions, in metal alone on release 1.1's layouts: a register write to targets 5 to 7 is dropped and counted as an unknown opcode is, and `CONFIG` bits 31:24 (`REVISION`) read 1 at the top and in every slice, where releases 1.0 and 1.1 read 0.
@@ -111,11 +111,11 @@ Its pins, outlines, placement, fill and clock trees are those of release 1.1, an
 
 How to rebuild each release:
 
-- Release 1.2: `make signoff` (or `make eco-layout` for the layouts alone) on the release commit. The flow first rebuilds release 1.1's layouts from the frozen sources, which are those of release 1.1, and `scripts/base_check.py` stops the change unless their DEFs have release 1.1's SHA-256 (`eco/release_1_1.sha256`). `eco/metal_slice.tcl` and `eco/metal_top.tcl` then make the change on the routed databases, and the results land in `build/eco/`. The revised RTL, bench and model are the patch `eco/revision_1_2.patch`, applied to a copy in `build/eco/src`.
+- Release 1.2: `make signoff` (or `make eco-layout` for the layouts alone) on commit `cf92c6b`. The flow first rebuilds release 1.1's layouts from the frozen sources, which are those of release 1.1, and `scripts/base_check.py` stops the change unless their DEFs have release 1.1's SHA-256 (`eco/release_1_1.sha256`). `eco/metal_slice.tcl` and `eco/metal_top.tcl` then make the change on the routed databases, and the results land in `build/eco/`. The revised RTL, bench and model are the patch `eco/revision_1_2.patch`, applied to a copy in `build/eco/src`.
 - Release 1.1: check out commit `d3b3bee` and run `make gds-slice abstract-slice gds-top` with an empty build folder; it gives the released DEFs (SHA-256 `a6510c54ceff...` for the slice and `7a138af0f3bb...` for the top). The same command on later commits builds the same layouts into `build/slice` and `build/top`.
 - Release 1.0: check out commit `14442fc` and run the same command with an empty build folder; it gives the released DEFs (SHA-256 `2ddb9d5c902c...` for the slice and `8f0b5c05e591...` for the top), as a rebuild at four threads on 2026-12-25 did (the release was built at eight). Its sign-off configuration and pending list are those of commit `46de8e2`.
 
-`make handoff` on each release's commit gathers that release's views.
+`make handoff` on each release's commit gathers that release's views; on commit `cf92c6b` it gathered 28 views, 724 MB, in `build/eco/handoff`.
 
 ## Building and testing
 
@@ -123,7 +123,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs, for release 1.2, the sign-off command's lock, design and bench checks with mutants and coverage on the patched copy, the model and check tests of both the frozen and the patched sources, the flow at full size on both levels through the ECO stage and GDS with the metal-only change on top, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, and on the changed layouts the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation, equivalence with the revised RTL, and flat timing. A run from a clean clone of commit `6196eed` passed all 15 steps in 19 minutes, rebuilding release 1.1's layouts with their released DEFs before the change.
+It runs, for release 1.2, the sign-off command's lock, design and bench checks with mutants and coverage on the patched copy, the model and check tests of both the frozen and the patched sources, the flow at full size on both levels through the ECO stage and GDS with the metal-only change on top, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, and on the changed layouts the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation, equivalence with the revised RTL, and flat timing. A run from a clean clone of commit `b3b8ab1`, whose files differ from the release commit's in documents alone, passed all 15 steps in 19 minutes, rebuilding release 1.1's layouts with their released DEFs and the change with release 1.2's.
 Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make spare-table`, `make spare-pictures`, `make ir-sum`, `make ir-top` on release 1.1's layouts in `build/`; `make eco-source`, `make eco-layout`, `make eco-pictures`, `make eco-mutants` and `make eco-` followed by `equiv`, `spare-table`, `floorplan-check`, `clock-check`, `scan-shift`, `flat-timing`, `ir-top`, `bench-four-state` or `lanes-check` for release 1.2 in `build/eco/`; and `make signoff` for release 1.2's whole sign-off runs and own checks.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
