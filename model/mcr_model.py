@@ -19,6 +19,10 @@ ROW_BITS = 256
 TABLE_WRITE_DATA_BEATS = 4
 COUNTER_BITS = 48
 
+# LAYOUT REVISIONS
+TOP_REVISION = 0
+SLICE_REVISION = 0
+
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 COUNTER_MASK = (1 << COUNTER_BITS) - 1
@@ -32,6 +36,7 @@ OP_REG_READ = 0x5
 
 # REGISTER TARGETS
 TARGET_TOP = 0
+TARGET_LAST = 4     # targets above it map nowhere
 TARGETS = 8
 
 # TOP REGISTERS
@@ -168,7 +173,7 @@ class Decoder:
             self.write_data = []
         elif opcode == OP_TABLE_READ:
             decoded.packets.append(TableRead(data & 0xFFF))
-        elif opcode == OP_REG_WRITE:
+        elif opcode == OP_REG_WRITE and target <= TARGET_LAST:
             decoded.packets.append(RegisterWrite(target, address, data & MASK32))
         elif opcode == OP_REG_READ:
             decoded.packets.append(RegisterRead(target, address))
@@ -368,7 +373,7 @@ class Slice:
         if counter:
             return counter.hold if address & 1 else counter.value & MASK32
         if address == SLICE_CONFIG:
-            return self.lanes | (JOB_CREDITS << 8) | (EGRESS_LATENCY << 16)
+            return self.lanes | (JOB_CREDITS << 8) | (EGRESS_LATENCY << 16) | (SLICE_REVISION << 24)
         if SLICE_OCC_BASE <= address < SLICE_OCC_BASE + SLICE_PORTS:
             return self.occupancy(address - SLICE_OCC_BASE)
         return 0
@@ -498,7 +503,7 @@ class Replicator:
         if counter:
             return counter.hold if address & 1 else counter.value & MASK32
         if address == TOP_CONFIG:
-            return self.lanes | (JOB_CREDITS << 8)
+            return self.lanes | (JOB_CREDITS << 8) | (TOP_REVISION << 24)
         if address == TOP_CREDITS:
             return self.idle_credits()
         return 0

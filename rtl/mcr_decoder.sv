@@ -40,6 +40,7 @@ module mcr_decoder
   logic       is_reg_write;
   logic       is_reg_read;
   logic       is_unknown;
+  logic       is_void_write;
 
   assign opcode = head_data[63:60];
   assign is_job = head_sop && opcode == OP_JOB;
@@ -48,6 +49,11 @@ module mcr_decoder
   assign is_reg_write = head_sop && opcode == OP_REG_WRITE;
   assign is_reg_read = head_sop && opcode == OP_REG_READ;
   assign is_unknown = head_sop && !(is_job || is_table_write || is_table_read || is_reg_write || is_reg_read);
+
+  // A register write to a target that maps nowhere is dropped and counted as
+  // an unknown opcode is. It still passes the issue register, where no
+  // target decodes it, so it changes no register.
+  assign is_void_write = is_reg_write && head_data[58:56] > TARGET_LAST;
 
   // STALL
   logic is_read;
@@ -124,7 +130,7 @@ module mcr_decoder
       drop_beats = {1'b0, data_beats_q} + 3'd1;
       drop_packets = 2'd1;
     end
-    if (pop && is_unknown) begin
+    if (pop && (is_unknown || is_void_write)) begin
       drop_beats = drop_beats + 3'd1;
       drop_packets = drop_packets + 2'd1;
     end

@@ -14,6 +14,12 @@ package mcr_pkg;
   localparam int EGRESS_LATENCY = 3;      // request to descriptor, cycles
   localparam int RSP_DEPTH = 4;           // response records
 
+  // LAYOUT REVISIONS
+  // CONFIG bits 31:24 of each level. A release made in metal alone raises
+  // its level's value by one; a release from a new layout starts again at 0.
+  localparam int TOP_REVISION = 0;
+  localparam int SLICE_REVISION = 0;
+
   // PACKET OPCODES
   localparam logic [3:0] OP_JOB = 4'h1;
   localparam logic [3:0] OP_TABLE_WRITE = 4'h2;
@@ -23,6 +29,7 @@ package mcr_pkg;
 
   // REGISTER TARGETS
   localparam logic [2:0] TARGET_TOP = 3'd0;   // slice s is target s + 1
+  localparam logic [2:0] TARGET_LAST = 3'd4;  // targets above it map nowhere
 
   // TOP REGISTERS
   localparam logic [7:0] TOP_JOBS_LO = 8'h00;

@@ -112,7 +112,7 @@ module mcr_slice_regs
         SLICE_PULLS_HI:  read_value = {16'd0, pulls_high};
         SLICE_EMPTY_LO:  read_value = empties;
         SLICE_EMPTY_HI:  read_value = {16'd0, empties_high};
-        SLICE_CONFIG:    read_value = {8'd0, 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)};
+        SLICE_CONFIG:    read_value = {8'(SLICE_REVISION), 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)};
         default:         read_value = '0;
       endcase
     end

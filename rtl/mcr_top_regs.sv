@@ -148,7 +148,7 @@ module mcr_top_regs
       TOP_JOBS_HI, TOP_COPIES_HI, TOP_DROP_BEATS_HI, TOP_DROP_PKTS_HI:
         selected = {16'd0, hold_q[address_q[2:1]]};
       TOP_CONFIG:
-        selected = {16'd0, 8'(JOB_CREDITS), 8'(LANES)};
+        selected = {8'(TOP_REVISION), 8'd0, 8'(JOB_CREDITS), 8'(LANES)};
       TOP_CREDITS:
         selected = {16'd0, credits};
       default:

@@ -12,6 +12,8 @@ module mcr_tb;
   localparam int RESET_CYCLES = 8;
   localparam int INIT_CYCLES = 256;
   localparam int RSP_DEPTH = 4;
+  localparam int TOP_REVISION = 0;
+  localparam int SLICE_REVISION = 0;
   localparam int READY_LIMIT = 270;
   localparam int QUIET_CYCLES = 64;
   localparam int PORTS = 256;
@@ -336,10 +338,7 @@ module mcr_tb;
           e.kind = R_CTR;
           e.ctr = addr / 2;
         end
-        8: begin
-          e.data = {48'd0, 8'(JOB_CREDITS), 8'(LANES)};
-          e.mask = 64'hffff_ffff_0000_ffff;
-        end
+        8: e.data = {32'd0, 8'(TOP_REVISION), 8'd0, 8'(JOB_CREDITS), 8'(LANES)};
         9: begin
           e.kind = R_CREDITS;
           e.data = {48'd0, FULL_CREDITS};
@@ -353,8 +352,7 @@ module mcr_tb;
         e.kind = R_CTR;
         e.ctr = slice_ctr(s, addr / 2);
       end else if (addr == 8) begin
-        e.data = {40'd0, 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)};
-        e.mask = 64'hffff_ffff_00ff_ffff;
+        e.data = {32'd0, 8'(SLICE_REVISION), 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)};
       end else if (addr >= 8'h40 && addr <= 8'h7f) begin
         e.kind = R_OCC;
         e.ctr = 64 * s + addr - 8'h40;
@@ -443,7 +441,14 @@ module mcr_tb;
           rsp_q.push_back(e);
         end
       end
-      OP_REG_WRITE: reg_write(int'(data[58:56]), int'(data[55:48]));
+      OP_REG_WRITE: begin
+        if (data[58:56] > 3'd4) begin
+          count_event(C_DROP_PKTS, 1);
+          count_event(C_DROP_BEATS, 1);
+        end else begin
+          reg_write(int'(data[58:56]), int'(data[55:48]));
+        end
+      end
       OP_REG_READ: reg_expect(int'(data[58:56]), int'(data[55:48]));
       default: begin
         count_event(C_DROP_PKTS, 1);
@@ -639,16 +644,16 @@ module mcr_tb;
       end
       R_OCC: begin
         exact = e.settled && last_req_cycle < e.decoded - QUIET_CYCLES;
-        if (rsp_data[63:32] !== 32'd0)
-          mismatch($sformatf("%s (OCC) has bits 63:32 set: %h", what, rsp_data));
+        if (rsp_data[63:6] !== 58'd0)
+          mismatch($sformatf("%s (OCC) has bits 63:6 set: %h", what, rsp_data));
         else if (exact && rsp_data[5:0] !== e.data[5:0])
           mismatch($sformatf("%s (OCC of port %0d) returned %0d, expected %0d", what, e.ctr, rsp_data[5:0], e.data));
         else if (!exact && rsp_data[5:0] > QUEUE_DEPTH)
           mismatch($sformatf("%s (OCC of port %0d) returned %0d, above the queue depth", what, e.ctr, rsp_data[5:0]));
       end
       R_CREDITS: begin
-        if (rsp_data[63:32] !== 32'd0)
-          mismatch($sformatf("%s (CREDITS) has bits 63:32 set: %h", what, rsp_data));
+        if (rsp_data[63:16] !== 48'd0)
+          mismatch($sformatf("%s (CREDITS) has bits 63:16 set: %h", what, rsp_data));
         else if (e.settled && rsp_data[15:0] !== FULL_CREDITS)
           mismatch($sformatf("%s (CREDITS) returned %h at idle, expected %h", what, rsp_data[15:0], FULL_CREDITS));
         else
@@ -1140,6 +1145,10 @@ module mcr_tb;
     send_reg_read(4, 8);
     send_table_read(1 * 511);
     send_reg_read(0, 8'h0a);
+
+    // CONFIG of every target, with jobs in flight
+    /*verilator unroll_disable*/ for (int t = 0; t < 8; t++)
+      send_reg_read(t, 8);
 
     // table write between jobs of the same group
     send_job(2 * 511, tag++);
@@ -1673,6 +1682,23 @@ module mcr_tb;
     wait_idle();
     read_mapped();
 
+    // a register write of every target cutting a table write at each point
+    send_table_write(506, rand_row(50));
+    /*verilator unroll_disable*/ for (int t = 0; t < 8; t++) begin
+      /*verilator unroll_disable*/ for (int cut = 0; cut < 4; cut++) begin
+        row_new = rand_row(50);
+        send(1'b1, {OP_TABLE_WRITE, 48'd0, 12'd506});
+        /*verilator unroll_disable*/ for (int k = 0; k < cut; k++)
+          send(1'b0, row_new[64*k +: 64]);
+        send_reg_write(t, t > 4 ? below(256) : 8, rand32());
+        send_table_read(506);
+        send_reg_read(0, 4);
+        send_reg_read(0, 6);
+      end
+    end
+    wait_idle();
+    read_mapped();
+
     // gaps inside a table write change nothing
     gap_pct = 70;
     send_table_write(505, rand_row(50));
@@ -1985,7 +2011,7 @@ module mcr_tb;
     read_mapped();
     wait_idle();
 
-    // writes that must change nothing
+    // writes that change no register, and drops from those to targets 5 to 7
     egr_mode = E_RANDOM;
     /*verilator unroll_disable*/ for (int i = 0; i < 40; i++)
       send_job(900 + below(2), tag++);
@@ -2021,6 +2047,17 @@ module mcr_tb;
     read_all_addresses();
     wait_responses(40000);
     wait_settled();
+
+    // every address of every target written after fresh events, then every register read back
+    /*verilator unroll_disable*/ for (int t = 0; t < 8; t++) begin
+      make_events(tag);
+      /*verilator unroll_disable*/ for (int a = 0; a < 256; a++)
+        send_reg_write(t, a, rand32());
+      read_mapped();
+      /*verilator unroll_disable*/ for (int a = 0; a < 256; a++)
+        send_reg_read(t, a);
+      wait_responses();
+    end
 
     // a clear in traffic, then one at rest
     egr_mode = E_RANDOM;

@@ -1,8 +1,8 @@
 import pytest
 
 from model.mcr_model import (
-    Replicator, job_beat, register_read_beat, table_read_beat, table_write_beats,
-    TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO,
+    Replicator, job_beat, register_read_beat, register_write_beat, table_read_beat,
+    table_write_beats, TOP_CONFIG, TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO,
 )
 
 ROW = (1 << 3) | (1 << 70) | (1 << 255)
@@ -45,6 +45,25 @@ def test_sop_after_first_beat_and_n_data_beats_discards_table_write(data_beats):
     assert model.table.row(0x042) == 0
     assert drops(model) == (1 + data_beats, 1)
     assert model.take_count() == (0, 0x77)
+
+
+@pytest.mark.parametrize("target", [5, 6, 7])
+@pytest.mark.parametrize("data_beats", [0, 1, 2, 3])
+def test_write_to_targets_5_to_7_cutting_a_table_write_counts_both_packets(target, data_beats):
+    model = Replicator()
+    model.packet(table_write_beats(0x042, ROW)[:1 + data_beats])
+    model.beat(1, register_write_beat(target, TOP_DROP_PKTS_LO, 0))
+    assert model.table.row(0x042) == 0
+    assert drops(model) == (2 + data_beats, 2)
+    assert not model.decoder.write_in_progress
+
+
+@pytest.mark.parametrize("target", [0, 1, 4])
+def test_mapped_target_write_cutting_a_table_write_counts_the_table_write_alone(target):
+    model = Replicator()
+    model.packet(table_write_beats(0x042, ROW)[:3])
+    model.beat(1, register_write_beat(target, TOP_CONFIG, 0))
+    assert drops(model) == (3, 1)
 
 
 def test_sop_after_all_four_data_beats_starts_next_packet_without_drop():

@@ -3,9 +3,9 @@ import pytest
 from model.mcr_model import (
     COUNTER_MASK, LOW_WORD_FORMAT, MASK64, OCC_FORMAT, SLICE_OCC_BASE,
     SLICE_COPIES_LO, SLICE_PULLS_HI, SLICE_PULLS_LO, SLICE_EMPTY_LO, SLICE_CONFIG,
-    TOP_CONFIG, TOP_COPIES_LO, TOP_CREDITS, TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO,
-    TOP_JOBS_HI, TOP_JOBS_LO, Replicator, job_beat, register_read_beat,
-    register_write_beat, table_write_beats,
+    SLICE_REVISION, TOP_CONFIG, TOP_COPIES_LO, TOP_CREDITS, TOP_DROP_BEATS_LO,
+    TOP_DROP_PKTS_LO, TOP_JOBS_HI, TOP_JOBS_LO, TOP_REVISION, Replicator, job_beat,
+    register_read_beat, register_write_beat, table_write_beats,
 )
 
 
@@ -16,6 +16,15 @@ def read(model, target, address):
 
 def write(model, target, address, data=0):
     model.beat(1, register_write_beat(target, address, data))
+
+
+def drops(model):
+    return model.register(0, TOP_DROP_BEATS_LO), model.register(0, TOP_DROP_PKTS_LO)
+
+
+def every_register(model):
+    return {(target, address): model.register(target, address)
+            for target in range(8) for address in range(256)}
 
 
 def busy_model():
@@ -96,23 +105,77 @@ def test_unmapped_slice_address_reads_zero(address):
 
 
 @pytest.mark.parametrize("target", [5, 6, 7])
-def test_targets_5_to_7_read_zero_and_ignore_writes(target):
+def test_targets_5_to_7_read_zero_and_count_no_drop(target):
     model = busy_model()
     model.idle()
-    for address in (0x00, 0x02, 0x08, 0x40):
-        write(model, target, address)
+    for address in (0x00, 0x02, 0x04, 0x06, 0x08, 0x09, 0x40, 0xFF):
         beat = read(model, target, address)
         assert (beat.value, beat.mask) == (0, MASK64)
-    assert read(model, 0, TOP_JOBS_LO).value == 3
-    assert read(model, 1, SLICE_COPIES_LO).value == 3
-    assert read(model, 2, SLICE_COPIES_LO).value == 3
+    assert drops(model) == (0, 0)
 
 
-def test_config_registers_show_sizes():
+# WRITES TO TARGETS 5 TO 7
+
+@pytest.mark.parametrize("target", range(8))
+def test_register_write_is_dropped_only_above_target_4(target):
     model = Replicator()
-    assert read(model, 0, TOP_CONFIG).value == 0x0C06
-    assert read(model, 3, SLICE_CONFIG).value == 0x03_0C_06
-    assert read(Replicator(lanes=3), 1, SLICE_CONFIG).value == 0x03_0C_03
+    write(model, target, 0x0A, 0xFFFF_FFFF)
+    assert drops(model) == ((1, 1) if target > 4 else (0, 0))
+
+
+@pytest.mark.parametrize("target", [5, 6, 7])
+def test_write_to_targets_5_to_7_changes_no_register(target):
+    model = busy_model()
+    model.pull(0, 1)
+    model.idle()
+    read(model, 0, TOP_COPIES_LO)
+    before = every_register(model)
+    addresses = (0x00, 0x02, 0x04, 0x06, 0x08, 0x09, 0x41, 0xFF)
+    for address in addresses:
+        write(model, target, address, 0xFFFF_FFFF)
+    after = every_register(model)
+    assert drops(model) == (len(addresses), len(addresses))
+    for address in (TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO):
+        del before[0, address], after[0, address]
+    assert after == before
+
+
+def test_write_to_target_5_right_after_a_clear_of_the_drop_counters_is_counted():
+    model = busy_model()
+    model.beat(1, 0xF << 60)
+    model.idle()
+    assert drops(model) == (1, 1)
+    write(model, 0, TOP_DROP_PKTS_LO)
+    write(model, 5, TOP_DROP_PKTS_LO)
+    assert drops(model) == (2, 1)
+
+
+def test_config_registers_show_sizes_and_revision():
+    model = Replicator()
+    assert read(model, 0, TOP_CONFIG).value == 0x00_00_0C_06
+    assert read(model, 3, SLICE_CONFIG).value == 0x00_03_0C_06
+    assert read(Replicator(lanes=3), 1, SLICE_CONFIG).value == 0x00_03_0C_03
+
+
+def test_config_at_every_target():
+    model = busy_model()
+    values = [read(model, target, 0x08).value for target in range(8)]
+    assert values == [0x00_00_0C_06] + [0x00_03_0C_06] * 4 + [0] * 3
+
+
+def test_layout_revision_is_0_at_both_levels():
+    model = Replicator()
+    assert (TOP_REVISION, SLICE_REVISION) == (0, 0)
+    assert read(model, 0, TOP_CONFIG).value >> 24 == TOP_REVISION
+    assert [read(model, target, SLICE_CONFIG).value >> 24 for target in range(1, 5)] == [SLICE_REVISION] * 4
+
+
+def test_writes_to_config_change_no_revision():
+    model = Replicator()
+    write(model, 0, TOP_CONFIG, 0)
+    write(model, 2, SLICE_CONFIG, 0)
+    assert read(model, 0, TOP_CONFIG).value == 0x00_00_0C_06
+    assert read(model, 2, SLICE_CONFIG).value == 0x00_03_0C_06
 
 
 def test_credits_at_idle_show_job_credits_for_every_slice():

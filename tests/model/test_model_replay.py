@@ -5,7 +5,8 @@ from pathlib import Path
 import pytest
 
 from model.mcr_model import (
-    TOP_JOBS_LO, job_beat, register_read_beat, table_read_beat, table_write_beats,
+    SLICE_CONFIG, TOP_CONFIG, TOP_DROP_BEATS_LO, TOP_DROP_PKTS_LO, TOP_JOBS_LO, job_beat,
+    register_read_beat, register_write_beat, table_read_beat, table_write_beats,
 )
 from model.replay import LogError, check, parse_line
 
@@ -53,16 +54,32 @@ def test_command_reads_log_on_stdin():
     assert result.returncode == 0, result.stdout
 
 
-@pytest.mark.parametrize("case", [
-    "replay_swapped_desc.log",
-    "replay_wrong_count.log",
-    "replay_unparsed.log",
+# The unparsed line loses a descriptor, so the one after it and the port's
+# occupancy fail too.
+@pytest.mark.parametrize("case, mismatches", [
+    ("replay_swapped_desc.log", ["line 13 (cycle 330): descriptor 2222bbbb on slice 0 port 3 out of order"]),
+    ("replay_wrong_count.log", ["line 12 (cycle 313): count 4 desc 2222bbbb, expected count 3"]),
+    ("replay_unparsed.log", ["line 16: unparsed LOG DESC line",
+                             "line 17 (cycle 333): descriptor 2222bbbb on slice 3 port 8 out of order",
+                             "line 41 (cycle 450): response beat 0000000000000000 for slice 3 OCC[8]"]),
 ])
-def test_command_exits_nonzero_on_bad_log(case):
+def test_command_exits_nonzero_on_bad_log_for_its_own_fault_alone(case, mismatches):
     result = run_replay(CASES / case)
     assert result.returncode != 0
-    assert "MISMATCH" in result.stdout
-    assert "replay: FAIL" in result.stdout
+    found = [line for line in result.stdout.splitlines() if line.startswith("MISMATCH")]
+    assert len(found) == len(mismatches), result.stdout
+    for line, expected in zip(found, mismatches):
+        assert line.startswith("MISMATCH " + expected), result.stdout
+    assert f"replay: FAIL ({len(mismatches)} mismatches)" in result.stdout
+
+
+def test_bad_logs_differ_from_the_passing_log_at_their_fault_alone():
+    passing = (CASES / "replay_pass.log").read_text().splitlines()
+    for case, lines in [("replay_swapped_desc.log", {13, 15}), ("replay_wrong_count.log", {12}),
+                        ("replay_unparsed.log", {16})]:
+        bad = (CASES / case).read_text().splitlines()
+        assert len(bad) == len(passing)
+        assert {k + 1 for k, (a, b) in enumerate(zip(passing, bad)) if a != b} == lines, case
 
 
 def test_command_exits_nonzero_on_log_without_log_lines():
@@ -252,3 +269,22 @@ def test_table_is_empty_after_reset():
     log = setup() + ["LOG RESET 400", beat(700, table_read_beat(GROUP))] + \
         [f"LOG RSP {710 + k} 0000000000000000" for k in range(4)] + ["LOG IDLE 800"]
     assert not replay(log).errors
+
+
+# RELEASE 1.2
+
+def test_write_to_target_6_shows_in_the_drop_counters():
+    log = ["LOG RESET 0", beat(300, register_write_beat(6, TOP_DROP_PKTS_LO, 0)), "LOG IDLE 390",
+           beat(400, register_read_beat(0, TOP_DROP_BEATS_LO)),
+           beat(401, register_read_beat(0, TOP_DROP_PKTS_LO))]
+    result = replay(log + ["LOG RSP 410 0000000000000001", "LOG RSP 411 0000000000000001"])
+    assert not result.errors
+    assert replay(log + ["LOG RSP 410 0000000000000000", "LOG RSP 411 0000000000000000"]).errors
+
+
+def test_config_with_another_revision_fails():
+    log = ["LOG RESET 0", beat(300, register_read_beat(0, TOP_CONFIG)),
+           beat(301, register_read_beat(3, SLICE_CONFIG))]
+    assert not replay(log + ["LOG RSP 310 0000000000000c06", "LOG RSP 311 0000000000030c06"]).errors
+    assert replay(log + ["LOG RSP 310 0000000001000c06", "LOG RSP 311 0000000000030c06"]).errors
+    assert replay(log + ["LOG RSP 310 0000000000000c06", "LOG RSP 311 0000000001030c06"]).errors

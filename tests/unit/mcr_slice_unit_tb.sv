@@ -8,6 +8,7 @@ module mcr_slice_unit_tb;
   localparam int RATE_WINDOW = 2000;
   localparam int DRAIN_LIMIT = 20000;
   localparam int RATE_TARGET = LANES >= 5 ? 8 : (LANES < 4 ? 2 * LANES : 0);   // none set for 4
+  localparam logic [7:0] LAYOUT_REVISION = 8'd0;
 
   // DUT
   logic         clk = 1'b0;
@@ -274,7 +275,8 @@ module mcr_slice_unit_tb;
       end
       PHASE_REGISTERS: begin
         if (phase_cycle == 200) begin
-          check(read_data[SLICE_CONFIG] == {8'd0, 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)}, "CONFIG");
+          check(read_data[SLICE_CONFIG] == {LAYOUT_REVISION, 8'(EGRESS_LATENCY), 8'(JOB_CREDITS), 8'(LANES)},
+                $sformatf("CONFIG %h", read_data[SLICE_CONFIG]));
           check({read_data[SLICE_COPIES_HI][15:0], read_data[SLICE_COPIES_LO]} == 48'(copies_sent), $sformatf("COPIES %0d, sent %0d", read_data[SLICE_COPIES_LO], copies_sent));
           check({read_data[SLICE_PULLS_HI][15:0], read_data[SLICE_PULLS_LO]} == 48'(pulls_seen), $sformatf("PULLS %0d, seen %0d", read_data[SLICE_PULLS_LO], pulls_seen));
           check({read_data[SLICE_EMPTY_HI][15:0], read_data[SLICE_EMPTY_LO]} == 48'(empties_seen), $sformatf("EMPTY %0d, seen %0d", read_data[SLICE_EMPTY_LO], empties_seen));

@@ -7,6 +7,8 @@ module mcr_top_unit_tb;
   localparam bit [3:0] OP_REG_WRITE = 4'h4;
   localparam bit [3:0] OP_REG_READ = 4'h5;
   localparam int READY_CYCLES = 260;      // last cycle of rst_n low to job_ready
+  localparam bit [2:0] TARGET_LAST = 3'd4;
+  localparam bit [7:0] TOP_REVISION = 8'd0;
 
   // DUT
   logic         clk = 1'b0;
@@ -113,6 +115,11 @@ module mcr_top_unit_tb;
   endfunction
 
   function automatic void model_register(bit write, bit [2:0] target, bit [7:0] address);
+    if (write && target > TARGET_LAST) begin
+      drop_packets++;
+      drop_beats++;
+      return;
+    end
     if (target >= 1 && target <= 4)
       slice_accesses[target - 1]++;
     if (!write) begin
@@ -129,7 +136,7 @@ module mcr_top_unit_tb;
       else if (address <= 8'h03)
         expect_word(exact_counters, address[0] ? 32'h0 : (address[1] ? copies_sent[31:0] : jobs_sent[31:0]));
       else if (address == 8'h08)
-        expect_word(1, {16'h0, 8'd12, 8'd5});
+        expect_word(1, {TOP_REVISION, 8'h0, 8'd12, 8'd6});
       else if (address == 8'h09)
         expect_word(exact_counters, 32'hcccc);
       else
@@ -427,6 +434,20 @@ module mcr_top_unit_tb;
     send(1, {OP_REG_READ, 4'h0, 8'h06, 48'h0});
     send(1, {OP_REG_READ, 4'h2, 8'h40, 48'h0});
     send(1, {OP_REG_READ, 4'h7, 8'h00, 48'h0});
+    drain();
+    check_quiet_counters();
+
+    // writes of every target, alone and cutting a table write at each point
+    for (int target = 0; target < 8; target++) begin
+      for (int cut = 0; cut < 5; cut++) begin
+        if (cut < 4)
+          send_table_write(12'h2a0 + 12'(target), cut);
+        send(1, {OP_REG_WRITE, 1'b0, 3'(target), target == 0 ? 8'h08 : 8'(4 + 2 * (cut % 2)), 48'($urandom)});
+        send(1, {OP_TABLE_READ, 48'h0, 12'h2a0 + 12'(target)});
+        send(1, {OP_REG_READ, 4'h0, 8'h04, 48'h0});
+        send(1, {OP_REG_READ, 4'h0, 8'h06, 48'h0});
+      end
+    end
     drain();
     check_quiet_counters();
 
