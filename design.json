@@ -24,7 +24,8 @@
   "rtl/mcr_tbank_mem.sv",
   "rtl/mcr_top.sv",
   "rtl/mcr_top_regs.sv",
-  "rtl/mcr_xbar.sv"
+  "rtl/mcr_xbar.sv",
+  "rtl/mcr_xbar_ends.sv"
  ],
  "inc": [],
  "clocks": [

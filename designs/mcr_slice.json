@@ -13,7 +13,8 @@
   "rtl/mcr_slice.sv",
   "rtl/mcr_slice_regs.sv",
   "rtl/mcr_stage_fifo.sv",
-  "rtl/mcr_xbar.sv"
+  "rtl/mcr_xbar.sv",
+  "rtl/mcr_xbar_ends.sv"
  ],
  "inc": [],
  "clocks": [

@@ -83,6 +83,10 @@ set core_height [expr {($placed_area / $target_utilization + $macro_blocked) / $
 set core_height [expr {max($core_height, $macro_height + $macro_halo + $band_channel)}]
 # Whole groups of four rows keep the rails of both supplies at the edges.
 set core_height [expr {ceil($core_height / 1.08) * 1.08}]
+# The outline stays within the specification's die area, and the rows then
+# run fuller than the target.
+set height_limit [expr {floor(($die_area_limit / $die_width - 2 * $core_margin) / 1.08) * 1.08}]
+set core_height [expr {min($core_height, $height_limit)}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "slice outline %.2f x %.2f um: cells %.0f um2, scan %.0f um2, placed estimate %.0f um2" \
   $die_width $die_height $cell_area $scan_growth $placed_area]

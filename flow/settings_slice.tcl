@@ -8,6 +8,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 set die_width 335.0
+set die_area_limit 14500.0
 set core_margin 1.08
 set target_utilization 0.62
 # Taps and repair buffers on top of the scan netlist's cell area, as measured

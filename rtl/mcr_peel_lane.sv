@@ -11,8 +11,9 @@ module mcr_peel_lane
   input  logic [63:0]                   load_map,
   input  logic [31:0]                   load_desc,
   input  logic [63:0]                   older_map,      // bitmaps of older lanes
+  input  logic [63:0]                   ample_map,      // ports with room for every slot entry
   output logic [63:0]                   bitmap,
-  output logic                          free,           // empty after this cycle
+  output logic                          free,           // may take a job in this cycle
 
   // SLOT ENTRIES OF EVERY LANE
   input  logic [2*LANES-1:0]            entry_valid,
@@ -106,7 +107,21 @@ module mcr_peel_lane
 
   assign held_back = |(bitmap & older_map);
   assign drain_all = ~held_back & ~count_three[6][0];
-  assign free = ~count_one[6][0] | (peel & drain_all);
+
+  // FREE
+  // The lane takes its next job while its slot still waits only when every
+  // copy left in the slot is sure to be granted without an egress pull.
+  // Otherwise a copy for a full port would hold the new job, whose bitmap
+  // then masks its ports in every younger lane.
+  logic [1:0] slot_sure;
+  logic       bitmap_done;
+  logic       peeled_sure;
+  logic       kept_sure;
+
+  assign bitmap_done = ~count_one[6][0] | (peel & drain_all);
+  assign peeled_sure = ~|(bitmap & ~ample_map);
+  assign kept_sure = ~|(slot_valid & ~slot_granted & ~slot_sure);
+  assign free = bitmap_done & peeled_sure & kept_sure;
 
   // JOB DESCRIPTOR
   logic descriptor_clk;
@@ -129,8 +144,10 @@ module mcr_peel_lane
   always_ff @(posedge clk) begin
     if (rst_q) begin
       slot_valid <= '0;
+      slot_sure <= '0;
     end else if (peel) begin
       slot_valid <= {second_found, first_found};
+      slot_sure <= {|(second_hot & ample_map), |(first_hot & ample_map)};
     end else begin
       slot_valid <= slot_valid & ~slot_granted;
     end

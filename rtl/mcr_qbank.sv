@@ -7,11 +7,12 @@ module mcr_qbank
   input  logic             scan_en,
 
   // COPIES FROM THE CROSSBAR
-  input  logic [1:0]       push_valid,
-  input  logic [1:0][2:0]  push_port,
-  input  logic [1:0][31:0] push_desc,
+  input  logic [BANK_GRANTS-1:0]       push_valid,
+  input  logic [BANK_GRANTS-1:0][2:0]  push_port,
+  input  logic [BANK_GRANTS-1:0][31:0] push_desc,
   output logic [7:0]       port_room,          // reserved below queue depth
-  output logic [1:0]       stage_room,         // room for one, for two
+  output logic [7:0]       port_ample,         // room for a copy in every slot entry
+  output logic [BANK_GRANTS-1:0]       stage_room,         // room for one, for two, ...
 
   // EGRESS LANE
   input  logic             egr_req_valid,
@@ -146,6 +147,11 @@ module mcr_qbank
   end
 
   // PORT UPDATE
+  // A port is ample while every slot entry of the slice could still take a
+  // copy of it. A copy peeled for an ample port is then granted without
+  // waiting for the egress side, which lets its lane take a new job early.
+  localparam int AMPLE_LIMIT = QUEUE_DEPTH - 2 * LANES;
+
   // The crossbar never grants one port twice in a cycle, so each port
   // reserves at most one entry per cycle. The grant comes late, so both
   // outcomes of the reserved count are formed ahead and the grant picks one.
@@ -159,7 +165,10 @@ module mcr_qbank
       logic [5:0] kept;
       logic [5:0] kept_plus_one;
 
-      reserve = (push_valid[0] & (push_port[0] == 3'(port))) | (push_valid[1] & (push_port[1] == 3'(port)));
+      reserve = 1'b0;
+      for (int index = 0; index < BANK_GRANTS; index++) begin
+        reserve = reserve | (push_valid[index] & (push_port[index] == 3'(port)));
+      end
       advance = stage_valid & (stage_port == 3'(port));
       written = write_valid & (write_port == 3'(port));
       pulled = hit & (request_port == 3'(port));
@@ -173,6 +182,7 @@ module mcr_qbank
         count[port] <= '0;
         reserved[port] <= '0;
         port_room[port] <= 1'b1;
+        port_ample[port] <= 1'b1;
         egr_nonempty[port] <= 1'b0;
       end else begin
         head[port] <= head[port] + {4'd0, pulled};
@@ -180,6 +190,7 @@ module mcr_qbank
         count[port] <= count_next;
         reserved[port] <= reserve ? kept_plus_one : kept;
         port_room[port] <= reserve ? (kept_plus_one < 6'(QUEUE_DEPTH)) : (kept < 6'(QUEUE_DEPTH));
+        port_ample[port] <= reserve ? (kept_plus_one <= 6'(AMPLE_LIMIT)) : (kept <= 6'(AMPLE_LIMIT));
         egr_nonempty[port] <= count_next != 6'd0;
       end
     end

@@ -98,6 +98,7 @@ module mcr_slice
   );
 
   // PEEL LANES
+  logic [63:0]             ample_map;
   logic [2*LANES-1:0]      entry_valid;
   logic [2*LANES-1:0][5:0] entry_port;
   logic [2*LANES-1:0][7:0] entry_bank;
@@ -115,6 +116,7 @@ module mcr_slice
       .load_map(head_map),
       .load_desc(head_desc),
       .older_map(older_map[lane]),
+      .ample_map(ample_map),
       .bitmap(lane_bitmap[lane]),
       .free(lane_free[lane]),
       .entry_valid(entry_valid),
@@ -131,11 +133,12 @@ module mcr_slice
   end
 
   // CROSSBAR
-  logic [BANKS-1:0][7:0]       port_room;
-  logic [BANKS-1:0][1:0]       stage_room;
-  logic [BANKS-1:0][1:0]       push_valid;
-  logic [BANKS-1:0][1:0][2:0]  push_port;
-  logic [BANKS-1:0][1:0][31:0] push_desc;
+  logic [BANKS-1:0][7:0]                   port_room;
+  logic [BANKS-1:0][7:0]                   port_ample;
+  logic [BANKS-1:0][BANK_GRANTS-1:0]       stage_room;
+  logic [BANKS-1:0][BANK_GRANTS-1:0]       push_valid;
+  logic [BANKS-1:0][BANK_GRANTS-1:0][2:0]  push_port;
+  logic [BANKS-1:0][BANK_GRANTS-1:0][31:0] push_desc;
 
   mcr_xbar u_xbar (
     .clk(clk),
@@ -170,6 +173,7 @@ module mcr_slice
       .push_port(push_port[bank]),
       .push_desc(push_desc[bank]),
       .port_room(port_room[bank]),
+      .port_ample(port_ample[bank]),
       .stage_room(stage_room[bank]),
       .egr_req_valid(egr_req_valid[bank]),
       .egr_req_port(egr_req_port[3*bank +: 3]),
@@ -185,6 +189,7 @@ module mcr_slice
     // Local port p sits in bank p mod 8, row p / 8.
     for (genvar row = 0; row < 8; row++) begin : g_flag
       assign egr_nonempty[8 * row + bank] = bank_nonempty[bank][row];
+      assign ample_map[8 * row + bank] = port_ample[bank][row];
     end
   end
 

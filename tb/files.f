@@ -22,6 +22,7 @@ rtl/mcr_tbank_mem.sv
 rtl/mcr_top.sv
 rtl/mcr_top_regs.sv
 rtl/mcr_xbar.sv
+rtl/mcr_xbar_ends.sv
 sim/fakeram7_256x256.v
 sim/fakeregfile_128x64.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

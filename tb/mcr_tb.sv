@@ -1830,8 +1830,8 @@ module mcr_tb;
   endtask
 
   // A job whose quarter is zero is dropped at the head of the slice's job FIFO, so it must pass a
-  // slice whose lanes have all stopped. QUEUE_DEPTH jobs fill the held port, one more waits in a
-  // slot and LANES more stand one in each lane, which leaves that slice's FIFO empty.
+  // slice whose lanes have all stopped. QUEUE_DEPTH jobs fill the held port and LANES more wait
+  // one in each lane's slot, which leaves that slice's FIFO empty.
   task automatic zero_quarter_past_stopped_lanes(ref bit [31:0] tag);
     int stopped = below(4);
     int held = 64 * stopped + below(64);
@@ -1846,7 +1846,7 @@ module mcr_tb;
     egr_mode = E_SMART;
     egr_pct = 100;
     hold_port[held] = 1'b1;
-    /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH + 1 + LANES; i++)
+    /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH + LANES; i++)
       send_job(608, tag++);
     wait_sent();
     tick(40);

@@ -5,6 +5,7 @@ rtl/mcr_peel_lane.sv
 rtl/mcr_job_fifo.sv
 rtl/mcr_dispatch.sv
 rtl/mcr_xbar.sv
+rtl/mcr_xbar_ends.sv
 rtl/mcr_stage_fifo.sv
 rtl/mcr_qbank_mem.sv
 rtl/mcr_qbank.sv
