@@ -5,6 +5,8 @@ NUM_THREADS ?= 8
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR NUM_THREADS
+# The routing stages and the gates judge what the router leaves against it.
+PENDING ?= signoff/pending
 
 # A trial of another package (LANES) names its own copy here.
 RTL_PACKAGE ?= rtl/mcr_pkg.sv
@@ -73,7 +75,7 @@ $(BUILD)/$(1)/$(2).sha: $(3) $(call stage_script,$(1),$(2)) flow/settings_$(1).t
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) IN=$(3) OUT=$$@ SDC=$(SDC_$(1)) \
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) IN=$(3) OUT=$$@ SDC=$(SDC_$(1)) PENDING=$(PENDING) \
 	REPORTS=$(BUILD)/$(1)/reports/$(2) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	$(LAYOUT) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef

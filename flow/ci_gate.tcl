@@ -193,28 +193,13 @@ if {[info exists ::env(ROUTING_CHECKS)] && $::env(ROUTING_CHECKS)} {
   }
   puts $report "unrouted_nets $unrouted"
 
+  # The routing stages read their markers with the same script, which
+  # fails on a missing report or a marker without its layer.
   set markers [file rootname $::env(OUT)]_drc.rpt
   file delete $markers
   write_route_markers $markers
-  set counts [dict create]
-  set total 0
-  if {[file exists $markers]} {
-    set channel [open $markers]
-    set rule ""
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> rule]} continue
-      if {$rule ne "" && [regexp {^\s*(?:srcs:.*)?bbox = .* on Layer (\S+)} $line -> layer]} {
-        dict incr counts "[string map {" " _} $rule]/$layer"
-        incr total
-        set rule ""
-      }
-    }
-    close $channel
-  }
-  dict for {item count} $counts {
-    puts $report "router_violation $item $count"
-  }
-  puts $report "router_violations $total"
+  set gate [file join [file dirname [info script]] .. scripts ci_gate.py]
+  puts $report [exec python3 $gate --router $::env(DESIGN) --count $markers]
 }
 
 puts $report "end"

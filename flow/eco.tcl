@@ -542,8 +542,20 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_placement
+file delete $reports/drc.rpt
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+
+# MARKER CHECK
+# As in the route stage, a marker that signoff/pending does not list stops
+# the stage, and the old final files go with its database.
+set gate [file join [file dirname [info script]] .. scripts ci_gate.py]
+if {[catch {exec python3 $gate --router $::env(DESIGN) --pending $::env(PENDING) $reports/drc.rpt 2>@1} verdict]} {
+  puts $verdict
+  file delete $::env(OUT) $final.odb $final.def $final.v
+  exit 1
+}
+puts $verdict
 
 write_db $::env(OUT)
 file copy -force $::env(OUT) $final.odb

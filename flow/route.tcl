@@ -55,6 +55,7 @@ proc marker_count {path} {
   return $count
 }
 
+file delete $reports/drc.rpt
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
@@ -67,6 +68,18 @@ if {$markers > 0 && $route_extra_seconds > 0} {
     -top_routing_layer $max_routing_layer -verbose 1
   puts "detailed route: [marker_count $reports/drc.rpt] markers after the second call"
 }
+
+# MARKER CHECK
+# A marker that signoff/pending does not list stops the stage, and the old
+# database goes too, so that no later stage or check reads a layout that
+# this flow no longer makes.
+set gate [file join [file dirname [info script]] .. scripts ci_gate.py]
+if {[catch {exec python3 $gate --router $::env(DESIGN) --pending $::env(PENDING) $reports/drc.rpt 2>@1} verdict]} {
+  puts $verdict
+  file delete $::env(OUT)
+  exit 1
+}
+puts $verdict
 
 # DATABASE
 # The ECO stage writes the final database, DEF and netlist.

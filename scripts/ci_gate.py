@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the gate reports of flow/ci_gate.tcl, placed or routed, against signoff/pending."""
+"""Judge the gate reports of flow/ci_gate.tcl, placed or routed, and the router's marker reports, against signoff/pending."""
 
 import argparse
 import fnmatch
@@ -44,8 +44,47 @@ ROUTED = ["hold"]
 WIRING = ["unrouted_nets", "router_violations"]
 
 
+# ROUTER MARKERS
+# The detailed router's -output_drc report gives each marker as its rule
+# and then its box and layer. Other lines, such as the marker's sources,
+# are passed over.
+MARKER_RULE = re.compile(r"^\s*violation type:\s*(.+?)\s*$")
+MARKER_PLACE = re.compile(r"^\s*(?:srcs:.*)?bbox = .* on Layer (\S+)")
+
+
 class GateError(Exception):
     pass
+
+
+def read_markers(path):
+    """Return {RULE/LAYER: count} of a router report, spaces in rules as '_', or raise GateError.
+
+    A missing report fails, and so does a marker without its layer, since a
+    count that skips it would pass a layout that has it.
+    """
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise GateError(f"cannot read the router's markers: {error}")
+    counts = {}
+    rule = None
+    for number, line in enumerate(text.splitlines(), 1):
+        match = MARKER_RULE.match(line)
+        if match:
+            if rule is not None:
+                raise GateError(f"line {number}: marker '{rule}' has no layer")
+            rule = match.group(1).replace(" ", "_")
+            continue
+        match = MARKER_PLACE.match(line)
+        if match:
+            if rule is None:
+                raise GateError(f"line {number}: marker box without a rule: {line.strip()}")
+            item = f"{rule}/{match.group(1)}"
+            counts[item] = counts.get(item, 0) + 1
+            rule = None
+    if rule is not None:
+        raise GateError(f"marker '{rule}' at the end has no layer")
+    return counts
 
 
 def parse_report(path):
@@ -111,6 +150,27 @@ def pending_row(rows, design, check, item):
     return None
 
 
+def against_pending(rows, design, check, item, failing, text):
+    """Return (passed, text) for one item, which passes when it does not fail or a row covers it."""
+    row = pending_row(rows, design, check, item)
+    if not failing:
+        if row:
+            text += f" (pending row {row[0]} covers nothing here)"
+        return True, text
+    if row:
+        return True, text + f", pending as {row[0]}: {row[1]}"
+    return False, text + f", and signoff/pending has no row {design}:{check}:{item}"
+
+
+def judge_markers(counts, rows, design):
+    """Return (rule, passed, text) for the router's markers, the total and each rule on each layer."""
+    results = [("routing rules", True, f"{sum(counts.values())} router violations")]
+    for item, count in counts.items():
+        passed, text = against_pending(rows, design, "routing", f"rules/{item}", count > 0, f"{count} markers")
+        results.append((f"routing rules/{item}", passed, text))
+    return results
+
+
 def judge(facts, rows):
     """Return (rule, passed, text) for each rule of one report."""
     design = facts["design"][0]
@@ -153,16 +213,6 @@ def judge(facts, rows):
                     f"{unconnected} of {pins} supply pins off a supply net"
                     + "".join(f"\n    {m}" for m in listed[:20])))
 
-    def against_pending(check, item, failing, text):
-        row = pending_row(rows, design, check, item)
-        if not failing:
-            if row:
-                text += f" (pending row {row[0]} covers nothing here)"
-            return True, text
-        if row:
-            return True, text + f", pending as {row[0]}: {row[1]}"
-        return False, text + f", and signoff/pending has no row {design}:{check}:{item}"
-
     for kind, name in (("setup", "setup"), ("hold", "hold")):
         if kind not in facts:
             continue
@@ -170,7 +220,7 @@ def judge(facts, rows):
         worst = float(worst)
         item = f"{name}/{mode}/{corner}"
         text = f"worst {worst:.2f} ps, total {float(total):.2f} ps, {violations} endpoints"
-        passed, text = against_pending("slack", item, worst < 0, text)
+        passed, text = against_pending(rows, design, "slack", item, worst < 0, text)
         results.append((f"slack {item}", passed, text))
 
     if "unrouted_nets" in facts:
@@ -179,29 +229,48 @@ def judge(facts, rows):
         if min(count, 50) != len(listed):
             raise GateError(f"{design}/{mode}: {count} unrouted nets announced, {len(listed)} found")
         text = f"{count} signal nets without wires" + "".join(f"\n    {m}" for m in listed[:20])
-        passed, text = against_pending("routing", "opens", count > 0, text)
+        passed, text = against_pending(rows, design, "routing", "opens", count > 0, text)
         results.append(("routing opens", passed, text))
 
     if "router_violations" in facts:
         total = int(facts["router_violations"][0])
-        counted = 0
-        for entry in facts["router_violation"]:
-            counted += int(entry.rsplit(" ", 1)[1])
-        if counted != total:
-            raise GateError(f"{design}/{mode}: {total} router violations announced, {counted} listed")
-        results.append(("routing rules", True, f"{total} router violations"))
+        counts = {}
         for entry in facts["router_violation"]:
             item, count = entry.rsplit(" ", 1)
-            passed, text = against_pending("routing", f"rules/{item}", int(count) > 0, f"{count} markers")
-            results.append((f"routing rules/{item}", passed, text))
+            counts[item] = counts.get(item, 0) + int(count)
+        if sum(counts.values()) != total:
+            raise GateError(f"{design}/{mode}: {total} router violations announced, {sum(counts.values())} listed")
+        results += judge_markers(counts, rows, design)
     return results
+
+
+def marker_lines(counts):
+    """The gate report's lines for the router's markers."""
+    lines = [f"router_violation {item} {count}" for item, count in counts.items()]
+    return lines + [f"router_violations {sum(counts.values())}"]
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--router", metavar="DESIGN",
+                        help="the reports are the router's marker reports (-output_drc) of DESIGN")
+    parser.add_argument("--count", action="store_true",
+                        help="with --router, print the markers of one report as gate report lines and judge nothing")
     args = parser.parse_args(argv)
+
+    # GATE REPORT LINES
+    if args.count:
+        if not args.router or len(args.reports) != 1:
+            parser.error("--count takes --router and one report")
+        try:
+            counts = read_markers(args.reports[0])
+        except GateError as error:
+            print(f"FAIL  {args.reports[0]}: {error}", file=sys.stderr)
+            return 1
+        print("\n".join(marker_lines(counts)))
+        return 0
 
     rows = read_pending(args.pending)
     if not Path(args.pending).exists():
@@ -210,20 +279,24 @@ def main(argv=None):
     passed = 0
     for path in args.reports:
         try:
-            facts = parse_report(path)
-            results = judge(facts, rows)
+            if args.router:
+                label = f"{args.router} {path}"
+                results = judge_markers(read_markers(path), rows, args.router)
+            else:
+                facts = parse_report(path)
+                results = judge(facts, rows)
+                label = f"{facts['design'][0]}/{facts['mode'][0]}"
         except (GateError, OSError, ValueError) as error:
             print(f"FAIL  {path}: {error}")
             failed += 1
             continue
-        label = f"{facts['design'][0]}/{facts['mode'][0]}"
         for rule, ok, text in results:
             print(f"{'PASS' if ok else 'FAIL'}  {label} {rule}: {text}")
             if ok:
                 passed += 1
             else:
                 failed += 1
-    print(f"gate: {passed} passed, {failed} failed")
+    print(f"{'router' if args.router else 'gate'}: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 
