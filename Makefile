@@ -212,4 +212,3 @@ include mk/scan.mk
 include mk/clock.mk
 include mk/ir.mk
 include mk/handoff.mk
-include mk/eco.mk

@@ -1,6 +1,7 @@
 ifndef CHECKS_MK
 CHECKS_MK := 1
 CHECKS_GOAL := $(.DEFAULT_GOAL)
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -88,6 +89,16 @@ spare-table:
 	  $(PYTHON) scripts/spare_table.py $(BUILD)/$$level/final.def --units flow/spares_$$level.txt \
 	    --lef $(CELL_LEFS) --out $(BUILD)/spares/$$level.txt || status=1; \
 	done; exit $$status
+
+# EQUIVALENCE
+# Each routed level against the RTL. Both levels run whatever the first
+# gives, and either fails the target.
+.PHONY: equiv
+equiv:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) equiv-slice || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) equiv-top || status=1; \
+	exit $$status
 
 # Included early, this file leaves the default goal to the main makefile.
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -9,20 +9,19 @@ include tools/equiv.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_OUT ?= $(BUILD)/ci
-# The flow rebuilds release 1.1 at full size through detailed routing and the
-# GDS at both levels, and the routed gates judge what it left against
-# signoff/pending. The metal-only change of release 1.2 then runs on it.
-CI_FLOW ?= route-slice eco-slice gds-slice abstract-slice route-top eco-top gds-top eco-layout
+# The flow runs at full size through detailed routing and the GDS at both
+# levels, and the routed gates judge what it left against signoff/pending.
+CI_FLOW ?= route-slice eco-slice gds-slice abstract-slice route-top eco-top gds-top
 CI_FLOW_GATES ?= gate-routed-slice gate-routed-top
+# Release 1.2's metal-only change runs at commit cf92c6b, with its tests.
+CI_TESTS_LEFT_OUT ?= tests/ci/test_base_check.py tests/ci/test_eco_mutants.py
 # The flow runs alone in CI, so it takes eight threads.
 CI_THREADS ?= 8
 
 # STEPS
 # In order, and the first failure stops the run. The slice's bench runs in
 # the top's, as the slice's design file says, so the slice takes lock and
-# design alone. Sign-off, equivalence and the checks of routed layouts judge
-# release 1.2; the placement gates and early runs judge the frozen placement,
-# which it keeps.
+# design alone.
 CI_STEPS ?= signoff-top signoff-slice tests flow gate-slice gate-top \
   early-slice early-top floorplan-check spare-table clock-check scan-shift equiv
 
@@ -44,16 +43,15 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-ci-signoff-top: eco-source
-	$(SIGNOFF) run signoff/eco/mcr_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
+ci-signoff-top:
+	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
 	  --out $(CI_OUT)/signoff_mcr_top
 
-ci-signoff-slice: eco-source
-	$(SIGNOFF) run signoff/eco/mcr_slice.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/signoff_mcr_slice
+ci-signoff-slice:
+	$(SIGNOFF) run signoff/mcr_slice.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/signoff_mcr_slice
 
-ci-tests: eco-source
-	$(PYTHON) -m pytest -q tests/model tests/ci
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/model
+ci-tests:
+	$(PYTHON) -m pytest -q tests/model tests/ci $(addprefix --ignore=,$(CI_TESTS_LEFT_OUT))
 
 ci-flow:
 	$(MAKE) --no-print-directory -f $(firstword $(CI_MAKEFILES)) NUM_THREADS=$(CI_THREADS) $(CI_FLOW)
@@ -63,11 +61,11 @@ ci-gate-slice: gate-slice
 ci-gate-top: gate-top
 ci-early-slice: early-slice
 ci-early-top: early-top
-ci-floorplan-check: eco-floorplan-check
-ci-spare-table: eco-spare-table
-ci-clock-check: eco-clock-check
-ci-scan-shift: eco-scan-shift
-ci-equiv: eco-equiv
+ci-floorplan-check: floorplan-check
+ci-spare-table: spare-table
+ci-clock-check: clock-check
+ci-scan-shift: scan-shift
+ci-equiv: equiv
 .PHONY: ci-gate-slice ci-gate-top ci-early-slice ci-early-top ci-floorplan-check ci-spare-table ci-clock-check ci-scan-shift \
   ci-equiv
 

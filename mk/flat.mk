@@ -68,7 +68,7 @@ flat-timing:
 # Under five minutes in all, so it runs in CI after the routed flow.
 CI_STEPS += flat
 .PHONY: ci-flat
-ci-flat: eco-flat-timing
+ci-flat: flat-timing
 
 .DEFAULT_GOAL := $(FLAT_GOAL)
 

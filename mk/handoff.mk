@@ -54,12 +54,12 @@ handoff-collect:
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT) --source "$(HANDOFF_SOURCE)" $(addprefix --extraction ,$(HANDOFF_EXTRACTION_REPORTS)) \
 	  $(HANDOFF_VIEWS)
 
-# The hand-off is release 1.2's. The same rules read the changed layouts in
-# their own build folder, where flat timing runs first.
-handoff: eco-layout
-	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) BUILD=$(ECO_BUILD) flat-timing
-	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) BUILD=$(ECO_BUILD) handoff-extract
-	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) BUILD=$(ECO_BUILD) handoff-collect
+# Flat timing reads the routed levels without asking for them, so it runs
+# once they are built.
+handoff: gds-slice abstract-slice gds-top
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) flat-timing
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-extract
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-collect
 
 # SEEN TO FAIL
 # The collect step runs on a tree of stand-ins for every file that it reads

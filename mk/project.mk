@@ -30,7 +30,6 @@ model:
 # SIGN-OFF
 # One whole run at a time: a slice run needs most of the machine's memory.
 # The slice goes first, because the top's levels check reads its verdict.
-# These targets sign off the frozen layouts of release 1.1.
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: gds-slice abstract-slice
 	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS)
@@ -38,12 +37,13 @@ signoff-slice: gds-slice abstract-slice
 signoff-top: signoff-slice gds-top
 	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS)
 
-# The release is 1.2: both changed levels, then the own checks on them.
-signoff: eco-signoff-top eco-ir-top eco-lanes-check eco-bench-four-state eco-clock-check
+signoff: signoff-top ir-top lanes-check bench-four-state clock-check
 
-# The own IR check of the top reads the power of the top's whole run.
+# The own IR check of the top reads the power of the top's whole run, and
+# the clock check both final databases.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-eco-ir-top: eco-signoff-top
+ir-top: signoff-top
+clock-check: gds-slice gds-top
 endif
 
 .DEFAULT_GOAL := $(PROJECT_GOAL)
