@@ -41,8 +41,6 @@ clock-check:
 	sessions=$$?; \
 	$(PYTHON) scripts/clock_check.py $(CLOCK_REPORTS) && exit $$sessions
 
-# Sign-off waits for both final databases and fails on a clock pin over the
-# limit.
 .DEFAULT_GOAL := $(CLOCK_GOAL)
 
 endif

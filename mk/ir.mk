@@ -10,7 +10,10 @@ IR_THREADS ?= 4
 # IR SUM
 # Both runs take the build folder's sign-off lock, so that they never overlap
 # another sign-off run. A failed run still lets the other run and the sum
-# report, and fails the target at the end.
+# report, and fails the target at the end. The sum reads each level's
+# sign-off report from the run folder given.
+ir_sum = $(PYTHON) scripts/ir_sum.py --slice $(1)/report.json --top $(2)/report.json
+
 .PHONY: ir-sum
 ir-sum:
 	@mkdir -p $(BUILD)/ir
@@ -19,7 +22,7 @@ ir-sum:
 	  flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/mcr_$$level.toml --only power,ir \
 	    -j $(IR_THREADS) --out $(BUILD)/ir/$$level || status=1; \
 	done; \
-	$(PYTHON) scripts/ir_sum.py --slice $(BUILD)/ir/slice/report.json --top $(BUILD)/ir/top/report.json || status=1; \
+	$(call ir_sum,$(BUILD)/ir/slice,$(BUILD)/ir/top) || status=1; \
 	exit $$status
 
 # OWN TOP CHECK

@@ -1,6 +1,7 @@
 ifndef PROJECT_MK
 PROJECT_MK := 1
 PROJECT_GOAL := $(.DEFAULT_GOAL)
+PROJECT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -30,21 +31,76 @@ model:
 # SIGN-OFF
 # One whole run at a time: a slice run needs most of the machine's memory.
 # The slice goes first, because the top's levels check reads its verdict.
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS)
+
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: gds-slice abstract-slice
-	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,mcr_slice)
 
 signoff-top: signoff-slice gds-top
-	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,mcr_top)
 
-signoff: signoff-top ir-top lanes-check bench-four-state clock-check
+# WHOLE SIGN-OFF
+# The flow builds both levels first, and every later step reads them where
+# they stand, so that the whole runs and the own checks judge the same
+# files; their digests at the end prove that nothing rebuilt them. Each step
+# runs whatever the one before gave, so that one run shows every miss, and
+# any failed step fails the target at the end.
+SIGNOFF_STEPS ?= slice top ir-top ir-sum flat-timing scan-shift floorplan-check spare-table clock-check \
+  lanes-check bench-four-state equiv
+SIGNOFF_OUT ?= $(BUILD)/signoff_steps
+SIGNOFF_LAYOUTS = $(foreach level,slice top,$(addprefix $(BUILD)/$(level)/,final.def final.v final.gds final.odb)) \
+  $(BUILD)/slice/mcr_slice.lef $(foreach corner,ss tt ff,$(BUILD)/slice/mcr_slice_$(corner).lib)
 
-# The own IR check of the top reads the power of the top's whole run, and
-# the clock check both final databases.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-ir-top: signoff-top
-clock-check: gds-slice gds-top
-endif
+signoff:
+	@$(MAKE) --no-print-directory -f $(PROJECT_MAKEFILE) gds-slice abstract-slice gds-top \
+	  || { echo "FAIL  layouts: the flow did not finish, so no step runs"; exit 1; }
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "== layouts"; sha256sum $(SIGNOFF_LAYOUTS) > $(SIGNOFF_OUT)/layouts.sha256 \
+	  || { echo "FAIL  layouts: a view of the routed levels is missing"; exit 1; }; \
+	cat $(SIGNOFF_OUT)/layouts.sha256
+	@failed=""; unsigned=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory -f $(PROJECT_MAKEFILE) signoff-step-$$step; echo $$? > $(SIGNOFF_OUT)/$$step.status; } 2>&1 \
+	    | tee $(SIGNOFF_OUT)/$$step.log; \
+	  verdict=$$(grep -o 'SIGNOFF [A-Z]*$$' $(SIGNOFF_OUT)/$$step.log | tail -1); \
+	  if [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then unsigned="$$unsigned $$step"; fi; \
+	  if [ "$$(cat $(SIGNOFF_OUT)/$$step.status)" = 0 ]; then result=PASS; else result=FAIL; failed="$$failed $$step"; fi; \
+	  echo "$$result  $$step ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}" >> $(SIGNOFF_OUT)/summary.txt; \
+	done; \
+	if sha256sum --check --quiet $(SIGNOFF_OUT)/layouts.sha256; then \
+	  echo "PASS  same layouts" >> $(SIGNOFF_OUT)/summary.txt; \
+	else \
+	  echo "FAIL  same layouts: a layout changed during the run" >> $(SIGNOFF_OUT)/summary.txt; failed="$$failed same-layouts"; \
+	fi; \
+	echo "== summary"; cat $(SIGNOFF_OUT)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	if [ -n "$$unsigned" ]; then echo "make signoff: every step passed, but not signed off at$$unsigned"; \
+	else echo "make signoff: every step passed"; fi
+
+# The steps. The own IR check and the sum read the whole runs of this
+# sign-off, never the power and IR runs of make ir-sum.
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-step-slice:
+	$(call signoff_run,mcr_slice)
+signoff-step-top:
+	$(call signoff_run,mcr_top)
+signoff-step-ir-top:
+	$(MAKE) --no-print-directory -f $(PROJECT_MAKEFILE) ir-top IR_TOP_POWER=$(BUILD)/signoff/mcr_top/power/instances.tsv \
+	  IR_SLICE_RUN=$(BUILD)/signoff/mcr_slice
+signoff-step-ir-sum:
+	$(call ir_sum,$(BUILD)/signoff/mcr_slice,$(BUILD)/signoff/mcr_top)
+signoff-step-flat-timing: flat-timing
+signoff-step-scan-shift: scan-shift
+signoff-step-floorplan-check: floorplan-check
+signoff-step-spare-table: spare-table
+signoff-step-clock-check: clock-check
+signoff-step-lanes-check: lanes-check
+signoff-step-bench-four-state: bench-four-state
+signoff-step-equiv: equiv
 
 .DEFAULT_GOAL := $(PROJECT_GOAL)
 endif
