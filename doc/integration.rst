@@ -619,6 +619,9 @@ Egress requests before that cycle get no response and are not counted, and the s
 The reset is timed as data in both modes, with the west budget and its hold check, and no exception names it.
 ``scan_en`` must be low throughout functional operation, reset included.
 
+Reset discards every queued copy, including copies whose counts the buffer manager already has, and the ports give no way to tell which were discarded.
+The buffer manager and the egress schedulers must therefore be reset with the block.
+
 Scan
 ----
 

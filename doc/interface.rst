@@ -73,6 +73,7 @@ Packets
 
 The job stream carries packets of 64-bit beats.
 ``job_sop`` is high on the first beat of every packet and low on the others.
+``job_valid`` may fall, and ``job_sop`` and ``job_data`` may change, in a cycle without a transfer.
 The opcode is bits 63 to 60 of the first beat, and it fixes the length.
 Bits not named below are ignored.
 
@@ -119,7 +120,7 @@ A table write is seen by every job and table read that follows it in the stream 
 * A job waits until every slice has a free credit (see `Slice job port`_).
   Every job goes to all four slices, including slices whose quarter of the row is zero.
 * A table read or a register read waits until the top can hold its whole response.
-  The top holds ``RSP_DEPTH`` responses, counting reads in flight.
+  The top holds ``RSP_DEPTH`` responses, counting reads in flight and not counting a response whose last beat is already shown on ``rsp_data``.
 * Writes do not wait.
 
 A packet that waits holds up every packet behind it.
@@ -131,6 +132,7 @@ Copy counts
 For every job the top shows ``cnt_valid`` high for exactly one cycle, with ``cnt_count`` equal to the number of set bits in the job's row (0 to 256) and ``cnt_desc`` equal to the job's descriptor.
 A job whose row is all zero gets a count of 0.
 Counts leave in job order.
+A job's count leaves before any copy of the job can be pulled.
 The latency from a job's acceptance to its count is not fixed, because a job can wait for credits.
 The copy-count interface has no ready: the buffer manager must take one count in every cycle.
 
@@ -144,8 +146,8 @@ A port's queue holds ``QUEUE_DEPTH`` descriptors.
 A copy for a full port waits inside its slice.
 
 A slice writes at most eight copies per cycle, one into each of its eight queue banks.
-With ``LANES`` at 5 or more it sustains eight copies per cycle whenever the jobs keep every bank supplied, for example when every job addresses all 256 ports, or when one group with one port in each bank of a slice is repeated in every cycle.
-With ``LANES`` below 4 it sustains two copies per lane per cycle.
+It sustains eight copies per cycle with ``LANES`` at 5 or more, and two copies per lane per cycle with ``LANES`` below 4.
+Both rates hold for every sequence of jobs in which each job has the same number of ports, at least one, in each of the slice's eight banks, for example jobs that address all 256 ports, or one group with one port in each bank repeated in every cycle.
 These rates hold while the egress side keeps pulling and no queue is full.
 
 Egress pull
@@ -177,6 +179,7 @@ The flag shown in cycle ``c`` takes into account every request presented up to c
 Hence:
 
 * If ``egr_nonempty[p]`` is high in cycle ``c`` and no request for ``p`` was presented in cycle ``c - 1``, a request for ``p`` in cycle ``c`` returns a descriptor.
+* A request for ``p`` in cycle ``c`` finds every copy that the flag shown in cycle ``c`` counts, less any taken by a request presented in cycle ``c - 1``.
 * Once every copy of the jobs accepted so far has been written (when no job has been in flight for 64 cycles), the flag in cycle ``c`` is high exactly when the copies of ``p`` outnumber the requests for ``p`` presented up to cycle ``c - 2`` that returned a descriptor.
 
 The egress scheduler therefore counts its own requests of the last cycle against the flag.
@@ -199,7 +202,7 @@ table read     4      bits 63:0 of the row first, then 127:64, 191:128, 255:192
 register read  1      bits 63:32 zero, bits 31:0 the register
 =============  =====  =========================================================
 
-``rsp_data`` holds its value while ``rsp_valid`` is high and ``rsp_ready`` is low.
+``rsp_valid`` and ``rsp_data`` hold while ``rsp_valid`` is high and ``rsp_ready`` is low.
 A table read returns the row as it stands at the read's place in the stream.
 ``rsp_ready`` may stay low for any time; the reads then stall the job stream as described in `Stalls`_, and no beat is lost or repeated.
 
@@ -210,7 +213,8 @@ Counters are 48 bits wide and are read as two words.
 Reading the low word returns bits 31:0 and captures bits 47:32 into that counter's own holding register.
 Reading the high word returns the holding register in bits 15:0, with bits 31:16 zero.
 Writing any value to the low word clears the counter and its holding register.
-An event that coincides with the clear is lost.
+``DROP_BEATS`` and ``DROP_PKTS`` follow stream order exactly: a read or clear takes in the drops of every beat ahead of it and of none behind it.
+Any other event that coincides with the clear is lost.
 Writes to other addresses of targets 0 to 4 have no effect.
 Bits that a register's entry below does not name read as 0.
 
@@ -260,6 +264,7 @@ Register accesses and jobs
 
 Register accesses take their place in the stream, but jobs ahead of them may still be in the lookup, in a slice's job FIFO or in its lanes.
 So a counter or occupancy read, or a counter clear, may or may not include the events of jobs that precede it in the stream: the order between them is free.
+A read includes every event that the ports showed before the read was accepted.
 When no job has been in flight for 64 cycles every register is exact.
 Then ``CREDITS`` shows ``JOB_CREDITS`` for every slice, and for every slice ``COPIES`` minus ``PULLS`` equals the sum of its ``OCC`` registers.
 
@@ -276,7 +281,7 @@ read and write of one queue-macro row in one cycle      not visible: a request n
 table write, then a job, read or write of that group    the later packet sees the new row
 table read or job, then a table write of that group     the earlier packet sees the old row
 register read or clear, and jobs still in flight        order free (see `Register accesses and jobs`_)
-counter clear and an event in the same cycle            the clear wins, the event is lost
+counter clear and an event in the same cycle            the event is lost, except a drop (see `Registers`_)
 ``rsp_ready`` low                                       responses wait; packets behind a read that cannot issue wait
 copy for a full port                                    the copy waits in its slice; nothing is dropped
 copies of one port from several jobs                    enter and leave the queue in job order
@@ -307,7 +312,8 @@ Let ``rst_n`` be low in cycles ``a`` to ``b``, with ``b - a + 1`` at least ``RES
 What reset clears
 ~~~~~~~~~~~~~~~~~
 
-Reset discards every beat, packet, job, count, copy and response in flight, empties every egress queue, clears every counter, sets every credit to ``JOB_CREDITS``, and leaves the decoder with no packet in progress.
+Reset discards every beat, packet, job, count, copy and response in flight, empties every egress queue, clears every counter and its holding register, sets every credit to ``JOB_CREDITS``, and leaves the decoder with no packet in progress.
+Copies whose counts have left are discarded too, so the buffer manager and the egress schedulers must be reset with the block.
 After reset the top writes zeros to every row of the table, so every group is empty until it is written again.
 
 Ports during reset and initialisation

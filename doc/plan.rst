@@ -65,7 +65,8 @@ Packets issue one per cycle at most, in stream order.
 
 * A job issues when every slice has a credit, and it goes to all four slices, zero quarters included.
   The top keeps one credit counter per slice, spends one per job and gets one back for each ``job_credit`` pulse, registered once at the top beside the slice.
-* A table read or register read issues when the response FIFO has room for its whole response, counting reads in flight (four beats for a table read).
+* A table read or register read issues when the top holds fewer than ``RSP_DEPTH`` responses, counting reads in flight and not counting a response whose last beat is already shown on ``rsp_data``.
+  Each response takes one record of the response FIFO, four beats for a table read, and its record is freed when its last beat is loaded into the response register.
 * Writes issue freely.
 
 A packet that cannot issue holds up every packet behind it.
