@@ -256,8 +256,8 @@ Layout revision
 ~~~~~~~~~~~~~~~
 
 ``REVISION`` in ``CONFIG`` gives the revision of its own level's layout.
-It is 0 at both levels in releases 1.0 and 1.1, and 1 at both levels in release 1.2.
-Each later release made in metal alone raises it by one at every level whose layout the release changes.
+A release made in metal alone raises its level's ``REVISION`` by one, and a release from a new layout starts it again at 0.
+It is 0 at both levels in releases 1.0, 1.1 and 1.3, and 1 at both levels in release 1.2.
 
 Register accesses and jobs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

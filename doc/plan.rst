@@ -492,12 +492,12 @@ In the slice 27 clusters stand by units and 10 on the grid, at the top 14 and 10
 Changes in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A change in metal alone starts from the released level's routed database, rebuilt by the flow from the frozen sources, and is a stage of its own, one script a level in ``eco/``.
+A change in metal alone starts from the released level's routed database, rebuilt by the flow from that release's sources, and is a stage of its own, one script a level in ``eco/``.
 Before it runs, the rebuilt DEFs must match the release's SHA-256, listed in ``eco/``.
 The script finds the registers it changes by name and the logic around them by query, takes the nearest unused spares of the kinds it needs from the unit's cluster outward, and rewires them.
 No cell is added, removed, moved or resized, and fill stays in place.
 Only the nets whose pins change lose their wires, and the router joins them again incrementally.
-The RTL, bench and model of the change are a patch in ``eco/``, applied to a copy of the sources, and the changed RTL is synthesised there as the netlist that equivalence compares with.
+The changed RTL is synthesised as the netlist that equivalence compares with.
 
 A change keeps the base layers, the placement, the pins and outline, the ports and the clock tree's cells and sinks.
 It keeps the layers that carry no signal of the level: M7 to M9 over the slice, where the top routes, and M8 and M9 at the top, which carry only power.
@@ -748,8 +748,7 @@ Testbench
 
 The self-checking top-level testbench is written from the specification alone.
 It checks per-port order and content, counts, responses, flags with their lag, and the egress latency.
-Its runs are selected by ``+test=NAME``.
-The bench of release 1.2 is the frozen one as the release's patch (``eco/revision_1_2.patch``) changes it, and the table gives its runs.
+Its runs, selected by ``+test=NAME``, are listed below.
 
 ================  ========================================================================================
 run               case
