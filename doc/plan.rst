@@ -65,7 +65,8 @@ Packets issue one per cycle at most, in stream order.
 
 * A job issues when every slice has a credit, and it goes to all four slices, zero quarters included.
   The top keeps one credit counter per slice, spends one per job and gets one back for each ``job_credit`` pulse, registered once at the top beside the slice.
-* A table read or register read issues when the response FIFO has room for its whole response, counting reads in flight (four beats for a table read).
+* A table read or register read issues when the top holds fewer than ``RSP_DEPTH`` responses, counting reads in flight and not counting a response whose last beat is already shown on ``rsp_data``.
+  Each response takes one record of the response FIFO, four beats for a table read, and its record is freed when its last beat is loaded into the response register.
 * Writes issue freely.
 
 A packet that cannot issue holds up every packet behind it.
@@ -491,12 +492,12 @@ In the slice 27 clusters stand by units and 10 on the grid, at the top 14 and 10
 Changes in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A change in metal alone starts from the released level's routed database, rebuilt by the flow from the frozen sources, and is a stage of its own, one script a level in ``eco/``.
+A change in metal alone starts from the released level's routed database, rebuilt by the flow from that release's sources, and is a stage of its own, one script a level in ``eco/``.
 Before it runs, the rebuilt DEFs must match the release's SHA-256, listed in ``eco/``.
 The script finds the registers it changes by name and the logic around them by query, takes the nearest unused spares of the kinds it needs from the unit's cluster outward, and rewires them.
 No cell is added, removed, moved or resized, and fill stays in place.
 Only the nets whose pins change lose their wires, and the router joins them again incrementally.
-The RTL, bench and model of the change are a patch in ``eco/``, applied to a copy of the sources, and the changed RTL is synthesised there as the netlist that equivalence compares with.
+The changed RTL is synthesised as the netlist that equivalence compares with.
 
 A change keeps the base layers, the placement, the pins and outline, the ports and the clock tree's cells and sinks.
 It keeps the layers that carry no signal of the level: M7 to M9 over the slice, where the top routes, and M8 and M9 at the top, which carry only power.
@@ -747,8 +748,7 @@ Testbench
 
 The self-checking top-level testbench is written from the specification alone.
 It checks per-port order and content, counts, responses, flags with their lag, and the egress latency.
-Its runs are selected by ``+test=NAME``.
-The bench of release 1.2 is the frozen one as the release's patch (``eco/revision_1_2.patch``) changes it, and the table gives its runs.
+Its runs, selected by ``+test=NAME``, are listed below.
 
 ================  ========================================================================================
 run               case
