@@ -23,6 +23,12 @@ foreach flop [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  # The floorplan's regions hold their registers by group, which the new
+  # flop must join in place of the old one.
+  set group [$flop getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   odb::dbInst_destroy $flop
   $scan_flop rename $name
   incr swapped
