@@ -60,7 +60,8 @@
    "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
    "+test=repeat_group",
    "+test=counters",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=read_order"
   ]
  },
  "spec": "doc/interface.rst",

@@ -203,6 +203,10 @@ module mcr_tb;
     rsp_kind_t kind;
     int ctr;
     longint value;
+    longint ahead;                        // events of the packets ahead of the read
+    longint shown;                        // events the ports showed before the read
+    bit shown_on;
+    int unsettled;                        // jobs since the block was last idle
     int decoded;
     bit settled;
     int target;
@@ -316,6 +320,16 @@ module mcr_tb;
   bit [PORTS-1:0] req_prev;
   int outstanding [PORTS];
 
+  // EVENTS SHOWN AT THE PORTS
+  longint shown [COUNTERS];
+  longint shown_before [COUNTERS];        // as of the end of the previous cycle
+  bit shown_cleared [COUNTERS];
+  bit shown_check;
+  int jobs_unsettled;
+  int last_count_cycle;
+  int last_pull_cycle [4];
+  int last_empty_cycle [4];
+
   // FIGURES
   longint delivered [4];
 
@@ -327,6 +341,10 @@ module mcr_tb;
     e.kind = R_EXACT;
     e.ctr = 0;
     e.value = 0;
+    e.ahead = 0;
+    e.shown = 0;
+    e.shown_on = 1'b0;
+    e.unsettled = jobs_unsettled;
     e.decoded = cycle;
     e.settled = settled;
     e.target = target;
@@ -360,8 +378,12 @@ module mcr_tb;
         e.mask = 64'hffff_ffff_0000_003f;
       end
     end
-    if (e.kind == R_CTR)
+    if (e.kind == R_CTR) begin
       e.value = ctr_val[e.ctr];
+      e.ahead = ctr_total[e.ctr];
+      e.shown = shown_before[e.ctr];
+      e.shown_on = shown_check && !shown_cleared[e.ctr];
+    end
     rsp_q.push_back(e);
   endfunction
 
@@ -375,6 +397,7 @@ module mcr_tb;
       return;
     ctr_val[ctr] = 0;
     ctr_clear_cycle[ctr] = cycle;
+    shown_cleared[ctr] = 1'b1;
     if (job_ctr(ctr))
       ctr_fuzzy[ctr] = !settled;
     else if (egress_ctr(ctr))
@@ -396,6 +419,7 @@ module mcr_tb;
         port_push(p, d);
     last_job_cycle = cycle;
     job_since_reset = 1'b1;
+    jobs_unsettled++;
   endfunction
 
   function automatic void decode(bit sop, bit [63:0] data);
@@ -433,6 +457,10 @@ module mcr_tb;
           e.kind = R_EXACT;
           e.ctr = 0;
           e.value = 0;
+          e.ahead = 0;
+          e.shown = 0;
+          e.shown_on = 1'b0;
+          e.unsettled = 0;
           e.decoded = cycle;
           e.settled = settled;
           e.target = -1;
@@ -464,11 +492,15 @@ module mcr_tb;
       ctr_total[k] = 0;
       ctr_fuzzy[k] = 1'b0;
       ctr_clear_cycle[k] = -1000;
+      shown[k] = 0;
+      shown_before[k] = 0;
+      shown_cleared[k] = 1'b0;
     end
   endfunction
 
   function automatic void model_reset_start();
     tw_active = 1'b0;
+    jobs_unsettled = 0;
     for (int g = 0; g < GROUPS; g++)
       table_model[g] = '0;
     clear_counters();
@@ -535,6 +567,9 @@ module mcr_tb;
     if (cnt_valid !== 1'b1)
       return;
     last_job_cycle = c;
+    last_count_cycle = c;
+    shown[C_JOBS]++;
+    shown[C_COPIES] += cnt_count;
     if (forbid_counts)
       mismatch("a count left while the job waited behind a blocked read");
     if (count_q.size() == 0) begin
@@ -578,8 +613,11 @@ module mcr_tb;
                                  r.port, s, r.port % 64, got, want));
           end
           count_event(slice_ctr(s, 1), 1);
+          shown[slice_ctr(s, 0)]++;
+          shown[slice_ctr(s, 1)]++;
           delivered[s]++;
           last_delivery_cycle = c;
+          last_pull_cycle[s] = c;
           if (log_on)
             $display("LOG DESC %0d %0d %0d %08h", c, s, r.port % 64, got);
         end else begin
@@ -587,6 +625,8 @@ module mcr_tb;
             mismatch($sformatf("port %0d (slice %0d local %0d) answered empty although the specification promises a descriptor",
                                r.port, s, r.port % 64));
           count_event(slice_ctr(s, 2), 1);
+          shown[slice_ctr(s, 2)]++;
+          last_empty_cycle[s] = c;
           if (log_on)
             $display("LOG EMPTY %0d %0d %0d", c, s, r.port % 64);
         end
@@ -638,9 +678,15 @@ module mcr_tb;
           mismatch($sformatf("%s (%s) has bits 63:32 set: %h", what, ctr_name(e.ctr), rsp_data));
         else if (exact && rsp_data[31:0] !== e.value[31:0])
           mismatch($sformatf("%s (%s) returned %0d, expected %0d", what, ctr_name(e.ctr), rsp_data[31:0], e.value));
+        else if (!exact && job_ctr(e.ctr) && longint'(rsp_data[31:0]) > e.ahead)
+          mismatch($sformatf("%s (%s) returned %0d, more than the %0d events of the jobs ahead of it",
+                             what, ctr_name(e.ctr), rsp_data[31:0], e.ahead));
         else if (!exact && longint'(rsp_data[31:0]) > ctr_total[e.ctr])
           mismatch($sformatf("%s (%s) returned %0d, more than the %0d events since reset",
                              what, ctr_name(e.ctr), rsp_data[31:0], ctr_total[e.ctr]));
+        if (e.shown_on && longint'(rsp_data[31:0]) < e.shown)
+          mismatch($sformatf("%s (%s) returned %0d, fewer than the %0d events shown at the ports before it was accepted",
+                             what, ctr_name(e.ctr), rsp_data[31:0], e.shown));
       end
       R_OCC: begin
         exact = e.settled && last_req_cycle < e.decoded - QUIET_CYCLES;
@@ -650,6 +696,9 @@ module mcr_tb;
           mismatch($sformatf("%s (OCC of port %0d) returned %0d, expected %0d", what, e.ctr, rsp_data[5:0], e.data));
         else if (!exact && rsp_data[5:0] > QUEUE_DEPTH)
           mismatch($sformatf("%s (OCC of port %0d) returned %0d, above the queue depth", what, e.ctr, rsp_data[5:0]));
+        else if (!exact && longint'(rsp_data[5:0]) > longint'(e.data))
+          mismatch($sformatf("%s (OCC of port %0d) returned %0d, more than the %0d copies of the jobs ahead of it less those pulled",
+                             what, e.ctr, rsp_data[5:0], e.data));
       end
       R_CREDITS: begin
         if (rsp_data[63:16] !== 48'd0)
@@ -660,6 +709,9 @@ module mcr_tb;
           for (int s = 0; s < 4; s++)
             if (rsp_data[4*s +: 4] > JOB_CREDITS)
               mismatch($sformatf("%s (CREDITS) shows %0d credits for slice %0d", what, rsp_data[4*s +: 4], s));
+            else if (int'(rsp_data[4*s +: 4]) < JOB_CREDITS - e.unsettled)
+              mismatch($sformatf("%s (CREDITS) shows %0d credits for slice %0d, fewer than the %0d left by the jobs ahead of it",
+                                 what, rsp_data[4*s +: 4], s, JOB_CREDITS - e.unsettled));
       end
     endcase
   endfunction
@@ -715,6 +767,7 @@ module mcr_tb;
     bit accepted;
 
     cycle++;
+    shown_before = shown;
     if (cycle > max_cycles) begin
       mismatch($sformatf("watchdog: the run passed %0d cycles", max_cycles));
       finish_run();
@@ -758,6 +811,8 @@ module mcr_tb;
               ((cycle - last_job_cycle >= SETTLE_CYCLES && cycle - last_overfull_cycle >= SETTLE_CYCLES) ||
                (backlog_total == 0 && cycle - last_job_cycle >= DRAINED_CYCLES &&
                 cycle - last_delivery_cycle >= DRAINED_CYCLES));
+    if (settled)
+      jobs_unsettled = 0;
 
     // outputs of this cycle
     if (armed)
@@ -2154,6 +2209,138 @@ module mcr_tb;
     wait_idle();
   endtask
 
+  // A register read accepted in cycle t and one more packet accepted in cycle t + gap. The read
+  // must not count the packet behind it, whether its response leaves at once or waits.
+  localparam int BEHIND_JOB = 0;
+  localparam int BEHIND_UNKNOWN = 1;
+  localparam int BEHIND_LOOSE_BEAT = 2;
+
+  task automatic read_then(int target, int addr, int gap, bit hold, int behind, int group, ref bit [31:0] tag);
+    rsp_hold_low = hold;
+    send_reg_read(target, addr);
+    wait_sent();
+    tick(gap - 1);
+    case (behind)
+      BEHIND_JOB: send_job(group, tag++);
+      BEHIND_UNKNOWN: send(1'b1, {4'hf, 60'(rand64())});
+      default: send(1'b0, rand64());
+    endcase
+    wait_sent();
+    tick(12);
+    rsp_hold_low = 1'b0;
+  endtask
+
+  localparam int SHOWN_COUNT = 0;
+  localparam int SHOWN_PULL = 1;
+  localparam int SHOWN_EMPTY = 2;
+
+  function automatic int last_shown(int kind, int s);
+    case (kind)
+      SHOWN_COUNT: return last_count_cycle;
+      SHOWN_PULL: return last_pull_cycle[s];
+      default: return last_empty_cycle[s];
+    endcase
+  endfunction
+
+  // Returns in the cycle right after the event, so that a beat sent now is accepted next.
+  task automatic wait_shown(int kind, int s, int limit);
+    int start = cycle;
+    string names [3] = '{"count", "descriptor", "empty answer"};
+    while (last_shown(kind, s) != cycle) begin
+      if (cycle - start > limit) begin
+        mismatch($sformatf("no %s%s within %0d cycles", names[kind],
+                           kind == SHOWN_COUNT ? "" : $sformatf(" from slice %0d", s), limit));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic test_read_order();
+    bit [31:0] tag = 32'hd000_0000;
+    bit [255:0] single = '0;
+    int port [4];
+    for (int s = 0; s < 4; s++) begin
+      port[s] = 64 * s + below(64);
+      single[port[s]] = 1'b1;
+    end
+    send_table_write(1100, rand_row(40));
+    send_table_write(1101, single);
+    wait_idle();
+
+    // at rest, with a job one to four cycles behind
+    /*verilator unroll_disable*/ for (int hold = 0; hold < 2; hold++) begin
+      /*verilator unroll_disable*/ for (int gap = 1; gap <= 4; gap++) begin
+        wait_idle();
+        read_then(0, 9, gap, 1'(hold), BEHIND_JOB, 1101, tag);
+        wait_idle();
+        read_then(0, 0, gap, 1'(hold), BEHIND_JOB, 1101, tag);
+        wait_idle();
+        read_then(0, 2, gap, 1'(hold), BEHIND_JOB, 1100, tag);
+        /*verilator unroll_disable*/ for (int addr = 0; addr < 6; addr += 2) begin
+          wait_idle();
+          read_then(gap, addr, gap, 1'(hold), BEHIND_JOB, 1100, tag);
+        end
+
+        // drops, whose reads are exact at any time
+        read_then(0, 4, gap, 1'(hold), BEHIND_LOOSE_BEAT, 0, tag);
+        read_then(0, 6, gap, 1'(hold), BEHIND_UNKNOWN, 0, tag);
+        read_then(0, 4, gap, 1'(hold), BEHIND_UNKNOWN, 0, tag);
+      end
+    end
+
+    // a read that waits at the head for room in the response buffer, with a job right behind
+    /*verilator unroll_disable*/ for (int k = 0; k < 3; k++) begin
+      wait_idle();
+      rsp_hold_low = 1'b1;
+      /*verilator unroll_disable*/ for (int i = 0; i < RSP_DEPTH; i++)
+        send_reg_read(0, 8);
+      send_reg_read(0, k == 0 ? 9 : 2 * (k - 1));
+      send_job(1101, tag++);
+      wait_sent();
+      tick(40);
+      rsp_hold_low = 1'b0;
+    end
+
+    // copies standing in the queues: occupancy and slice copies with a job behind
+    wait_idle();
+    egr_mode = E_OFF;
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++)
+      send_job(1101, tag++);
+    wait_sent();
+    tick(40);
+    /*verilator unroll_disable*/ for (int hold = 0; hold < 2; hold++) begin
+      /*verilator unroll_disable*/ for (int gap = 1; gap <= 4; gap++) begin
+        read_then(gap, 8'h40 + port[gap - 1] % 64, gap, 1'(hold), BEHIND_JOB, 1101, tag);
+        tick(30);
+        read_then(gap, 0, gap, 1'(hold), BEHIND_JOB, 1101, tag);
+        tick(30);
+      end
+    end
+    wait_idle();
+
+    // reads right behind a count, a descriptor and an empty answer shown at the ports
+    shown_check = 1'b1;
+    egr_mode = E_RANDOM;
+    egr_pct = 60;
+    /*verilator unroll_disable*/ for (int i = 0; i < 24; i++) begin
+      int s = i % 4;
+      send_job(1100, tag++);
+      wait_shown(SHOWN_COUNT, 0, 60);
+      send_reg_read(0, i % 2 == 0 ? 0 : 2);
+      send_job(1100, tag++);
+      wait_shown(SHOWN_PULL, s, 60);
+      send_reg_read(1 + s, i % 2 == 0 ? 2 : 0);
+      wait_shown(SHOWN_EMPTY, s, 60);
+      send_reg_read(1 + s, 4);
+      wait_sent();
+    end
+    shown_check = 1'b0;
+    wait_idle();
+    read_mapped();
+    wait_responses();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2201,6 +2388,9 @@ module mcr_tb;
     last_req_cycle = -100000;
     ready_low_run = 0;
     forbid_counts = 1'b0;
+    shown_check = 1'b0;
+    jobs_unsettled = 0;
+    last_count_cycle = -100000;
     beat_at_ready = 1'b0;
     request_at_ready = 1'b0;
     tw_active = 1'b0;
@@ -2233,6 +2423,8 @@ module mcr_tb;
           req_pipe[i][s][b] = '0;
     /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) begin
       delivered[s] = 0;
+      last_pull_cycle[s] = -100000;
+      last_empty_cycle[s] = -100000;
       /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
         script_valid[s][b] = 1'b0;
         script_port[s][b] = '0;
@@ -2266,6 +2458,7 @@ module mcr_tb;
       "repeat_group": test_repeat_group();
       "counters": test_counters();
       "random": test_random();
+      "read_order": test_read_order();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
