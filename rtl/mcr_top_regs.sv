@@ -35,12 +35,16 @@ module mcr_top_regs
   // Accesses act four cycles after issue, so that a read answers in the same
   // cycle as a table or slice read. Drops act one cycle earlier, so that a
   // read sees exactly the drops of the beats ahead of it in the stream.
+  // The credits are taken in the issue cycle and travel with the access,
+  // because a job issued behind a read spends its credit before the read
+  // acts.
   logic       access_read_q [3];
   logic       access_write_q [3];
   logic       access_mapped_q [3];
   logic [3:0] access_address_q [3];
   logic [2:0] drop_beats_delay_q [3];
   logic [1:0] drop_packets_delay_q [3];
+  logic [15:0] credits_delay_q [3];
   logic       top_target;
 
   assign top_target = issue_target_q == TARGET_TOP;
@@ -68,9 +72,11 @@ module mcr_top_regs
   always_ff @(posedge clk) begin
     access_mapped_q[0] <= issue_address_q <= TOP_CREDITS;
     access_address_q[0] <= issue_address_q[3:0];
+    credits_delay_q[0] <= credits;
     for (int stage = 1; stage < 3; stage++) begin
       access_mapped_q[stage] <= access_mapped_q[stage - 1];
       access_address_q[stage] <= access_address_q[stage - 1];
+      credits_delay_q[stage] <= credits_delay_q[stage - 1];
     end
   end
 
@@ -78,6 +84,7 @@ module mcr_top_regs
   logic       read_q;
   logic [3:0] address_q;
   logic       mapped_q;
+  logic [15:0] credits_q;
   logic [3:0] clear_q;
   logic [3:0] capture_q;
 
@@ -98,6 +105,7 @@ module mcr_top_regs
   always_ff @(posedge clk) begin
     address_q <= access_address_q[2];
     mapped_q <= access_mapped_q[2];
+    credits_q <= credits_delay_q[2];
   end
 
   // COUNTERS
@@ -150,7 +158,7 @@ module mcr_top_regs
       TOP_CONFIG:
         selected = {8'(TOP_REVISION), 8'd0, 8'(JOB_CREDITS), 8'(LANES)};
       TOP_CREDITS:
-        selected = {16'd0, credits};
+        selected = {16'd0, credits_q};
       default:
         selected = '0;
     endcase
