@@ -61,7 +61,8 @@
    "+test=repeat_group",
    "+test=counters",
    "+test=random +seed=1",
-   "+test=read_order"
+   "+test=read_order",
+   "+test=full_port"
   ]
  },
  "spec": "doc/interface.rst",

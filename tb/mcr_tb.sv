@@ -296,7 +296,7 @@ module mcr_tb;
   bit [63:0] rsp_data_prev;
 
   // EGRESS DRIVER
-  typedef enum int {E_OFF, E_SMART, E_RANDOM} egr_mode_t;
+  typedef enum int {E_OFF, E_SMART, E_RANDOM, E_ALL} egr_mode_t;
 
   egr_mode_t egr_mode;
   int egr_pct;
@@ -329,6 +329,7 @@ module mcr_tb;
   int last_count_cycle;
   int last_pull_cycle [4];
   int last_empty_cycle [4];
+  bit [63:0] last_rsp_data;
 
   // FIGURES
   longint delivered [4];
@@ -657,6 +658,7 @@ module mcr_tb;
       return;
     end
     e = rsp_q.pop_front();
+    last_rsp_data = rsp_data;
     if (e.target < 0)
       what = $sformatf("table read of group %0d beat %0d", e.addr, e.beat);
     else
@@ -756,6 +758,15 @@ module mcr_tb;
       // A second request to the same port may find it empty, which costs nothing.
       valid = 1'b1;
       port = 3'(maybe);
+    end else if (egr_mode == E_ALL) begin
+      for (int i = 0; i < 8 && !valid; i++) begin
+        int k = (rr_ptr[s][b] + i) % 8;
+        if (!hold_port[64 * s + 8 * k + b]) begin
+          valid = 1'b1;
+          port = 3'(k);
+          rr_ptr[s][b] = (k + 1) % 8;
+        end
+      end
     end
   endfunction
 
@@ -2341,6 +2352,109 @@ module mcr_tb;
     wait_responses();
   endtask
 
+  // Reads the OCC register of a port until it shows the wanted count.
+  task automatic wait_occupancy(int port, int wanted, int polls = 40);
+    /*verilator unroll_disable*/ for (int i = 0; i < polls; i++) begin
+      send_reg_read(1 + port / 64, 8'h40 + port % 64);
+      wait_responses();
+      if (int'(last_rsp_data[5:0]) == wanted)
+        return;
+      tick(10);
+    end
+    mismatch($sformatf("OCC of port %0d never read %0d in %0d reads", port, wanted, polls));
+  endtask
+
+  // Port 84 (local port 20 of slice 1) is never pulled, and every other port is asked for on every
+  // lane in every cycle. When the port is full, one job meets it and 36 jobs of a group without it
+  // follow. Only the lane that holds the waiting copy may stop, so the 36 jobs must be counted and
+  // their copies delivered while the port stays full.
+  localparam int FULL_PORT = 84;
+  localparam int FULL_GROUP = 100;
+  localparam int FULL_SHAPE_GROUP = 101;
+  localparam int OTHER_GROUP = 200;
+  localparam int OTHER_JOBS = 36;
+  localparam int OTHER_LIMIT = 300;
+
+  function automatic string local_ports(bit [63:0] ports);
+    string text = "{20";
+    for (int p = 0; p < 64; p++)
+      if (ports[p] && p != 20)
+        text = $sformatf("%s, %0d", text, p);
+    return {text, "}"};
+  endfunction
+
+  task automatic test_full_port();
+    bit [31:0] tag = 32'he000_0000;
+    bit [63:0] shapes [8];
+    bit [255:0] row;
+    int other [5] = '{65, 78, 95, 114, 125};
+    string stalled = "";
+
+    // the shapes of the job that meets the full port, as local ports of slice 1
+    shapes[0] = 64'd1 << 20;
+    shapes[1] = shapes[0] | 64'd1 << 3;
+    shapes[2] = shapes[0] | 64'd1 << 45;
+    shapes[3] = shapes[2] | 64'd1 << 59;
+    shapes[4] = shapes[3] | 64'd1 << 3;
+    shapes[5] = shapes[2] | 64'd1 << 3;
+    shapes[6] = shapes[1] | 64'd1 << 9;
+    shapes[7] = shapes[4] | 64'd1 << 9;
+    row = '0;
+    row[FULL_PORT] = 1'b1;
+    send_table_write(FULL_GROUP, row);
+    row = '0;
+    foreach (other[i])
+      row[other[i]] = 1'b1;
+    send_table_write(OTHER_GROUP, row);
+    /*verilator unroll_disable*/ for (int k = 1; k < 8; k++)
+      send_table_write(FULL_SHAPE_GROUP + k, {128'd0, shapes[k], 64'd0});
+    wait_idle();
+
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
+      int start;
+      int waiting;
+      egr_mode = E_ALL;
+      egr_pct = 100;
+      gap_pct = 0;
+      hold_port[FULL_PORT] = 1'b1;
+      /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH; i++)
+        send_job(FULL_GROUP, tag++);
+      wait_sent();
+      wait_occupancy(FULL_PORT, QUEUE_DEPTH);
+
+      // the job that meets the full port, then the jobs without it
+      send_job(k == 0 ? FULL_GROUP : FULL_SHAPE_GROUP + k, tag++);
+      /*verilator unroll_disable*/ for (int i = 0; i < OTHER_JOBS; i++)
+        send_job(OTHER_GROUP, tag++);
+      start = cycle;
+      do begin
+        tick();
+        waiting = 0;
+        foreach (other[i])
+          waiting += port_q[other[i]].size();
+      end while ((beat_q.size() != 0 || offering || count_q.size() != 0 || waiting != 0) &&
+                 cycle - start < OTHER_LIMIT);
+      if (waiting == 0 && count_q.size() == 0) begin
+        $display("NOTE full port, job %s: all %0d later jobs counted and their copies delivered in %0d cycles",
+                 local_ports(shapes[k]), OTHER_JOBS, cycle - start);
+      end else begin
+        $display("NOTE full port, job %s: after %0d cycles %0d beats unsent, %0d counts missing, %0d copies of the later jobs not delivered",
+                 local_ports(shapes[k]), OTHER_LIMIT, beat_q.size() + offering, count_q.size(), waiting);
+        stalled = {stalled, " ", local_ports(shapes[k])};
+      end
+      if (nonempty[1][FULL_PORT % 64] !== 1'b1)
+        mismatch("the flag of the full port fell while it was never pulled");
+      if (beat_q.size() == 0 && !offering)
+        wait_occupancy(FULL_PORT, QUEUE_DEPTH, 1);
+
+      // the port pulled again: every copy arrives, in order
+      hold_port[FULL_PORT] = 1'b0;
+      wait_idle();
+    end
+    if (stalled != "")
+      mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2391,6 +2505,7 @@ module mcr_tb;
     shown_check = 1'b0;
     jobs_unsettled = 0;
     last_count_cycle = -100000;
+    last_rsp_data = '0;
     beat_at_ready = 1'b0;
     request_at_ready = 1'b0;
     tw_active = 1'b0;
@@ -2459,6 +2574,7 @@ module mcr_tb;
       "counters": test_counters();
       "random": test_random();
       "read_order": test_read_order();
+      "full_port": test_full_port();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
