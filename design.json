@@ -62,7 +62,9 @@
    "+test=counters",
    "+test=random +seed=1",
    "+test=read_order",
-   "+test=full_port"
+   "+test=full_port",
+   "+test=balanced +seed=1",
+   "+test=balanced +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

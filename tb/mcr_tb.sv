@@ -2455,6 +2455,79 @@ module mcr_tb;
       mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
   endtask
 
+  // Jobs with the same number of ports in each bank of every slice, back to back and in turn, with
+  // every lane asking in every cycle. Each mix must keep eight copies per slice per cycle.
+  localparam int BALANCED_WARMUP = 500;
+  localparam int BALANCED_WINDOW = 2000;
+
+  function automatic bit [255:0] ports_per_bank(int count);
+    bit [255:0] row = '0;
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 8; b++)
+        for (int n = 0; n < count; n++) begin
+          int k = below(8);
+          while (row[64 * s + 8 * k + b])
+            k = (k + 1) % 8;
+          row[64 * s + 8 * k + b] = 1'b1;
+        end
+    return row;
+  endfunction
+
+  task automatic feed_in_turn(int cycles, int first_group, int groups, ref int next, ref bit [31:0] tag);
+    repeat (cycles) begin
+      while (beat_q.size() < 4) begin
+        send_job(first_group + next, tag);
+        tag++;
+        next = (next + 1) % groups;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic balanced_rate(string name, int first_group, int groups, ref bit [31:0] tag);
+    longint base [4];
+    longint total = 0;
+    int next = 0;
+    string slices = "";
+    egr_mode = E_ALL;
+    egr_pct = 100;
+    gap_pct = 0;
+    feed_in_turn(BALANCED_WARMUP, first_group, groups, next, tag);
+    base = delivered;
+    feed_in_turn(BALANCED_WINDOW, first_group, groups, next, tag);
+    for (int s = 0; s < 4; s++) begin
+      total += delivered[s] - base[s];
+      slices = $sformatf("%s %0.3f", slices, real'(delivered[s] - base[s]) / real'(BALANCED_WINDOW));
+    end
+    print_rate(name, total, BALANCED_WINDOW);
+    if (total < 8 * 4 * BALANCED_WINDOW)
+      mismatch($sformatf("%s: %0d copies in %0d cycles, below eight per slice per cycle (slices%s)",
+                         name, total, BALANCED_WINDOW, slices));
+    wait_drained();
+  endtask
+
+  task automatic test_balanced();
+    bit [31:0] tag = 32'hf000_0000;
+
+    // eight groups with one port in each bank, each bank's port turning with the group and slice
+    /*verilator unroll_disable*/ for (int v = 0; v < 8; v++) begin
+      bit [255:0] row = '0;
+      for (int s = 0; s < 4; s++)
+        for (int b = 0; b < 8; b++)
+          row[64 * s + 8 * ((b + v + s) % 8) + b] = 1'b1;
+      send_table_write(1200 + v, row);
+    end
+    /*verilator unroll_disable*/ for (int g = 0; g < 4; g++) begin
+      send_table_write(1210 + g, ports_per_bank(2));
+      send_table_write(1220 + g, ports_per_bank(4));
+    end
+    wait_idle();
+    balanced_rate("balanced_rate_a", 1200, 8, tag);
+    balanced_rate("balanced_rate_2", 1210, 4, tag);
+    balanced_rate("balanced_rate_4", 1220, 4, tag);
+    wait_idle();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2575,6 +2648,7 @@ module mcr_tb;
       "random": test_random();
       "read_order": test_read_order();
       "full_port": test_full_port();
+      "balanced": test_balanced();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
