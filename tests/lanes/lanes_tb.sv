@@ -1,4 +1,4 @@
-// Copy-rate check of one slice built with the package's number of peel lanes.
+// Copy rate and stalls of one slice built with the package's number of peel lanes.
 `timescale 1ns/1ps
 
 module lanes_tb;
@@ -6,10 +6,12 @@ module lanes_tb;
   import mcr_pkg::LANES;
 
   localparam int JOB_CREDITS = 12;
+  localparam int QUEUE_DEPTH = 32;
   localparam int EGRESS_LATENCY = 3;
   localparam int WARMUP = 300;
-  localparam int WINDOW = 1000;
+  localparam int WINDOW = 2000;
   localparam int DRAIN_LIMIT = 3000;
+  localparam bit [7:0] OCC_BASE = 8'h40;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -17,6 +19,8 @@ module lanes_tb;
   logic [63:0] job_map;
   logic [31:0] job_desc;
   logic job_credit;
+  logic reg_valid;
+  logic [7:0] reg_addr;
   logic reg_rvalid;
   logic [31:0] reg_rdata;
   logic [7:0] req_valid;
@@ -33,9 +37,9 @@ module lanes_tb;
     .job_map        (job_map),
     .job_desc       (job_desc),
     .job_credit     (job_credit),
-    .reg_valid      (1'b0),
+    .reg_valid      (reg_valid),
     .reg_write      (1'b0),
-    .reg_addr       (8'd0),
+    .reg_addr       (reg_addr),
     .reg_wdata      (32'd0),
     .reg_rvalid     (reg_rvalid),
     .reg_rdata      (reg_rdata),
@@ -57,13 +61,27 @@ module lanes_tb;
   int errors;
   int cycle;
   int credits;
-  bit sending;
   bit [31:0] tag;
   longint delivered;
   bit [63:0] requested_prev;
   bit [7:0] pipe_valid [4];
   bit [5:0] pipe_port [4][8];
   int rr_ptr [8];
+
+  // JOB SOURCE
+  // Jobs wait in job_q until the slice has a credit. A rate case keeps it topped up from its
+  // groups in turn.
+  bit [63:0] job_q [$];
+  bit [63:0] groups [$];
+  int next_group;
+  bit feeding;
+
+  // EGRESS HOLD AND REGISTER READS
+  bit [63:0] held;
+  bit read_pending;
+  bit [7:0] read_address;
+  bit read_done;
+  bit [31:0] read_data;
 
   function automatic void mismatch(string what);
     errors++;
@@ -100,33 +118,54 @@ module lanes_tb;
     end
     pipe_valid[slot] = '0;
 
+    // register port
+    if (reg_rvalid === 1'b1) begin
+      read_data = reg_rdata;
+      read_done = 1'b1;
+    end
+    reg_valid = read_pending;
+    reg_addr = read_address;
+    read_pending = 1'b0;
+
     // credits and jobs
     if (job_credit === 1'b1)
       credits++;
-    job_valid = sending && credits > 0;
-    job_map = '1;
+    while (feeding && job_q.size() < 2) begin
+      job_q.push_back(groups[next_group]);
+      next_group = (next_group + 1) % groups.size();
+    end
+    job_valid = job_q.size() != 0 && credits > 0;
+    job_map = '0;
     job_desc = tag;
     if (job_valid) begin
+      job_map = job_q.pop_front();
       credits--;
       for (int p = 0; p < 64; p++)
-        port_q[p].push_back(tag);
-      backlog += 64;
+        if (job_map[p])
+          port_q[p].push_back(tag);
+      backlog += $countones(job_map);
       tag++;
     end
 
-    // every lane pulls a flagged port, one not asked for last cycle when it can
+    // Every lane asks in every cycle: for a flagged port not asked for last cycle, else for any
+    // flagged port, else for the next port that is not held.
     requested = '0;
     req_valid = '0;
     for (int b = 0; b < 8; b++) begin
       int pick = -1;
       for (int i = 0; i < 8 && pick < 0; i++) begin
         int k = (rr_ptr[b] + i) % 8;
-        if (flags[8 * k + b] && !requested_prev[8 * k + b])
+        if (flags[8 * k + b] && !requested_prev[8 * k + b] && !held[8 * k + b])
           pick = k;
       end
       for (int i = 0; i < 8 && pick < 0; i++)
-        if (flags[8 * i + b])
+        if (flags[8 * i + b] && !held[8 * i + b])
           pick = i;
+      for (int i = 0; i < 8 && pick < 0; i++) begin
+        int k = (rr_ptr[b] + i) % 8;
+        if (!held[8 * k + b])
+          pick = k;
+      end
       if (pick >= 0) begin
         req_valid[b] = 1'b1;
         req_port[3*b +: 3] = 3'(pick);
@@ -139,24 +178,137 @@ module lanes_tb;
     requested_prev = requested;
   endtask
 
-  initial begin
+  task automatic run(int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+      #0.001 step();
+    end
+  endtask
+
+  task automatic read_register(bit [7:0] address);
+    read_pending = 1'b1;
+    read_address = address;
+    read_done = 1'b0;
+    while (!read_done)
+      run(1);
+  endtask
+
+  // Every job taken and every copy delivered.
+  task automatic drain(string name);
+    int start = cycle;
+    while ((job_q.size() != 0 || backlog != 0) && cycle - start < DRAIN_LIMIT)
+      run(1);
+    if (job_q.size() != 0 || backlog != 0)
+      mismatch($sformatf("%s: %0d jobs not taken and %0d copies not delivered after %0d cycles",
+                         name, job_q.size(), backlog, DRAIN_LIMIT));
+  endtask
+
+  // RATE CASES
+  task automatic rate_case(string name);
     longint base;
     real rate;
     real needed;
+    next_group = 0;
+    feeding = 1'b1;
+    run(WARMUP);
+    base = delivered;
+    run(WINDOW);
+    feeding = 1'b0;
+    rate = real'(delivered - base) / real'(WINDOW);
+    needed = LANES < 4 ? 2.0 * LANES : 8.0;
+    $display("FIGURE lanes_%0d_%s %0.3f", LANES, name, rate);
+    if (rate < needed)
+      mismatch($sformatf("%s: with %0d lanes the slice delivered %0.3f copies per cycle, below %0.1f",
+                         name, LANES, rate, needed));
+    drain(name);
+  endtask
+
+  // FULL PORT
+  // Local port 20 is never pulled. When it is full, one job meets it and 36 jobs without it
+  // follow. Only the lane that holds the waiting copy may stop, so the slice must take all 36 and
+  // deliver their copies while the port stays full.
+  localparam int FULL_PORT = 20;
+  localparam int OTHER_JOBS = 36;
+  localparam int OTHER_LIMIT = 300;
+  localparam bit [63:0] OTHER_MAP = (64'd1 << 1) | (64'd1 << 14) | (64'd1 << 31) | (64'd1 << 50) | (64'd1 << 61);
+
+  function automatic string local_ports(bit [63:0] ports);
+    string text = "{20";
+    for (int p = 0; p < 64; p++)
+      if (ports[p] && p != FULL_PORT)
+        text = $sformatf("%s, %0d", text, p);
+    return {text, "}"};
+  endfunction
+
+  task automatic full_port_case(bit [63:0] shape, inout string stalled);
     int start;
+    int waiting;
+    held = 64'd1 << FULL_PORT;
+    repeat (QUEUE_DEPTH)
+      job_q.push_back(64'd1 << FULL_PORT);
+    start = cycle;
+    do begin
+      run(10);
+      read_register(OCC_BASE + FULL_PORT);
+    end while (read_data != QUEUE_DEPTH && cycle - start < 500);
+    if (read_data != QUEUE_DEPTH)
+      mismatch($sformatf("OCC of port %0d reads %0d, not %0d", FULL_PORT, read_data, QUEUE_DEPTH));
+
+    // the job that meets the full port, then the jobs without it
+    job_q.push_back(shape);
+    repeat (OTHER_JOBS)
+      job_q.push_back(OTHER_MAP);
+    start = cycle;
+    do begin
+      run(1);
+      waiting = 0;
+      for (int p = 0; p < 64; p++)
+        if (OTHER_MAP[p])
+          waiting += port_q[p].size();
+    end while ((job_q.size() != 0 || waiting != 0) && cycle - start < OTHER_LIMIT);
+    if (job_q.size() == 0 && waiting == 0) begin
+      $display("NOTE full port, job %s: all %0d later jobs taken and their copies delivered in %0d cycles",
+               local_ports(shape), OTHER_JOBS, cycle - start);
+      read_register(OCC_BASE + FULL_PORT);
+      if (read_data != QUEUE_DEPTH)
+        mismatch($sformatf("OCC of the full port reads %0d while it is never pulled", read_data));
+    end else begin
+      $display("NOTE full port, job %s: after %0d cycles %0d jobs not taken, %0d copies of the later jobs not delivered",
+               local_ports(shape), OTHER_LIMIT, job_q.size(), waiting);
+      stalled = {stalled, " ", local_ports(shape)};
+    end
+    if (nonempty[FULL_PORT] !== 1'b1)
+      mismatch("the flag of the full port fell while it was never pulled");
+
+    // the port pulled again: every copy arrives, in order
+    held = '0;
+    drain($sformatf("full port, job %s", local_ports(shape)));
+  endtask
+
+  initial begin
+    bit [63:0] shapes [8];
+    string stalled = "";
 
     errors = 0;
     cycle = -1;
     credits = JOB_CREDITS;
-    sending = 1'b0;
     tag = 32'h0100_0000;
     delivered = 0;
     backlog = 0;
     requested_prev = '0;
+    feeding = 1'b0;
+    next_group = 0;
+    held = '0;
+    read_pending = 1'b0;
+    read_address = '0;
+    read_done = 1'b0;
+    read_data = '0;
     rst_n = 1'b0;
     job_valid = 1'b0;
     job_map = '0;
     job_desc = '0;
+    reg_valid = 1'b0;
+    reg_addr = '0;
     req_valid = '0;
     req_port = '0;
     for (int i = 0; i < 4; i++)
@@ -168,30 +320,24 @@ module lanes_tb;
     #0.001 rst_n = 1'b1;
     repeat (10) @(posedge clk);
 
-    sending = 1'b1;
-    repeat (WARMUP) begin
-      @(posedge clk);
-      #0.001 step();
-    end
-    base = delivered;
-    repeat (WINDOW) begin
-      @(posedge clk);
-      #0.001 step();
-    end
-    rate = real'(delivered - base) / real'(WINDOW);
-    needed = LANES < 4 ? 2.0 * LANES : 8.0;
-    $display("FIGURE lanes_%0d_copy_rate %0.3f", LANES, rate);
+    // jobs to all ports
+    groups = '{64'hffff_ffff_ffff_ffff};
+    rate_case("copy_rate");
 
-    sending = 1'b0;
-    start = cycle;
-    while (backlog != 0 && cycle - start < DRAIN_LIMIT) begin
-      @(posedge clk);
-      #0.001 step();
-    end
-    if (backlog != 0)
-      mismatch($sformatf("%0d copies never delivered", backlog));
-    if (rate < needed)
-      mismatch($sformatf("with %0d lanes the slice delivered %0.3f copies per cycle, below %0.1f", LANES, rate, needed));
+    // full port, with the job that meets it in each shape
+    shapes[0] = 64'd1 << FULL_PORT;
+    shapes[1] = shapes[0] | 64'd1 << 3;
+    shapes[2] = shapes[0] | 64'd1 << 45;
+    shapes[3] = shapes[2] | 64'd1 << 59;
+    shapes[4] = shapes[3] | 64'd1 << 3;
+    shapes[5] = shapes[2] | 64'd1 << 3;
+    shapes[6] = shapes[1] | 64'd1 << 9;
+    shapes[7] = shapes[4] | 64'd1 << 9;
+    foreach (shapes[k])
+      full_port_case(shapes[k], stalled);
+    if (stalled != "")
+      mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
+
     if (errors == 0) begin
       $display("LANES PASS");
     end else begin

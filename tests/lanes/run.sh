@@ -26,7 +26,7 @@ for lanes in 2 3; do
   fi
 
   timeout 120 "$dir/obj/lanes_tb" > "$dir/run.log" 2>&1
-  grep -E '^(FIGURE|MISMATCH)' "$dir/run.log"
+  grep -E "^(FIGURE|NOTE|MISMATCH)" "$dir/run.log"
   if grep -v '^- ' "$dir/run.log" | tail -1 | grep -qx 'LANES PASS'; then
     echo "lanes $lanes: PASS"
   else
