@@ -1,4 +1,4 @@
-// Copy rate and stalls of one slice built with the package's number of peel lanes.
+// Copy rates and stalls of one slice built with the package's number of peel lanes.
 `timescale 1ns/1ps
 
 module lanes_tb;
@@ -82,6 +82,15 @@ module lanes_tb;
   bit [7:0] read_address;
   bit read_done;
   bit [31:0] read_data;
+
+  bit [63:0] rng;
+
+  function automatic int below(int n);
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return int'(rng[63:32] % n);
+  endfunction
 
   function automatic void mismatch(string what);
     errors++;
@@ -223,6 +232,18 @@ module lanes_tb;
     drain(name);
   endtask
 
+  function automatic bit [63:0] ports_per_bank(int count);
+    bit [63:0] map = '0;
+    for (int b = 0; b < 8; b++)
+      for (int n = 0; n < count; n++) begin
+        int k = below(8);
+        while (map[8 * k + b])
+          k = (k + 1) % 8;
+        map[8 * k + b] = 1'b1;
+      end
+    return map;
+  endfunction
+
   // FULL PORT
   // Local port 20 is never pulled. When it is full, one job meets it and 36 jobs without it
   // follow. Only the lane that holds the waiting copy may stop, so the slice must take all 36 and
@@ -323,6 +344,30 @@ module lanes_tb;
     // jobs to all ports
     groups = '{64'hffff_ffff_ffff_ffff};
     rate_case("copy_rate");
+
+    // one port in each bank, each bank's port turning with the group
+    groups.delete();
+    for (int v = 0; v < 8; v++) begin
+      bit [63:0] map = '0;
+      for (int b = 0; b < 8; b++)
+        map[8 * ((b + v) % 8) + b] = 1'b1;
+      groups.push_back(map);
+    end
+    rate_case("balanced_rate_a");
+
+    // two groups with two ports in each bank, whose pairs meet in bank 3
+    groups = '{64'h4108_0009_50a6_3680, 64'h4a01_4032_2184_9408};
+    rate_case("balanced_rate_b");
+
+    // four random groups with one to four ports in each bank
+    for (int count = 1; count <= 4; count++)
+      for (int seed = 1; seed <= 3; seed++) begin
+        rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(count);
+        groups.delete();
+        repeat (4)
+          groups.push_back(ports_per_bank(count));
+        rate_case($sformatf("balanced_rate_%0d_seed_%0d", count, seed));
+      end
 
     // full port, with the job that meets it in each shape
     shapes[0] = 64'd1 << FULL_PORT;
