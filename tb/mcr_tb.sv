@@ -2500,7 +2500,9 @@ module mcr_tb;
       slices = $sformatf("%s %0.3f", slices, real'(delivered[s] - base[s]) / real'(BALANCED_WINDOW));
     end
     print_rate(name, total, BALANCED_WINDOW);
-    if (total < 8 * 4 * BALANCED_WINDOW)
+    // The window's edges cut through the pulls in flight, which moves the count by a few
+    // copies, so one cycle's copies of each slice are allowed.
+    if (total < 8 * 4 * (BALANCED_WINDOW - 1))
       mismatch($sformatf("%s: %0d copies in %0d cycles, below eight per slice per cycle (slices%s)",
                          name, total, BALANCED_WINDOW, slices));
     wait_drained();
@@ -2509,13 +2511,17 @@ module mcr_tb;
   task automatic test_balanced();
     bit [31:0] tag = 32'hf000_0000;
 
-    // eight groups with one port in each bank, each bank's port turning with the group and slice
+    // eight groups with one port in each bank, each bank's port turning with the group and slice,
+    // and the same ports gathered, so that each group holds the one before it
+    bit [255:0] gathered = '0;
     /*verilator unroll_disable*/ for (int v = 0; v < 8; v++) begin
       bit [255:0] row = '0;
       for (int s = 0; s < 4; s++)
         for (int b = 0; b < 8; b++)
           row[64 * s + 8 * ((b + v + s) % 8) + b] = 1'b1;
       send_table_write(1200 + v, row);
+      gathered = gathered | row;
+      send_table_write(1230 + v, gathered);
     end
     /*verilator unroll_disable*/ for (int g = 0; g < 4; g++) begin
       send_table_write(1210 + g, ports_per_bank(2));
@@ -2525,6 +2531,7 @@ module mcr_tb;
     balanced_rate("balanced_rate_a", 1200, 8, tag);
     balanced_rate("balanced_rate_2", 1210, 4, tag);
     balanced_rate("balanced_rate_4", 1220, 4, tag);
+    balanced_rate("balanced_rate_nested", 1230, 8, tag);
     wait_idle();
   endtask
 

@@ -226,7 +226,9 @@ module lanes_tb;
     rate = real'(delivered - base) / real'(WINDOW);
     needed = LANES < 4 ? 2.0 * LANES : 8.0;
     $display("FIGURE lanes_%0d_%s %0.3f", LANES, name, rate);
-    if (rate < needed)
+    // The window's edges cut through the pulls in flight, which moves the count by a few
+    // copies, so one cycle's copies are allowed.
+    if (real'(delivered - base) < needed * real'(WINDOW - 1))
       mismatch($sformatf("%s: with %0d lanes the slice delivered %0.3f copies per cycle, below %0.1f",
                          name, LANES, rate, needed));
     drain(name);
@@ -348,12 +350,19 @@ module lanes_tb;
     // one port in each bank, each bank's port turning with the group
     groups.delete();
     for (int v = 0; v < 8; v++) begin
-      bit [63:0] map = '0;
+      bit [63:0] map;
+      map = '0;
       for (int b = 0; b < 8; b++)
         map[8 * ((b + v) % 8) + b] = 1'b1;
       groups.push_back(map);
     end
     rate_case("balanced_rate_a");
+
+    // the same ports gathered, so that each group holds the one before it: one to eight ports in
+    // each bank
+    for (int v = 1; v < 8; v++)
+      groups[v] = groups[v] | groups[v - 1];
+    rate_case("balanced_rate_nested");
 
     // two groups with two ports in each bank, whose pairs meet in bank 3
     groups = '{64'h4108_0009_50a6_3680, 64'h4a01_4032_2184_9408};
