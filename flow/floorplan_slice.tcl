@@ -198,31 +198,6 @@ dict for {lane names} $lane_ports {
     [list $logic_left [expr {$core_top - $edge_register_depth}] $logic_right $core_top]
 }
 
-# BANK REGIONS
-# Each bank's queue state and pipelines stay beside its macro, under the
-# strip, so that they leave the middle of the slice to the lanes, the
-# crossbar and the staging FIFOs, which the crossbar's pushes keep there.
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-dict for {lane macro} $bank_macro {
-  lassign [dict get $logic_boxes $lane] logic_left logic_right
-  set region [odb::dbRegion_create $block bank$lane]
-  odb::dbBox_create $region [expr {round($logic_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-    [expr {round($logic_right * $dbu)}] [expr {round(($core_top - $edge_register_depth) * $dbu)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region bank$lane]
-  set prefix [string map {[ \\[ ] \\]} "g_bank\[$lane\].u_bank."]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first $prefix $name] != 0} continue
-    if {[string first "${prefix}u_mem." $name] == 0 || [string first "${prefix}u_stage." $name] == 0} continue
-    if {[$inst getGroup] ne "NULL"} continue
-    $group addInst $inst
-    incr members
-  }
-  puts "bank$lane: $members cells"
-}
-
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
