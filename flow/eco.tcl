@@ -539,23 +539,74 @@ puts "eco: $count buffers named, $touched nets touched"
 global_route -end_incremental
 
 # FILL AND ROUTE
-filler_placement $fill_cells
-global_connect
-check_placement
-file delete $reports/drc.rpt
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+# The router joins the touched nets, and a marker that signoff/pending does
+# not list stops the stage, with the old final files gone with its database.
+set script_dir [file dirname [info script]]
 
-# MARKER CHECK
-# As in the route stage, a marker that signoff/pending does not list stops
-# the stage, and the old final files go with its database.
-set gate [file join [file dirname [info script]] .. scripts ci_gate.py]
-if {[catch {exec python3 $gate --router $::env(DESIGN) --pending $::env(PENDING) $reports/drc.rpt 2>@1} verdict]} {
+proc route_touched {} {
+  global fill_cells reports min_routing_layer max_routing_layer final script_dir
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  file delete $reports/drc.rpt
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  set gate [file join $script_dir .. scripts ci_gate.py]
+  if {[catch {exec python3 $gate --router $::env(DESIGN) --pending $::env(PENDING) $reports/drc.rpt 2>@1} verdict]} {
+    puts $verdict
+    file delete $::env(OUT) $final.odb $final.def $final.v
+    exit 1
+  }
   puts $verdict
-  file delete $::env(OUT) $final.odb $final.def $final.v
-  exit 1
 }
-puts $verdict
+
+proc destroy_touched {before} {
+  set block [ord::get_db_block]
+  set touched 0
+  dict for {name places} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  return $touched
+}
+
+proc slew_violations {} {
+  global reports
+  report_check_types -max_slew -violators > $reports/slew_round.txt
+  set file [open $reports/slew_round.txt]
+  set count [regexp -all {VIOLATED} [read $file]]
+  close $file
+  return $count
+}
+
+route_touched
+extract_timing_parasitics $platform/rcx_patterns.rules
+read_constraints
+
+# SLEW ROUNDS
+# The nets that the stage routes are new, and a detour can take one far over
+# its estimate (a slew buffer's net among the slice's job FIFO inputs came
+# out at 683 ps against 320). Each round repairs the extracted wires and
+# routes the nets that it touched again.
+set round 0
+while {$round < $eco_slew_rounds && [slew_violations] > 0} {
+  incr round
+  remove_fillers
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  set touched [destroy_touched $before]
+  puts "eco: slew round $round, $touched nets touched"
+  global_route -end_incremental
+  route_touched
+  extract_timing_parasitics $platform/rcx_patterns.rules
+  read_constraints
+}
 
 write_db $::env(OUT)
 file copy -force $::env(OUT) $final.odb
@@ -573,8 +624,6 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $final.v
 
 # REPORTS
-extract_timing_parasitics $platform/rcx_patterns.rules
-read_constraints
 report_design_area > $reports/area.txt
 report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt

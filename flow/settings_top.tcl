@@ -129,6 +129,8 @@ set block_pad_sizes {
 }
 set eco_repair 1
 set eco_repair_design 1
+# Rounds of slew repair on the routed and extracted wires.
+set eco_slew_rounds 2
 set eco_port_buffer BUFx2_ASAP7_75t_R
 # Buffers for each endpoint that timing repair leaves within the target of
 # a hold miss, while the endpoint's setup slack at SS is at least the room.

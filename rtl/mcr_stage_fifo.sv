@@ -128,8 +128,18 @@ module mcr_stage_fifo
       end
     end
 
-    assign way_port[way] = entry_port[read_slot];
-    assign way_desc[way] = entry_desc[read_slot];
+    // A way of three entries leaves one slot code unused, which reads entry 0 rather than
+    // an unknown value.
+    always_comb begin
+      way_port[way] = entry_port[0];
+      way_desc[way] = entry_desc[0];
+      for (int entry = 1; entry < WAY_DEPTH; entry++) begin
+        if (read_slot == SLOT_WIDTH'(entry)) begin
+          way_port[way] = entry_port[entry];
+          way_desc[way] = entry_desc[entry];
+        end
+      end
+    end
   end
 
   // HEAD SELECT
