@@ -31,7 +31,9 @@ model:
 # SIGN-OFF
 # One whole run at a time: a slice run needs most of the machine's memory.
 # The slice goes first, because the top's levels check reads its verdict.
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
+SIGNOFF_ARGS ?=
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: gds-slice abstract-slice
