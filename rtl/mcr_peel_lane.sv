@@ -11,9 +11,9 @@ module mcr_peel_lane
   input  logic [63:0]                   load_map,
   input  logic [31:0]                   load_desc,
   input  logic [63:0]                   older_map,      // bitmaps of older lanes
-  input  logic [63:0]                   ample_map,      // ports with room for every slot entry
+  input  logic [63:0]                   peelable_map,   // ports whose next copy is sure of room
   output logic [63:0]                   bitmap,
-  output logic                          free,           // may take a job in this cycle
+  output logic                          free,           // empty after this cycle
 
   // SLOT ENTRIES OF EVERY LANE
   input  logic [2*LANES-1:0]            entry_valid,
@@ -39,7 +39,13 @@ module mcr_peel_lane
   logic        first_found;
   logic        second_found;
 
-  assign eligible = bitmap & ~older_map;
+  // A copy is peeled only when its port is sure to have room for it, so a
+  // slot always drains. A copy for a full port stays in the bitmap, where it
+  // holds its lane and masks its port in the younger lanes alone.
+  logic [63:0] held;
+
+  assign held = older_map | ~peelable_map;
+  assign eligible = bitmap & ~held;
 
   mcr_lot u_lot (
     .bits(eligible),
@@ -105,23 +111,9 @@ module mcr_peel_lane
     assign count_three[level + 1][63:NODES] = '0;
   end
 
-  assign held_back = |(bitmap & older_map);
+  assign held_back = |(bitmap & held);
   assign drain_all = ~held_back & ~count_three[6][0];
-
-  // FREE
-  // The lane takes its next job while its slot still waits only when every
-  // copy left in the slot is sure to be granted without an egress pull.
-  // Otherwise a copy for a full port would hold the new job, whose bitmap
-  // then masks its ports in every younger lane.
-  logic [1:0] slot_sure;
-  logic       bitmap_done;
-  logic       peeled_sure;
-  logic       kept_sure;
-
-  assign bitmap_done = ~count_one[6][0] | (peel & drain_all);
-  assign peeled_sure = ~|(bitmap & ~ample_map);
-  assign kept_sure = ~|(slot_valid & ~slot_granted & ~slot_sure);
-  assign free = bitmap_done & peeled_sure & kept_sure;
+  assign free = ~count_one[6][0] | (peel & drain_all);
 
   // JOB DESCRIPTOR
   logic descriptor_clk;
@@ -144,10 +136,8 @@ module mcr_peel_lane
   always_ff @(posedge clk) begin
     if (rst_q) begin
       slot_valid <= '0;
-      slot_sure <= '0;
     end else if (peel) begin
       slot_valid <= {second_found, first_found};
-      slot_sure <= {|(second_hot & ample_map), |(first_hot & ample_map)};
     end else begin
       slot_valid <= slot_valid & ~slot_granted;
     end

@@ -4,7 +4,7 @@ package mcr_pkg;
   // SIZING
   localparam int LANES = 6;               // peel lanes per slice, 2 to 6
   localparam int JOB_CREDITS = 12;        // slice job FIFO entries
-  localparam int STAGE_DEPTH = LANES < 4 ? 4 : 6;   // write staging entries per bank
+  localparam int STAGE_DEPTH = LANES < 4 ? 8 : 6;   // write staging entries per bank
   localparam int BANK_GRANTS = LANES < 4 ? 4 : 2;   // crossbar grants per bank and cycle
   localparam int BANKS = 8;               // queue banks per slice
   localparam int SLICE_PORTS = 64;

@@ -2385,7 +2385,7 @@ module mcr_tb;
 
   task automatic test_full_port();
     bit [31:0] tag = 32'he000_0000;
-    bit [63:0] shapes [8];
+    bit [63:0] shapes [10];
     bit [255:0] row;
     int other [5] = '{65, 78, 95, 114, 125};
     string stalled = "";
@@ -2399,6 +2399,9 @@ module mcr_tb;
     shapes[5] = shapes[2] | 64'd1 << 3;
     shapes[6] = shapes[1] | 64'd1 << 9;
     shapes[7] = shapes[4] | 64'd1 << 9;
+    // the full port peeled in a pair ahead of ports that the later jobs share
+    shapes[8] = shapes[0] | 64'd1 << 21 | 64'd1 << 14;
+    shapes[9] = shapes[0] | 64'd1 << 45 | 64'd1 << 14 | 64'd1 << 1;
     row = '0;
     row[FULL_PORT] = 1'b1;
     send_table_write(FULL_GROUP, row);
@@ -2406,11 +2409,11 @@ module mcr_tb;
     foreach (other[i])
       row[other[i]] = 1'b1;
     send_table_write(OTHER_GROUP, row);
-    /*verilator unroll_disable*/ for (int k = 1; k < 8; k++)
+    /*verilator unroll_disable*/ for (int k = 1; k < 10; k++)
       send_table_write(FULL_SHAPE_GROUP + k, {128'd0, shapes[k], 64'd0});
     wait_idle();
 
-    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
+    /*verilator unroll_disable*/ for (int k = 0; k < 10; k++) begin
       int start;
       int waiting;
       egr_mode = E_ALL;

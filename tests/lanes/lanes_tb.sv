@@ -309,7 +309,7 @@ module lanes_tb;
   endtask
 
   initial begin
-    bit [63:0] shapes [8];
+    bit [63:0] shapes [10];
     string stalled = "";
 
     errors = 0;
@@ -387,6 +387,9 @@ module lanes_tb;
     shapes[5] = shapes[2] | 64'd1 << 3;
     shapes[6] = shapes[1] | 64'd1 << 9;
     shapes[7] = shapes[4] | 64'd1 << 9;
+    // the full port peeled in a pair ahead of ports that the later jobs share
+    shapes[8] = shapes[0] | 64'd1 << 21 | 64'd1 << 14;
+    shapes[9] = shapes[0] | 64'd1 << 45 | 64'd1 << 14 | 64'd1 << 1;
     foreach (shapes[k])
       full_port_case(shapes[k], stalled);
     if (stalled != "")
