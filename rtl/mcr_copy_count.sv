@@ -7,7 +7,9 @@ module mcr_copy_count (
   input  logic [5:0]  partial_q [4][8],   // [group][part]
   output logic        cnt_valid,
   output logic [8:0]  cnt_count,
-  output logic [31:0] cnt_desc
+  output logic [31:0] cnt_desc,
+  output logic        counted_valid,      // for the top's counters
+  output logic [8:0]  counted_copies
 );
 
   // SUM
@@ -51,5 +53,25 @@ module mcr_copy_count (
   assign cnt_valid = cnt_valid_q;
   assign cnt_count = cnt_count_q;
   assign cnt_desc = cnt_desc_q;
+
+  // COUNTER COPY
+  // The top's JOBS and COPIES counters take their own copy of the count,
+  // loaded at the same edge as the output register, which stands at the
+  // east edge, far from them.
+  logic       counted_valid_q;
+  logic [8:0] counted_copies_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      counted_valid_q <= 1'b0;
+      counted_copies_q <= '0;
+    end else begin
+      counted_valid_q <= job_valid;
+      counted_copies_q <= job_valid ? total : 9'd0;
+    end
+  end
+
+  assign counted_valid = counted_valid_q;
+  assign counted_copies = counted_copies_q;
 
 endmodule

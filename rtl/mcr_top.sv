@@ -257,6 +257,9 @@ module mcr_top
   // COPY COUNT
   // The descriptor is taken from the copy beside slice 1, the nearest to
   // the east edge.
+  logic       counted_valid;
+  logic [8:0] counted_copies;
+
   mcr_copy_count u_copy_count (
     .clk       (clk),
     .rst_q     (rst_q),
@@ -265,7 +268,9 @@ module mcr_top
     .partial_q (partial_q),
     .cnt_valid (cnt_valid),
     .cnt_count (cnt_count),
-    .cnt_desc  (cnt_desc)
+    .cnt_desc  (cnt_desc),
+    .counted_valid  (counted_valid),
+    .counted_copies (counted_copies)
   );
 
   // TOP REGISTERS
@@ -281,8 +286,8 @@ module mcr_top
     .issue_address_q   (issue_address_q),
     .drop_beats_q      (drop_beats_q),
     .drop_packets_q    (drop_packets_q),
-    .job_counted       (cnt_valid),
-    .copies_counted    (cnt_valid ? cnt_count : 9'd0),
+    .job_counted       (counted_valid),
+    .copies_counted    (counted_copies),
     .credits           (credits),
     .read_valid        (top_read_valid),
     .read_data         (top_read_data)
