@@ -11,9 +11,9 @@ module mcr_peel_lane
   input  logic [63:0]                   load_map,
   input  logic [31:0]                   load_desc,
   input  logic [63:0]                   older_map,      // bitmaps of older lanes
-  input  logic [63:0]                   peelable_map,   // ports whose next copy is sure of room
+  input  logic [63:0]                   ample_map,      // ports with room for every slot entry
   output logic [63:0]                   bitmap,
-  output logic                          free,           // empty after this cycle
+  output logic                          free,           // may take a job in this cycle
 
   // SLOT ENTRIES OF EVERY LANE
   input  logic [2*LANES-1:0]            entry_valid,
@@ -39,13 +39,7 @@ module mcr_peel_lane
   logic        first_found;
   logic        second_found;
 
-  // A copy is peeled only when its port is sure to have room for it, so a
-  // slot always drains. A copy for a full port stays in the bitmap, where it
-  // holds its lane and masks its port in the younger lanes alone.
-  logic [63:0] held;
-
-  assign held = older_map | ~peelable_map;
-  assign eligible = bitmap & ~held;
+  assign eligible = bitmap & ~older_map;
 
   mcr_lot u_lot (
     .bits(eligible),
@@ -58,9 +52,34 @@ module mcr_peel_lane
   );
 
   // PEEL ENABLE
-  logic peel;
+  // The lane peels two copies when both slot entries drain in this cycle,
+  // and one into the entry that drains while the other waits. So a copy for
+  // a full port holds one entry and the lane goes on through the other, and
+  // its bitmap empties without masking its ports in the younger lanes for
+  // long. A single copy joins a waiting entry only of the same job, since
+  // the slot holds one descriptor.
+  logic [1:0] entry_free;
+  logic       peel_two;
+  logic       peel_one;
+  logic       peel;
+  logic [1:0] take;
+  logic       reloaded;
 
-  assign peel = &(~slot_valid | slot_granted);
+  assign entry_free = ~slot_valid | slot_granted;
+  assign peel_two = &entry_free;
+  assign peel_one = ^entry_free & ~reloaded;
+  assign peel = peel_two | peel_one;
+  assign take = peel ? entry_free : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      reloaded <= 1'b0;
+    end else if (load) begin
+      reloaded <= 1'b1;
+    end else if (peel_two) begin
+      reloaded <= 1'b0;
+    end
+  end
 
   // BITMAP
   always_ff @(posedge clk) begin
@@ -68,8 +87,10 @@ module mcr_peel_lane
       bitmap <= '0;
     end else if (load) begin
       bitmap <= load_map;
-    end else if (peel) begin
+    end else if (peel_two) begin
       bitmap <= bitmap & ~(first_hot | second_hot);
+    end else if (peel_one) begin
+      bitmap <= bitmap & ~first_hot;
     end
   end
 
@@ -81,6 +102,7 @@ module mcr_peel_lane
   logic [63:0] count_three [0:6];
   logic        held_back;
   logic        drain_all;
+  logic        drain_one;
 
   assign count_one[0] = bitmap;
   assign count_two[0] = '0;
@@ -111,9 +133,24 @@ module mcr_peel_lane
     assign count_three[level + 1][63:NODES] = '0;
   end
 
-  assign held_back = |(bitmap & held);
+  assign held_back = |(bitmap & older_map);
   assign drain_all = ~held_back & ~count_three[6][0];
-  assign free = ~count_one[6][0] | (peel & drain_all);
+  assign drain_one = ~held_back & ~count_two[6][0];
+
+  // FREE
+  // The lane takes its next job while its slot still waits only when every
+  // copy left in the slot is sure to be granted without an egress pull.
+  // Otherwise a copy for a full port would hold the new job, whose bitmap
+  // then masks its ports in every younger lane.
+  logic [1:0] slot_sure;
+  logic       bitmap_done;
+  logic       peeled_sure;
+  logic       kept_sure;
+
+  assign bitmap_done = ~count_one[6][0] | (peel_two & drain_all) | (peel_one & drain_one);
+  assign peeled_sure = ~|(bitmap & ~ample_map);
+  assign kept_sure = ~|(slot_valid & ~slot_granted & ~slot_sure);
+  assign free = bitmap_done & peeled_sure & kept_sure;
 
   // JOB DESCRIPTOR
   logic descriptor_clk;
@@ -131,16 +168,40 @@ module mcr_peel_lane
   end
 
   // SLOT
-  logic slot_clk;
+  // Entry 0 always takes the first copy found. Entry 1 takes the second
+  // when two are peeled, and the first when it alone drained.
+  logic [1:0] found;
+  logic [1:0] sure;
+
+  assign found = {peel_two ? second_found : first_found, first_found};
+  assign sure = {|((peel_two ? second_hot : first_hot) & ample_map), |(first_hot & ample_map)};
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       slot_valid <= '0;
-    end else if (peel) begin
-      slot_valid <= {second_found, first_found};
+      slot_sure <= '0;
     end else begin
-      slot_valid <= slot_valid & ~slot_granted;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (take[slot]) begin
+          slot_valid[slot] <= found[slot];
+          slot_sure[slot] <= sure[slot];
+        end else begin
+          slot_valid[slot] <= slot_valid[slot] & ~slot_granted[slot];
+        end
+      end
     end
+  end
+
+  logic [1:0] entry_clk;
+  logic       slot_clk;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot_gate
+    mcr_icg u_gate (
+      .clk(clk),
+      .enable(take[slot] & first_found),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[slot])
+    );
   end
 
   mcr_icg u_slot_gate (
@@ -170,11 +231,19 @@ module mcr_peel_lane
     end
   end
 
-  always_ff @(posedge slot_clk) begin
+  always_ff @(posedge entry_clk[0]) begin
     slot_port[0] <= first_index;
-    slot_port[1] <= second_index;
-    slot_bank <= bank_hot;
-    slot_row <= row_hot;
+    slot_bank[0] <= bank_hot[0];
+    slot_row[0] <= row_hot[0];
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    slot_port[1] <= peel_two ? second_index : first_index;
+    slot_bank[1] <= peel_two ? bank_hot[1] : bank_hot[0];
+    slot_row[1] <= peel_two ? row_hot[1] : row_hot[0];
+  end
+
+  always_ff @(posedge slot_clk) begin
     slot_desc <= descriptor;
   end
 
@@ -195,13 +264,8 @@ module mcr_peel_lane
   end
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (peel) begin
-        depends_next[slot] = same_port[slot];
-      end else begin
-        depends_next[slot] = depends[slot] & ~entry_granted;
-      end
-    end
+    depends_next[0] = take[0] ? same_port[0] : depends[0] & ~entry_granted;
+    depends_next[1] = take[1] ? (peel_two ? same_port[1] : same_port[0]) : depends[1] & ~entry_granted;
   end
 
   always_ff @(posedge clk) begin

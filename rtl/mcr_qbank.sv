@@ -11,7 +11,7 @@ module mcr_qbank
   input  logic [BANK_GRANTS-1:0][2:0]  push_port,
   input  logic [BANK_GRANTS-1:0][31:0] push_desc,
   output logic [7:0]       port_room,          // reserved below queue depth
-  output logic [7:0]       port_roomy,         // room for a copy behind one in every lane
+  output logic [7:0]       port_ample,         // room for a copy in every slot entry
   output logic [BANK_GRANTS-1:0]       stage_room,         // room for one, for two, ...
 
   // EGRESS LANE
@@ -147,10 +147,10 @@ module mcr_qbank
   end
 
   // PORT UPDATE
-  // A port is roomy while a copy from every lane could still be written
-  // into it. The lanes peel a copy for a port that is not roomy only while
-  // no slot entry holds the port.
-  localparam int ROOMY_LIMIT = QUEUE_DEPTH - LANES;
+  // A port is ample while every slot entry of the slice could still take a
+  // copy of it. A copy peeled for an ample port is then granted without
+  // waiting for the egress side, which lets its lane take a new job early.
+  localparam int AMPLE_LIMIT = QUEUE_DEPTH - 2 * LANES;
 
   // The crossbar never grants one port twice in a cycle, so each port
   // reserves at most one entry per cycle. The grant comes late, so both
@@ -182,7 +182,7 @@ module mcr_qbank
         count[port] <= '0;
         reserved[port] <= '0;
         port_room[port] <= 1'b1;
-        port_roomy[port] <= 1'b1;
+        port_ample[port] <= 1'b1;
         egr_nonempty[port] <= 1'b0;
       end else begin
         head[port] <= head[port] + {4'd0, pulled};
@@ -190,7 +190,7 @@ module mcr_qbank
         count[port] <= count_next;
         reserved[port] <= reserve ? kept_plus_one : kept;
         port_room[port] <= reserve ? (kept_plus_one < 6'(QUEUE_DEPTH)) : (kept < 6'(QUEUE_DEPTH));
-        port_roomy[port] <= reserve ? (kept_plus_one < 6'(ROOMY_LIMIT)) : (kept < 6'(ROOMY_LIMIT));
+        port_ample[port] <= reserve ? (kept_plus_one <= 6'(AMPLE_LIMIT)) : (kept <= 6'(AMPLE_LIMIT));
         egr_nonempty[port] <= count_next != 6'd0;
       end
     end

@@ -98,7 +98,7 @@ module mcr_slice
   );
 
   // PEEL LANES
-  logic [63:0]             peelable_map;
+  logic [63:0]             ample_map;
   logic [2*LANES-1:0]      entry_valid;
   logic [2*LANES-1:0][5:0] entry_port;
   logic [2*LANES-1:0][7:0] entry_bank;
@@ -116,7 +116,7 @@ module mcr_slice
       .load_map(head_map),
       .load_desc(head_desc),
       .older_map(older_map[lane]),
-      .peelable_map(peelable_map),
+      .ample_map(ample_map),
       .bitmap(lane_bitmap[lane]),
       .free(lane_free[lane]),
       .entry_valid(entry_valid),
@@ -134,7 +134,7 @@ module mcr_slice
 
   // CROSSBAR
   logic [BANKS-1:0][7:0]                   port_room;
-  logic [BANKS-1:0][7:0]                   port_roomy;
+  logic [BANKS-1:0][7:0]                   port_ample;
   logic [BANKS-1:0][BANK_GRANTS-1:0]       stage_room;
   logic [BANKS-1:0][BANK_GRANTS-1:0]       push_valid;
   logic [BANKS-1:0][BANK_GRANTS-1:0][2:0]  push_port;
@@ -173,7 +173,7 @@ module mcr_slice
       .push_port(push_port[bank]),
       .push_desc(push_desc[bank]),
       .port_room(port_room[bank]),
-      .port_roomy(port_roomy[bank]),
+      .port_ample(port_ample[bank]),
       .stage_room(stage_room[bank]),
       .egr_req_valid(egr_req_valid[bank]),
       .egr_req_port(egr_req_port[3*bank +: 3]),
@@ -189,31 +189,9 @@ module mcr_slice
     // Local port p sits in bank p mod 8, row p / 8.
     for (genvar row = 0; row < 8; row++) begin : g_flag
       assign egr_nonempty[8 * row + bank] = bank_nonempty[bank][row];
-      assign room_map[8 * row + bank] = port_room[bank][row];
-      assign roomy_map[8 * row + bank] = port_roomy[bank][row];
+      assign ample_map[8 * row + bank] = port_ample[bank][row];
     end
   end
-
-  // PEELABLE PORTS
-  // A copy peeled now has at most one copy ahead of it in each lane's slot,
-  // so a roomy port always takes it, and a port with room takes it when no
-  // slot entry holds the port.
-  logic [63:0] room_map;
-  logic [63:0] roomy_map;
-  logic [63:0] slot_map;
-
-  always_comb begin
-    slot_map = '0;
-    for (int entry = 0; entry < 2 * LANES; entry++) begin
-      for (int row = 0; row < 8; row++) begin
-        for (int bank = 0; bank < 8; bank++) begin
-          slot_map[8 * row + bank] = slot_map[8 * row + bank] | (entry_valid[entry] & entry_row[entry][row] & entry_bank[entry][bank]);
-        end
-      end
-    end
-  end
-
-  assign peelable_map = roomy_map | (room_map & ~slot_map);
 
   // REGISTERS
   mcr_slice_regs u_regs (
