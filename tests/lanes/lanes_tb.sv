@@ -308,6 +308,47 @@ module lanes_tb;
     drain($sformatf("full port, job %s", local_ports(shape)));
   endtask
 
+  // TWO FULL PORTS
+  // Local ports 20 and 12 are never pulled. One job meets both with a port behind them that
+  // the 36 later jobs share; only its lane may stop.
+  localparam int SECOND_PORT = 12;
+  localparam bit [63:0] TWO_SHAPE = (64'd1 << 21) | (64'd1 << FULL_PORT) | (64'd1 << SECOND_PORT) | (64'd1 << 2);
+  localparam bit [63:0] SHARING_MAP = (64'd1 << 2) | (64'd1 << 31) | (64'd1 << 50) | (64'd1 << 61);
+
+  task automatic two_full_ports_case();
+    int start;
+    int waiting;
+    held = (64'd1 << FULL_PORT) | (64'd1 << SECOND_PORT);
+    repeat (QUEUE_DEPTH) begin
+      job_q.push_back(64'd1 << FULL_PORT);
+      job_q.push_back(64'd1 << SECOND_PORT);
+    end
+    start = cycle;
+    do begin
+      run(10);
+      read_register(OCC_BASE + SECOND_PORT);
+    end while (read_data != QUEUE_DEPTH && cycle - start < 800);
+    job_q.push_back(TWO_SHAPE);
+    repeat (OTHER_JOBS)
+      job_q.push_back(SHARING_MAP);
+    start = cycle;
+    do begin
+      run(1);
+      waiting = 0;
+      for (int p = 0; p < 64; p++)
+        if (SHARING_MAP[p])
+          waiting += port_q[p].size();
+    end while ((job_q.size() != 0 || waiting != 0) && cycle - start < OTHER_LIMIT);
+    if (job_q.size() == 0 && waiting == 0)
+      $display("NOTE two full ports, job {21, 20, 12, 2}: all %0d later jobs taken and their copies delivered in %0d cycles",
+               OTHER_JOBS, cycle - start);
+    else
+      mismatch($sformatf("two full ports, job {21, 20, 12, 2}: after %0d cycles %0d jobs not taken, %0d copies of the later jobs not delivered",
+                         OTHER_LIMIT, job_q.size(), waiting));
+    held = '0;
+    drain("two full ports");
+  endtask
+
   initial begin
     bit [63:0] shapes [10];
     string stalled = "";
@@ -394,6 +435,7 @@ module lanes_tb;
       full_port_case(shapes[k], stalled);
     if (stalled != "")
       mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
+    two_full_ports_case();
 
     if (errors == 0) begin
       $display("LANES PASS");
