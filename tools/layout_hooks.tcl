@@ -32,6 +32,12 @@ proc repair_design_all_ports {args} {
   repair_design -case_ports {*}$args
 }
 
+# Repair by default stops where a step costs more area than the slack it
+# gains is worth; the weight says how much area a period's share may take.
+proc repair_area_weight {weight} {
+  set_opt_config -area_per_period $weight
+}
+
 # CLOCK TREE
 proc clock_tree_limits {skew slew} {
   list -max_skew $skew -max_slew $slew
