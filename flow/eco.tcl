@@ -146,6 +146,9 @@ if {$eco_port_buffer ne ""} {
   puts "eco: $count port buffers put back"
 }
 if {$eco_repair} {
+  if {$eco_repair_area_weight > 0} {
+    repair_area_weight $eco_repair_area_weight
+  }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
 

@@ -137,6 +137,9 @@ set eco_swaps {
 }
 set eco_block_offset {}
 set eco_repair 1
+# The routed slice missed setup by a few ps where repair judged the area
+# that a larger step takes not worth it, so the last repair may spend more.
+set eco_repair_area_weight 20
 set eco_repair_design 1
 # Rounds of slew repair on the routed and extracted wires.
 set eco_slew_rounds 2

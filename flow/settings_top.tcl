@@ -128,6 +128,8 @@ set block_pad_sizes {
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 }
 set eco_repair 1
+# The top keeps repair's own balance of area against slack.
+set eco_repair_area_weight 0
 set eco_repair_design 1
 # Rounds of slew repair on the routed and extracted wires.
 set eco_slew_rounds 2

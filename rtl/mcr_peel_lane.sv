@@ -52,34 +52,9 @@ module mcr_peel_lane
   );
 
   // PEEL ENABLE
-  // The lane peels two copies when both slot entries drain in this cycle,
-  // and one into the entry that drains while the other waits. So a copy for
-  // a full port holds one entry and the lane goes on through the other, and
-  // its bitmap empties without masking its ports in the younger lanes for
-  // long. A single copy joins a waiting entry only of the same job, since
-  // the slot holds one descriptor.
-  logic [1:0] entry_free;
-  logic       peel_two;
-  logic       peel_one;
-  logic       peel;
-  logic [1:0] take;
-  logic       reloaded;
+  logic peel;
 
-  assign entry_free = ~slot_valid | slot_granted;
-  assign peel_two = &entry_free;
-  assign peel_one = ^entry_free & ~reloaded;
-  assign peel = peel_two | peel_one;
-  assign take = peel ? entry_free : 2'b00;
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      reloaded <= 1'b0;
-    end else if (load) begin
-      reloaded <= 1'b1;
-    end else if (peel_two) begin
-      reloaded <= 1'b0;
-    end
-  end
+  assign peel = &(~slot_valid | slot_granted);
 
   // BITMAP
   always_ff @(posedge clk) begin
@@ -87,10 +62,8 @@ module mcr_peel_lane
       bitmap <= '0;
     end else if (load) begin
       bitmap <= load_map;
-    end else if (peel_two) begin
+    end else if (peel) begin
       bitmap <= bitmap & ~(first_hot | second_hot);
-    end else if (peel_one) begin
-      bitmap <= bitmap & ~first_hot;
     end
   end
 
@@ -102,7 +75,6 @@ module mcr_peel_lane
   logic [63:0] count_three [0:6];
   logic        held_back;
   logic        drain_all;
-  logic        drain_one;
 
   assign count_one[0] = bitmap;
   assign count_two[0] = '0;
@@ -135,7 +107,6 @@ module mcr_peel_lane
 
   assign held_back = |(bitmap & older_map);
   assign drain_all = ~held_back & ~count_three[6][0];
-  assign drain_one = ~held_back & ~count_two[6][0];
 
   // FREE
   // The lane takes its next job while its slot still waits only when every
@@ -147,7 +118,7 @@ module mcr_peel_lane
   logic       peeled_sure;
   logic       kept_sure;
 
-  assign bitmap_done = ~count_one[6][0] | (peel_two & drain_all) | (peel_one & drain_one);
+  assign bitmap_done = ~count_one[6][0] | (peel & drain_all);
   assign peeled_sure = ~|(bitmap & ~ample_map);
   assign kept_sure = ~|(slot_valid & ~slot_granted & ~slot_sure);
   assign free = bitmap_done & peeled_sure & kept_sure;
@@ -168,40 +139,18 @@ module mcr_peel_lane
   end
 
   // SLOT
-  // Entry 0 always takes the first copy found. Entry 1 takes the second
-  // when two are peeled, and the first when it alone drained.
-  logic [1:0] found;
-  logic [1:0] sure;
-
-  assign found = {peel_two ? second_found : first_found, first_found};
-  assign sure = {|((peel_two ? second_hot : first_hot) & ample_map), |(first_hot & ample_map)};
+  logic slot_clk;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       slot_valid <= '0;
       slot_sure <= '0;
+    end else if (peel) begin
+      slot_valid <= {second_found, first_found};
+      slot_sure <= {|(second_hot & ample_map), |(first_hot & ample_map)};
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (take[slot]) begin
-          slot_valid[slot] <= found[slot];
-          slot_sure[slot] <= sure[slot];
-        end else begin
-          slot_valid[slot] <= slot_valid[slot] & ~slot_granted[slot];
-        end
-      end
+      slot_valid <= slot_valid & ~slot_granted;
     end
-  end
-
-  logic [1:0] entry_clk;
-  logic       slot_clk;
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot_gate
-    mcr_icg u_gate (
-      .clk(clk),
-      .enable(take[slot] & first_found),
-      .scan_en(scan_en),
-      .gated_clk(entry_clk[slot])
-    );
   end
 
   mcr_icg u_slot_gate (
@@ -231,19 +180,11 @@ module mcr_peel_lane
     end
   end
 
-  always_ff @(posedge entry_clk[0]) begin
-    slot_port[0] <= first_index;
-    slot_bank[0] <= bank_hot[0];
-    slot_row[0] <= row_hot[0];
-  end
-
-  always_ff @(posedge entry_clk[1]) begin
-    slot_port[1] <= peel_two ? second_index : first_index;
-    slot_bank[1] <= peel_two ? bank_hot[1] : bank_hot[0];
-    slot_row[1] <= peel_two ? row_hot[1] : row_hot[0];
-  end
-
   always_ff @(posedge slot_clk) begin
+    slot_port[0] <= first_index;
+    slot_port[1] <= second_index;
+    slot_bank <= bank_hot;
+    slot_row <= row_hot;
     slot_desc <= descriptor;
   end
 
@@ -264,8 +205,13 @@ module mcr_peel_lane
   end
 
   always_comb begin
-    depends_next[0] = take[0] ? same_port[0] : depends[0] & ~entry_granted;
-    depends_next[1] = take[1] ? (peel_two ? same_port[1] : same_port[0]) : depends[1] & ~entry_granted;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (peel) begin
+        depends_next[slot] = same_port[slot];
+      end else begin
+        depends_next[slot] = depends[slot] & ~entry_granted;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
