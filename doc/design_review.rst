@@ -11,6 +11,7 @@ T1 to T6 come from a review of the slice's smaller macro tap (sections Macro clo
 T7 and T8 are corrections found at closure on the build of commit ``95a4e24``.
 S1 to S7 come from a review of the spare cells (section Spare cells of the plan), given the requirements and the plan alone, on the first build with spares, and their status gives the build of release 1.1.
 M1 to M4 were found while making release 1.2's change in metal alone, and their status gives the build of release 1.2.
+N1 to N8 come from a review of release 1.3's changes to the slice (sections Job FIFO and dispatch and Crossbar and write staging of the plan), given the requirements and the plan alone, with a cycle model of the plan's rules written for the review, and their status gives the build of release 1.3.
 
 The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
@@ -351,6 +352,55 @@ D6 was found by the router's estimate after the first six-lane placement.
      - A list of 21 mutants of exactly those lines runs the bench in a patched copy for each, and fails on a survivor.
      - ``make eco-mutants``, outside CI
      - fixed; 21 of 21 killed
+
+   * - N1
+     - With local port 9 full, a job {10, 9, 2} peels 10 and 9; the copy for 9 never leaves the slot, so the lane keeps 2 in its bitmap, which masks port 2 in every younger lane. A job {3, 2} without port 9 stops, and five such jobs stop the slice.
+     - high
+     - Two fixes met the case in simulation and were not taken, since neither slice routed within the outline. A guard that peels only ports sure of room (roomy, or with room and no slot entry holding them) needs a slot map of the twelve entries in every lane's find: placement at 66.3% and 35% of the die over capacity at global route. A lane that peels one copy a cycle through the entry that drains while the other waits: placement at 66.2%, and at 64.8% with 0.54 um more rows, with 37% over capacity. Both lengthened the peel loop, and synthesis grew the slice by 97 and 210 um2.
+     - bench ``full_port`` and the lanes check, jobs {21, 20, 14} and {45, 20, 14, 1} against full port 20, and {21, 20, 12, 2} against full ports 20 and 12
+     - open; 22 or 23 of the 36 later jobs are never taken, listed in signoff/pending
+   * - N2
+     - One job to all 64 ports of a slice followed by five jobs to its ports 0 to 7: the small jobs wait for the large job's copies of ports 0 to 7, which it peels last, and the slice writes 3.25 copies per cycle at six lanes, although every job has the same number of ports in each bank.
+     - medium
+     - None while a lane peels its highest ports first and per-port order holds. The specification states the bound instead of a rate for every bank-balanced sequence.
+     - probe of the rule, specification section Copies and per-port order; the lanes check's nested mix
+     - recorded; the nested mix misses at two and three lanes (3.60 and 5.33)
+   * - N3
+     - A period-8 sequence of one port a bank at five lanes: every 6 cycles a bank meets three requesters, the lane that would empty its bitmap loses the grant, no job is popped, and the slice writes 7.11 copies per cycle. Fresh random jobs of two ports a bank give 7.97 to 7.98 at six lanes.
+     - medium
+     - Three grants a bank bring both to 8.000 in the probe, but add 720 um2 to the synthesized slice, about 68% utilization in the outline that the die area allows. Not taken; two grants stay from four lanes on.
+     - probe of the rule
+     - open; listed in signoff/pending
+   * - N4
+     - Three lanes, four jobs of three ports a bank: with four staged entries a bank's room after the pop is one when a lane's pair meets there, and the lane loses the cycle (5.878 copies per cycle).
+     - low
+     - Eight entries below four lanes, where their area does not count.
+     - lanes check, random mixes of one to four ports a bank
+     - fixed; 6.000 at three lanes
+   * - N5
+     - With fewer than four requesters a bank's front and back picks coincide; if each pick took its own staging way, one copy would be pushed twice and the queue would hold a descriptor that no count covers.
+     - low
+     - A pick that repeats an earlier one is dropped, so the pushes are as many as the grant vector's bits, and the plan says so.
+     - lanes check input B (three requesters at one bank), bench scoreboards of every copy
+     - fixed
+   * - N6
+     - The note on slice mutant 99 says the staging fill never passes 3, which the room after the pop no longer holds.
+     - low
+     - The survivors are drawn again on the changed RTL and the note goes with the old FIFO.
+     - sign-off ``mutants``
+     - fixed
+   * - N7
+     - The slice's staging grows by half, and at 62% of its old rows the cells no longer fit; a taller outline would pass 14,500 um2 of die.
+     - medium
+     - The outline is held to the die area, one row group taller (335 x 43.20 um, 14,472 um2), and the rows run fuller than 62%.
+     - floorplan check, sign-off ``goals``
+     - fixed; utilization after placement within the floorplan check's band
+   * - N8
+     - If early free came from a lookup of the peeled ports on the find's result, the path from the find through the free lane to the FIFO pop would pass the peel loop that sets the period.
+     - low
+     - Free comes from the bitmap, the registered ample map and each entry's flag, all registers, and the peeled copies' flags are registered from the find.
+     - sign-off ``slack``
+     - fixed
 
 Smaller points were taken into the plan without a row of their own.
 The review of the clock structure also asked whether the ECO stage's pads converge once the stage routes again (flat timing after the route judges the result), whether the slew at a slice pin stays within the clock limit after its pad is resized (``make clock-check`` measures every slice pin, at most 55.8 ps at the top on the build of commit ``1ff4363``'s flow and 60.4 ps with the slice's macro lead of 30 ps), and whether the two levels' static IR drops move the offset (not analysed).

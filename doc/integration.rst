@@ -100,7 +100,7 @@ Lane ``b`` of slice ``S`` has its 45 pins in the order given for the slice below
 ``mcr_slice``
 ~~~~~~~~~~~~~
 
-The slice is 335 x 42.12 um (14,110 um2, against the specification's 14,500 um2).
+The slice is 335 x 43.20 um (14,472 um2, against the specification's 14,500 um2).
 All its signal pins are on M5, 0.024 x 0.084 um, on the two long edges.
 In R0 the egress edge is the north edge and the band edge the south edge, and the MX instances turn both over.
 The pin order is the same for every instance, since the mirror is done by placement.
@@ -108,7 +108,7 @@ The pin order is the same for every instance, since the mirror is done by placem
 =============  ==========  =====  =========  ==========================================================
 edge           y (um, R0)  pins   pitch      ports
 =============  ==========  =====  =========  ==========================================================
-egress (N)     42.12       360    0.24 um    ``egr_*``, 45 pins per lane above the lane's queue bank
+egress (N)     43.20       360    0.24 um    ``egr_*``, 45 pins per lane above the lane's queue bank
 band (S)       0           192    0.288 um   ``clk``, ``rst_n``, ``job_*``, ``reg_*``, ``scan_*``
 =============  ==========  =====  =========  ==========================================================
 
@@ -686,21 +686,23 @@ It draws no M1 wire and leaves V0 and the base layers alone, but each pin that i
 M8 and M9 carry only power.
 A spare has the delay of an x1 gate, and the egress and band ports of the slice keep little margin (see `Egress timing on the routed levels`_), so a change on those paths needs a timing run before it is committed.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with one revision of the specification, made in metal alone on both levels (the plan's sections RTL freeze and Spare cells).
-A register write to targets 5 to 7 is now counted as a dropped packet and beat, and ``CONFIG`` carries the layout revision in bits 31:24, which reads 1 at the top and in every slice, and 0 in releases 1.0 and 1.1.
-Software can tell the releases apart by that field alone.
+Release 1.3 is a new layout of both levels from the RTL of release 1.2's revision of the specification with three defects mended (the plan's section RTL freeze).
+
+* A copy for a full port now stops only the lane that holds its job; before, the slice could stop for every job that shared a port with the lane's other copies.
+* A ``CREDITS`` read returns the credits at its place in the stream; before, it also counted jobs up to four cycles behind it.
+* The slice sustains its copy rates for more mixes of jobs (the specification's section Copies and per-port order states what holds).
 
 For chip integration:
 
-* The ports, the die and core outlines, the pins and the slice's abstract LEF are those of release 1.1; the LEF is byte for byte the same.
-* The placement, fill and clock tree of both levels are unchanged, so the clock lead, the insertion and the scan chains stand as before.
-* The slice's GDS, routed netlist and timing views at SS, TT and FF change, since the slice has new wiring and eight spares in use; the top's GDS and netlist change with their nine spares and take the new slice.
+* The slice's outline is one row group taller, 335 x 43.20 um, so its abstract LEF, GDS, netlist and timing views all change, and the top's band between the slices is 1.08 um narrower at each edge; the pin order and the pins' x positions are those of release 1.2.
+* ``CONFIG`` bits 31:24 (``REVISION``) read 0 at both levels, as for every release from a new layout, and 1 in release 1.2.
+* The top's copy-count output registers stand at the east edge and the slices' egress registers under their pins, as the floorplan intends, since the scan swap now keeps them in their strips.
 * The constraint set and budgets do not change.
 
-Every view comes from ``make handoff`` on the release 1.2 commit.
+Every view comes from ``make handoff`` on the release 1.3 commit, and release 1.2's views from the same command on commit ``cf92c6b``.
 
 Estimates
 ---------

@@ -146,9 +146,10 @@ A port's queue holds ``QUEUE_DEPTH`` descriptors.
 A copy for a full port waits inside its slice.
 
 A slice writes at most eight copies per cycle, one into each of its eight queue banks.
-It sustains eight copies per cycle with ``LANES`` at 5 or more, and two copies per lane per cycle with ``LANES`` below 4.
-Both rates hold for every sequence of jobs in which each job has the same number of ports, at least one, in each of the slice's eight banks, for example jobs that address all 256 ports, or one group with one port in each bank repeated in every cycle.
+It sustains eight copies per cycle with ``LANES`` at 5 or more, and two copies per lane per cycle with ``LANES`` below 4, for jobs that address all 256 ports and for one group with one port in each bank repeated in every cycle.
 These rates hold while the egress side keeps pulling and no queue is full.
+Other jobs can keep them too, but no rate holds for every sequence of jobs with the same number of ports in each bank.
+A job that shares ports with a larger job ahead of it waits for that job's copies of those ports, which a lane peels highest port first, so one job to all 256 ports followed by five jobs to ports 0 to 7 of each slice gives 3.25 copies per slice per cycle at ``LANES`` 6.
 
 Egress pull
 -----------

@@ -172,8 +172,14 @@ Job FIFO and dispatch
 
 The job pin registers feed a FIFO of ``JOB_CREDITS`` entries.
 A job takes the lowest free lane.
-A lane counts as free in the cycle in which its bitmap empties, and it loads the FIFO head at the same edge.
+A lane counts as free in the cycle in which its bitmap empties, and it loads the FIFO head at the same edge, while its slot may still wait.
 With two lanes and jobs that address all 64 ports, a lane reloaded one cycle later would take 33 cycles for 64 copies (3.88 copies per cycle instead of 4).
+The early reload is safe only if the slot drains without the egress side.
+A new job cannot peel two copies while its slot waits, and its bitmap masks its ports in every younger lane, so a copy for a full port left in the slot would stop every job that shares a port with the new one, and soon the whole slice.
+A lane therefore counts as free early only when every copy that stays in its slot is for an ample port, and otherwise once its slot has drained.
+A port is ample while its reserved count is at most ``QUEUE_DEPTH - 2 x LANES``.
+At most ``2 x LANES - 1`` other slot entries can reach the port's bank before a copy that is peeled then, so the copy is granted whatever the egress side does.
+Each slot entry keeps a flag that its port was ample when it was peeled.
 Zero quarters enter the FIFO like any job and are discarded at its head.
 There is at most one pop per cycle, a dispatch or a discard, and ``job_credit`` pulses once for each pop.
 An age matrix over the lanes makes a newly loaded lane younger than every other lane.
@@ -187,6 +193,7 @@ Its eligible bits are its bitmap less the OR of every older lane's bitmap.
 Each cycle it finds the two highest eligible set bits with a 64-bit leading-one tree, emits them as two copies into its two-entry output slot and clears them from the bitmap.
 The find, the clear and the loop back into the bitmap register are one cycle, fixed.
 The lane peels only when its slot is empty or draining in this cycle.
+So a copy that waits for a full port holds the lane with the rest of its job, whose bits mask their ports in every younger lane until the full port is pulled, and a later job that shares one of those ports waits although it does not include the full port (design review N1).
 The slot keeps its own copy of the descriptor, because the lane may be refilled while its slot still waits.
 
 Eligibility has no slot term.
@@ -206,11 +213,37 @@ Crossbar and write staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``2 x LANES`` slot entries request the bank given by bits 2 to 0 of their port.
-Each bank grants at most two entries per cycle, round robin, only to unblocked entries whose port has room, and only as many as its staging FIFO can take.
+Each bank grants up to ``BANK_GRANTS`` entries per cycle, round robin, only to unblocked entries whose port has room, and only as many as its staging FIFO can take.
+The grants go to the first and the last requester in round-robin order, then the second and the next to last, from one-hot searches at both ends that run side by side.
+A pick that repeats an earlier one is dropped, so each requester is granted at most once, the valid pushes come first, and the bank pushes as many copies as its grant vector has bits.
+The round-robin order restarts after each cycle's first pick.
 A port has room when its queued descriptors plus its staged copies are fewer than ``QUEUE_DEPTH``.
-So staging never holds a copy that cannot be written, and a copy for a full port waits in its lane's slot, stalling only that lane.
-Each bank's staging FIFO holds ``STAGE_DEPTH`` (4) copies and writes one per cycle into its queue macro.
+So staging never holds a copy that cannot be written, and a copy for a full port waits in its lane's slot.
+Each bank's staging FIFO holds ``STAGE_DEPTH`` copies and writes one per cycle into its queue macro.
+Its entries form one way per grant, written and read in turn, so each way takes its copy from one push select.
+The room that it reports counts the entry that leaves in the next cycle.
 Copies are never dropped, because the buffer manager already has the count.
+
+=======================  ===========  =========  =============================================================
+``LANES``                grants       entries    what sets the rate
+=======================  ===========  =========  =============================================================
+2 and 3                  4            8          the lanes, so a bank takes what every lane offers in a cycle
+4 to 6                   2            6          one write per bank, so staging absorbs the bursts
+=======================  ===========  =========  =============================================================
+
+Below four lanes a refused entry stops its lane for a cycle that no other lane makes up.
+With two grants a lane whose pair and another lane's copy meet in one bank lost that cycle once in every nine, 3.56 copies per cycle at two lanes.
+From four lanes on the lanes offer more than the banks write, but a bank's burst of two copies a cycle from several lanes, followed by idle cycles, overflowed four entries, and a lane whose pair is not wholly granted does not peel, so its copies for idle banks waited too (7.15 copies per cycle at six lanes for eight groups of one port a bank).
+Six entries with the room after the pop hold such bursts.
+Probes of 20,000 cycles give 8.000 at six lanes, 4.000 at two and 6.000 at three for eight groups of one port a bank, each bank's port turning with the group, for two groups of two ports a bank whose pairs meet in one bank, and for four random groups of one to four ports a bank, and the bench and the lanes check measure these mixes.
+
+The rates do not hold for every bank-balanced sequence.
+
+* Per-port order makes a job that shares ports with a larger job ahead of it wait for that job's last copies, which a lane peels last: one job to all 64 ports followed by five jobs to ports 0 to 7 gives 3.25 at six lanes, and eight groups that each hold the one before (one to eight ports a bank) give 3.60 at two lanes and 5.33 at three.
+  No crossbar or staging mends this while a lane peels its highest ports first.
+* With two grants a bank, fresh random jobs of two ports a bank give 7.97 to 7.98 at six lanes, and one period-8 sequence of one port a bank gives 7.11 at five lanes.
+  Three grants bring both to 8.000 in the probe, but they add 720 um2 to the synthesized slice (7,410.6 to 8,131.0 um2 with the macros), which the outline, held to 14,500 um2 of die, would place at about 68% utilization against the 62% target.
+
 How a port that is never pulled stalls the block is stated in the interface specification (section Stalls).
 
 Queues and egress read
@@ -515,7 +548,8 @@ kept                        base layers, fill, placement, pins, outline, ports, 
 kept layers                 M7 to M9 in the slice, M8 and M9 at the top
 ==========================  ====================================================================
 
-Release 1.2 is such a change at both levels, for the revision described in section RTL freeze.
+Release 1.2 was such a change at both levels, for the revision described in section RTL freeze.
+Its scripts stay in ``eco/`` and run at commit ``cf92c6b``, and release 1.3, a new layout, needs none of them.
 
 * Slice: bit 24 of the register port's read data register also rises for a read of ``CONFIG``.
   Eight spares of the register block's cluster decode address 0x08 from the address register's inverted outputs and OR the decode into the register's D.
@@ -724,16 +758,19 @@ The find logic is a small part of the slice, and we expect the SLVT share to sta
 RTL freeze
 ----------
 
-The RTL of releases 1.0 and 1.1 is frozen at commit ``37943c6`` (``LANES`` = 6).
+The RTL of releases 1.0 and 1.1 was frozen at commit ``37943c6`` (``LANES`` = 6).
 The runs of the first full pass, which took both levels to GDS and through whole sign-off runs, called for no RTL change, and the fixes they needed were in the floorplan, the flow and the constraints.
 A later RTL change needs a reason from a report, a review, a failing test or a revision of the specification, named in its commit.
 
-Release 1.2 changes the RTL for a revision of the interface specification, and is made in metal alone on the layouts of release 1.1.
+Release 1.2 changed the RTL for a revision of the interface specification (a register write to target 5 to 7 is dropped and counted, and ``CONFIG`` shows the layout revision in bits 31:24), made in metal alone on the layouts of release 1.1.
 
-* A register write to target 5 to 7 is dropped and counted as an unknown opcode.
-  The decoder adds one term to its drop count, and the write still passes the issue register, where no target takes it.
-* ``CONFIG`` shows the layout revision in bits 31:24 at both levels.
-  Each level's read select takes it from ``TOP_REVISION`` or ``SLICE_REVISION`` in the package, both 1.
+Release 1.3 is a new layout of both levels from the RTL of release 1.2's revision with three defects mended.
+
+* A lane takes its next job early only when its slot is sure to drain (section Job FIFO and dispatch).
+* A ``CREDITS`` read returns the credits at its place in the stream.
+* The staging FIFOs and the crossbar grants hold the copy rates for every bank-balanced mix tried (section Crossbar and write staging).
+
+``TOP_REVISION`` and ``SLICE_REVISION`` in the package are 0, as for every release from a new layout.
 
 Verification
 ------------
