@@ -149,7 +149,7 @@ if {$eco_repair} {
   if {$eco_repair_area_weight > 0} {
     repair_area_weight $eco_repair_area_weight
   }
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin
 }
 
 # HOLD BUFFER TRIM

@@ -198,6 +198,15 @@ dict for {lane names} $lane_ports {
     [list $logic_left [expr {$core_top - $edge_register_depth}] $logic_right $core_top]
 }
 
+# The job and register ports' registers are held to a strip over the band
+# pins, since the band budgets leave them 60% of the cycle in and 50% out,
+# and placed freely they spread with the job FIFO across the slice.
+set band_left [expr {$middle - ([llength $west_side] + 1) * $band_pitch - $band_register_margin}]
+set band_right [expr {$middle + ([llength $east_side] + 1) * $band_pitch + $band_register_margin}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+hold_port_registers band {job_* reg_*} \
+  [list $band_left $core_bottom $band_right [expr {$core_bottom + $band_register_depth}]]
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -24,9 +24,9 @@ foreach flop [$block getInsts] {
   }
   [$scan_flop findITerm SE] connect $scan_enable
   # The floorplan's regions hold their registers by group, which the new
-  # flop must join in place of the old one.
+  # flop joins in place of the old one where the level keeps them.
   set group [$flop getGroup]
-  if {$group ne "NULL"} {
+  if {$scan_swap_keeps_regions && $group ne "NULL"} {
     $group addInst $scan_flop
   }
   odb::dbInst_destroy $flop

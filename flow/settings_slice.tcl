@@ -26,6 +26,12 @@ set queue_macro fakeregfile_128x64
 set pin_layer M5
 # Strip under the egress pins that holds the egress registers.
 set edge_register_depth 2.16
+# The scan flops keep the floorplan's register strips.
+set scan_swap_keeps_regions 1
+# Strip over the band pins for the job and register ports, and how far it
+# reaches past the outer pins, in um.
+set band_register_depth 3.24
+set band_register_margin 10.0
 
 # TAPS
 # Taps stand at twice this pitch in each row, staggered by one pitch between
@@ -140,6 +146,9 @@ set eco_repair 1
 # The routed slice missed setup by a few ps where repair judged the area
 # that a larger step takes not worth it, so the last repair may spend more.
 set eco_repair_area_weight 20
+# Flat timing reads paths inside the slice 4 to 6 ps worse than the slice
+# alone, so its last repair aims past zero.
+set eco_setup_margin 8
 set eco_repair_design 1
 # Rounds of slew repair on the routed and extracted wires.
 set eco_slew_rounds 2

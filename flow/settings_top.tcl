@@ -21,6 +21,11 @@ set egress_pin_layer M5
 set egress_buffer BUFx4_ASAP7_75t_SL
 # Strip along the west and east edges that holds the port registers.
 set edge_register_depth 10.0
+# The scan flops leave the floorplan's register strips, which then stay
+# empty and closed to other cells. Held, the west and east strips moved the
+# top's registers that face the slices, and flat timing read the slices'
+# band and scan outputs up to 198 ps over their budgets.
+set scan_swap_keeps_regions 0
 
 # TAPS
 set tap_distance 25
@@ -130,6 +135,7 @@ set block_pad_sizes {
 set eco_repair 1
 # The top keeps repair's own balance of area against slack.
 set eco_repair_area_weight 0
+set eco_setup_margin 0
 set eco_repair_design 1
 # Rounds of slew repair on the routed and extracted wires.
 set eco_slew_rounds 2
