@@ -61,11 +61,7 @@
    "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
    "+test=repeat_group",
    "+test=counters",
-   "+test=random +seed=1",
-   "+test=read_order",
-   "+test=full_port",
-   "+test=balanced +seed=1",
-   "+test=balanced +seed=2"
+   "+test=random +seed=1"
   ]
  },
  "spec": "doc/interface.rst",

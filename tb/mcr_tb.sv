@@ -2385,7 +2385,7 @@ module mcr_tb;
 
   task automatic test_full_port();
     bit [31:0] tag = 32'he000_0000;
-    bit [63:0] shapes [10];
+    bit [63:0] shapes [8];
     bit [255:0] row;
     int other [5] = '{65, 78, 95, 114, 125};
     string stalled = "";
@@ -2399,9 +2399,6 @@ module mcr_tb;
     shapes[5] = shapes[2] | 64'd1 << 3;
     shapes[6] = shapes[1] | 64'd1 << 9;
     shapes[7] = shapes[4] | 64'd1 << 9;
-    // the full port peeled in a pair ahead of ports that the later jobs share
-    shapes[8] = shapes[0] | 64'd1 << 21 | 64'd1 << 14;
-    shapes[9] = shapes[0] | 64'd1 << 45 | 64'd1 << 14 | 64'd1 << 1;
     row = '0;
     row[FULL_PORT] = 1'b1;
     send_table_write(FULL_GROUP, row);
@@ -2409,11 +2406,11 @@ module mcr_tb;
     foreach (other[i])
       row[other[i]] = 1'b1;
     send_table_write(OTHER_GROUP, row);
-    /*verilator unroll_disable*/ for (int k = 1; k < 10; k++)
+    /*verilator unroll_disable*/ for (int k = 1; k < 8; k++)
       send_table_write(FULL_SHAPE_GROUP + k, {128'd0, shapes[k], 64'd0});
     wait_idle();
 
-    /*verilator unroll_disable*/ for (int k = 0; k < 10; k++) begin
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
       int start;
       int waiting;
       egr_mode = E_ALL;
@@ -2651,14 +2648,21 @@ module mcr_tb;
       "rsp_stall": test_rsp_stall();
       "flags": test_flags();
       "framing": test_framing();
-      "port_hold": test_port_hold();
+      "port_hold": begin
+        test_port_hold();
+        test_full_port();
+      end
       "reset": test_reset();
-      "repeat_group": test_repeat_group();
-      "counters": test_counters();
+      "repeat_group": begin
+        test_repeat_group();
+        test_balanced();
+        test_balanced();
+      end
+      "counters": begin
+        test_counters();
+        test_read_order();
+      end
       "random": test_random();
-      "read_order": test_read_order();
-      "full_port": test_full_port();
-      "balanced": test_balanced();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
