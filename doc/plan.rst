@@ -801,18 +801,25 @@ run               case
 ``framing``       reset within a table write, a missing first beat, short and long table writes,
                   ``job_sop`` at every beat position of a table write, unknown opcodes, and a
                   register write of every target cutting a table write after 0 to 3 data beats
-``port_hold``     one port held unpulled until the job stream stalls, then released
+``port_hold``     one port held unpulled until the job stream stalls, then released; then port 84 held
+                  full while a job of each of eight shapes meets it and 36 jobs without it follow,
+                  all of which must be taken and their copies written
 ``reset``         reset of minimum length in mid-traffic from a random start state, the ports during
                   reset and initialisation, and an access in the first cycle after it
-``repeat_group``  one group with one port in each bank, repeated every cycle, at least 8 copies per cycle
+``repeat_group``  one group with one port in each bank, repeated every cycle, at least 8 copies per cycle;
+                  then bank-balanced mixes with every lane pulled every cycle, each at 8 copies per slice
+                  per cycle: eight groups of one port a bank, random groups of two and of four ports a
+                  bank (two draws), and groups that each hold the one before
 ``counters``      48-bit reads, clears, unmapped addresses and targets, writes that change no
                   register, the drops of writes to targets 5 to 7, and every address of every target
-                  written after fresh events, then every register read back
+                  written after fresh events, then every register read back; then reads followed one
+                  to four cycles later by jobs, with ``rsp_ready`` high and low, which must count no
+                  packet behind them (``CREDITS`` among them)
 ``random``        a random mix of all packets, pull patterns and ``rsp_ready``
 ================  ========================================================================================
 
 Because the bench may not override parameters, the lanes check in ``tests/lanes`` has a make target of its own.
-It builds the slice with ``LANES`` at 2 and 3 and checks two copies per lane per cycle.
+It builds the slice with ``LANES`` at 2 and 3 and checks two copies per lane per cycle for jobs to all 64 ports and for the bank-balanced mixes above, and that a full port stops only the lane that holds its copy, with the jobs of the design review's row N1 among the shapes.
 
 Mutants that no run kills
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,23 +827,19 @@ Mutants that no run kills
 The sign-off command's mutants check runs the bench on mutants of the RTL, once for the top and once for the slice where it stands in the top.
 We answer a survivor with a better test.
 The six below change nothing that the bench can see at the ports within a run, so they stay as survivors.
-They are all that survived both checks on commit ``62b05a2`` (``signoff run signoff/mcr_slice.toml --only bench,coverage,mutants``, and the same for ``mcr_top.toml``).
+They are all that survived both checks on commit ``1f02856`` (the slice's whole sign-off run in ``make signoff``, and CI's ``signoff run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants``).
 
 * Slice mutant 10 (``mcr_counter48.sv`` line 20) holds bit 9 of the slice's ``COPIES`` holding register at 0.
   That is bit 41 of the counter, which takes 2.7 x 10^11 cycles at eight copies per cycle.
   The bench may not reach inside the design to preload a counter, and in the check the slice is a netlist without the RTL's names.
+* Slice mutant 16 (``mcr_qbank.sv`` line 193) inverts bit 0 of the reserved count in the ample compare of one port, which moves its limit of 20 by one.
+  Each lane holds at most one copy of a port, so at most six copies can reach a port ahead of one that is peeled, and a copy peeled at 21 reserved is still granted; the lane's early reload is the same at the ports.
 * Slice mutant 92 (``mcr_slice_regs.sv`` line 76) makes every slice read capture the ``COPIES`` high part, not only a read of ``COPIES_LO``.
   The high part stays zero for the first 5.4 x 10^8 cycles at eight copies per cycle, so every capture takes zero either way.
-* Slice mutant 99 (``mcr_stage_fifo.sv`` line 36) holds bit 2 of a staging FIFO's fill at 0, and that bit is never set.
-  A bank takes two grants only when the fill is at most 2 and one only when it is at most 3, and the head leaves in every cycle in which it is valid, so the fill never passes 3.
-* Top mutant 6 (``mcr_xbar.sv`` line 55) hides entry 5 from the second pick of bank 0 in slice 3.
-  The bank then grants one copy in some cycles where it could grant two, and the other copy follows a cycle later.
-  The specification leaves the grant order and the write cycle of a copy free, and the bank still writes one copy per cycle, so the rate checks of ``workload`` and ``repeat_group`` pass with it.
+* Slice mutant 105 and top mutant 101 (``mcr_xbar.sv`` line 126) move a bank's round-robin pointer only in cycles without a first grant, which holds the order at its reset start.
+  The bank still grants its first and last requesters every cycle, every copy of a port still waits for the ones before it, and the specification leaves the grant order free, so the runs see the same copies, order and rates.
 * Top mutant 19 (``mcr_qbank_mem.sv`` line 13) holds one queue macro's read enable high.
   The macro is then read in every cycle, but its data reaches ``egr_desc`` only in the cycle after a hit, so no output changes.
-* Top mutant 28 (``mcr_peel_lane.sv`` line 108) holds ``drain_all`` low in lane 3 of slice 3.
-  That lane then takes its next job one cycle later, once its bitmap is empty, and the other five lanes cover that cycle, so no stated rate changes.
-  The specification states a rate per lane only for ``LANES`` below 4, which the bench cannot set.
 
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
