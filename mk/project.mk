@@ -68,7 +68,7 @@ signoff:
 	  start=$$(date +%s); \
 	  { $(MAKE) --no-print-directory -f $(PROJECT_MAKEFILE) signoff-step-$$step; echo $$? > $(SIGNOFF_OUT)/$$step.status; } 2>&1 \
 	    | tee $(SIGNOFF_OUT)/$$step.log; \
-	  verdict=$$(grep -o 'SIGNOFF [A-Z]*$$' $(SIGNOFF_OUT)/$$step.log | tail -1); \
+	  verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$step.log | tail -1); \
 	  if [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then unsigned="$$unsigned $$step"; fi; \
 	  if [ "$$(cat $(SIGNOFF_OUT)/$$step.status)" = 0 ]; then result=PASS; else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "$$result  $$step ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}" >> $(SIGNOFF_OUT)/summary.txt; \
