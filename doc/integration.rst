@@ -718,11 +718,13 @@ The items below rest on those views or on our own models, so their figures are e
 Status
 ------
 
-Both levels of release 1.2, release 1.1's layouts changed in metal alone, are routed to GDS with eight spares in use in each slice and nine at the top.
-The slice's whole sign-off run ended in SIGNOFF PASS with ``frozen`` passing, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_2.rst).
+Both levels of release 1.3 are routed to GDS with no router marker.
+The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_3.rst).
 
 The open items that bear on integration are these.
 
 * The sign-off command's IR check at the top loads each slice at one node, and the own check stands in for it (``make ir-top``).
-* Flat timing meets every slice port within the second budget set at both corners, and the egress inputs keep 8.2 ps of setup and 3.6 ps beyond the hold allowance at the least (see `Second budget set`_).
+* Flat timing passes setup and hold in all four slice contexts and keeps every egress port within the second budget set, the inputs at most 74.9% of the cycle against 75% and 2.7 ps beyond the hold allowance at SS.
+  The top side of the slices' band outputs and scan outputs, and of some band inputs, takes more than its share at SS (``reg_rdata`` up to 62.6% against 50%, ``scan_out`` 59.2% against 46%, ``job_map`` 62.8% against 60%), so an integration that reads those ports must allow for it.
+* A copy for a full port peeled in a pair ahead of ports that later jobs share still holds those ports in the younger lanes (the design review's row N1).
 * The bump array needs pads at the die's edge (see `Bump feed`_).

@@ -390,12 +390,12 @@ slice width   (680 - 10) / 2, half the die less one channel                   33
 slice cells   cells, taps and buffers at about 0.12 um2 a cell                8,040 um2   5,989 um2
 slice rows    cells at 62% utilization                                        12,970 um2  9,876 um2
 bank halos    8 x (8.36 + 2h) x (33.6 + h) um2 with halo h                    h = 4 um    h = 2 um
-slice height  rows and banks over 335 um                                      55 um       42.12 um
+slice height  rows and banks over 335 um                                      55 um       43.20 um
 band height   die height less two slices, strips and channels                 190 um      246 um
 ============  ==============================================================  ==========  =========
 
 The pair channel takes 27.8, 20.8 and 15.6 tracks per um on M3, M5 and M7, 64 per um in all.
-The placed figures come from the first placement with ``LANES`` at 6 (runs/README.rst, six-lane rows).
+The placed figures come from the first placement with ``LANES`` at 6 (runs/README.rst, six-lane rows), and the slice height from release 1.3, whose larger staging needs more rows than 62% leaves, so the outline is held to the specification's die area of 14,500 um2 and the rows run at 63.4%.
 A 2 um halo leaves room for the banks' pin wires, since every bank's pins lie on one side edge on M4 and the wires leave on M3 and M5.
 The die width is the larger of the macro row with its channels and the width at which four slices and the band fill a 2:1 outline.
 Four slices and a band of the macro row and the top's logic fit 2:1 at about 520 um wide, so the macro row sets the width.

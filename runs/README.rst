@@ -50,6 +50,14 @@ Macro checks derated           top    6      route  +20.1     0          +11.5  
 Spare cells                    slice  6      route  -7.7      -22.9      +5.3   --        0      --          --      --
 Spare cells                    slice  6      route  +1.7      0          +5.5   --        0      6,429       48,019  65%
 Spare cells                    top    6      route  +15.4     0          +11.9  --        0      3,760       26,784  --
+Release 1.3                    slice  6      place  +24.1     0          -29.3  22%       --     --          --      63.5%
+Release 1.3                    slice  6      place  -27.1     -81.4      -29.5  33%       --     --          --      64.0%
+Release 1.3                    slice  6      route  +0.3      0          +3.1   23%       0      --          --      63.8%
+Release 1.3                    slice  6      place  +28.6     0          -27.6  35%       --     --          --      66.3%
+Release 1.3                    slice  6      place  +39.0     0          -27.3  37%       --     --          --      66.2%
+Release 1.3                    slice  6      route  -4.4      -18.2      +7.5   26%       0      --          --      63.6%
+Release 1.3                    slice  6      route  +7.8      0          +6.8   --        0      6,963       50,331  64.2%
+Release 1.3                    top    6      route  +10.4     0          +13.1  --        0      6,043       45,961  --
 =============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
@@ -60,6 +68,7 @@ The utilization of the top is over the rows that the slices and macros leave, mo
 Routed rows count cells without fill and taps, and the routed top's timing is from the gate, one corner a session, where the other routed rows are from the stage's own report with SS and FF loaded together.
 The first slice route stopped before it wrote any timing, at the filler step.
 The egress strip trim row is the top of commit ``fa8f1d7``'s flow on the unchanged slice, with its cells counted from the routed netlist; the second budget set rows are the rehardened levels of commit ``8b3c968``'s flow, the row of the slices on the top's tree the top of commit ``4fe37a1``'s flow on the same slice, the smaller macro lead rows both levels of commit ``94fa404``'s flow, the macro checks derated rows both levels of commit ``95a4e24``, and the spare cells rows the first slice with spares and both levels of release 1.1 (commit ``2559b70``'s flow), each with timing from the ECO stage's own report and area and cells from the whole sign-off runs.
+The release 1.3 rows are the slice runs of runs/release_1_3.rst in order, with the overflow from each route stage's global route and the placer's utilization, and the final build of both levels (commit ``1f02856``), whose area and cells come from the whole sign-off runs.
 The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
 runs/signoff.csv is generated: the sign-off command writes each level's main figures there with ``--record``, and later whole runs compare their figures with it.
@@ -91,3 +100,4 @@ Records
 * Spare cells at both levels (runs/spares.rst): the spares stage and its trial placement, the egress outputs that the spares' clock tree left 7.7 ps short, the tie nets' names, the review's SLVT clusters, the pad held in front of a pad, the clock repeater, and the cost against release 1.0 and the build of commit ``95a4e24``.
 * Release 1.1 (runs/release_1_1.rst): ``make signoff`` from a clean checkout of the release commit, the release runs of both levels, and the hand-off views.
 * Release 1.2 (runs/release_1_2.rst): the revision of the specification made in metal alone on release 1.1's layouts, with the base check, the change's record and timing at each level, the frozen and whole sign-off runs, the own checks and the targeted mutants.
+* Release 1.3 (runs/release_1_3.rst): the new layout of both levels with three defects mended, the slice runs that failed global route and why, the fixes of the design review's case that did not route, the band strip and ECO margin, and ``make signoff`` of the release commit with its own checks.

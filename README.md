@@ -5,83 +5,74 @@ A job names a 12-bit group and carries a 32-bit buffer descriptor.
 The top level (`mcr_top`) looks the group up in a 4,096 x 256-bit table held in sixteen 256x256 macros, returns the popcount with the descriptor to the buffer manager, and hands each 64-port quarter of the bitmap to one of four hardened slices (`mcr_slice`, instances `u_slice0` to `u_slice3`).
 A slice peels its quarter two copies per lane per cycle and writes every copy into the queue of its port, in eight 1R1W queue macros, from which the egress schedulers pull descriptors port by port.
 
-![Routed top level of release 1.2: four slices above and below the band of sixteen table macros](runs/img/top_final_1_2.png)
+![Routed top level of release 1.3: four slices above and below the band of sixteen table macros](runs/img/top_final_1_3.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and derived sizes is [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 Integration notes for the slice abstract and the constraint set are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**: the slice is at SIGNOFF PASS and the top is SIGNOFF OPEN on one check, the sign-off command's IR drop, which is a fault of the command.
-Release 1.2 is release 1.1 with a revision of the specification made in metal alone at both levels: a register write to targets 5 to 7 is dropped and counted, and `CONFIG` shows the layout revision (section Releases).
-The figures below come from release 1.2, commit `cf92c6b`: from `make signoff` on a clean checkout of that commit, its release runs, its hand-off, and the project's own checks on the same layouts (slice DEF SHA-256 `a3413f9f5e49...`, top `4952ed237a61...`; runs/release_1_2.rst).
+The design is **not signed off**.
+Release 1.3 is a new layout of both levels from the RTL of release 1.2's revision of the specification with three defects mended (doc/plan.rst, section RTL freeze): a copy for a full port no longer stops jobs that share none of its job's ports, a `CREDITS` read returns the credits at its place in the stream, and the slice keeps its copy rates for bank-balanced mixes that it used to miss.
+`make signoff` now runs both levels' whole sign-off and every own check on the layouts that it signs off, and fails naming each step that failed; every stage that routes stops on a router marker that `signoff/pending` does not list, and CI's routed gates judge the layouts that are handed over.
+The figures below come from `make signoff SIGNOFF_ARGS=--record` on a checkout of commit `1f02856` in an empty home folder, whose layouts the same flow had built from an empty build folder on the same commit's files, and from the own checks on those layouts; the release commit differs from it in documents and in the make rule that prints each whole run's verdict (slice DEF SHA-256 `16c6eaf4a431...`, top `5b339bf75d5e...`; runs/release_1_3.rst).
 
-- `mcr_slice`: SIGNOFF PASS, 29 checks passed, `frozen` among them (`lock` passes in the project's checkout). Setup +5.1 ps at SS, hold +2.3 ps at FF, IR drop 0.62% on VDD and 0.55% on VSS, 84.3 mW, as in release 1.1.
-- `mcr_top`: SIGNOFF OPEN, 29 checks passed and `ir` open. Setup +15.3 ps at SS, hold +12.1 ps at FF, DRC, LVS, `frozen` and levels pass, 526.4 mW. The IR check feeds each slice's whole current in at one point a supply pin and reads 5.77% and 6.27%; the project's own check, which spreads each slice's current over its supply pins, reads 1.73% on VDD and 1.89% on VSS, 2.34% and 2.44% with the slice's drop (`make eco-ir-top`, runs/ir_top_own.rst).
-- The change in metal alone: no cell added, removed, moved or resized at either level, and 23 nets rerouted in the slice and 24 at the top, as `frozen` counts them against release 1.1's DEFs. It uses eight spares of the slice's register block cluster, and three of the top's decoder cluster and six of its register block cluster (doc/plan.rst, section Spare cells).
-- Spare cells: 37 clusters of 17 cells in each slice (629 cells, 75.5 um2) and 24 at the top (408 cells, 49.0 um2), by the units that late changes touch and on a grid over the rest; 8 and 9 are in use.
-- The slice is hardened against its second budget set. Flat timing of both levels passes setup (+8.4 ps at SS) and hold (+10.9 ps at FF) in all four slice contexts, with every slice port within the second set: egress inputs at most 74.1% against 75%, egress outputs 73.2% against 77%.
-- The slice's clock insertion is 177.4 ps at SS, the plan's corrected figure, and the top's registers see the clock at 540.0 ps with 21.1 ps of skew; the change leaves both trees as they were.
+- `mcr_slice`: SIGNOFF PASS, 27 checks passed. Setup +10.6 ps at SS, hold +6.6 ps at FF, IR drop 0.77% on VDD and 0.88% on VSS, 85.5 mW.
+- `mcr_top`: SIGNOFF OPEN, 27 checks passed and `ir` open. Setup +21.1 ps at SS, hold +8.4 ps at FF, 532.0 mW. The IR check feeds each slice's whole current in at one point on each of its supply pins and reads 5.84% on VDD and 6.31% on VSS; the project's own check, which spreads each slice's current over its supply pins, reads 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop (`make ir-top`, runs/ir_top_own.rst).
+- `make signoff`: both whole runs and the own checks ran on the same layouts, and it ended `FAIL in ir-sum lanes-check`, the two own checks whose misses `signoff/pending` lists (`ir_sum` on the command's IR row, `lanes_check` on the mixes and job shapes below); flat timing passed against the pending list, which lists its budget misses as `flat_budget`.
+- Flat timing of both levels passes setup (+10.3 ps at SS) and hold (+10.3 ps at FF) in all four slice contexts, and every egress port stays within the second budget set (inputs at most 74.9% against 75%, outputs 72.4% against 77%). The band and scan ports do not: at SS the top side of the slices' `reg_rdata` outputs takes up to 62.6% of the cycle against their 50%, `scan_out` up to 59.2% against 46%, and some `job_map` inputs 62.8% against 60%, where release 1.2's layouts kept every port within the set.
+- A copy for a full port now stops only its lane for the eight job shapes that stopped the slice or that lane before, and `CREDITS` reads count no packet behind them (bench runs `port_hold` and `counters`). A job that meets a full port in a pair ahead of ports that later jobs share still stops those jobs (design review, row N1).
+- The bench measures 8.000 copies per slice per cycle for jobs to all ports, the repeated group, eight groups of one port a bank and random groups of two and four; the lanes check 4.000 and 6.000 at two and three lanes for the same mixes and two groups whose pairs meet in one bank. Groups that each hold the one before give 7.997 at six lanes but 3.600 and 5.334 at two and three, a bound of per-port order that the specification now states.
 
 Every known miss stands in `signoff/pending` with its figure.
-RTL freeze is declared at commit `37943c6`; release 1.2's revised RTL is a patch in `eco/` (doc/plan.rst, section RTL freeze).
 Paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice +5.1 / +2.3 ps, top +15.3 / +12.1 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/release_1_2.rst |
-| copy rate | at least 8.0 copies per slice per cycle | 8.000 (saturated all-ports phase); 8.000 for one group with a port per bank repeated every cycle | bench runs `workload`, `repeat_group` |
-| two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3 | `make eco-lanes-check` |
+| clock | 909 ps at SS, hold also at FF | slice +10.6 / +6.6 ps, top +21.1 / +8.4 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/release_1_3.rst |
+| copy rate | at least 8.0 copies per slice per cycle | 8.000 for jobs to all ports and for one group with a port per bank repeated every cycle; 8.000 for eight groups of one port a bank and random groups of two and four ports a bank; 7.997 for groups that each hold the one before | bench runs `workload`, `repeat_group` |
+| two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3, for jobs to all ports and the same bank-balanced mixes; groups that each hold the one before give 3.600 and 5.334 (listed miss) | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice second set egress 75% in and 77% out, band 60% in and 50% out, scan 55% in (shift) and 46% out | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | slack +8.4 ps at SS and +10.9 ps at FF; every port within the second set, egress inputs up to 74.1% against 75% and egress outputs 73.2% against 77% | `make eco-flat-timing`, runs/release_1_2.rst |
-| slice utilization | 62% | 61.6% over the rows after placement, spares included | floorplan check |
+| flat timing, four contexts, both corners | every slice port within its budget | slack +10.3 ps at SS and +10.3 ps at FF; egress inputs up to 74.9% against 75% and outputs 72.4% against 77%; **missed** on band and scan ports at SS: `reg_rdata` 62.6% against 50%, `scan_out` 59.2% against 46%, `job_map` 62.8% against 60% (listed as `flat_budget`) | `make flat-timing`, runs/release_1_3.rst |
+| slice utilization | 62% | 63.4% over the rows after placement, spares included, in an outline held to the die area of 14,500 um2 | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | after placement: slice 15.5%, top 19.0%; routed: slice 21.1%, top 26.2% | floorplan check, on the placed and the routed levels |
-| clock-tree slew | the SDC's 80 ps on clock paths | at most 70.3 ps (slice, SS), 60.0 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.62% on VDD and 0.55% on VSS; top 1.73% on VDD and 1.89% on VSS, 2.34% and 2.44% with the slice's drop (own check); the sign-off check reads 5.77% and 6.27% with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make eco-ir-top` |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 39,788 synthesized from the revised RTL, 48,019 placed when routed; top 14,914 synthesized, 26,784 placed when routed | sign-off `size` and `placement`, runs/README.rst |
-| spare cells | about 1% to 2% of each level's cell area | slice 75.5 um2 (1.2%), top 49.0 um2 (1.3%); every kind in every unit's region and on the grid; 8 in use in each slice and 9 at the top | `make eco-spare-table`, runs/spare_table_slice_1_2.txt, runs/spare_table_top_1_2.txt |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30, 18 of 20; top 27 of 30, 20 of 20; 21 of 21 targeted mutants of release 1.2's changed lines | sign-off `mutants`, `make eco-mutants` |
+| SLVT share | at most 32% of cells | after placement: slice 25.5%, top 18.8%; routed: slice 24.8%, top 25.6% | floorplan check, on the placed and the routed levels |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 68.3 ps (slice, SS), 60.8 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77% on VDD and 0.88% on VSS; top 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop (own check); the sign-off check reads 5.84% on VDD and 6.31% on VSS with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 40,315 synthesized, 50,331 placed when routed; top 15,070 synthesized, 45,961 placed when routed | sign-off `size` and `placement` |
+| die area | slice 14,500 um2, top 233,000 um2 | slice 335 x 43.20 um, 14,472 um2; top 682.16 x 341.08 um, 232,671 um2 | sign-off `goals` |
+| spare cells | about 1% to 2% of each level's cell area | 37 clusters of 17 cells in each slice and 24 at the top, every kind in every unit's region and on the grid | `make spare-table` |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 28 of 30, 18 of 20; top 29 of 30, 19 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
-| equivalence | routed netlist equal to the RTL | both changed levels proved equal to the revised RTL, with `scan_en` held at 0 | `make eco-equiv`, sign-off `equiv` and `rtl` |
-| scan | 8 chains a level, top chain k through slices 0 to 3 | all 16 chains shift a pattern and both flushes in simulation of the changed netlists, spare flops included | `make eco-scan-shift` |
-| change in metal alone | release 1.1's cells, fill, placement, pins, outline and clock tree kept | no cell added, removed, resized or moved; 23 nets rerouted in the slice and 24 at the top; M7 to M9 of the slice and M8 and M9 of the top unchanged | sign-off `frozen` |
+| equivalence | routed netlist equal to the RTL | both levels proved equal, with `scan_en` held at 0 | `make equiv`, sign-off `equiv` and `rtl` |
+| scan | 8 chains a level, top chain k through slices 0 to 3 | all 16 chains shift a pattern and both flushes in simulation of the routed netlists | `make scan-shift` |
 
 `LANES` is 6, the top of its range, because the placed slice is far under the 67,000-cell estimate at every lane count (runs/slice_lanes.rst).
 
 ### Closed
 
-- Specification, reference model with its tests, and the whole RTL at full size: four slices, 16 table macros, 32 queue macros, 256 ports. RTL freeze at `37943c6`.
+- Specification, reference model with its tests, and the whole RTL at full size: four slices, 16 table macros, 32 queue macros, 256 ports.
 - Self-checking bench from the specification: twelve runs, passing in both simulators and replayed by the reference model; mutants answered with better tests where a test can see them, and the rest explained in the plan.
 - Murphi models of per-port order and of the job credits (`make model`, outside CI), with broken variants that fail.
-- Constraints by mode for both levels, with the slice's first budgets and its second set, made once from flat timing (runs/rebudget.rst); synthesis keeps the first set, since with the second its netlist overflowed in global route.
-- Both levels synthesized, floorplanned, power grid, taps, spare cells, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage, fill and GDS; the whole flow with its routed gates takes under 10 minutes on 8 threads.
-- Spare cells at both levels, placed before global placement by the units that late changes touch, found from a trial placement, and on a grid over the rest; a spare table shows every kind in every region and the distance from each unit's registers to the nearest spare of each kind, and fails on a layout without spares (runs/spares.rst).
+- Constraints by mode for both levels, with the slice's first budgets and its second set, made once from flat timing (runs/rebudget.rst).
+- Both levels synthesized, floorplanned, power grid, taps, spare cells, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage with slew rounds on its own routes, fill and GDS.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Whole sign-off runs at both levels on the builds of releases 1.1 and 1.2, as on the builds of commits `95a4e24`, `94fa404`'s and `4fe37a1`'s flows before them: the slice at SIGNOFF PASS, the top SIGNOFF OPEN on the command's IR check alone.
-- The plan's slice insertion is corrected to the measured figure, with what holds it (design review T7), and the top's clock skew is traced to the tree's estimate of clock wire and recorded with the fixes tried (T8).
-- The macros' setup and hold checks carry the 10% derate of their typical-only views at both levels, from the clock tree on and at sign-off (review item T2, runs/check_derate.rst).
-- The top's ECO stage repairs each slice pin whose top side uses more than its share of the slice budgets, as flat timing counts it, and sets each slice's clock offset by trying every pad size, after the clock-tree stage has set it early by what routing adds (runs/check_derate.rst); both stages keep a pad held while the pad before it is tried.
-- The ECO stage puts a repeater halfway along a routed clock leg whose buffer input is over 70 ps at SS, and swaps the slice's egress request and output registers to SLVT flops (runs/spares.rst).
-- The rebudget's last misses (`flat_budget`, review items R9 and R11): the slice clock pins on the top's register tree, with pads that the ECO stage sizes to a window on each slice's offset, put every slice port within the second set in all four contexts (runs/clock_tree_shared.rst).
-- The slice's queue macros lead its registers by 30 ps at SS in place of 100 ps, which took 66 ps of pads out of the slice's tree and 64 ps out of the top's (runs/slice_clock_lead.rst).
-- Egress timing closed at both levels and in flat timing: SLVT request registers and input chains in the slice, SLVT egress strips at the top, hold buffers per endpoint, and a window on the slices' clock offset, all in the ECO stage (runs/egress_chains.rst); the ECO stage then takes out the strips' hold buffers that the routed top no longer needs (runs/rebudget.rst).
-- The top's grid: M7 straps at the core pitch, dense M8 and M9 meshes and seven bump rows a rail, within the top's 2.0% in the own IR check, which fails on a bad input in CI's tests.
-- Hand-off views gathered by `make handoff`, which fails on a missing or empty view.
-- Own checks, each seen to fail on a bad input: flat timing (failing on negative slack and on ports over their budget unless pending), the top's IR drop, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, the spare table, and the four-state reset check.
-- Release 1.2: the revision of the specification in the interface specification, the reference model, the bench and the RTL, as a patch applied to a copy of the frozen sources; the bench kills all 21 targeted mutants of the changed lines, and coverage stays at 100%.
-- The metal-only change at both levels as a flow stage (`eco/metal_slice.tcl`, `eco/metal_top.tcl`) on release 1.1's routed databases, rebuilt from the frozen sources and checked against release 1.1's DEF digests first: 8 spares in each slice and 9 at the top, no cell added, removed, moved or resized, `frozen`, `equiv` and `rtl` passing at both levels, and the worst slack of neither level moved.
-- The spare table and pictures mark the spares in use (runs/img/slice_spares_1_2.png, runs/img/top_spares_1_2.png).
+- Release 1.3's defects: a copy for a full port stops only its lane for the eight job shapes that stopped the slice or that lane before (bench `port_hold`, lanes check), `CREDITS` reads count no packet behind them and no other register read does (bench `counters`), and the slice keeps its copy rates for the bank-balanced mixes measured in the bench and the lanes check.
+- `make signoff` runs both levels' whole sign-off and every own check on the same layouts, and fails naming each failed step; the route and ECO stages stop on a router marker that `signoff/pending` does not list, with tests of the reader in CI; CI's routed gates judge the layouts that are handed over.
+- Release 1.2's revision of the specification in the sources themselves, with release 1.2's scripts kept for commit `cf92c6b`.
+- The floorplan's egress strips hold their registers again in the slice, and a strip over the band pins holds the job and register ports' registers.
+- Own checks, each seen to fail on a bad input: flat timing (failing on negative slack and on ports over their budget unless pending), the top's IR drop, clock-tree slew, scan shift, IR sum, floorplan and scan rules with the SLVT share, the spare table, the four-state reset check, and the router marker reader.
 
 ### Open
 
-- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, at the slice's middle (5.77% and 6.27% on the build of release 1.2), so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make eco-ir-top` stands in for it. Tried again with the command's version 1.6d in the release 1.2 runs on 2026-12-25, it read the same as before.
-- Little margin: the slice's hold is +2.3 ps at FF and its setup +5.1 ps at SS in its sign-off run, and in flat timing the egress inputs keep 8.2 ps within their 75% and 3.6 ps beyond the 20 ps hold allowance at the least.
-- The top's clock skew moves from build to build with where the long branches of its tree fall, because the tree is balanced on an estimate of clock wire that routing beats by about 0.17 ps an um of path (21.1 ps at SS on the builds of releases 1.1 and 1.2, 46.2 ps on that of commit `95a4e24`); fixes that estimate the wire on M6 or M7 or pad early branches cost the top 13 to 19 ps of setup slack and were not taken (doc/plan.rst, section Clock).
-- M1 is not among the layers that `frozen` keeps: every rewired pin takes a new V1 cut, whose enclosure the check counts as a change of M1, although no M1 wire is drawn. A trial of the check with M1 listed failed on such cuts alone at both levels. Spare pins brought up to M2 in a new base layout would let a later change keep M1.
-- A change repeated over every slot entry or port needs more gates than the clusters hold (design review S1). The first form of the top's drop change, eleven spares over two clusters, missed setup by 344 ps at SS and was replaced (runs/release_1_2.rst).
-- The targeted mutants of the changed lines (`make eco-mutants`, 15 minutes) and the unit benches run outside CI.
+- Flat timing puts the top side of the slices' band outputs and scan outputs, and of some band inputs, over their share of the second budget set at SS (`reg_rdata` 62.6% of the cycle against 50%, `scan_out` 59.2% against 46%, `job_map` 62.8% against 60%), where release 1.2's layouts kept every port within it. The top's ECO stage repairs these pins against their share and leaves them over; the slice's taller clock tree (insertion 199.0 ps at SS, 177.4 in release 1.2) and the held strips changed the paths, and the cause is not found. Listed as `flat_budget`.
+- A job that meets a full port in a pair ahead of ports that later jobs share keeps those ports in its lane's bitmap, and jobs without the full port stop behind it (design review N1; the lanes check's jobs {21, 20, 14}, {45, 20, 14, 1} and {21, 20, 12, 2}). Two fixes passed in simulation, a peel guard on every port and a lane that peels past a waiting entry, but both grew the peel loop and neither slice routed within the outline (66.3% and 66.2% after placement).
+- No copy rate holds for every bank-balanced sequence of jobs: one job to all ports followed by five jobs to ports 0 to 7 gives 3.25 at six lanes, and groups that each hold the one before give 3.600 and 5.334 at two and three lanes (listed as `lanes_check`). With two grants a bank, fresh random jobs of two ports a bank give 7.97 to 7.98 at six lanes by probe; three grants reach 8.000 but would put the slice at about 68% utilization (design review N2, N3).
+- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it; tried again with the command's version 1.6d on 2026-12-26, it reads 5.84% on VDD and 6.31% on VSS. The sum of the two whole runs' readings (`ir_sum`) fails on the same row.
+- Little margin: in flat timing the egress inputs keep 1.4 ps within their 75% and 2.7 ps beyond the 20 ps hold allowance at SS.
+- The top's clock skew moves from build to build with where the long branches of its tree fall, since the tree is balanced on an estimate of clock wire that routing beats (55.1 ps at SS on release 1.3's build, 21.1 ps on release 1.2's).
+- The routed top holds 26,052 repair buffers against 7,921 in release 1.2, most from the route stage's repair of 6,777 wires over the length limit (none in release 1.2), which brings its placed cells to 45,961; the cause of the longer wires is not found, and the top's timing and power (532.0 mW against 526.4) stand with them.
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 
 ## Releases
@@ -91,31 +82,31 @@ Paths through the macros rest on their typical-only views and are estimates.
 | 1.0 | flow of `14442fc`, release runs on `46de8e2` | SIGNOFF PASS, 29 passed | fails its release run on the sign-off command's IR check alone (SIGNOFF OPEN in a plain run); **not signed off** |
 | 1.1 | `d3b3bee` (the flow of `2559b70`) | SIGNOFF PASS, 28 passed, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff`; fails its release run on that check alone (28 passed); **not signed off** |
 | 1.2 | `cf92c6b` | SIGNOFF PASS, 29 passed, `frozen` among them, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (29 passed, `frozen` among them); fails its release run on that check alone (29 passed); **not signed off** |
+| 1.3 | `70dd4f1` | SIGNOFF PASS, 27 passed, in `make signoff` | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); no release run was made; **not signed off** |
 
 Release 1.1 adds spare cells for changes in metal alone and changes nothing in the function.
-Release 1.2 makes the revision of the specification that doc/interface.rst names in its section Revisions, in metal alone on release 1.1's layouts: a register write to targets 5 to 7 is dropped and counted as an unknown opcode is, and `CONFIG` bits 31:24 (`REVISION`) read 1 at the top and in every slice, where releases 1.0 and 1.1 read 0.
-Its pins, outlines, placement, fill and clock trees are those of release 1.1, and the slice's abstract LEF is the same file; the slice's GDS, netlist and timing views and the top's GDS and netlist change (doc/integration.rst, section Release 1.2).
+Release 1.2 makes the revision of the specification that doc/interface.rst names in its section Revisions, in metal alone on release 1.1's layouts: a register write to targets 5 to 7 is dropped and counted as an unknown opcode is, and `CONFIG` bits 31:24 (`REVISION`) read 1 at both levels.
+Release 1.3 is a new layout of both levels with that revision in the RTL itself and three defects mended; `REVISION` reads 0 again, as for every release from a new layout, and the slice's outline is one row group taller (doc/integration.rst, section Release 1.3).
 
-| figure | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|
-| slice setup / hold | +0.4 / +2.1 ps | +5.1 / +2.3 ps | +5.1 / +2.3 ps |
-| top setup / hold | +4.6 / +6.5 ps | +15.3 / +12.1 ps | +15.3 / +12.1 ps |
-| slice cells placed, cell area | 47,324, 6,363.6 um2 | 48,019, 6,429.4 um2 | 48,019, 6,429.4 um2 |
-| top cells placed, cell area | 30,385, 3,968.8 um2 | 26,784, 3,759.9 um2 | 26,784, 3,759.9 um2 |
-| slice utilization | 60.9% | 61.6% | 61.6% |
-| slice power, leakage at TT | 84.4 mW, 1.19 mW | 84.3 mW, 1.18 mW | 84.3 mW, 1.18 mW |
-| top power, leakage at TT | 526.5 mW, 2.22 mW | 526.4 mW, 2.19 mW | 526.4 mW, 2.19 mW |
-| spare cells, in use | none | 629 a slice, 408 at the top, none in use | the same, 8 in each slice and 9 at the top in use |
-| slice insertion at SS (abstract) | 257.2 ps | 177.4 ps | 177.4 ps |
-| own IR check, top | 1.73% / 1.89% | 1.73% / 1.89% | 1.73% / 1.89% |
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| slice setup / hold (sign-off) | +5.1 / +2.3 ps | +10.6 / +6.6 ps |
+| top setup / hold (sign-off) | +15.3 / +12.1 ps | +21.1 / +8.4 ps |
+| slice die, utilization after placement | 335 x 42.12 um, 61.6% | 335 x 43.20 um, 63.4% |
+| slice cells placed, synthesized | 48,019, 39,788 | 50,331, 40,315 |
+| top cells placed, synthesized | 26,784, 14,914 | 45,961, 15,070 |
+| slice power, leakage at TT | 84.3 mW, 1.18 mW | 85.5 mW, 1.22 mW |
+| top power | 526.4 mW | 532.0 mW |
+| slice insertion at SS (abstract) | 177.4 ps | 199.0 ps |
+| flat timing, setup at SS / hold at FF | +8.4 / +10.9 ps, every port within the second set | +10.3 / +10.3 ps, band and scan ports over |
+| own IR check, top | 1.73% / 1.89% | 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop |
 
 How to rebuild each release:
 
-- Release 1.2: `make signoff` (or `make eco-layout` for the layouts alone) on commit `cf92c6b`. The flow first rebuilds release 1.1's layouts from the frozen sources, which are those of release 1.1, and `scripts/base_check.py` stops the change unless their DEFs have release 1.1's SHA-256 (`eco/release_1_1.sha256`). `eco/metal_slice.tcl` and `eco/metal_top.tcl` then make the change on the routed databases, and the results land in `build/eco/`. The revised RTL, bench and model are the patch `eco/revision_1_2.patch`, applied to a copy in `build/eco/src`.
-- Release 1.1: check out commit `d3b3bee` and run `make gds-slice abstract-slice gds-top` with an empty build folder; it gives the released DEFs (SHA-256 `a6510c54ceff...` for the slice and `7a138af0f3bb...` for the top). The same command on later commits builds the same layouts into `build/slice` and `build/top`.
-- Release 1.0: check out commit `14442fc` and run the same command with an empty build folder; it gives the released DEFs (SHA-256 `2ddb9d5c902c...` for the slice and `8f0b5c05e591...` for the top), as a rebuild at four threads on 2026-12-25 did (the release was built at eight). Its sign-off configuration and pending list are those of commit `46de8e2`.
-
-`make handoff` on each release's commit gathers that release's views; on commit `cf92c6b` it gathered 28 views, 724 MB, in `build/eco/handoff`.
+- Release 1.3: `make signoff` (or `make gds-slice abstract-slice gds-top` for the layouts alone) on commit `70dd4f1`.
+- Release 1.2: `make signoff` on commit `cf92c6b`, which rebuilds release 1.1's layouts, checks their DEFs against `eco/release_1_1.sha256`, and makes the change in metal alone with `eco/metal_slice.tcl` and `eco/metal_top.tcl`. Those scripts, the patch `eco/revision_1_2.patch`, `scripts/base_check.py`, `scripts/eco_mutants.py`, `mk/eco.mk` and `signoff/eco/` stay in the tree for that commit; today's build and CI use none of them.
+- Release 1.1: check out commit `d3b3bee` and run `make gds-slice abstract-slice gds-top` with an empty build folder; it gives the released DEFs (SHA-256 `a6510c54ceff...` for the slice and `7a138af0f3bb...` for the top), as a rebuild on 2026-12-26 did again.
+- Release 1.0: check out commit `14442fc` and run the same command with an empty build folder; it gives the released DEFs (SHA-256 `2ddb9d5c902c...` for the slice and `8f0b5c05e591...` for the top). Its sign-off configuration and pending list are those of commit `46de8e2`.
 
 ## Building and testing
 
@@ -123,8 +114,14 @@ The test command, which CI runs:
 
     make ci
 
-It runs, for release 1.2, the sign-off command's lock, design and bench checks with mutants and coverage on the patched copy, the model and check tests of both the frozen and the patched sources, the flow at full size on both levels through the ECO stage and GDS with the metal-only change on top, the flow's gates against `signoff/pending` (timing, router markers, unrouted nets), the early sign-off check on each placed level, and on the changed layouts the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation, equivalence with the revised RTL, and flat timing. A run from a clean clone of commit `b3b8ab1`, whose files differ from the release commit's in documents alone, passed all 15 steps in 19 minutes, rebuilding release 1.1's layouts with their released DEFs and the change with release 1.2's.
-Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make spare-table`, `make spare-pictures`, `make ir-sum`, `make ir-top` on release 1.1's layouts in `build/`; `make eco-source`, `make eco-layout`, `make eco-pictures`, `make eco-mutants` and `make eco-` followed by `equiv`, `spare-table`, `floorplan-check`, `clock-check`, `scan-shift`, `flat-timing`, `ir-top`, `bench-four-state` or `lanes-check` for release 1.2 in `build/eco/`; and `make signoff` for release 1.2's whole sign-off runs and own checks.
+It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the routed gates against `signoff/pending` on the layouts that are handed over (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation and equivalence with the RTL.
+A run from a clean clone of commit `0de7b72`, whose files differ from the release commit's in documents and that make rule, passed all 15 steps in 21 minutes (1,251 s) and built the same DEFs.
+
+`make signoff` builds both levels, runs the slice's and then the top's whole sign-off, and then the own checks on the same files: the top's own IR check, the sum of the two runs' IR readings, flat timing with the port budgets, the scan shift, the floorplan and scan rules, the spare table, the clock-slew check, the lanes check at 2 and 3 lanes, the four-state bench and equivalence.
+Every step runs, its log lands under `build/signoff_steps`, and the target fails at the end naming each failed step, or a layout that changed during the run.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+
+Other targets: `make bench`, `make bench-four-state`, `make lanes-check`, `make model`, `make place-slice`, `make place-top`, `make pictures`, `make flat-timing`, `make clock-check`, `make scan-shift`, `make spare-table`, `make spare-pictures`, `make equiv`, `make ir-sum` and `make ir-top`.
 `build/` is the build folder; the flow rebuilds every stage whose inputs changed in content.
 
 Tools the project needs:
@@ -136,8 +133,8 @@ Tools the project needs:
 
 ## Hand-off views
 
-`make handoff` builds release 1.2's layouts with the slice's abstract and timing views, runs flat timing on them, extracts each level's parasitics at TT beside the flat run's SS and FF, and gathers the views into `build/eco/handoff`.
-`make handoff-collect BUILD=build/eco` does the gathering alone and never rebuilds a level.
+`make handoff` builds both levels with the slice's abstract and timing views, runs flat timing on them, extracts each level's parasitics at TT beside the flat run's SS and FF, and gathers the views into `build/handoff`.
+`make handoff-collect` does the gathering alone and never rebuilds a level.
 A `MANIFEST` there names the commit of the checkout (marked dirty if it has changes) and lists every file with its size and SHA-256.
 
 | folder | contents |
@@ -148,7 +145,7 @@ A `MANIFEST` there names the commit of the checkout (marked dirty if it has chan
 | `flat/` | the flat timing sessions, their summary and the port table |
 
 The step fails and writes no manifest when a view is missing or empty, or when a level's SPEF files come from more than one layout, which shows as different net counts in their extraction reports.
-`make handoff-missing-check`, run in CI, shows it failing on stand-in files.
+`make handoff-missing-check` shows it failing on stand-in files.
 Note that the SDC files source the sign-off command's helper for the port budgets, which is not part of the hand-off.
 
 ## Repository
@@ -163,7 +160,7 @@ Note that the SDC files source the sign-off command's helper for the port budget
 | `flow/` | layout scripts, one per stage, and their settings by level |
 | `tools/` | tool-specific make includes, synthesis script, layout hooks and notes |
 | `mk/`, `scripts/` | CI, gate and floorplan-check rules |
-| `signoff/` | sign-off configurations (release 1.2's under `signoff/eco/`), the specification's locked limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's locked limits and the pending list; `signoff/eco/` holds release 1.2's |
 | `eco/` | release 1.2: the patch of the RTL, bench and model, the metal-only change scripts, release 1.1's DEF digests and the targeted mutants |
 | `tests/` | model, gate and check tests, hand-written cases, unit benches, the lanes check |
 | `runs/` | the table of runs and a record of each run that decided something |
