@@ -101,6 +101,8 @@ Release 1.3 is a new layout of both levels with that revision in the RTL itself 
 | flat timing, setup at SS / hold at FF | +8.4 / +10.9 ps, every port within the second set | +10.3 / +10.3 ps, band and scan ports over |
 | own IR check, top | 1.73% / 1.89% | 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop |
 
+`make handoff` on commit `0071993`, with release 1.3's layouts, gathered 28 views, 808.8 MB, in `build/handoff`; on commit `cf92c6b` it gathers release 1.2's.
+
 How to rebuild each release:
 
 - Release 1.3: `make signoff` (or `make gds-slice abstract-slice gds-top` for the layouts alone) on commit `70dd4f1`.
