@@ -117,7 +117,7 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the routed gates against `signoff/pending` on the layouts that are handed over (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation and equivalence with the RTL.
-A run from a clean clone of commit `0de7b72`, whose files differ from the release commit's in documents and that make rule, passed all 15 steps in 21 minutes (1,251 s) and built the same DEFs.
+A run from a clean clone of commit `0071993`, whose files differ from this commit's in documents alone, passed all 15 steps in 20 minutes (1,182 s) and built the same DEFs as the release's sign-off.
 
 `make signoff` builds both levels, runs the slice's and then the top's whole sign-off, and then the own checks on the same files: the top's own IR check, the sum of the two runs' IR readings, flat timing with the port budgets, the scan shift, the floorplan and scan rules, the spare table, the clock-slew check, the lanes check at 2 and 3 lanes, the four-state bench and equivalence.
 Every step runs, its log lands under `build/signoff_steps`, and the target fails at the end naming each failed step, or a layout that changed during the run.
