@@ -137,6 +137,6 @@ What failed or was not checked
 * The design review's row N1: two fixes passed in simulation and neither slice routed, so the early-free lane stays, and the lanes check fails on the row's jobs.
 * The rates for every bank-balanced sequence (rows N2 and N3): per-port order bounds some sequences for any lane that peels its highest ports first, and three grants a bank do not fit the outline.
 * The top holds 26,052 repair buffers (7,921 in release 1.2), most from the route stage's repair of 6,777 wires over the length limit; this was not analysed.
-* The slice's release run (``--release``) on the same layouts ended in SIGNOFF PASS with 28 checks passed, ``record`` among them against the renewed figures; the top's release run was started after it. ``make handoff`` on commit ``0071993``, with the same layouts, gathered 28 views, 808.8 MB, into ``build/handoff``, with a manifest that names that commit.
+* The slice's release run (``--release``) on the same layouts ended in SIGNOFF PASS with 28 checks passed, ``record`` among them against the renewed figures; the top's ended in SIGNOFF FAIL on the IR tool row alone, with 28 checks passed, as for releases 1.0 to 1.2. ``make handoff`` on commit ``0071993``, with the same layouts, gathered 28 views, 808.8 MB, into ``build/handoff``, with a manifest that names that commit.
 * The Murphi models (``make model``), the unit benches and the targeted mutants of release 1.2 were not run.
 
