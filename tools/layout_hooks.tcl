@@ -66,3 +66,10 @@ proc message_key {code} {
   }
   return $code
 }
+
+# Repair's cures of nets that switching neighbours throw, which without a
+# sign-off aim still reach resets, inputs of blocks and wires over hardened
+# blocks, off. The setting is kept in the database.
+proc crosstalk_cures_off {} {
+  set_signoff_parts -noise_cures 0
+}
