@@ -33,6 +33,9 @@ if {[file extension $::env(IN)] eq ".v"} {
   read_db $::env(IN)
 }
 
+if {!$crosstalk_cures} {
+  crosstalk_cures_off
+}
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use

@@ -36,6 +36,9 @@ proc read_constraints {} {
 }
 
 read_db $::env(IN)
+if {!$crosstalk_cures} {
+  crosstalk_cures_off
+}
 read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

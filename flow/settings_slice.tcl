@@ -112,6 +112,9 @@ set block_clock_masters {}
 set setup_margin 0
 set hold_margin 10
 set cts_block_offset {}
+# The repair's crosstalk cures find no net to buffer in the slice, and stay
+# as the layout tool sets them.
+set crosstalk_cures 1
 
 # ROUTE
 set min_clock_routing_layer M4

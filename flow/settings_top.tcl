@@ -103,6 +103,12 @@ set block_clock_pads 3
 set cts_block_offset {-24 -14}
 set setup_margin 0
 set hold_margin 10
+# The layout tool's repair also buffers nets into and over hardened blocks
+# against crosstalk, which no limit asks for. At the top it found 6,777 long
+# wires at global route and put 6,161 buffers on 5,364 nets, and strings of
+# them took the slices' band and scan ports past their budgets in flat
+# timing. The top repairs by its limits and its timing alone.
+set crosstalk_cures 0
 
 # ROUTE
 set min_clock_routing_layer M4
