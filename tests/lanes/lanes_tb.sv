@@ -349,6 +349,54 @@ module lanes_tb;
     drain("two full ports");
   endtask
 
+  // ROOM RACE
+  // Local port 20 is full and a job {20} waits for it in its lane. The port is pulled once, and
+  // a job {21, 20, 14} arrives at each offset around that pull, followed by 36 jobs that share
+  // port 14. The copy for 20 that the job's lane peels while the room is taken may then wait,
+  // but the lane must go on with the rest of the job, so that the 36 jobs are taken.
+  localparam int RACE_PULL = 12;
+  localparam int RACE_OFFSETS = 24;
+  localparam bit [63:0] RACE_SHAPE = (64'd1 << 21) | (64'd1 << FULL_PORT) | (64'd1 << 14);
+
+  task automatic room_race_case(int offset, inout string stalled);
+    int start;
+    int waiting;
+    held = 64'd1 << FULL_PORT;
+    repeat (QUEUE_DEPTH)
+      job_q.push_back(64'd1 << FULL_PORT);
+    start = cycle;
+    do begin
+      run(10);
+      read_register(OCC_BASE + FULL_PORT);
+    end while (read_data != QUEUE_DEPTH && cycle - start < 500);
+    if (read_data != QUEUE_DEPTH)
+      mismatch($sformatf("OCC of port %0d reads %0d, not %0d", FULL_PORT, read_data, QUEUE_DEPTH));
+    job_q.push_back(64'd1 << FULL_PORT);
+    run(20);
+
+    start = cycle;
+    do begin
+      if (cycle - start == offset) begin
+        job_q.push_back(RACE_SHAPE);
+        repeat (OTHER_JOBS)
+          job_q.push_back(OTHER_MAP);
+      end
+      held = (cycle - start == RACE_PULL) ? 64'd0 : 64'd1 << FULL_PORT;
+      run(1);
+      waiting = 0;
+      for (int p = 0; p < 64; p++)
+        if (OTHER_MAP[p])
+          waiting += port_q[p].size();
+    end while ((cycle - start <= offset || job_q.size() != 0 || waiting != 0) && cycle - start < OTHER_LIMIT);
+    if (job_q.size() != 0 || waiting != 0) begin
+      $display("NOTE room race, job {21, 20, 14} %0d cycles from the pull: after %0d cycles %0d jobs not taken, %0d copies of the later jobs not delivered",
+               offset - RACE_PULL, OTHER_LIMIT, job_q.size(), waiting);
+      stalled = $sformatf("%s %0d", stalled, offset - RACE_PULL);
+    end
+    held = '0;
+    drain($sformatf("room race, offset %0d", offset - RACE_PULL));
+  endtask
+
   initial begin
     bit [63:0] shapes [10];
     string stalled = "";
@@ -436,6 +484,13 @@ module lanes_tb;
     if (stalled != "")
       mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
     two_full_ports_case();
+    stalled = "";
+    for (int offset = 0; offset < RACE_OFFSETS; offset++)
+      room_race_case(offset, stalled);
+    if (stalled != "")
+      mismatch($sformatf("room race: jobs without the full port stopped behind it when the job {21, 20, 14} came at offsets%s from the pull", stalled));
+    else
+      $display("NOTE room race: all %0d offsets from %0d to %0d cycles of the pull passed", RACE_OFFSETS, -RACE_PULL, RACE_OFFSETS - 1 - RACE_PULL);
 
     if (errors == 0) begin
       $display("LANES PASS");
