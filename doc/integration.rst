@@ -704,6 +704,20 @@ For chip integration:
 
 Every view comes from ``make handoff`` on the release 1.3 commit, and release 1.2's views from the same command on commit ``cf92c6b``.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's RTL and slice, whose layout the flow rebuilds unchanged, and lays the top out anew.
+The top's repair now leaves out the layout tool's crosstalk cures of nets into and over the slices, which had strung small buffers along the paths between the slices' band pins and the top's registers.
+
+For chip integration:
+
+* Every slice view (abstract LEF, GDS, netlist, timing views) is release 1.3's, byte for byte.
+* The top's netlist, DEF and GDS change; its ports, pins and constraint set do not.
+* Flat timing keeps every slice port within the second budget set again, the band and scan ports included.
+
+Every view comes from ``make handoff`` on the release 1.4 commit.
+
 Estimates
 ---------
 
@@ -718,13 +732,12 @@ The items below rest on those views or on our own models, so their figures are e
 Status
 ------
 
-Both levels of release 1.3 are routed to GDS with no router marker.
-The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_3.rst).
+Both levels of release 1.4 are routed to GDS with no router marker.
+The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_4.rst).
 
 The open items that bear on integration are these.
 
 * The sign-off command's IR check at the top loads each slice at one node, and the own check stands in for it (``make ir-top``).
-* Flat timing passes setup and hold in all four slice contexts and keeps every egress port within the second budget set, the inputs at most 74.9% of the cycle against 75% and 2.7 ps beyond the hold allowance at SS.
-  The top side of the slices' band outputs and scan outputs, and of some band inputs, takes more than its share at SS (``reg_rdata`` up to 62.6% against 50%, ``scan_out`` 59.2% against 46%, ``job_map`` 62.8% against 60%), so an integration that reads those ports must allow for it.
+* Flat timing passes setup and hold in all four slice contexts and keeps every slice port within the second budget set, the egress inputs at most 73.8% of the cycle against 75% and 3.6 ps beyond the hold allowance at SS.
 * A copy for a full port peeled in a pair ahead of ports that later jobs share still holds those ports in the younger lanes (the design review's row N1).
 * The bump array needs pads at the die's edge (see `Bump feed`_).

@@ -741,6 +741,8 @@ Synthesis keeps the first set; with the second it gave a netlist whose global ro
 
 On the first rehardened levels (commit ``8b3c968``) flat timing found the egress request inputs up to 76.6% against 75% and two egress outputs of ``u_slice2`` at 77.1% against 77%.
 With the slice pins on the top's register tree (commit ``1ff4363``) every slice port is within the second set, and so it stays with the slice's smaller macro tap: egress inputs at most 74.8%, egress outputs 74.3%, band inputs 57.8%, band outputs 41.0% and scan outputs 42.7% (runs/clock_tree_shared.rst, runs/slice_clock_lead.rst).
+In release 1.3 the top's repair added the layout tool's crosstalk cures of nets into and over the slices, whose strings of small buffers took the band outputs to 62.6%, the scan outputs to 59.2% and some band inputs to 62.8%.
+Release 1.4's top repairs by its limits and timing alone, and every port is within the set again: egress inputs at most 73.8%, egress outputs 72.0%, band inputs 54.2%, band outputs 44.8% and scan outputs 42.6% (runs/release_1_4.rst).
 
 Paths that set the period
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,6 +771,8 @@ Release 1.3 is a new layout of both levels from the RTL of release 1.2's revisio
 * A lane takes its next job early only when its slot is sure to drain (section Job FIFO and dispatch).
 * A ``CREDITS`` read returns the credits at its place in the stream.
 * The staging FIFOs and the crossbar grants hold the copy rates for every bank-balanced mix tried (section Crossbar and write staging).
+
+Release 1.4 keeps that RTL and the slice's layout, and is a new layout of the top alone, whose repair leaves out the layout tool's crosstalk cures (section Slice budgets).
 
 ``TOP_REVISION`` and ``SLICE_REVISION`` in the package are 0, as for every release from a new layout.
 

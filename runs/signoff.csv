@@ -27,15 +27,15 @@ mcr_top,bench_copy_rate,8
 mcr_top,bench_copy_rate_random,7.246
 mcr_top,bench_cycles,5622
 mcr_top,bench_repeat_rate,8
-mcr_top,cell_area_um2,6042.93
+mcr_top,cell_area_um2,3662.19
 mcr_top,core_area_um2,230407
 mcr_top,die_area_um2,232671
 mcr_top,excepted_endpoints,48
 mcr_top,exceptions,5
-mcr_top,hold_slack_ns,0.008357
+mcr_top,hold_slack_ns,0.014405
 mcr_top,period_ns,0.909
-mcr_top,power_mw,531.968
-mcr_top,setup_slack_ns,0.021104
+mcr_top,power_mw,531.049
+mcr_top,setup_slack_ns,0.026798
 mcr_top,synth_cells,15070
 mcr_top,timed_endpoints,29876
-mcr_top,wire_length_um,863092
+mcr_top,wire_length_um,847941
