@@ -2,7 +2,7 @@ Release 1.4
 ===========
 
 Release 1.4 is a new layout of the top on release 1.3's slice, which the flow rebuilds unchanged (the same DEF).
-Its sources and flow are those of commit ``fe8bbc4``; the commits after it change documents and the lanes check only.
+Its sources and flow are those of commit ``fe8bbc4``; the commits after it change documents, the renewed ``runs/signoff.csv``, the lanes check and its row in ``signoff/pending`` only.
 
 * Flat timing of release 1.3 put the top side of the slices' band outputs and scan outputs, and of some band inputs, over their share of the second budget set at SS.
   The cause was the layout tool's repair, which without a sign-off aim still buffers nets into and over hardened blocks against crosstalk, a concern that no limit of the project states.
