@@ -136,6 +136,16 @@ The top's IR row is the command's fault that ``signoff/pending`` lists with a ``
 
 ``lanes-check`` failed on the mixes and job shapes that ``lanes_check`` lists; this run's lanes check was that of commit ``fe8bbc4``, before the room race case was added, which fails as the listed row N1 jobs do.
 
+Release runs
+------------
+
+The release runs (``--release``) of both levels ran on the same clone and layouts, each with its own output folder, the top's first::
+
+   SIGNOFF FAIL mcr_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mcr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` passed at both levels against the renewed ``runs/signoff.csv`` (22 of 22 items each), and the top failed on its IR row alone, which a release run does not excuse by its ``tool:`` reason, as in releases 1.0 to 1.3.
+
 Own checks
 ----------
 
@@ -180,5 +190,5 @@ What failed or was not checked
 
 * The design review's row N1: three more fixes passed in simulation and none routed within the outline, so the slice keeps release 1.3's RTL, and the lanes check fails on the row's jobs and on the room race.
 * The rates for every bank-balanced sequence (rows N2 and N3), unchanged from release 1.3.
-* The top's sign-off IR check, pending with its ``tool:`` reason, and ``ir-sum`` with it.
+* The top's sign-off IR check, pending with its ``tool:`` reason, ``ir-sum`` with it, and the top's release run on that row alone.
 * Release 1.2's targeted mutants (``make eco-mutants``) belong to commit ``cf92c6b`` and were not run.
