@@ -716,7 +716,7 @@ For chip integration:
 * The top's netlist, DEF and GDS change; its ports, pins and constraint set do not.
 * Flat timing keeps every slice port within the second budget set again, the band and scan ports included.
 
-Every view comes from ``make handoff`` on the release 1.4 commit.
+Every view comes from ``make handoff`` on commit ``e325187``, which gathered 28 views from release 1.4's layouts (runs/release_1_4.rst).
 
 Estimates
 ---------

@@ -146,6 +146,8 @@ The release runs (``--release``) of both levels ran on the same clone and layout
 
 ``record`` passed at both levels against the renewed ``runs/signoff.csv`` (22 of 22 items each), and the top failed on its IR row alone, which a release run does not excuse by its ``tool:`` reason, as in releases 1.0 to 1.3.
 
+``make handoff`` on commit ``e325187``, on the same build, gathered 28 views, 770,652,299 bytes, into ``build/handoff`` without rebuilding a level, with a manifest that names that commit.
+
 Own checks
 ----------
 

@@ -103,7 +103,7 @@ Release 1.4 keeps release 1.3's RTL and slice and lays the top out anew, with it
 | flat timing, setup at SS / hold at FF | +8.4 / +10.9 ps, every port within the second set | +10.3 / +10.3 ps, band and scan ports over | +11.4 / +10.3 ps, every port within the second set |
 | own IR check, top | 1.73% / 1.89% | 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop | the same as release 1.3 |
 
-`make handoff` on commit `0071993`, with release 1.3's layouts, gathered 28 views, 808.8 MB, in `build/handoff`; on commit `cf92c6b` it gathers release 1.2's.
+`make handoff` on commit `e325187`, with release 1.4's layouts, gathered 28 views, 770.7 MB, in `build/handoff` without rebuilding a level; on commit `0071993` it gathered release 1.3's (808.8 MB), and on commit `cf92c6b` it gathers release 1.2's.
 
 How to rebuild each release:
 
