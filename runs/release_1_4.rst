@@ -27,13 +27,8 @@ From the slice's pin at x = 512 um on the upper right slice's lower edge to the 
    slice_reg_rdata_q[1][29]/D                                     1339.9
 
 In the top of releases 1.1 and 1.2 (release 1.2 changed it in metal alone) the same pin and register stood at the same places and were joined by three cells, an ``INVx2``, a ``BUFx6f`` and an ``INVx8``.
-The route stage's log gave the cause, against none of these lines in release 1.2::
-
-   [INFO RSZ-0037] Found 6777 long wires.
-   [INFO RSZ-9972] Found 7046 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 6161 buffers in 5364 nets.
-
-These are the layout tool's crosstalk cures, which tools/README.rst describes with the hook that turns them off.
+The route stage's log gave the cause: its design repair found 6,777 long wires and 7,046 nets into or over the slices that it judged in need of sharper edges, and put 6,161 buffers on 5,364 nets, where release 1.2's found none and put 26 buffers on 25 nets.
+These are the layout tool's crosstalk cures, which tools/README.rst describes, with the log's lines and the hook that turns them off.
 The top's settings now set ``crosstalk_cures 0``; the slice, where the cures find no net, keeps the tool's setting, and its layout is unchanged.
 A first trial turned the cures off by a trace on the constraints' reading and gave the same top DEF as the committed flow.
 
