@@ -823,7 +823,7 @@ run               case
 ================  ========================================================================================
 
 Because the bench may not override parameters, the lanes check in ``tests/lanes`` has a make target of its own.
-It builds the slice with ``LANES`` at 2 and 3 and checks two copies per lane per cycle for jobs to all 64 ports and for the bank-balanced mixes above, and that a full port stops only the lane that holds its copy, with the jobs of the design review's row N1 among the shapes.
+It builds the slice with ``LANES`` at 2 and 3 and checks two copies per lane per cycle for jobs to all 64 ports and for the bank-balanced mixes above, and that a full port stops only the lane that holds its copy, with the jobs of the design review's row N1 among the shapes, and a room race: full port 20 pulled once, with a job {21, 20, 14} at each of 24 offsets around the pull.
 
 Mutants that no run kills
 ~~~~~~~~~~~~~~~~~~~~~~~~~
