@@ -2364,95 +2364,124 @@ module mcr_tb;
     mismatch($sformatf("OCC of port %0d never read %0d in %0d reads", port, wanted, polls));
   endtask
 
-  // Port 84 (local port 20 of slice 1) is never pulled, and every other port is asked for on every
-  // lane in every cycle. When the port is full, one job meets it and 36 jobs of a group without it
-  // follow. Only the lane that holds the waiting copy may stop, so the 36 jobs must be counted and
-  // their copies delivered while the port stays full.
-  localparam int FULL_PORT = 84;
+  // In each case a few local ports of slice 1 are never pulled, and every other port is asked for
+  // on every lane in every cycle. When they are full, one job meets them and 36 jobs of a group
+  // without them follow. Only the lane that holds a waiting copy may stop, so the 36 jobs must be
+  // counted and their copies delivered while the full ports stay full, each port's copies in job
+  // order.
+  localparam int FULL_SLICE = 1;
   localparam int FULL_GROUP = 100;
-  localparam int FULL_SHAPE_GROUP = 101;
-  localparam int OTHER_GROUP = 200;
-  localparam int OTHER_JOBS = 36;
-  localparam int OTHER_LIMIT = 300;
+  localparam int LATER_GROUP = 200;
+  localparam int MEETING_GROUP = 300;
+  localparam int LATER_JOBS = 36;
+  localparam int LATER_LIMIT = 300;
+
+  // local ports of slice 1
+  typedef struct {
+    bit [63:0] full;
+    bit [63:0] job;
+    bit [63:0] later;
+  } full_case_t;
+
+  function automatic bit [63:0] local_map(int ports [$]);
+    bit [63:0] map = '0;
+    foreach (ports[i])
+      map[ports[i]] = 1'b1;
+    return map;
+  endfunction
 
   function automatic string local_ports(bit [63:0] ports);
-    string text = "{20";
-    for (int p = 0; p < 64; p++)
-      if (ports[p] && p != 20)
-        text = $sformatf("%s, %0d", text, p);
-    return {text, "}"};
+    string text = "";
+    for (int p = 63; p >= 0; p--)
+      if (ports[p])
+        text = text == "" ? $sformatf("%0d", p) : $sformatf("%s, %0d", text, p);
+    return {"{", text, "}"};
+  endfunction
+
+  function automatic string full_case_name(full_case_t full_case);
+    return $sformatf("full %s, job %s", local_ports(full_case.full), local_ports(full_case.job));
   endfunction
 
   task automatic test_full_port();
     bit [31:0] tag = 32'he000_0000;
-    bit [63:0] shapes [8];
-    bit [255:0] row;
-    int other [5] = '{65, 78, 95, 114, 125};
+    bit [63:0] later = local_map('{14, 1, 31, 50, 61});
+    full_case_t cases [$];
     string stalled = "";
 
-    // the shapes of the job that meets the full port, as local ports of slice 1
-    shapes[0] = 64'd1 << 20;
-    shapes[1] = shapes[0] | 64'd1 << 3;
-    shapes[2] = shapes[0] | 64'd1 << 45;
-    shapes[3] = shapes[2] | 64'd1 << 59;
-    shapes[4] = shapes[3] | 64'd1 << 3;
-    shapes[5] = shapes[2] | 64'd1 << 3;
-    shapes[6] = shapes[1] | 64'd1 << 9;
-    shapes[7] = shapes[4] | 64'd1 << 9;
-    row = '0;
-    row[FULL_PORT] = 1'b1;
-    send_table_write(FULL_GROUP, row);
-    row = '0;
-    foreach (other[i])
-      row[other[i]] = 1'b1;
-    send_table_write(OTHER_GROUP, row);
-    /*verilator unroll_disable*/ for (int k = 1; k < 8; k++)
-      send_table_write(FULL_SHAPE_GROUP + k, {128'd0, shapes[k], 64'd0});
-    wait_idle();
+    // the job that meets full port 20 in each shape
+    cases.push_back('{local_map('{20}), local_map('{20}), later});
+    cases.push_back('{local_map('{20}), local_map('{20, 3}), later});
+    cases.push_back('{local_map('{20}), local_map('{45, 20}), later});
+    cases.push_back('{local_map('{20}), local_map('{59, 45, 20}), later});
+    cases.push_back('{local_map('{20}), local_map('{59, 45, 20, 3}), later});
+    cases.push_back('{local_map('{20}), local_map('{45, 20, 3}), later});
+    cases.push_back('{local_map('{20}), local_map('{20, 9, 3}), later});
+    cases.push_back('{local_map('{20}), local_map('{59, 45, 20, 9, 3}), later});
 
-    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
+    // jobs that also hold a port that the later jobs share
+    cases.push_back('{local_map('{20}), local_map('{21, 20, 14}), later});
+    cases.push_back('{local_map('{20}), local_map('{45, 20, 14, 1}), later});
+    cases.push_back('{local_map('{20, 12}), local_map('{21, 20, 12, 2}), local_map('{2, 1, 31, 50, 61})});
+    cases.push_back('{local_map('{42}), local_map('{61, 51, 43, 42, 37, 29, 10}), local_map('{37, 15, 17, 23, 52})});
+
+    /*verilator unroll_disable*/ foreach (cases[k]) begin
       int start;
       int waiting;
+      send_table_write(FULL_GROUP, {128'd0, cases[k].full, 64'd0});
+      send_table_write(MEETING_GROUP, {128'd0, cases[k].job, 64'd0});
+      send_table_write(LATER_GROUP, {128'd0, cases[k].later, 64'd0});
+
+      // full ports filled
       egr_mode = E_ALL;
       egr_pct = 100;
       gap_pct = 0;
-      hold_port[FULL_PORT] = 1'b1;
+      for (int p = 0; p < 64; p++)
+        hold_port[64 * FULL_SLICE + p] = cases[k].full[p];
       /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH; i++)
         send_job(FULL_GROUP, tag++);
       wait_sent();
-      wait_occupancy(FULL_PORT, QUEUE_DEPTH);
+      /*verilator unroll_disable*/ for (int p = 0; p < 64; p++)
+        if (cases[k].full[p])
+          wait_occupancy(64 * FULL_SLICE + p, QUEUE_DEPTH);
 
-      // the job that meets the full port, then the jobs without it
-      send_job(k == 0 ? FULL_GROUP : FULL_SHAPE_GROUP + k, tag++);
-      /*verilator unroll_disable*/ for (int i = 0; i < OTHER_JOBS; i++)
-        send_job(OTHER_GROUP, tag++);
+      // the job that meets the full ports, then the jobs without them
+      send_job(MEETING_GROUP, tag++);
+      /*verilator unroll_disable*/ for (int i = 0; i < LATER_JOBS; i++)
+        send_job(LATER_GROUP, tag++);
       start = cycle;
       do begin
         tick();
         waiting = 0;
-        foreach (other[i])
-          waiting += port_q[other[i]].size();
+        for (int p = 0; p < 64; p++)
+          if (cases[k].later[p])
+            waiting += port_q[64 * FULL_SLICE + p].size();
       end while ((beat_q.size() != 0 || offering || count_q.size() != 0 || waiting != 0) &&
-                 cycle - start < OTHER_LIMIT);
+                 cycle - start < LATER_LIMIT);
       if (waiting == 0 && count_q.size() == 0) begin
-        $display("NOTE full port, job %s: all %0d later jobs counted and their copies delivered in %0d cycles",
-                 local_ports(shapes[k]), OTHER_JOBS, cycle - start);
+        $display("NOTE %s: all %0d later jobs %s counted and their copies delivered in %0d cycles",
+                 full_case_name(cases[k]), LATER_JOBS, local_ports(cases[k].later), cycle - start);
       end else begin
-        $display("NOTE full port, job %s: after %0d cycles %0d beats unsent, %0d counts missing, %0d copies of the later jobs not delivered",
-                 local_ports(shapes[k]), OTHER_LIMIT, beat_q.size() + offering, count_q.size(), waiting);
-        stalled = {stalled, " ", local_ports(shapes[k])};
+        $display("NOTE %s: after %0d cycles %0d beats unsent, %0d counts missing, %0d copies of the later jobs %s not delivered",
+                 full_case_name(cases[k]), LATER_LIMIT, beat_q.size() + offering, count_q.size(), waiting,
+                 local_ports(cases[k].later));
+        stalled = {stalled, " (", full_case_name(cases[k]), ")"};
       end
-      if (nonempty[1][FULL_PORT % 64] !== 1'b1)
-        mismatch("the flag of the full port fell while it was never pulled");
-      if (beat_q.size() == 0 && !offering)
-        wait_occupancy(FULL_PORT, QUEUE_DEPTH, 1);
 
-      // the port pulled again: every copy arrives, in order
-      hold_port[FULL_PORT] = 1'b0;
+      // full ports still full
+      for (int p = 0; p < 64; p++)
+        if (cases[k].full[p] && nonempty[FULL_SLICE][p] !== 1'b1)
+          mismatch($sformatf("the flag of full port %0d fell while it was never pulled", p));
+      if (beat_q.size() == 0 && !offering) begin
+        /*verilator unroll_disable*/ for (int p = 0; p < 64; p++)
+          if (cases[k].full[p])
+            wait_occupancy(64 * FULL_SLICE + p, QUEUE_DEPTH, 1);
+      end
+
+      // the ports pulled again: every copy arrives, in order
       wait_idle();
     end
     if (stalled != "")
-      mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
+      mismatch($sformatf("jobs without the full ports stopped behind them after the jobs%s", stalled));
   endtask
 
   // Jobs with the same number of ports in each bank of every slice, back to back and in turn, with

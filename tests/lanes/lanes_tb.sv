@@ -247,7 +247,7 @@ module lanes_tb;
   endfunction
 
   // FULL PORT
-  // Local port 20 is never pulled. When it is full, one job meets it and 36 jobs without it
+  // A local port is never pulled. When it is full, one job meets it and 36 jobs without it
   // follow. Only the lane that holds the waiting copy may stop, so the slice must take all 36 and
   // deliver their copies while the port stays full.
   localparam int FULL_PORT = 20;
@@ -256,57 +256,66 @@ module lanes_tb;
   localparam bit [63:0] OTHER_MAP = (64'd1 << 1) | (64'd1 << 14) | (64'd1 << 31) | (64'd1 << 50) | (64'd1 << 61);
 
   function automatic string local_ports(bit [63:0] ports);
-    string text = "{20";
-    for (int p = 0; p < 64; p++)
-      if (ports[p] && p != FULL_PORT)
-        text = $sformatf("%s, %0d", text, p);
-    return {text, "}"};
+    string text = "";
+    for (int p = 63; p >= 0; p--)
+      if (ports[p])
+        text = text == "" ? $sformatf("%0d", p) : $sformatf("%s, %0d", text, p);
+    return {"{", text, "}"};
   endfunction
 
-  task automatic full_port_case(bit [63:0] shape, inout string stalled);
+  task automatic full_port_case(int full_port, bit [63:0] shape, bit [63:0] other_map, inout string stalled);
     int start;
     int waiting;
-    held = 64'd1 << FULL_PORT;
+    string name = $sformatf("full port %0d, job %s", full_port, local_ports(shape));
+    held = 64'd1 << full_port;
     repeat (QUEUE_DEPTH)
-      job_q.push_back(64'd1 << FULL_PORT);
+      job_q.push_back(64'd1 << full_port);
     start = cycle;
     do begin
       run(10);
-      read_register(OCC_BASE + FULL_PORT);
+      read_register(OCC_BASE + full_port);
     end while (read_data != QUEUE_DEPTH && cycle - start < 500);
     if (read_data != QUEUE_DEPTH)
-      mismatch($sformatf("OCC of port %0d reads %0d, not %0d", FULL_PORT, read_data, QUEUE_DEPTH));
+      mismatch($sformatf("OCC of port %0d reads %0d, not %0d", full_port, read_data, QUEUE_DEPTH));
 
     // the job that meets the full port, then the jobs without it
     job_q.push_back(shape);
     repeat (OTHER_JOBS)
-      job_q.push_back(OTHER_MAP);
+      job_q.push_back(other_map);
     start = cycle;
     do begin
       run(1);
       waiting = 0;
       for (int p = 0; p < 64; p++)
-        if (OTHER_MAP[p])
+        if (other_map[p])
           waiting += port_q[p].size();
     end while ((job_q.size() != 0 || waiting != 0) && cycle - start < OTHER_LIMIT);
     if (job_q.size() == 0 && waiting == 0) begin
-      $display("NOTE full port, job %s: all %0d later jobs taken and their copies delivered in %0d cycles",
-               local_ports(shape), OTHER_JOBS, cycle - start);
-      read_register(OCC_BASE + FULL_PORT);
+      $display("NOTE %s: all %0d later jobs %s taken and their copies delivered in %0d cycles",
+               name, OTHER_JOBS, local_ports(other_map), cycle - start);
+      read_register(OCC_BASE + full_port);
       if (read_data != QUEUE_DEPTH)
         mismatch($sformatf("OCC of the full port reads %0d while it is never pulled", read_data));
     end else begin
-      $display("NOTE full port, job %s: after %0d cycles %0d jobs not taken, %0d copies of the later jobs not delivered",
-               local_ports(shape), OTHER_LIMIT, job_q.size(), waiting);
-      stalled = {stalled, " ", local_ports(shape)};
+      $display("NOTE %s: after %0d cycles %0d jobs not taken, %0d copies of the later jobs %s not delivered",
+               name, OTHER_LIMIT, job_q.size(), waiting, local_ports(other_map));
+      stalled = {stalled, " (", name, ")"};
     end
-    if (nonempty[FULL_PORT] !== 1'b1)
+    if (nonempty[full_port] !== 1'b1)
       mismatch("the flag of the full port fell while it was never pulled");
 
     // the port pulled again: every copy arrives, in order
     held = '0;
-    drain($sformatf("full port, job %s", local_ports(shape)));
+    drain(name);
   endtask
+
+  // FULL PORT IN A WIDE JOB
+  // Local port 42 is full, and the job that meets it holds six other ports, of which the 36 later
+  // jobs share port 37.
+  localparam int WIDE_PORT = 42;
+  localparam bit [63:0] WIDE_SHAPE = (64'd1 << 61) | (64'd1 << 51) | (64'd1 << 43) | (64'd1 << WIDE_PORT) |
+                                     (64'd1 << 37) | (64'd1 << 29) | (64'd1 << 10);
+  localparam bit [63:0] WIDE_OTHER_MAP = (64'd1 << 37) | (64'd1 << 15) | (64'd1 << 17) | (64'd1 << 23) | (64'd1 << 52);
 
   // TWO FULL PORTS
   // Local ports 20 and 12 are never pulled. One job meets both with a port behind them that
@@ -480,7 +489,9 @@ module lanes_tb;
     shapes[8] = shapes[0] | 64'd1 << 21 | 64'd1 << 14;
     shapes[9] = shapes[0] | 64'd1 << 45 | 64'd1 << 14 | 64'd1 << 1;
     foreach (shapes[k])
-      full_port_case(shapes[k], stalled);
+      full_port_case(FULL_PORT, shapes[k], OTHER_MAP, stalled);
+    // the full port in the middle of a wide job
+    full_port_case(WIDE_PORT, WIDE_SHAPE, WIDE_OTHER_MAP, stalled);
     if (stalled != "")
       mismatch($sformatf("jobs without the full port stopped behind it after the jobs%s", stalled));
     two_full_ports_case();
