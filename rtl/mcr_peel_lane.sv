@@ -11,7 +11,7 @@ module mcr_peel_lane
   input  logic [63:0]                   load_map,
   input  logic [31:0]                   load_desc,
   input  logic [63:0]                   older_map,      // bitmaps of older lanes
-  input  logic [63:0]                   ample_map,      // ports with room for every slot entry
+  input  logic [63:0]                   peel_map,       // ports whose copy is sure of room
   output logic [63:0]                   bitmap,
   output logic                          free,           // may take a job in this cycle
 
@@ -31,6 +31,11 @@ module mcr_peel_lane
 );
 
   // FIND
+  // A port is held back while an older lane's bitmap holds it, which keeps
+  // the copies of a port in job order, and while its copy would find no
+  // room. A full port thus stays in the bitmap, where it holds back only the
+  // later jobs that include it, and the lane peels the rest of its job.
+  logic [63:0] held_map;
   logic [63:0] eligible;
   logic [63:0] first_hot;
   logic [63:0] second_hot;
@@ -39,7 +44,8 @@ module mcr_peel_lane
   logic        first_found;
   logic        second_found;
 
-  assign eligible = bitmap & ~older_map;
+  assign held_map = older_map | ~peel_map;
+  assign eligible = bitmap & ~held_map;
 
   mcr_lot u_lot (
     .bits(eligible),
@@ -69,7 +75,7 @@ module mcr_peel_lane
 
   // DRAIN CHECK
   // The free flag must not wait for the find, so it is taken from the
-  // bitmap itself: at most two bits and none held back by an older lane.
+  // bitmap itself: at most two bits and none held back.
   logic [63:0] count_one [0:6];
   logic [63:0] count_two [0:6];
   logic [63:0] count_three [0:6];
@@ -105,23 +111,13 @@ module mcr_peel_lane
     assign count_three[level + 1][63:NODES] = '0;
   end
 
-  assign held_back = |(bitmap & older_map);
+  assign held_back = |(bitmap & held_map);
   assign drain_all = ~held_back & ~count_three[6][0];
 
   // FREE
-  // The lane takes its next job while its slot still waits only when every
-  // copy left in the slot is sure to be granted without an egress pull.
-  // Otherwise a copy for a full port would hold the new job, whose bitmap
-  // then masks its ports in every younger lane.
-  logic [1:0] slot_sure;
-  logic       bitmap_done;
-  logic       peeled_sure;
-  logic       kept_sure;
-
-  assign bitmap_done = ~count_one[6][0] | (peel & drain_all);
-  assign peeled_sure = ~|(bitmap & ~ample_map);
-  assign kept_sure = ~|(slot_valid & ~slot_granted & ~slot_sure);
-  assign free = bitmap_done & peeled_sure & kept_sure;
+  // Every copy is peeled with its room kept, so the slot drains without an
+  // egress pull, and the lane takes its next job as its bitmap drains.
+  assign free = ~count_one[6][0] | (peel & drain_all);
 
   // JOB DESCRIPTOR
   logic descriptor_clk;
@@ -144,10 +140,8 @@ module mcr_peel_lane
   always_ff @(posedge clk) begin
     if (rst_q) begin
       slot_valid <= '0;
-      slot_sure <= '0;
     end else if (peel) begin
       slot_valid <= {second_found, first_found};
-      slot_sure <= {|(second_hot & ample_map), |(first_hot & ample_map)};
     end else begin
       slot_valid <= slot_valid & ~slot_granted;
     end

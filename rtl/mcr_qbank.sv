@@ -148,8 +148,7 @@ module mcr_qbank
 
   // PORT UPDATE
   // A port is ample while every slot entry of the slice could still take a
-  // copy of it. A copy peeled for an ample port is then granted without
-  // waiting for the egress side, which lets its lane take a new job early.
+  // copy of it, so that any lane may peel it.
   localparam int AMPLE_LIMIT = QUEUE_DEPTH - 2 * LANES;
 
   // The crossbar never grants one port twice in a cycle, so each port

@@ -98,7 +98,7 @@ module mcr_slice
   );
 
   // PEEL LANES
-  logic [63:0]             ample_map;
+  logic [63:0]             peel_map;
   logic [2*LANES-1:0]      entry_valid;
   logic [2*LANES-1:0][5:0] entry_port;
   logic [2*LANES-1:0][7:0] entry_bank;
@@ -116,7 +116,7 @@ module mcr_slice
       .load_map(head_map),
       .load_desc(head_desc),
       .older_map(older_map[lane]),
-      .ample_map(ample_map),
+      .peel_map(peel_map),
       .bitmap(lane_bitmap[lane]),
       .free(lane_free[lane]),
       .entry_valid(entry_valid),
@@ -146,16 +146,52 @@ module mcr_slice
     .entry_valid(entry_valid),
     .entry_port(entry_port),
     .entry_bank(entry_bank),
-    .entry_row(entry_row),
     .entry_blocked(entry_blocked),
     .slot_desc(slot_desc),
     .entry_granted(entry_granted),
-    .port_room(port_room),
     .stage_room(stage_room),
     .push_valid(push_valid),
     .push_port(push_port),
     .push_desc(push_desc)
   );
+
+  // PEEL MAP
+  // Room is kept for a copy when it is peeled, so the crossbar grants
+  // without checking it. Any lane may peel an ample port. Another port with
+  // room is peeled only while no entry waits for a port of its bank that is
+  // not ample, and at most every other cycle, since a copy peeled from the
+  // registered map shows in the slot entries a cycle later. Its copy is then
+  // the only one in flight for the port.
+  logic [BANKS-1:0] tight_waiting;
+  logic [BANKS-1:0] tight_allowed;
+  logic [BANKS-1:0] tight_allowed_q;
+
+  always_comb begin
+    tight_waiting = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int entry = 0; entry < 2 * LANES; entry++) begin
+        if (entry_valid[entry] & entry_bank[entry][bank] & |(entry_row[entry] & ~port_ample[bank])) begin
+          tight_waiting[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign tight_allowed = ~tight_waiting & ~tight_allowed_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      tight_allowed_q <= '0;
+      peel_map <= '1;
+    end else begin
+      tight_allowed_q <= tight_allowed;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int row = 0; row < 8; row++) begin
+          peel_map[8 * row + bank] <= port_ample[bank][row] | (port_room[bank][row] & tight_allowed[bank]);
+        end
+      end
+    end
+  end
 
   // QUEUE BANKS
   logic [BANKS-1:0]           copy_written;
@@ -189,7 +225,6 @@ module mcr_slice
     // Local port p sits in bank p mod 8, row p / 8.
     for (genvar row = 0; row < 8; row++) begin : g_flag
       assign egr_nonempty[8 * row + bank] = bank_nonempty[bank][row];
-      assign ample_map[8 * row + bank] = port_ample[bank][row];
     end
   end
 

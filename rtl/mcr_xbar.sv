@@ -9,13 +9,11 @@ module mcr_xbar
   input  logic [2*LANES-1:0]                   entry_valid,
   input  logic [2*LANES-1:0][5:0]              entry_port,
   input  logic [2*LANES-1:0][7:0]              entry_bank,      // one-hot port bits 2:0
-  input  logic [2*LANES-1:0][7:0]              entry_row,       // one-hot port bits 5:3
   input  logic [2*LANES-1:0]                   entry_blocked,
   input  logic [LANES-1:0][31:0]               slot_desc,
   output logic [2*LANES-1:0]                   entry_granted,
 
   // BANKS
-  input  logic [BANKS-1:0][7:0]                port_room,
   input  logic [BANKS-1:0][BANK_GRANTS-1:0]    stage_room,      // room for one, two, ...
   output logic [BANKS-1:0][BANK_GRANTS-1:0]    push_valid,
   output logic [BANKS-1:0][BANK_GRANTS-1:0][2:0]  push_port,
@@ -46,7 +44,7 @@ module mcr_xbar
 
     // REQUESTS
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_request
-      assign request[entry] = entry_valid[entry] & ~entry_blocked[entry] & entry_bank[entry][bank] & |(entry_row[entry] & port_room[bank]);
+      assign request[entry] = entry_valid[entry] & ~entry_blocked[entry] & entry_bank[entry][bank];
     end
 
     // ROUND-ROBIN ORDER
