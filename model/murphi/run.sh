@@ -6,6 +6,7 @@ root=$(cd "$here/../.." && pwd)
 out=${MURPHI_OUT:-$root/build/murphi}
 threads=${MURPHI_THREADS:-4}
 limit=${MURPHI_LIMIT:-300}
+memory=${MURPHI_MEMORY:-6144}
 passed=0
 failed=0
 
@@ -56,7 +57,8 @@ check() {
     return
   fi
 
-  timeout "$limit" "$out/$name" > "$log" 2>&1
+  # rumur has no memory cap of its own, so the verifier runs under ulimit -v.
+  (ulimit -v $((memory * 1024)) && exec timeout "$limit" "$out/$name") > "$log" 2>&1
   rc=$?
   summary=$(grep -E "states, [0-9]+ rules fired in" "$log" | sed 's/^[[:space:]]*//')
   if [ $rc -eq 124 ]; then
@@ -86,9 +88,18 @@ check slice_order_port0 slice_pipeline.m pass "" ORDER_RUN=true WATCH_PORT=0
 check slice_order_port1 slice_pipeline.m pass "" ORDER_RUN=true WATCH_PORT=1
 check slice_order_port2 slice_pipeline.m pass "" ORDER_RUN=true WATCH_PORT=2
 check slice_progress slice_pipeline.m pass "" ORDER_RUN=false
-check slice_no_dependency_mask slice_pipeline.m fail "staged copy finds its queue full" BROKEN=1 ORDER_RUN=true WATCH_PORT=0
-check slice_no_older_term slice_pipeline.m fail "ahead of an older job" BROKEN=2 ORDER_RUN=true WATCH_PORT=0
-check slice_room_without_staging slice_pipeline.m fail "staged copy finds its queue full" BROKEN=3 ORDER_RUN=false
+check slice_no_older_term slice_pipeline.m fail "staged copy finds its queue full" BROKEN=2 ORDER_RUN=true WATCH_PORT=0
+check slice_room_without_staging slice_pipeline.m fail "granted without room" BROKEN=3 ORDER_RUN=false
+check slice_no_tight_allowed_q slice_pipeline.m fail "granted without room" BROKEN=4 ORDER_RUN=false
+check slice_no_tight_waiting slice_pipeline.m fail "granted without room" BROKEN=5 ORDER_RUN=false
+
+# SLICE PIPELINE WITH AMPLE PORTS
+# Depth 4 and the jobs {0} and {0, 2} only
+ample="QUEUE_DEPTH=4 JOB_MAPS=34"
+check slice_ample_order_port0 slice_pipeline.m pass "" ORDER_RUN=true WATCH_PORT=0 $ample
+check slice_ample_order_port2 slice_pipeline.m pass "" ORDER_RUN=true WATCH_PORT=2 $ample
+check slice_ample_progress slice_pipeline.m pass "" ORDER_RUN=false $ample
+check slice_no_dependency_mask slice_pipeline.m fail "ahead of an older job" BROKEN=1 ORDER_RUN=true WATCH_PORT=0 $ample
 
 # JOB CREDITS
 check credit job_credit.m pass ""

@@ -11,11 +11,13 @@ const
   MAPS : 8;                  -- 2 ** PORTS
   STARTS : 16;               -- ENTRIES ** BANKS
   DRAIN_CYCLES : 24;
+  AMPLE_LIMIT : QUEUE_DEPTH - 2 * LANES;   -- below 0 at depth 1, so no port is ample
 
 -- VARIANTS
 -- 0 is the scheme as designed. The others must fail: 1 records no
--- dependency mask, 2 drops the older-lane term from eligibility, 3 checks
--- a port's room against its queue alone and ignores its staged copies.
+-- dependency mask, 2 drops the older-lane term from eligibility, 3 takes
+-- the room flags from the queue alone and ignores staged copies, 4 drops
+-- tight_allowed_q (the every-other-cycle rule), 5 drops tight_waiting.
   BROKEN : 0;
 
 -- CHECKS
@@ -26,6 +28,11 @@ const
 -- within its time.
   ORDER_RUN : true;
   WATCH_PORT : 0;            -- port watched by an order run, one run a port
+
+-- JOB SOURCE
+-- Bit v of JOB_MAPS offers the job with bitmap v, port q at bit q of v.
+-- 255 offers every job, 34 only {0} and {0, 2}.
+  JOB_MAPS : 255;
 
 -- SEQUENCE TAGS
 -- The slice never looks at a descriptor, so order is checked on one
@@ -93,6 +100,8 @@ type
     stage : array [bank_t] of stage_t;
     queue : array [port_t] of queue_t;
     reserved : array [port_t] of 0..QUEUE_DEPTH + ENTRIES;
+    peel_map : map_t;
+    tight_allowed_q : array [bank_t] of boolean;
     watch : watch_t;
   end;
 
@@ -115,12 +124,51 @@ begin
   return p % BANKS;
 end;
 
-function PortRoom(var s : slice_t; p : port_t) : boolean;
+-- PORT FLAGS
+-- The queue bank registers port_room and port_ample from the reserved count
+-- of the next state, so in every cycle they follow reserved as it stands at
+-- the start of that cycle.
+function Reserved(var s : slice_t; p : port_t) : 0..QUEUE_DEPTH + ENTRIES;
 begin
   if BROKEN = 3 then
-    return s.queue[p].count < QUEUE_DEPTH;
+    return s.queue[p].count;
   end;
-  return s.reserved[p] < QUEUE_DEPTH;
+  return s.reserved[p];
+end;
+
+function PortRoom(var s : slice_t; p : port_t) : boolean;
+begin
+  return Reserved(s, p) < QUEUE_DEPTH;
+end;
+
+function PortAmple(var s : slice_t; p : port_t) : boolean;
+begin
+  return Reserved(s, p) <= AMPLE_LIMIT;
+end;
+
+-- PEEL MAP
+-- An entry granted in this cycle still counts as waiting.
+function TightWaiting(var s : slice_t; b : bank_t) : boolean;
+begin
+  if BROKEN = 5 then
+    return false;
+  end;
+  for e : entry_t do
+    if s.slot[e].valid then
+      if BankOf(s.slot[e].port) = b & !PortAmple(s, s.slot[e].port) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function TightAllowed(var s : slice_t; b : bank_t) : boolean;
+begin
+  if BROKEN = 4 then
+    return !TightWaiting(s, b);
+  end;
+  return !TightWaiting(s, b) & !s.tight_allowed_q[b];
 end;
 
 function Blocked(var s : slice_t; e : entry_t) : boolean;
@@ -138,7 +186,7 @@ begin
   if !s.slot[e].valid then
     return false;
   end;
-  return BankOf(s.slot[e].port) = b & !Blocked(s, e) & PortRoom(s, s.slot[e].port);
+  return BankOf(s.slot[e].port) = b & !Blocked(s, e);
 end;
 
 function GrantLimit(var s : slice_t; b : bank_t) : 0..GRANTS;
@@ -356,6 +404,7 @@ begin
     for k : 0..ENTRIES-1 do
       e := (start[b] + k) % ENTRIES;
       if granted < GrantLimit(s, b) & Requests(s, e, b) then
+        assert s.reserved[s.slot[e].port] < QUEUE_DEPTH "copy granted without room at its port";
         for f : entry_t do
           if grant[f] then
             assert ORDER_RUN | s.slot[f].port != s.slot[e].port "bank grants two copies of one port in one cycle";
@@ -397,7 +446,9 @@ begin
       end;
     end;
     if s.lane[l].busy & draining then
-      eligible := s.lane[l].map;
+      for q : port_t do
+        eligible[q] := s.lane[l].map[q] & s.peel_map[q];
+      end;
       if BROKEN != 2 then
         for j : lane_t do
           if j != l & s.lane[j].busy then
@@ -446,7 +497,8 @@ begin
 
   -- DISPATCH
   -- A lane that empties in this cycle is free for the FIFO head at the same
-  -- edge. A zero quarter is dropped at the head and needs no lane.
+  -- edge, even while its slot entries still wait. A zero quarter is dropped
+  -- at the head and needs no lane.
   if s.fifo_count > 0 then
     found := false;
     if MapEmpty(s.fifo[0].map) then
@@ -477,6 +529,14 @@ begin
       undefine n.fifo[s.fifo_count - 1];
       n.fifo_count := n.fifo_count - 1;
     end;
+  end;
+
+  -- PEEL MAP REGISTER
+  for b : bank_t do
+    n.tight_allowed_q[b] := TightAllowed(s, b);
+  end;
+  for q : port_t do
+    n.peel_map[q] := PortAmple(s, q) | (PortRoom(s, q) & TightAllowed(s, BankOf(q)));
   end;
 
   -- JOB ARRIVAL
@@ -573,9 +633,49 @@ begin
   return true;
 end;
 
+-- A port that is never pulled may keep its own jobs. Every copy for another
+-- port must leave, and the FIFO head may wait only while every lane is busy.
+function Settled(var s : slice_t; held : port_t) : boolean;
+begin
+  for l : lane_t do
+    if s.lane[l].busy then
+      for q : port_t do
+        if q != held & s.lane[l].map[q] then
+          return false;
+        end;
+      end;
+    elsif s.fifo_count > 0 then
+      return false;
+    end;
+  end;
+  for e : entry_t do
+    if s.slot[e].valid then
+      if s.slot[e].port != held then
+        return false;
+      end;
+    end;
+  end;
+  for b : bank_t do
+    for k : 0..STAGE_DEPTH-1 do
+      if k < s.stage[b].count then
+        if s.stage[b].item[k].port != held then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  for q : port_t do
+    if q != held & s.queue[q].count > 0 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 -- Progress: with no further job and every port pulled in every cycle, the
--- slice empties within DRAIN_CYCLES cycles.
-function Drains(var s : slice_t) : boolean;
+-- slice empties within DRAIN_CYCLES cycles. With port held never pulled,
+-- the slice settles within as many cycles. Held PORTS pulls every port.
+function Drains(var s : slice_t; held : 0..PORTS) : boolean;
 var
   t : slice_t;
   start : start_t;
@@ -585,11 +685,15 @@ begin
   end;
   t := s;
   for k : 0..DRAIN_CYCLES do
-    if Idle(t) then
+    if held = PORTS then
+      if Idle(t) then
+        return true;
+      end;
+    elsif Settled(t, held) then
       return true;
     end;
     for p : port_t do
-      if t.queue[p].count > 0 then
+      if p != held & t.queue[p].count > 0 then
         Pull(t, p);
       end;
     end;
@@ -614,11 +718,29 @@ begin
   for p : port_t do
     S.queue[p].count := 0;
     S.reserved[p] := 0;
+    S.peel_map[p] := true;
+  end;
+  for b : bank_t do
+    S.tight_allowed_q[b] := false;
   end;
   S.watch.live := false;
 end;
 
 -- CLOCK CYCLE WITH A JOB OR NONE
+function Offered(arrival : 1..MAPS) : boolean;
+var
+  rest : 0..JOB_MAPS;
+begin
+  rest := JOB_MAPS;
+  for k : 1..MAPS do
+    if k = arrival then
+      return rest % 2 = 1;
+    end;
+    rest := rest / 2;
+  end;
+  return false;
+end;
+
 function Admissible(var s : slice_t; arrival : 0..MAPS; watch : boolean) : boolean;
 var
   value : 0..MAPS;
@@ -626,7 +748,7 @@ begin
   if arrival = 0 then
     return !watch;
   end;
-  if s.fifo_count = FIFO_DEPTH then
+  if s.fifo_count = FIFO_DEPTH | !Offered(arrival) then
     return false;
   end;
   if !watch then
@@ -685,8 +807,17 @@ begin
 end;
 
 rule "the slice drains when every port is pulled"
-  !ORDER_RUN & !Drains(S)
+  !ORDER_RUN & !Drains(S, PORTS)
 ==>
 begin
   error "the slice does not drain";
+end;
+
+ruleset held : port_t do
+  rule "jobs without a port that is never pulled drain"
+    !ORDER_RUN & !Drains(S, held)
+  ==>
+  begin
+    error "a port that is never pulled holds back other ports";
+  end;
 end;
