@@ -2484,6 +2484,193 @@ module mcr_tb;
       mismatch($sformatf("jobs without the full ports stopped behind them after the jobs%s", stalled));
   endtask
 
+  // Full ports of slice 1 get single pulls while jobs for them wait in the lanes, so that each pull
+  // frees one place and the lanes race for it. One copy alone may be in flight for that place,
+  // whichever lane and slot entry peels it. A second copy would overflow the queue and overwrite a
+  // descriptor, which the scoreboard sees as the port drains, and the queues must read full and no
+  // more once the jobs stop.
+  localparam int RACE_FILL_GROUP = 610;
+  localparam int RACE_STOP_GROUP = 611;
+  localparam int RACE_GROUP = 612;
+  localparam int RACE_PARTNER = 10;       // above port 7, in another bank
+  localparam int RACE_STOP = 40;
+  localparam int RACE_SPACING = 8;        // cycles between pulls of one port
+  localparam int RACE_GAP = 4;            // most cycles between two pulls of a sweep
+  localparam int RACE_SETTLE = 20;        // from a job's acceptance past the race for its copy
+  localparam int RACE_SWEEPS = 100;
+  localparam int RACE_LIMIT = 20000;
+
+  // Held ports filled to the queue depth, with no job left in the lanes.
+  task automatic fill_held(bit [63:0] held, ref bit [31:0] tag);
+    send_table_write(RACE_FILL_GROUP, {128'd0, held, 64'd0});
+    egr_mode = E_ALL;
+    egr_pct = 100;
+    gap_pct = 0;
+    for (int p = 0; p < 64; p++)
+      hold_port[64 * FULL_SLICE + p] = held[p];
+    /*verilator unroll_disable*/ for (int i = 0; i < QUEUE_DEPTH; i++)
+      send_job(RACE_FILL_GROUP, tag++);
+    wait_sent();
+    /*verilator unroll_disable*/ for (int p = 0; p < 64; p++)
+      if (held[p])
+        wait_occupancy(64 * FULL_SLICE + p, QUEUE_DEPTH);
+  endtask
+
+  // Every job holds all the held ports, and every lane holds a job. A sweep pulls each held port
+  // once, alone or with a neighbour in the same cycle, so the ports keep pace and the oldest lane
+  // peels them all, one or two at a time, while the next lane waits for each.
+  task automatic race_in_step(ref bit [31:0] tag);
+    bit [63:0] held = 64'hff | 64'd1 << RACE_PARTNER;
+    bit [63:0] sets [$];
+    int pulls [64];
+    int last_pull [64];
+    int singles = 0;
+    int pairs = 0;
+    int start;
+    bit more;
+    for (int p = 0; p < 64; p++)
+      if (held[p])
+        sets.push_back(64'd1 << p);
+    for (int p = 0; p < 7; p++)
+      sets.push_back(64'd3 << p);
+    sets.push_back(64'd1 << RACE_PARTNER | 64'd1 << 7);
+    fill_held(held, tag);
+    for (int p = 0; p < 64; p++) begin
+      pulls[p] = 0;
+      last_pull[p] = -100000;
+    end
+
+    // sweeps
+    start = cycle;
+    while (1) begin
+      int least = RACE_SWEEPS;
+      int ready [$];
+      for (int p = 0; p < 64; p++)
+        if (held[p] && pulls[p] < least)
+          least = pulls[p];
+      if (least == RACE_SWEEPS)
+        break;
+      if (cycle - start > RACE_LIMIT) begin
+        mismatch($sformatf("single pulls of the full ports %s stopped after %0d cycles",
+                           local_ports(held), RACE_LIMIT));
+        break;
+      end
+
+      // sets whose ports are due, spaced and with copies still to come
+      foreach (sets[k]) begin
+        bit fits = 1'b1;
+        for (int p = 0; p < 64; p++)
+          if (sets[k][p] && (pulls[p] != least || cycle - last_pull[p] < RACE_SPACING ||
+                             port_q[64 * FULL_SLICE + p].size() <= QUEUE_DEPTH + 1))
+            fits = 1'b0;
+        if (fits)
+          ready.push_back(k);
+      end
+      if (ready.size() != 0) begin
+        bit [63:0] set = sets[ready[below(ready.size())]];
+        for (int p = 0; p < 64; p++)
+          if (set[p]) begin
+            script(64 * FULL_SLICE + p);
+            pulls[p]++;
+            last_pull[p] = cycle;
+          end
+        if ($countones(set) == 1)
+          singles++;
+        else
+          pairs++;
+      end
+      repeat (1 + below(RACE_GAP)) begin
+        while (beat_q.size() < 4)
+          send_job(RACE_FILL_GROUP, tag++);
+        tick();
+      end
+    end
+    $display("NOTE last place in step %s: %0d single pulls and %0d pairs in %0d cycles",
+             local_ports(held), singles, pairs, cycle - start);
+
+    // copies still to come pulled out, so that the queues end full
+    start = cycle;
+    do begin
+      more = 1'b0;
+      for (int p = 0; p < 64; p++)
+        if (held[p] && port_q[64 * FULL_SLICE + p].size() > QUEUE_DEPTH) begin
+          more = 1'b1;
+          if (cycle - last_pull[p] >= RACE_SPACING) begin
+            script(64 * FULL_SLICE + p);
+            last_pull[p] = cycle;
+          end
+        end
+      tick();
+    end while ((more || beat_q.size() != 0 || offering) && cycle - start < RACE_LIMIT);
+    /*verilator unroll_disable*/ for (int p = 0; p < 64; p++)
+      if (held[p])
+        wait_occupancy(64 * FULL_SLICE + p, QUEUE_DEPTH);
+    wait_idle();
+  endtask
+
+  // Jobs for full port 40 stop the lanes below the one under test, so that the next job loads it.
+  // A row-0 port then gets one free place with no lane holding it, and two jobs back to back that
+  // race for it. In the first turn the jobs hold the port alone, so the lane peels it into its
+  // first slot entry. In the next two each job also holds port 63, which the lane peels at once.
+  // The row-0 port comes with it into the second entry or alone a cycle later, as its bank allows,
+  // and the two turns load the lane at both cycle parities to meet each case.
+  task automatic race_by_lane(ref bit [31:0] tag);
+    bit [63:0] held = 64'hff | 64'd1 << RACE_STOP;
+    int stop = 64 * FULL_SLICE + RACE_STOP;
+    send_table_write(RACE_STOP_GROUP, {128'd0, 64'd1 << RACE_STOP, 64'd0});
+    for (int b = 0; b < 8; b++) begin
+      send_table_write(RACE_GROUP + b, {128'd0, 64'd1 << b, 64'd0});
+      send_table_write(RACE_GROUP + 8 + b, {128'd0, 64'd1 << 63 | 64'd1 << b, 64'd0});
+    end
+    fill_held(held, tag);
+    /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++) begin
+      int order [$];
+      for (int b = 0; b < 8; b++)
+        order.insert(below(b + 1), b);
+
+      // lanes below stopped
+      /*verilator unroll_disable*/ for (int i = 0; i < lane; i++)
+        send_job(RACE_STOP_GROUP, tag++);
+      wait_sent();
+      tick(RACE_SETTLE);
+
+      /*verilator unroll_disable*/ foreach (order[i]) begin
+        /*verilator unroll_disable*/ for (int turn = 0; turn < 3; turn++) begin
+          int port = 64 * FULL_SLICE + order[i];
+          int group = RACE_GROUP + (turn == 0 ? 0 : 8) + order[i];
+          if (cycle % 2 != 0)
+            tick();
+          script(port);
+          tick(1 + turn % 2);
+          send_job(group, tag++);
+          send_job(group, tag++);
+          wait_sent();
+          tick(RACE_SETTLE);
+          script(port);
+          tick(RACE_SPACING);
+        end
+      end
+
+      // lanes below freed one pull at a time
+      /*verilator unroll_disable*/ for (int i = 0; i < lane; i++) begin
+        script(stop);
+        tick(RACE_SPACING);
+      end
+    end
+
+    // queues end full
+    /*verilator unroll_disable*/ for (int p = 0; p < 64; p++)
+      if (held[p])
+        wait_occupancy(64 * FULL_SLICE + p, QUEUE_DEPTH);
+    wait_idle();
+  endtask
+
+  task automatic test_last_place();
+    bit [31:0] tag = 32'hd000_0000;
+    race_in_step(tag);
+    race_by_lane(tag);
+  endtask
+
   // Jobs with the same number of ports in each bank of every slice, back to back and in turn, with
   // every lane asking in every cycle. Each mix must keep eight copies per slice per cycle.
   localparam int BALANCED_WARMUP = 500;
@@ -2680,6 +2867,7 @@ module mcr_tb;
       "port_hold": begin
         test_port_hold();
         test_full_port();
+        test_last_place();
       end
       "reset": test_reset();
       "repeat_group": begin
