@@ -11,7 +11,7 @@ T1 to T6 come from a review of the slice's smaller macro tap (sections Macro clo
 T7 and T8 are corrections found at closure on the build of commit ``95a4e24``.
 S1 to S7 come from a review of the spare cells (section Spare cells of the plan), given the requirements and the plan alone, on the first build with spares, and their status gives the build of release 1.1.
 M1 to M4 were found while making release 1.2's change in metal alone, and their status gives the build of release 1.2.
-N1 to N8 come from a review of release 1.3's changes to the slice (sections Job FIFO and dispatch and Crossbar and write staging of the plan), given the requirements and the plan alone, with a cycle model of the plan's rules written for the review, and their status gives the build of release 1.3, whose slice release 1.4 keeps.
+N1 to N8 come from a review of release 1.3's changes to the slice (sections Job FIFO and dispatch and Crossbar and write staging of the plan), given the requirements and the plan alone, with a cycle model of the plan's rules written for the review, and their status gives the build of release 1.5.
 
 The status column gives the state at the commit of this table, on the build of commit ``14442fc``'s flow unless a row names another.
 Bench runs pass in the two-state and the four-state simulator, and the Murphi models are those of doc/model_check.rst.
@@ -356,14 +356,9 @@ D6 was found by the router's estimate after the first six-lane placement.
    * - N1
      - With local port 9 full, a job {10, 9, 2} peels 10 and 9; the copy for 9 never leaves the slot, so the lane keeps 2 in its bitmap, which masks port 2 in every younger lane. A job {3, 2} without port 9 stops, and five such jobs stop the slice.
      - high
-     - Five fixes met the case in simulation and were not taken, since no slice routed within the outline (runs/release_1_3.rst, runs/release_1_4.rst).
-       A guard that peels only ports sure of room (roomy, or with room and no slot entry holding them) needs a slot map of the twelve entries in every lane's find: placement at 66.3% and 35% of the die over capacity at global route.
-       A lane that peels one copy a cycle through the entry that drains while the other waits: placement at 66.2%, and at 64.8% with 0.54 um more rows, with 37% over capacity.
-       The dispatch holding back every port without room as it holds an older lane's ports (a 64-bit room map into the dispatch, synthesis +54 um2): placement at 64.6%, 34.8% over capacity and 3,617 router markers after two calls; it also leaves a race, in which a port that regains one place is peeled by two lanes and the second copy waits in a pair (the lanes check's room race at the pull's own cycle, 22 or 23 jobs not taken).
-       A lane that peels one copy a cycle once a slot entry without ample room has waited a cycle, chosen from registers (+224 um2): placement at 66.0%, over the floorplan check's 65%, 31.7% over capacity, and 1,840, 78, 13 and 11 markers after four calls; it leaves two full ports in one job open.
-       Both together (+311 um2): placement at 66.8%, and global route failed with 1,428 nets across the eastern macro group's edge against 690 tracks; with the job FIFO's registers held over the band strip, it and the guard alone failed global route too.
-     - bench ``full_port`` and the lanes check, jobs {21, 20, 14} and {45, 20, 14, 1} against full port 20, and {21, 20, 12, 2} against full ports 20 and 12
-     - open; 22 or 23 of the 36 later jobs are never taken, listed in signoff/pending
+     - A lane peels no copy without room. A registered peel map holds every ample port, and any other port with room only while no slot entry waits for a port of its bank that is not ample, at most every other cycle. A port outside the map is held back like an older lane's port, so a full port stays in the bitmap and the lane peels the rest of its job. Every copy in a slot then has room, so the crossbar drops its room check and a lane is free as its bitmap drains (plan, section Peel map).
+     - bench ``port_hold`` and the lanes check: jobs {21, 20, 14} and {45, 20, 14, 1} against full port 20, {21, 20, 12, 2} against full ports 20 and 12, {61, 51, 43, 42, 37, 29, 10} against full port 42, and the room race
+     - fixed; every later job is taken and its copies written at 2, 3 and 6 lanes
    * - N2
      - One job to all 64 ports of a slice followed by five jobs to its ports 0 to 7: the small jobs wait for the large job's copies of ports 0 to 7, which it peels last, and the slice writes 3.25 copies per cycle at six lanes, although every job has the same number of ports in each bank.
      - medium
@@ -403,7 +398,7 @@ D6 was found by the router's estimate after the first six-lane placement.
    * - N8
      - If early free came from a lookup of the peeled ports on the find's result, the path from the find through the free lane to the FIFO pop would pass the peel loop that sets the period.
      - low
-     - Free comes from the bitmap, the registered ample map and each entry's flag, all registers, and the peeled copies' flags are registered from the find.
+     - Free comes from the bitmap and the registered peel map, both registers.
      - sign-off ``slack``
      - fixed
 

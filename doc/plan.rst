@@ -174,12 +174,8 @@ The job pin registers feed a FIFO of ``JOB_CREDITS`` entries.
 A job takes the lowest free lane.
 A lane counts as free in the cycle in which its bitmap empties, and it loads the FIFO head at the same edge, while its slot may still wait.
 With two lanes and jobs that address all 64 ports, a lane reloaded one cycle later would take 33 cycles for 64 copies (3.88 copies per cycle instead of 4).
-The early reload is safe only if the slot drains without the egress side.
-A new job cannot peel two copies while its slot waits, and its bitmap masks its ports in every younger lane, so a copy for a full port left in the slot would stop every job that shares a port with the new one, and soon the whole slice.
-A lane therefore counts as free early only when every copy that stays in its slot is for an ample port, and otherwise once its slot has drained.
-A port is ample while its reserved count is at most ``QUEUE_DEPTH - 2 x LANES``.
-At most ``2 x LANES - 1`` other slot entries can reach the port's bank before a copy that is peeled then, so the copy is granted whatever the egress side does.
-Each slot entry keeps a flag that its port was ample when it was peeled.
+The early reload is safe because the slot drains without the egress side: every copy is peeled with room kept for it (section Peel map).
+A new job cannot peel while its slot waits, and its bitmap masks its ports in every younger lane, so a copy for a full port left in the slot would stop every job that shares a port with the new one, and soon the whole slice.
 Zero quarters enter the FIFO like any job and are discarded at its head.
 There is at most one pop per cycle, a dispatch or a discard, and ``job_credit`` pulses once for each pop.
 An age matrix over the lanes makes a newly loaded lane younger than every other lane.
@@ -193,7 +189,27 @@ Its eligible bits are its bitmap less the OR of every older lane's bitmap.
 Each cycle it finds the two highest eligible set bits with a 64-bit leading-one tree, emits them as two copies into its two-entry output slot and clears them from the bitmap.
 The find, the clear and the loop back into the bitmap register are one cycle, fixed.
 The lane peels only when its slot is empty or draining in this cycle.
-So a copy that waits for a full port holds the lane with the rest of its job, whose bits mask their ports in every younger lane until the full port is pulled, and a later job that shares one of those ports waits although it does not include the full port (design review N1).
+A port outside the slice's peel map is held back like a port of an older lane.
+A port without room therefore stays in the bitmap, where it masks only itself in the younger lanes, and the lane peels the rest of its job past it.
+The lane stops with that port alone left, and every later job that includes the port stops behind it in turn.
+
+Peel map
+~~~~~~~~
+
+Room at a port is kept when its copy is peeled, not when the copy is granted.
+If a copy for a port without room could enter a slot, its lane could peel no further pair, and the rest of its job would mask its ports in every younger lane, so later jobs that share one of them but not the full port would stop too (design review N1).
+The slice registers a 64-bit peel map each cycle from the queue banks' reserved counts and the slot entries.
+
+* A port is ample while its reserved count (queued plus staged copies) is at most ``QUEUE_DEPTH - 2 x LANES``.
+  An ample port is in the map, and any lane may peel it.
+  A lane holds at most one copy of a port, so at most ``LANES`` copies of the port are in flight, and the map is one cycle late, in which one more copy can be granted.
+  The reserved count plus the copies in flight stays within ``QUEUE_DEPTH - LANES + 2``, which is at most ``QUEUE_DEPTH`` for two lanes or more.
+* Any other port with room is in the map only while no slot entry waits for a port of its bank that is not ample, and in at most every other cycle.
+  Its copy is then the only one of the port in flight, and no copy of the port was granted in the cycle before, so the room that the map shows is still there.
+  The every-other-cycle rule covers a copy peeled in the cycle before, which does not show in the slot entries yet.
+
+Every copy in a slot thus has room, so the crossbar grants without a room check, and the slot drains whatever the egress side does.
+A port that is not ample gets at most one copy every third cycle, which only a port within ``2 x LANES`` of full sees.
 The slot keeps its own copy of the descriptor, because the lane may be refilled while its slot still waits.
 
 Eligibility has no slot term.
@@ -213,12 +229,12 @@ Crossbar and write staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``2 x LANES`` slot entries request the bank given by bits 2 to 0 of their port.
-Each bank grants up to ``BANK_GRANTS`` entries per cycle, round robin, only to unblocked entries whose port has room, and only as many as its staging FIFO can take.
+Each bank grants up to ``BANK_GRANTS`` entries per cycle, round robin, only to unblocked entries, and only as many as its staging FIFO can take.
 The grants go to the first and the last requester in round-robin order, then the second and the next to last, from one-hot searches at both ends that run side by side.
 A pick that repeats an earlier one is dropped, so each requester is granted at most once, the valid pushes come first, and the bank pushes as many copies as its grant vector has bits.
 The round-robin order restarts after each cycle's first pick.
 A port has room when its queued descriptors plus its staged copies are fewer than ``QUEUE_DEPTH``.
-So staging never holds a copy that cannot be written, and a copy for a full port waits in its lane's slot.
+The peel map keeps that room for every copy in a slot, so staging never holds a copy that cannot be written, and a copy for a full port waits in its lane's bitmap.
 Each bank's staging FIFO holds ``STAGE_DEPTH`` copies and writes one per cycle into its queue macro.
 Its entries form one way per grant, written and read in turn, so each way takes its copy from one push select.
 The room that it reports counts the entry that leaves in the next cycle.
@@ -774,6 +790,9 @@ Release 1.3 is a new layout of both levels from the RTL of release 1.2's revisio
 
 Release 1.4 keeps that RTL and the slice's layout, and is a new layout of the top alone, whose repair leaves out the layout tool's crosstalk cures (section Slice budgets).
 
+Release 1.5 is a new layout of both levels with one defect of the slice mended: a job that met a full port in any peel pair but its last stopped later jobs that share its other ports (design review N1).
+A lane now peels no copy without room (section Peel map).
+
 ``TOP_REVISION`` and ``SLICE_REVISION`` in the package are 0, as for every release from a new layout.
 
 Verification
@@ -805,9 +824,12 @@ run               case
 ``framing``       reset within a table write, a missing first beat, short and long table writes,
                   ``job_sop`` at every beat position of a table write, unknown opcodes, and a
                   register write of every target cutting a table write after 0 to 3 data beats
-``port_hold``     one port held unpulled until the job stream stalls, then released; then port 84 held
-                  full while a job of each of eight shapes meets it and 36 jobs without it follow,
-                  all of which must be taken and their copies written
+``port_hold``     one port held unpulled until the job stream stalls, then released; then full ports of
+                  slice 1 held while a job meets them and 36 jobs without them follow, all of which
+                  must be counted and their copies written: port 84 against jobs of eight shapes and
+                  against jobs that hold it in a pair ahead of ports that the later jobs share
+                  ({21, 20, 14}, {45, 20, 14, 1} as local ports), ports 84 and 76 against
+                  {21, 20, 12, 2}, and port 106 against {61, 51, 43, 42, 37, 29, 10}
 ``reset``         reset of minimum length in mid-traffic from a random start state, the ports during
                   reset and initialisation, and an access in the first cycle after it
 ``repeat_group``  one group with one port in each bank, repeated every cycle, at least 8 copies per cycle;
