@@ -394,7 +394,7 @@ D6 was found by the router's estimate after the first six-lane placement.
      - medium
      - The outline is held to the die area, one row group taller (335 x 43.20 um, 14,472 um2), and the rows run fuller than 62%.
      - floorplan check, sign-off ``goals``
-     - fixed; 63.4% after placement on release 1.3's build, within the floorplan check's band of 62% +-3 points
+     - fixed; 62.7% after placement on release 1.5's build, within the floorplan check's band of 62% +-3 points
    * - N8
      - If early free came from a lookup of the peeled ports on the find's result, the path from the find through the free lane to the FIFO pop would pass the peel loop that sets the period.
      - low

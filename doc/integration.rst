@@ -718,6 +718,18 @@ For chip integration:
 
 Every view comes from ``make handoff`` on commit ``e325187``, which gathered 28 views from release 1.4's layouts (runs/release_1_4.rst).
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels with the slice's RTL mended, so that a job that meets a full port in any peel pair stops only its own lane (the design review's row N1).
+
+For chip integration:
+
+* The slice's abstract keeps its outline, 335 x 43.20 um, and every pin of release 1.4 at the same place and layer; its GDS, netlist and timing views change.
+* The slice's insertion at SS is 194.9 ps in its abstract, against 199.0 ps in release 1.4.
+* The top's netlist, DEF and GDS change; its ports, pins and constraint set do not.
+* Flat timing keeps every slice port within the second budget set, the egress inputs at most 73.7% of the cycle against 75% and 3.9 ps beyond the hold allowance at SS.
+
 Estimates
 ---------
 
@@ -732,12 +744,12 @@ The items below rest on those views or on our own models, so their figures are e
 Status
 ------
 
-Both levels of release 1.4 are routed to GDS with no router marker.
-The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_4.rst).
+Both levels of release 1.5 are routed to GDS with no router marker.
+The slice's whole sign-off run ended in SIGNOFF PASS, and the top's in SIGNOFF OPEN on the sign-off command's IR check alone (runs/release_1_5.rst).
 
 The open items that bear on integration are these.
 
 * The sign-off command's IR check at the top loads each slice at one node, and the own check stands in for it (``make ir-top``).
-* Flat timing passes setup and hold in all four slice contexts and keeps every slice port within the second budget set, the egress inputs at most 73.8% of the cycle against 75% and 3.6 ps beyond the hold allowance at SS.
-* A copy for a full port peeled in a pair ahead of ports that later jobs share still holds those ports in the younger lanes (the design review's row N1).
+* Flat timing passes setup and hold in all four slice contexts and keeps every slice port within the second budget set, the egress inputs at most 73.7% of the cycle against 75% and 3.9 ps beyond the hold allowance at SS.
+* The slice alone meets setup by 2.3 ps at SS, on the path from ``reg_valid`` to its register, against 10.6 ps in release 1.4.
 * The bump array needs pads at the die's edge (see `Bump feed`_).

@@ -853,16 +853,16 @@ Mutants that no run kills
 The sign-off command's mutants check runs the bench on mutants of the RTL, once for the top and once for the slice where it stands in the top.
 We answer a survivor with a better test.
 The six below change nothing that the bench can see at the ports within a run, so they stay as survivors.
-They are all that survived both checks on commit ``1f02856`` (the slice's whole sign-off run in ``make signoff``, and CI's ``signoff run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants``).
+They are all that survived both levels' whole sign-off runs in ``make signoff`` on commit ``bc8ce05``.
 
 * Slice mutant 10 (``mcr_counter48.sv`` line 20) holds bit 9 of the slice's ``COPIES`` holding register at 0.
   That is bit 41 of the counter, which takes 2.7 x 10^11 cycles at eight copies per cycle.
   The bench may not reach inside the design to preload a counter, and in the check the slice is a netlist without the RTL's names.
-* Slice mutant 16 (``mcr_qbank.sv`` line 193) inverts bit 0 of the reserved count in the ample compare of one port, which moves its limit of 20 by one.
-  Each lane holds at most one copy of a port, so at most six copies can reach a port ahead of one that is peeled, and a copy peeled at 21 reserved is still granted; the lane's early reload is the same at the ports.
+* Slice mutant 16 (``mcr_qbank.sv`` line 192) inverts bit 0 of the reserved count in the ample compare of one port, which moves its limit of 20 by one.
+  Any lane may then peel the port at 21 reserved as well, and the reserved count plus the copies in flight stays within 29 of the queue depth of 32 (section Peel map), so every copy still has room and the ports see the same copies in the same order.
 * Slice mutant 92 (``mcr_slice_regs.sv`` line 76) makes every slice read capture the ``COPIES`` high part, not only a read of ``COPIES_LO``.
   The high part stays zero for the first 5.4 x 10^8 cycles at eight copies per cycle, so every capture takes zero either way.
-* Slice mutant 105 and top mutant 101 (``mcr_xbar.sv`` line 126) move a bank's round-robin pointer only in cycles without a first grant, which holds the order at its reset start.
+* Slice mutant 105 and top mutant 101 (``mcr_xbar.sv`` line 124) move a bank's round-robin pointer only in cycles without a first grant, which holds the order at its reset start.
   The bank still grants its first and last requesters every cycle, every copy of a port still waits for the ones before it, and the specification leaves the grant order free, so the runs see the same copies, order and rates.
 * Top mutant 19 (``mcr_qbank_mem.sv`` line 13) holds one queue macro's read enable high.
   The macro is then read in every cycle, but its data reaches ``egr_desc`` only in the cycle after a hit, so no output changes.

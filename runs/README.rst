@@ -66,6 +66,10 @@ Release 1.4                    slice  6      place  +42.3     0          -27.1  
 Release 1.4                    slice  6      place  +33.1     0          -27.8  37%       --     --          --      67.0%
 Release 1.4                    slice  6      place  +33.1     0          -27.9  40%       --     --          --      65.4%
 Release 1.4                    top    6      route  +26.8     0          +14.4  --        0      3,662       25,928  --
+Release 1.5                    slice  6      place  +12.4     0          -28.8  31%       --     --          --      65.2%
+Release 1.5                    slice  6      route  -46.9     -2,505.4   +5.0   29%       0      --          --      64.9%
+Release 1.5                    slice  6      route  +1.6      0          +5.3   27%       0      6,909       50,186  63.6%
+Release 1.5                    top    6      route  +21.0     0          +15.1  --        0      3,726       27,000  --
 =============================  =====  =====  =====  ========  =========  =====  ========  =====  ==========  ======  ===========
 
 Within a record the rows are runs in order, the first before its fixes.
@@ -78,10 +82,11 @@ The first slice route stopped before it wrote any timing, at the filler step.
 The egress strip trim row is the top of commit ``fa8f1d7``'s flow on the unchanged slice, with its cells counted from the routed netlist; the second budget set rows are the rehardened levels of commit ``8b3c968``'s flow, the row of the slices on the top's tree the top of commit ``4fe37a1``'s flow on the same slice, the smaller macro lead rows both levels of commit ``94fa404``'s flow, the macro checks derated rows both levels of commit ``95a4e24``, and the spare cells rows the first slice with spares and both levels of release 1.1 (commit ``2559b70``'s flow), each with timing from the ECO stage's own report and area and cells from the whole sign-off runs.
 The release 1.3 rows are the slice runs of runs/release_1_3.rst in order, with the overflow from each route stage's global route and the placer's utilization, and the final build of both levels (commit ``1f02856``), whose area and cells come from the whole sign-off runs.
 The release 1.4 slice rows are the fixes of the design review's row N1 in runs/release_1_4.rst, in its table's order: the dispatch guard (placed, then routed), the lane that peels one copy past a stuck entry (placed, then routed with up to four further detailed route calls), both, both with the job FIFO's registers over the band, and the guard with them; the last three failed global route, whose overflow the table gives, and the routed rows' timing is the route stage's report after repair. The top row is the final build (commit ``fe8bbc4``), with timing, area and cells from its whole sign-off run.
+The release 1.5 slice rows are the three forms of the peel map in runs/release_1_5.rst, in its table's order: the first failed global route, and the two route rows are after the ECO stage, with the overflow from the route stage's global route and the placer's utilization; the last is the release's slice, whose area and cells come from its whole sign-off run, as do the top row's timing, area and cells.
 The routability-driven slice's placement gave no warning of the router's estimate, which the table shows as 0; the route rows are after the ECO stage, whose one slew buffer left timing unchanged, and the second is the final build (commit ``85110ed``), whose ECO stage also put back 14 input port buffers.
 
 runs/signoff.csv is generated: the sign-off command writes each level's main figures there with ``--record``, and later whole runs compare their figures with it.
-The rows now come from ``make signoff SIGNOFF_ARGS=--record`` on release 1.4's build (commit ``fe8bbc4``), on 2026-12-26 (runs/release_1_4.rst).
+The rows now come from ``make signoff SIGNOFF_ARGS=--record`` on release 1.5's build (commit ``bc8ce05``, whose flow and RTL are those of ``cbff1b3``), on 2026-12-26 (runs/release_1_5.rst).
 
 Records
 -------
@@ -111,3 +116,4 @@ Records
 * Release 1.2 (runs/release_1_2.rst): the revision of the specification made in metal alone on release 1.1's layouts, with the base check, the change's record and timing at each level, the frozen and whole sign-off runs, the own checks and the targeted mutants.
 * Release 1.3 (runs/release_1_3.rst): the new layout of both levels with three defects mended, the slice runs that failed global route and why, the fixes of the design review's case that did not route, the band strip and ECO margin, and ``make signoff`` of the release commit with its own checks.
 * Release 1.4 (runs/release_1_4.rst): the top laid out anew without the layout tool's crosstalk cures, which had taken the slices' band and scan ports past their budgets, three more fixes of the design review's row N1 that did not route, the top's IR check tried again, and ``make signoff`` of the release build with its own checks.
+* Release 1.5 (runs/release_1_5.rst): the slice's full-port stall of the design review's row N1 and its cause, room kept at the peel through a registered peel map, the three forms laid out, the bench's mutants answered, and ``make signoff`` of the release build with its own checks.

@@ -5,7 +5,7 @@ A job names a 12-bit group and carries a 32-bit buffer descriptor.
 The top level (`mcr_top`) looks the group up in a 4,096 x 256-bit table held in sixteen 256x256 macros, returns the popcount with the descriptor to the buffer manager, and hands each 64-port quarter of the bitmap to one of four hardened slices (`mcr_slice`, instances `u_slice0` to `u_slice3`).
 A slice peels its quarter two copies per lane per cycle and writes every copy into the queue of its port, in eight 1R1W queue macros, from which the egress schedulers pull descriptors port by port.
 
-![Routed top level of release 1.4: four slices above and below the band of sixteen table macros](runs/img/top_final_1_4.png)
+![Routed top level of release 1.5: four slices above and below the band of sixteen table macros](runs/img/top_final_1_5.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and derived sizes is [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 Integration notes for the slice abstract and the constraint set are in [doc/integration.rst](doc/integration.rst).
@@ -13,35 +13,35 @@ Integration notes for the slice abstract and the constraint set are in [doc/inte
 ## Status
 
 The design is **not signed off**.
-Release 1.4 is a new layout of the top on release 1.3's slice, which the flow rebuilds byte for byte: the top's repair now leaves out the layout tool's crosstalk cures of nets into and over the slices, which in release 1.3 had strung small buffers along the paths between the slices' band and scan pins and the top's registers and taken those ports past their budgets in flat timing (runs/release_1_4.rst).
-Release 1.3 had mended three defects in the RTL (doc/plan.rst, section RTL freeze): a copy for a full port no longer stops jobs that share none of its job's ports, a `CREDITS` read returns the credits at its place in the stream, and the slice keeps its copy rates for bank-balanced mixes that it used to miss.
+Release 1.5 is a new layout of both levels with one defect of the slice mended: a job that met a full port in any peel pair but its last kept the rest of its job in its lane and stopped later jobs that share those ports (design review N1).
+A lane now peels no copy without room, through a registered peel map, so a full port stays in the lane's bitmap and stops only the later jobs that include it (doc/plan.rst, section Peel map; runs/release_1_5.rst).
 `make signoff` runs both levels' whole sign-off and every own check on the layouts that it signs off, and fails naming each step that failed; every stage that routes stops on a router marker that `signoff/pending` does not list, and CI's routed gates judge the layouts that are handed over.
-The figures below come from `make signoff SIGNOFF_ARGS=--record` on a clone of commit `fe8bbc4` in an empty home folder and an empty build folder, whose flow built both layouts first, and from the own checks on those layouts; the commits after it change documents, the renewed `runs/signoff.csv`, the lanes check and its row in `signoff/pending` only (slice DEF SHA-256 `16c6eaf4a431...`, top `e7cdf192e448...`; runs/release_1_4.rst).
+The figures below come from `make signoff SIGNOFF_ARGS=--record` on a clone of commit `bc8ce05` in an empty home folder and an empty build folder, whose flow built both layouts first, and from the own checks on those layouts; its RTL and flow are those of commit `cbff1b3`, and the commits after it change documents, and the renewed `runs/signoff.csv` only (slice DEF SHA-256 `ec561375c39e...`, top `753d359d176e...`; runs/release_1_5.rst).
 
-- `mcr_slice`: SIGNOFF PASS, 27 checks passed. Setup +10.6 ps at SS, hold +6.6 ps at FF, IR drop 0.77% on VDD and 0.88% on VSS, 85.5 mW.
-- `mcr_top`: SIGNOFF OPEN, 27 checks passed and `ir` open. Setup +26.8 ps at SS, hold +14.4 ps at FF, 531.0 mW. The IR check feeds each slice's whole current in at one point on each of its supply pins and reads 5.84% on VDD and 6.31% on VSS; the project's own check, which spreads each slice's current over its supply pins, reads 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop (`make ir-top`, runs/ir_top_own.rst).
-- `make signoff`: both whole runs and the own checks ran on the same layouts, and it ended `FAIL in ir-sum lanes-check`, the two own checks whose misses `signoff/pending` lists (`ir_sum` on the command's IR row, `lanes_check` on the mixes and job shapes below); flat timing passed with nothing pending.
-- Flat timing of both levels passes setup (+11.4 ps at SS) and hold (+10.3 ps at FF) in all four slice contexts, and every slice port is within the second budget set: egress inputs at most 73.8% against 75%, egress outputs 72.0% against 77%, band inputs 54.2% against 60%, band outputs 44.8% against 50%, scan outputs 42.6% against 46%.
-- A copy for a full port stops only its lane for the eight job shapes that stopped the slice or that lane before, and `CREDITS` reads count no packet behind them (bench runs `port_hold` and `counters`). A job that meets a full port in a pair ahead of ports that later jobs share still stops those jobs (design review, row N1).
-- The bench measures 8.000 copies per slice per cycle for jobs to all ports, the repeated group, eight groups of one port a bank and random groups of two and four; the lanes check 4.000 and 6.000 at two and three lanes for the same mixes and two groups whose pairs meet in one bank. Groups that each hold the one before give 7.997 at six lanes but 3.600 and 5.334 at two and three, a bound of per-port order that the specification states.
+- `mcr_slice`: SIGNOFF PASS, 27 checks passed. Setup +2.3 ps at SS, hold +5.3 ps at FF, IR drop 0.84% on VDD and 0.96% on VSS, 85.5 mW.
+- `mcr_top`: SIGNOFF OPEN, 27 checks passed and `ir` open. Setup +21.0 ps at SS, hold +15.1 ps at FF, 530.9 mW. The IR check feeds each slice's whole current in at one point on each of its supply pins and reads 5.83% on VDD and 6.31% on VSS; the project's own check, which spreads each slice's current over its supply pins, reads 1.78% on VDD and 1.92% on VSS, 2.62% and 2.87% with the slice's drop (`make ir-top`, runs/ir_top_own.rst).
+- `make signoff`: both whole runs and the own checks ran on the same layouts, and it ended `FAIL in ir-sum lanes-check`, the two own checks whose misses `signoff/pending` lists (`ir_sum` on the command's IR row, `lanes_check` on the nested mix below); flat timing passed with nothing pending.
+- Flat timing of both levels passes setup (+21.2 ps at SS) and hold (+10.4 ps at FF) in all four slice contexts, and every slice port is within the second budget set: egress inputs at most 73.7% against 75%, egress outputs 73.1% against 77%, band inputs 55.7% against 60%, band outputs 43.5% against 50%, scan outputs 42.3% against 46%, scan inputs 49.7% against 55%.
+- A copy for a full port stops only its lane, whatever pair of its job it comes from: the bench's `port_hold` run meets full ports with jobs of twelve shapes, {21, 20, 14}, {45, 20, 14, 1}, {21, 20, 12, 2} against two full ports and {61, 51, 43, 42, 37, 29, 10} among them, and all 36 later jobs are counted and written each time, as in the lanes check at two and three lanes and its room race; `CREDITS` reads count no packet behind them (bench run `counters`).
+- The bench measures 8.000 copies per slice per cycle for jobs to all ports, the repeated group, eight groups of one port a bank and random groups of two and four; the lanes check 4.000 and 6.000 at two and three lanes for the same mixes and two groups whose pairs meet in one bank. Groups that each hold the one before give 7.997 at six lanes but 3.600 and 5.334 at two and three, a bound of per-port order that the specification states. The lane still takes its next job in the cycle in which its bitmap empties.
 
 Every known miss stands in `signoff/pending` with its figure.
 Paths through the macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 909 ps at SS, hold also at FF | slice +10.6 / +6.6 ps, top +26.8 / +14.4 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/release_1_4.rst |
+| clock | 909 ps at SS, hold also at FF | slice +2.3 / +5.3 ps, top +21.0 / +15.1 ps (setup at SS / hold at FF, sign-off) | sign-off `slack`, runs/release_1_5.rst |
 | copy rate | at least 8.0 copies per slice per cycle | 8.000 for jobs to all ports and for one group with a port per bank repeated every cycle; 8.000 for eight groups of one port a bank and random groups of two and four ports a bank; 7.997 for groups that each hold the one before | bench runs `workload`, `repeat_group` |
 | two copies per lane below four lanes | 2 per lane per cycle | 4.000 at 2 lanes, 6.000 at 3, for jobs to all ports and the same bank-balanced mixes; groups that each hold the one before give 3.600 and 5.334 (listed miss) | `make lanes-check` |
 | port budgets | job/rsp 45%, cnt 40%, egress 65% (top) | set at the top as specified; slice second set egress 75% in and 77% out, band 60% in and 50% out, scan 55% in (shift) and 46% out | sign-off `sdc`, `constrained` |
-| flat timing, four contexts, both corners | every slice port within its budget | slack +11.4 ps at SS and +10.3 ps at FF; every port within the second set: egress inputs up to 73.8% against 75% and outputs 72.0% against 77%, band inputs 54.2% against 60% and outputs 44.8% against 50%, scan outputs 42.6% against 46% | `make flat-timing`, runs/release_1_4.rst |
-| slice utilization | 62% | 63.4% over the rows after placement, spares included, in an outline held to the die area of 14,500 um2 | floorplan check |
+| flat timing, four contexts, both corners | every slice port within its budget | slack +21.2 ps at SS and +10.4 ps at FF; every port within the second set: egress inputs up to 73.7% against 75% and outputs 73.1% against 77%, band inputs 55.7% against 60% and outputs 43.5% against 50%, scan outputs 42.3% against 46% and inputs 49.7% against 55% | `make flat-timing`, runs/release_1_5.rst |
+| slice utilization | 62% | 62.7% over the rows after placement, spares included, in an outline held to the die area of 14,500 um2 | floorplan check |
 | channels between partitions | at most 10 um | 9.93 um between slices, 2.2 um slice to band | floorplan check |
 | routing layers | slice M1 to M6, top M1 to M7 | kept; both levels route with 0 router markers | floorplan check, sign-off `routing` |
-| SLVT share | at most 32% of cells | after placement: slice 25.5%, top 19.7%; routed: slice 24.8%, top 23.1% | floorplan check, on the placed and the routed levels |
-| clock-tree slew | the SDC's 80 ps on clock paths | at most 68.3 ps (slice, SS), 59.3 ps (top, SS) | `make clock-check` |
-| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.77% on VDD and 0.88% on VSS; top 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop (own check); the sign-off check reads 5.84% on VDD and 6.31% on VSS with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top` |
-| size | planned 67,000 cells a slice, 22,000 at the top | slice 40,315 synthesized, 50,331 placed when routed; top 15,070 synthesized, 25,928 placed when routed | sign-off `size` and `placement` |
+| SLVT share | at most 32% of cells | after placement: slice 20.1%, top 18.3%; routed: slice 24.3%, top 24.0% | floorplan check, on the placed and the routed levels |
+| clock-tree slew | the SDC's 80 ps on clock paths | at most 68.3 ps (slice, SS), 63.0 ps (top, SS) | `make clock-check` |
+| static IR drop | 3% in all (1.0% slice, 2.0% top) | slice 0.84% on VDD and 0.96% on VSS; top 1.78% on VDD and 1.92% on VSS, 2.62% and 2.87% with the slice's drop (own check); the sign-off check reads 5.83% on VDD and 6.31% on VSS with each slice's current fed in at one point a pin, pending with a `tool:` reason | sign-off `ir`, `make ir-top` |
+| size | planned 67,000 cells a slice, 22,000 at the top | slice 40,408 synthesized, 50,186 placed when routed; top 15,070 synthesized, 27,000 placed when routed | sign-off `size` and `placement` |
 | die area | slice 14,500 um2, top 233,000 um2 | slice 335 x 43.20 um, 14,472 um2; top 682.16 x 341.08 um, 232,671 um2 | sign-off `goals` |
 | spare cells | about 1% to 2% of each level's cell area | 37 clusters of 17 cells in each slice and 24 at the top, every kind in every unit's region and on the grid | `make spare-table` |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 28 of 30, 18 of 20; top 29 of 30, 19 of 20 | sign-off `mutants` |
@@ -55,12 +55,13 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 - Specification, reference model with its tests, and the whole RTL at full size: four slices, 16 table macros, 32 queue macros, 256 ports.
 - Self-checking bench from the specification: twelve runs, passing in both simulators and replayed by the reference model; mutants answered with better tests where a test can see them, and the rest explained in the plan.
-- Murphi models of per-port order and of the job credits (`make model`, outside CI), with broken variants that fail.
+- Murphi models of per-port order, room at every grant and of the job credits (`make model`, outside CI, 15 of 15 cases as expected), with broken variants that fail.
 - Constraints by mode for both levels, with the slice's first budgets and its second set, made once from flat timing (runs/rebudget.rst).
 - Both levels synthesized, floorplanned, power grid, taps, spare cells, eight scan chains stitched by location, placed, clock trees with the macros tapped early and the slices led by their insertion, routed with no router marker, an ECO stage with slew rounds on its own routes, fill and GDS.
 - The slice's abstract and a timing view per corner, each written in a session of its own without the port drivers.
-- Flat timing's band and scan budgets restored: the top repairs without the layout tool's crosstalk cures, and every slice port is within the second budget set again (runs/release_1_4.rst).
+- Flat timing's band and scan budgets restored: the top repairs without the layout tool's crosstalk cures, and every slice port is within the second budget set (runs/release_1_4.rst, runs/release_1_5.rst).
 - Release 1.3's defects: a copy for a full port stops only its lane for the eight job shapes that stopped the slice or that lane before (bench `port_hold`, lanes check), `CREDITS` reads count no packet behind them and no other register read does (bench `counters`), and the slice keeps its copy rates for the bank-balanced mixes measured in the bench and the lanes check.
+- Release 1.5's mend of the design review's row N1: a lane peels no copy without room, so a copy for a full port from any pair of its job stops only its lane, with two full ports in one job and with a port that fills or regains room between the peel and the grant (bench `port_hold`, lanes check, Murphi model); the bench's run kills the peel map's mutants, and the slice routes within its outline.
 - `make signoff` runs both levels' whole sign-off and every own check on the same layouts, and fails naming each failed step; the route and ECO stages stop on a router marker that `signoff/pending` does not list, with tests of the reader in CI; CI's routed gates judge the layouts that are handed over.
 - Release 1.2's revision of the specification in the sources themselves, with release 1.2's scripts kept for commit `cf92c6b`.
 - The floorplan's egress strips hold their registers again in the slice, and a strip over the band pins holds the job and register ports' registers.
@@ -68,11 +69,11 @@ Paths through the macros rest on their typical-only views and are estimates.
 
 ### Open
 
-- A job that meets a full port in a pair ahead of ports that later jobs share keeps those ports in its lane's bitmap, and jobs without the full port stop behind it (design review N1; the lanes check's jobs {21, 20, 14}, {45, 20, 14, 1} and {21, 20, 12, 2}, and its room race). Five fixes over two releases passed in simulation and none routed within the outline: the best, a lane that peels one copy a cycle past a stuck entry, reached 11 router markers at 66.0% utilization after placement, over the floorplan check's 65%, and leaves two full ports in one job open; the cheapest, a dispatch that holds back ports without room (+54 um2 synthesized, 64.6%), left 3,617 markers and a race that the lanes check's new room race case shows. Release 1.3's slice needed a second detailed route call, so its outline, held to the die area of 14,500 um2, leaves the peel loop no room to grow (design review N1, runs/release_1_4.rst).
 - No copy rate holds for every bank-balanced sequence of jobs: one job to all ports followed by five jobs to ports 0 to 7 gives 3.25 at six lanes, and groups that each hold the one before give 3.600 and 5.334 at two and three lanes (listed as `lanes_check`). With two grants a bank, fresh random jobs of two ports a bank give 7.97 to 7.98 at six lanes by probe; three grants reach 8.000 but would put the slice at about 68% utilization (design review N2, N3).
 - The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it; tried again with the command's version 1.6d on 2026-12-26, on release 1.3's layouts and in release 1.4's whole run, it reads 5.84% on VDD and 6.31% on VSS. The sum of the two whole runs' readings (`ir_sum`) fails on the same row.
-- Little margin: in flat timing the egress inputs keep 11.3 ps within their 75% and 3.6 ps beyond the 20 ps hold allowance at SS.
-- The top's clock skew moves from build to build with where the long branches of its tree fall, since the tree is balanced on an estimate of clock wire that routing beats (28.5 ps at SS on release 1.4's build, 55.1 ps on release 1.3's and 21.1 ps on release 1.2's).
+- Little margin: the slice alone meets setup by 2.3 ps at SS (`reg_valid` to its register), and in flat timing the egress inputs keep 11.6 ps within their 75% and 3.9 ps beyond the 20 ps hold allowance at SS.
+- The Murphi model checks the dependency masks and the ample branch of the peel map only at a restricted size (queue depth 4, two job shapes); the full job set at that depth did not finish within its time (doc/model_check.rst).
+- The top's clock skew moves from build to build with where the long branches of its tree fall, since the tree is balanced on an estimate of clock wire that routing beats (23.1 ps at SS on release 1.5's build, 28.5 ps on release 1.4's, 55.1 ps on release 1.3's and 21.1 ps on release 1.2's).
 - The seventh bump row of each rail puts pads at the die's edge, which the package must allow (runs/ir_top_own.rst).
 
 ## Releases
@@ -84,29 +85,33 @@ Paths through the macros rest on their typical-only views and are estimates.
 | 1.2 | `cf92c6b` | SIGNOFF PASS, 29 passed, `frozen` among them, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (29 passed, `frozen` among them); fails its release run on that check alone (29 passed); **not signed off** |
 | 1.3 | `70dd4f1` | SIGNOFF PASS, 27 passed, in `make signoff`, and 28 passed in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); fails its release run on that check alone (28 passed); **not signed off** |
 | 1.4 | `fe8bbc4` | release 1.3's layout; SIGNOFF PASS, 27 passed, in `make signoff`, and 28 passed in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); fails its release run on that check alone (28 passed); **not signed off** |
+| 1.5 | `cbff1b3` (sign-off on `bc8ce05`) | SIGNOFF PASS, 27 passed, in `make signoff` | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); **not signed off** |
 
 Release 1.1 adds spare cells for changes in metal alone and changes nothing in the function.
 Release 1.2 makes the revision of the specification that doc/interface.rst names in its section Revisions, in metal alone on release 1.1's layouts: a register write to targets 5 to 7 is dropped and counted as an unknown opcode is, and `CONFIG` bits 31:24 (`REVISION`) read 1 at both levels.
 Release 1.3 is a new layout of both levels with that revision in the RTL itself and three defects mended; `REVISION` reads 0 again, as for every release from a new layout, and the slice's outline is one row group taller (doc/integration.rst, section Release 1.3).
 Release 1.4 keeps release 1.3's RTL and slice and lays the top out anew, with its repair by limits and timing alone (doc/integration.rst, section Release 1.4).
+Release 1.5 is a new layout of both levels with the slice's RTL mended so that a full port met in any pair of a job stops only its lane (doc/integration.rst, section Release 1.5).
 
-| figure | release 1.2 | release 1.3 | release 1.4 |
+| figure | release 1.3 | release 1.4 | release 1.5 |
 |---|---|---|---|
-| slice setup / hold (sign-off) | +5.1 / +2.3 ps | +10.6 / +6.6 ps | release 1.3's layout |
-| top setup / hold (sign-off) | +15.3 / +12.1 ps | +21.1 / +8.4 ps | +26.8 / +14.4 ps |
-| slice die, utilization after placement | 335 x 42.12 um, 61.6% | 335 x 43.20 um, 63.4% | release 1.3's |
-| slice cells placed, synthesized | 48,019, 39,788 | 50,331, 40,315 | release 1.3's |
-| top cells placed, synthesized | 26,784, 14,914 | 45,961, 15,070 | 25,928, 15,070 |
-| slice power, leakage at TT | 84.3 mW, 1.18 mW | 85.5 mW, 1.22 mW | release 1.3's |
-| top power, leakage at TT | 526.4 mW, 2.19 mW | 532.0 mW, 2.40 mW | 531.0 mW, 2.17 mW |
-| slice insertion at SS (abstract) | 177.4 ps | 199.0 ps | release 1.3's |
-| flat timing, setup at SS / hold at FF | +8.4 / +10.9 ps, every port within the second set | +10.3 / +10.3 ps, band and scan ports over | +11.4 / +10.3 ps, every port within the second set |
-| own IR check, top | 1.73% / 1.89% | 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop | the same as release 1.3 |
+| slice setup / hold (sign-off) | +10.6 / +6.6 ps | release 1.3's layout | +2.3 / +5.3 ps |
+| top setup / hold (sign-off) | +21.1 / +8.4 ps | +26.8 / +14.4 ps | +21.0 / +15.1 ps |
+| slice synthesized area | 7,674.5 um2 | release 1.3's | 7,648.6 um2 |
+| slice die, utilization after placement | 335 x 43.20 um, 63.4% | release 1.3's | 335 x 43.20 um, 62.7% |
+| slice cells placed, synthesized | 50,331, 40,315 | release 1.3's | 50,186, 40,408 |
+| top cells placed, synthesized | 45,961, 15,070 | 25,928, 15,070 | 27,000, 15,070 |
+| slice power, leakage at TT | 85.5 mW, 1.22 mW | release 1.3's | 85.5 mW, 1.21 mW |
+| top power, leakage at TT | 532.0 mW, 2.40 mW | 531.0 mW, 2.17 mW | 530.9 mW, 2.18 mW |
+| slice insertion at SS (abstract) | 199.0 ps | release 1.3's | 194.9 ps |
+| flat timing, setup at SS / hold at FF | +10.3 / +10.3 ps, band and scan ports over | +11.4 / +10.3 ps, every port within the second set | +21.2 / +10.4 ps, every port within the second set |
+| own IR check, top | 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop | the same as release 1.3 | 1.78% and 1.92%, 2.62% and 2.87% with the slice's drop |
 
 `make handoff` on commit `e325187`, with release 1.4's layouts, gathered 28 views, 770.7 MB, in `build/handoff` without rebuilding a level; on commit `0071993` it gathered release 1.3's (808.8 MB), and on commit `cf92c6b` it gathers release 1.2's.
 
 How to rebuild each release:
 
+- Release 1.5: `make signoff` (or `make gds-slice abstract-slice gds-top` for the layouts alone) on commit `bc8ce05`, whose RTL and flow are those of `cbff1b3`.
 - Release 1.4: `make signoff` (or `make gds-slice abstract-slice gds-top` for the layouts alone) on commit `fe8bbc4`.
 - Release 1.3: `make signoff` (or `make gds-slice abstract-slice gds-top` for the layouts alone) on commit `70dd4f1`.
 - Release 1.2: `make signoff` on commit `cf92c6b`, which rebuilds release 1.1's layouts, checks their DEFs against `eco/release_1_1.sha256`, and makes the change in metal alone with `eco/metal_slice.tcl` and `eco/metal_top.tcl`. Those scripts, the patch `eco/revision_1_2.patch`, `scripts/base_check.py`, `scripts/eco_mutants.py`, `mk/eco.mk` and `signoff/eco/` stay in the tree for that commit; today's build and CI use none of them.
