@@ -101,6 +101,7 @@ own IR check, top with the slice    2.56% / 2.79%                   2.62% / 2.87
 The verdict lines and the IR rows of the two whole runs::
 
    SIGNOFF PASS mcr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mcr_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
    OPEN  ir           0 of 2 items passed, 1032 s
    drop/VDD 5.8346 % (at most 2), 40.8 mV at u_slice3 (513.513, 27.723)
    drop/VSS 6.3059 % (at most 2), 44.1 mV at u_slice3 (513.513, 28.107)
