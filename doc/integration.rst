@@ -730,6 +730,8 @@ For chip integration:
 * The top's netlist, DEF and GDS change; its ports, pins and constraint set do not.
 * Flat timing keeps every slice port within the second budget set, the egress inputs at most 73.7% of the cycle against 75% and 3.9 ps beyond the hold allowance at SS.
 
+Every view comes from ``make handoff`` on commit ``bce854b``, which gathered 28 views from release 1.5's layouts (runs/release_1_5.rst).
+
 Estimates
 ---------
 

@@ -119,3 +119,30 @@ Its hold at FF is set by ``egr_req_port[16]`` to its request register, and flat 
 The run ended ``FAIL in ir-sum lanes-check``, both listed in ``signoff/pending``.
 ``ir-sum`` carries the top's IR tool row, and the lanes check fails on the nested mix alone (3.600 at two lanes and 5.334 at three, the design review's row N2); every full-port case, the two full ports, the wide job and the room race passed at both lane counts.
 Every other step passed: the top's own IR check, flat timing with nothing pending, the scan shift of all 16 chains, the floorplan check (19 rules), the spare table, the clock check (12 of 12, at most 68.3 ps in the slice and 63.0 ps at the top), the four-state bench and equivalence at both levels, and the layouts were the same at the end.
+
+Release runs
+------------
+
+The top's release run (``--release``) ran on the same clone and layouts at commit ``bce854b``, with its own output folder, in 36 min::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL mcr_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+It failed on its IR row alone, which a release run does not excuse by its ``tool:`` reason, as in releases 1.0 to 1.4.
+
+``make handoff`` on commit ``bce854b``, in the same build folder, gathered 28 views (771.3 MB) in 30 s without rebuilding a level.
+
+Other runs
+----------
+
+* CI (``.ci/run``) on a clean clone of commit ``bce854b`` with an empty home folder passed 15 of 15 steps in 1,032 s and built the same DEFs.
+* ``make model``: 15 of 15 cases as expected in 3 min 13 s, on the model of commit ``9a6ef75``.
+* The bench's twelve runs pass in the two-state simulator, and in the four-state one within ``make signoff``; the unit benches of the top and the slice and the top's lint pass on the RTL of commit ``cbff1b3``.
+
+Not run or not met
+------------------
+
+* The Murphi model checks the dependency masks and the peel map's ample branch only at queue depth 4 with the jobs {0} and {0, 2}; the full job set at that depth, and any depth above it, did not finish within the time limit.
+* The nested mix still misses at two and three lanes (``lanes_check``, row N2), and the top's sign-off IR check stays pending with its ``tool:`` reason, ``ir-sum`` with it.
+* The slice's setup margin at SS fell from 10.6 to 2.3 ps, on the ``reg_valid`` input, which flat timing reads within its band budget.
+* Release 1.2's targeted mutants (``make eco-mutants``) belong to commit ``cf92c6b`` and were not run.

@@ -16,7 +16,7 @@ The design is **not signed off**.
 Release 1.5 is a new layout of both levels with one defect of the slice mended: a job that met a full port in any peel pair but its last kept the rest of its job in its lane and stopped later jobs that share those ports (design review N1).
 A lane now peels no copy without room, through a registered peel map, so a full port stays in the lane's bitmap and stops only the later jobs that include it (doc/plan.rst, section Peel map; runs/release_1_5.rst).
 `make signoff` runs both levels' whole sign-off and every own check on the layouts that it signs off, and fails naming each step that failed; every stage that routes stops on a router marker that `signoff/pending` does not list, and CI's routed gates judge the layouts that are handed over.
-The figures below come from `make signoff SIGNOFF_ARGS=--record` on a clone of commit `bc8ce05` in an empty home folder and an empty build folder, whose flow built both layouts first, and from the own checks on those layouts; its RTL and flow are those of commit `cbff1b3`, and the commits after it change documents, and the renewed `runs/signoff.csv` only (slice DEF SHA-256 `ec561375c39e...`, top `753d359d176e...`; runs/release_1_5.rst).
+The figures below come from `make signoff SIGNOFF_ARGS=--record` on a clone of commit `bc8ce05` in an empty home folder and an empty build folder, whose flow built both layouts first, and from the own checks on those layouts; its RTL and flow are those of commit `cbff1b3`, and the commits after it change documents and the renewed `runs/signoff.csv` only (slice DEF SHA-256 `ec561375c39e...`, top `753d359d176e...`; runs/release_1_5.rst).
 
 - `mcr_slice`: SIGNOFF PASS, 27 checks passed. Setup +2.3 ps at SS, hold +5.3 ps at FF, IR drop 0.84% on VDD and 0.96% on VSS, 85.5 mW.
 - `mcr_top`: SIGNOFF OPEN, 27 checks passed and `ir` open. Setup +21.0 ps at SS, hold +15.1 ps at FF, 530.9 mW. The IR check feeds each slice's whole current in at one point on each of its supply pins and reads 5.83% on VDD and 6.31% on VSS; the project's own check, which spreads each slice's current over its supply pins, reads 1.78% on VDD and 1.92% on VSS, 2.62% and 2.87% with the slice's drop (`make ir-top`, runs/ir_top_own.rst).
@@ -70,7 +70,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 ### Open
 
 - No copy rate holds for every bank-balanced sequence of jobs: one job to all ports followed by five jobs to ports 0 to 7 gives 3.25 at six lanes, and groups that each hold the one before give 3.600 and 5.334 at two and three lanes (listed as `lanes_check`). With two grants a bank, fresh random jobs of two ports a bank give 7.97 to 7.98 at six lanes by probe; three grants reach 8.000 but would put the slice at about 68% utilization (design review N2, N3).
-- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it; tried again with the command's version 1.6d on 2026-12-26, on release 1.3's layouts and in release 1.4's whole run, it reads 5.84% on VDD and 6.31% on VSS. The sum of the two whole runs' readings (`ir_sum`) fails on the same row.
+- The top's sign-off IR check feeds each slice's whole current in at one point on each of its M6 supply pins, so `mcr_top:ir:drop` stays pending with a `tool:` reason and `make ir-top` stands in for it; tried again with the command's version 1.6d on 2026-12-26, on release 1.3's layouts and in release 1.4's whole run, it reads 5.84% on VDD and 6.31% on VSS, and 5.83% and 6.31% in release 1.5's whole run. The sum of the two whole runs' readings (`ir_sum`) fails on the same row.
 - Little margin: the slice alone meets setup by 2.3 ps at SS (`reg_valid` to its register), and in flat timing the egress inputs keep 11.6 ps within their 75% and 3.9 ps beyond the 20 ps hold allowance at SS.
 - The Murphi model checks the dependency masks and the ample branch of the peel map only at a restricted size (queue depth 4, two job shapes); the full job set at that depth did not finish within its time (doc/model_check.rst).
 - The top's clock skew moves from build to build with where the long branches of its tree fall, since the tree is balanced on an estimate of clock wire that routing beats (23.1 ps at SS on release 1.5's build, 28.5 ps on release 1.4's, 55.1 ps on release 1.3's and 21.1 ps on release 1.2's).
@@ -107,7 +107,7 @@ Release 1.5 is a new layout of both levels with the slice's RTL mended so that a
 | flat timing, setup at SS / hold at FF | +10.3 / +10.3 ps, band and scan ports over | +11.4 / +10.3 ps, every port within the second set | +21.2 / +10.4 ps, every port within the second set |
 | own IR check, top | 1.78% on VDD and 1.92% on VSS, 2.56% and 2.79% with the slice's drop | the same as release 1.3 | 1.78% and 1.92%, 2.62% and 2.87% with the slice's drop |
 
-`make handoff` on commit `e325187`, with release 1.4's layouts, gathered 28 views, 770.7 MB, in `build/handoff` without rebuilding a level; on commit `0071993` it gathered release 1.3's (808.8 MB), and on commit `cf92c6b` it gathers release 1.2's.
+`make handoff` on commit `bce854b`, with release 1.5's layouts, gathered 28 views, 771.3 MB, in `build/handoff` without rebuilding a level; on commit `e325187` it gathered release 1.4's (770.7 MB), on commit `0071993` it gathered release 1.3's (808.8 MB), and on commit `cf92c6b` it gathers release 1.2's.
 
 How to rebuild each release:
 
@@ -125,7 +125,7 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design and bench checks with mutants and coverage, the model and check tests, the flow at full size on both levels through the ECO stage and GDS, the routed gates against `signoff/pending` on the layouts that are handed over (timing, router markers, unrouted nets), the early sign-off check on each placed level, the floorplan and scan rules, the spare table, the clock-slew check, the scan shift simulation and equivalence with the RTL.
-A run from a clean clone of commit `2cd16e2`, whose files differ from this commit's in documents alone, passed all 15 steps in 18 minutes (1,097 s) and built the same DEFs as the release's sign-off.
+A run from a clean clone of commit `bce854b`, whose files differ from this commit's in documents and in the wording of one row of `signoff/pending` alone, passed all 15 steps in 17 minutes (1,032 s) and built the same DEFs as the release's sign-off.
 
 `make signoff` builds both levels, runs the slice's and then the top's whole sign-off, and then the own checks on the same files: the top's own IR check, the sum of the two runs' IR readings, flat timing with the port budgets, the scan shift, the floorplan and scan rules, the spare table, the clock-slew check, the lanes check at 2 and 3 lanes, the four-state bench and equivalence.
 Every step runs, its log lands under `build/signoff_steps`, and the target fails at the end naming each failed step, or a layout that changed during the run.
