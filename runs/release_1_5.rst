@@ -129,6 +129,12 @@ The top's release run (``--release``) ran on the same clone and layouts at commi
    SIGNOFF FAIL mcr_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
 
 It failed on its IR row alone, which a release run does not excuse by its ``tool:`` reason, as in releases 1.0 to 1.4.
+The slice's release run on the same clone, in 15 min::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mcr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A first start of the slice's run stopped when the machine's disk filled, and it was run again once old build folders were removed.
 
 ``make handoff`` on commit ``bce854b``, in the same build folder, gathered 28 views (771.3 MB) in 30 s without rebuilding a level.
 

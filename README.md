@@ -85,7 +85,7 @@ Paths through the macros rest on their typical-only views and are estimates.
 | 1.2 | `cf92c6b` | SIGNOFF PASS, 29 passed, `frozen` among them, in `make signoff` from a clean checkout and in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (29 passed, `frozen` among them); fails its release run on that check alone (29 passed); **not signed off** |
 | 1.3 | `70dd4f1` | SIGNOFF PASS, 27 passed, in `make signoff`, and 28 passed in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); fails its release run on that check alone (28 passed); **not signed off** |
 | 1.4 | `fe8bbc4` | release 1.3's layout; SIGNOFF PASS, 27 passed, in `make signoff`, and 28 passed in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); fails its release run on that check alone (28 passed); **not signed off** |
-| 1.5 | `cbff1b3` (sign-off on `bc8ce05`) | SIGNOFF PASS, 27 passed, in `make signoff` | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); **not signed off** |
+| 1.5 | `cbff1b3` (sign-off on `bc8ce05`) | SIGNOFF PASS, 27 passed, in `make signoff`, and 28 passed in its release run | SIGNOFF OPEN on the sign-off command's IR check alone in `make signoff` (27 passed); fails its release run on that check alone (28 passed); **not signed off** |
 
 Release 1.1 adds spare cells for changes in metal alone and changes nothing in the function.
 Release 1.2 makes the revision of the specification that doc/interface.rst names in its section Revisions, in metal alone on release 1.1's layouts: a register write to targets 5 to 7 is dropped and counted as an unknown opcode is, and `CONFIG` bits 31:24 (`REVISION`) read 1 at both levels.
